@@ -1,0 +1,334 @@
+Cacao-FEC specification
+=======================
+
+Cacao-FEC is an iterative soft-aided decoder for 128 x 128-bit product-code
+frames, built as one flat ASAP7 hard macro, level and top module ``cacao_fec``.
+It runs from one clock ``clk`` at 1.125 GHz and holds its frames in eight SRAM
+macros. Channel LLRs arrive on a 192-bit valid/ready stream from the west,
+decoded rows leave on a 64-bit valid/ready stream to the east, and a 257-bit
+transmit bus crosses the block from north to south through exactly two flop
+stages. What is seen at the ports is specified in *Cacao-FEC interface*. The
+floorplan, pin plan, power grid and clock tree are specified in *Cacao-FEC
+floorplan and power grid*.
+
+The decoder follows the soft-aided iterative decoding of product codes with
+accumulated votes. The masked parallel shift-and-XOR of the reference paper
+(*Bit manipulation unit for communication DSPs*, section on parallel
+shift-and-XOR) is the structure of the column syndrome bank.
+
+Code
+----
+
+Rows and columns are codewords of the extended BCH(128,113) code that corrects
+two errors. The field is GF(2^7) with primitive polynomial x^7 + x^3 + 1. A
+field element is held as 7 bits in the polynomial basis, bit i being the
+coefficient of x^i, and the primitive element alpha is ``7'b0000010``.
+
+Each of the 128 bits of a component has an index i from 0 to 127. In a row the
+index is the column number, in a column it is the row number.
+
+=============  ==================  =========================================
+index i        locator             role
+=============  ==================  =========================================
+0 to 126       alpha^(126 - i)     BCH position, enters S1, S3 and parity
+127            none                overall parity bit, enters parity only
+=============  ==================  =========================================
+
+For the bits b(0) to b(127) of a component the syndromes are::
+
+    S1 = sum over i = 0..126 of b(i) * alpha^(126 - i)
+    S3 = sum over i = 0..126 of b(i) * alpha^(3 * (126 - i))
+    P  = b(0) xor b(1) xor ... xor b(127)
+
+The ordering makes a Horner update in index order exact: starting from the
+bit of index 0, ``S1 <- S1 * alpha xor b(i)`` and ``S3 <- S3 * alpha^3 xor
+b(i)`` for i = 1 to 126 give the sums above. Index 127 enters only P, so an
+error in the parity bit never aliases index 0.
+
+A codeword has S1 = S3 = 0 and P = 0. The encoder places information in
+indices 0 to 112 and BCH parity in 113 to 126 of each component, so the
+payload of a frame is rows 0 to 112 by columns 0 to 112, 12,769 bits.
+
+Solver acceptance rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A solver takes (S1, S3, P) and returns ``decoded`` and up to two error
+indices. With X the locators of the errors, the cases are:
+
+===========  ==================  =====  ==========  ===========================
+S1           S3                  P      decoded     error indices
+===========  ==================  =====  ==========  ===========================
+0            0                   0      1           none
+0            0                   1      1           127
+0            not 0               any    0           none
+not 0        S1^3                1      1           idx(S1)
+not 0        S1^3                0      1           idx(S1) and 127
+not 0        not S1^3            0      1 if two    idx(X1) and idx(X2)
+                                        roots
+not 0        not S1^3            1      0           none
+===========  ==================  =====  ==========  ===========================
+
+idx(X) is the index whose locator is X, ``126 - log_alpha(X)``. In the
+two-error case X1 and X2 are the roots of ``X^2 + S1 X + (S3 + S1^3) / S1``.
+Substituting X = S1 Y gives ``Y^2 + Y = c`` with ``c = S3 / S1^3 + 1``, which
+has two roots in GF(2^7) exactly when the trace of c is 0. The roots are then
+distinct and non-zero, because c is not 0 and S1 is not 0. A locator without
+its roots fails the component, and so does every case with P disagreeing.
+
+Votes
+~~~~~
+
+A decoded component votes on each of its 128 bits: +1 where the decoded bit
+is 0 and -1 where it is 1. The decoded bit is the bit that the component saw,
+inverted at the returned error indices. A failed component votes 0 on every
+bit.
+
+Frame, LLRs and memories
+------------------------
+
+A frame is 128 rows of 128 bits. Row r is read as two half-rows h = 0 and 1,
+and lane k holds column c = 64 h + k. The channel value of each bit is an LLR
+L of 3 bits in sign-magnitude form, sign in the upper bit. A positive value
+favours bit 0, so the hard decision of L is its sign bit. Magnitudes run from
+0 to 3, and -0 is a legal value whose hard decision is 1.
+
+Each bit also has an accumulator A, a two's complement value held to the range
+-3 to +3. Words of all four frame buffers are 192 bits wide, and word
+``2 r + h`` holds half-row h of row r.
+
+==================  ============================  ===============================
+buffer              256x128 macro (``u_mag``)     256x64 macro (``u_sign``)
+==================  ============================  ===============================
+LLR buffer 0 and 1  bits 2k+1:2k, magnitude of    bit k, sign of lane k
+                    lane k
+accumulator copy    bits 2k+1:2k, bits 1:0 of A   bit k, bit 2 of A of lane k
+0 and 1             of lane k
+==================  ============================  ===============================
+
+Each buffer is a wrapper ``cf_frame_buffer`` around one fakeram_256x128 and
+one fakeram_256x64. The macros are single-port and read one cycle after the
+address. The kit's behavioural model of these macros ORs a write into the old
+word, so the project's own models (the macros' models, under ``tb/sram``)
+write plainly. They keep the kit's read rule: the read data becomes unknown at
+every clock edge with the chip enable low, so a read word must be captured in
+the cycle after the read. The wrapper holds both chip enables low while
+``scan_en`` is high. The macros' Liberty is a single typical view, so their
+timing carries a 10% derate and every figure that rests on it is an estimate.
+
+Decoding
+--------
+
+Configuration
+~~~~~~~~~~~~~
+
+A frame is decoded with an iteration count N from 1 to 4 and four weights w1
+to w4. A weight is 4 bits, unsigned, with two fractional bits, so it runs from
+0 to 3.75 in steps of 0.25. Iteration p uses weight wp, and the output pass
+uses wN. Each frame takes the configuration in force at its first data beat
+(*Cacao-FEC interface*, LLR stream). The reset configuration is N = 4 and all
+weights 1.0 (code 4). It stays in force until a configuration beat replaces
+it, and every status beat says whether its frame was decoded with it.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+For a weight w (code 0 to 15), an LLR L and an accumulator value a, the hard
+decision is::
+
+    s = w * L + 4 * a            (in quarters; L signed from -3 to +3)
+    hard(w, L, a) = 0 if s > 0, 1 if s < 0, sign bit of L if s = 0
+
+``sat(v)`` limits v to -3 .. +3.
+
+Iteration p of N reads every half-row once in row order (a row pass), and
+then decodes all 128 columns (the column decode). For every bit (r, c) a lane
+forms:
+
+1. The accumulator a. In iteration 1 it is 0. Otherwise it is read from the
+   accumulator copy that iteration p - 1 wrote.
+2. The column vote Vc. In iteration 1 it is 0. Otherwise ``y_prev = hard(w(p-1),
+   L, a)`` is the bit that the previous column decode saw, and Vc is the vote
+   of column c's last decode on that bit (``y_prev xor flip_c(r)``, or 0 for a
+   failed column). flip_c(r) is 1 when r is one of column c's error indices.
+3. ``A1 = sat(a + Vc)`` and the hard input ``x = hard(wp, L, A1)``.
+4. When the row solve returns, the row vote Vr on ``x`` (``x xor flip_r(c)``,
+   or 0 for a failed row), ``A2 = sat(A1 + Vr)`` and ``y = hard(wp, L, A2)``.
+5. A2 is written to the other accumulator copy, and y enters the column
+   syndromes.
+
+Row syndromes are formed from x, column syndromes from y. The first row of
+every pass loads the column syndromes (S1 = S3 = P = y of row 0) instead of
+accumulating into them, so no stale value survives a reset, a scan shift or an
+abandoned frame. Rows 1 to 126 update S1 and S3 by Horner's rule and P, and
+row 127 updates P alone.
+
+y is not stored. The next iteration recomputes it from the same L and A2 with
+the weight that it was formed with, so the column vote always applies to the
+bits that the column syndromes saw.
+
+Output pass
+~~~~~~~~~~~
+
+After the column decode of iteration N an output pass reads every half-row
+once more, in order, and sends::
+
+    out(r, c) = y_prev xor (decoded_c and flip_c(r)),   y_prev = hard(wN, L, a)
+
+For a decoded column this is the column's decoded bit. For a failed column it
+is y_prev, which equals the hard input that another row pass would form,
+because a failed column votes 0. Sending x alone would lose corrections: with
+a weight of 1.0 or more an LLR of magnitude 3 ties a saturated accumulator,
+and the tie keeps the channel sign.
+
+Decoding never stops early, so latency and throughput do not depend on the
+data.
+
+Status of a frame
+~~~~~~~~~~~~~~~~~
+
+The status beat of a frame reports the number of rows decoded in the row pass
+of iteration N and the number of columns decoded in the column decode of
+iteration N, with the configuration and frame counts listed in *Cacao-FEC
+interface*.
+
+Schedule and throughput
+-----------------------
+
+A row pass issues 256 half-row reads in 256 consecutive cycles. Between the
+last read of a pass and the first read of the next (or of the output pass)
+lies the gap, which must hold the last row solve, the column syndrome update
+with the last row, the 128 column solves on four solvers and the write of the
+decision store. The gap G is a fixed number of cycles set by the pipeline and
+is at most 64.
+
+A frame with N iterations takes ``N * (256 + G) + 256`` cycles plus the
+handoff between frames, at most 1,536 cycles with N = 4. At 1.125 GHz that is
+12,769 payload bits per 1.365 us, 9.35 Gb/s. Input needs 256 beats a frame, so
+it never limits throughput. The next frame's first pass starts right after the
+output pass's last read.
+
+``LANES`` is the number of bit lanes. The architecture allows 32 to 64 with
+throughput in proportion. It is 64 (see *Sizing* below).
+
+Micro-architecture
+------------------
+
+============================  ==============================================
+unit (module)                 function
+============================  ==============================================
+reset pipeline                ``rst_n`` registered at the port and fanned out
+(``cf_reset_pipe``)           through two more register stages
+LLR ingress (``cf_ingress``)  stream, configuration beats, frame boundaries,
+                              drop count, fill of one LLR buffer, handoff
+frame buffers                 four instances, each 256x128 + 256x64 macro
+(``cf_frame_buffer``)
+decode engine                 pass control, read registers, 64 lanes, row
+(``cf_decode_core``)          syndrome, four solvers, chains, status counts
+bit lane (``cf_lane``)        lane arithmetic, delay line, two columns'
+                              syndromes and decision entries
+row syndrome                  XOR trees from 64 lanes into S1, S3, P
+(``cf_row_syndrome``)
+BCH solver (``cf_bch_solver``)  pipelined double-error solve with the rule
+                              above, shared by rows and columns
+output stream                 FIFO, status and reset-marker beats,
+(``cf_output_stream``)        back-pressure
+transmit pass-through         257 bits, exactly two flop stages, no reset
+(``cf_tx_pass``)
+clock gate (``cf_clock_gate``)  wrapper of ICGx1_ASAP7_75t_R, test enable on
+                              ``scan_en``
+============================  ==============================================
+
+Lanes
+~~~~~
+
+Lane k computes steps 1 to 5 above for column k in half 0 and column 64 + k
+in half 1. It keeps the values that the row vote needs (A1, x and the two y
+values for a vote of +1 and -1) in a delay line for as many half-rows as the
+row solve takes. The lane also holds the column syndromes of its two columns
+(15 bits each) and their decision entries (17 bits each: decoded, and for
+each of two errors a valid bit and a 7-bit row index). The row index of the
+half-row in flight is broadcast to every lane, which compares it with its
+entries to form flip_c.
+
+Column syndromes leave the lanes on shift chains between neighbouring lanes,
+32 entries for each of the four solvers, and decision entries return on a
+second chain. Results leave a solver in the order in which syndromes entered
+it, so the decision chain is fed from the far end: after 32 shifts every entry
+lies in its own column's lane. Clock gates stop the delay line, the syndrome
+bank and the decision store while they hold.
+
+Solvers
+~~~~~~~
+
+A solver is a pipeline of lookup tables and GF(2^7) arithmetic (logarithms of
+S1 and S3, the exponent of S3 / S1^3, the root table of ``Y^2 + Y = c``, and
+the index arithmetic). Solver 0 solves the rows during a pass, one row every
+two cycles. All four solve the columns in the gap.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+These signals join the units in ``cacao_fec``. ``rst_int_n`` is the reset at
+the end of the reset pipeline.
+
+=====================  =========  ====================================================
+signal                 from       meaning
+=====================  =========  ====================================================
+``frame_full[1:0]``    ingress    LLR buffer b holds an accepted frame not yet released
+``frame_desc0/1``      ingress    that frame's descriptor: iterations [2:0], weights
+                                  [18:3] (w1 in the low bits), default configuration
+                                  [19], dropped count [27:20], frame number [43:28]
+``frame_release[1:0]`` engine     one-cycle pulse after the output pass's last read
+                                  of buffer b, which ingress may then refill
+LLR buffer write port  ingress    ``wr_en``, ``wr_addr[7:0]``, ``wr_data[191:0]``
+LLR buffer read port   engine     ``rd_en``, ``rd_addr[7:0]``, data one cycle later
+accumulator ports      engine     both ports of both copies
+``out_valid``          engine     a beat for the output FIFO: ``out_data[63:0]``,
+                                  ``out_status`` marks the status beat
+``out_credit``         output     one-cycle pulse for each FIFO entry freed
+=====================  =========  ====================================================
+
+Frames are accepted into LLR buffers 0, 1, 0, 1 and so on from reset, and the
+engine takes them in the same order. The engine latches the descriptor when it
+starts a frame, so a refill of the buffer cannot change the frame's status
+beat. It issues a read in the output pass only while it holds a credit for
+the output FIFO, so back-pressure never stalls the SRAM pipeline. A frame
+buffer's write and read ports are never active in the same cycle, which an
+assertion in the wrapper checks.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only clock. Mode ``func`` runs it at 0.888888 ns with
+``scan_en`` held at 0. Mode ``shift`` runs it at 10 ns and times ``scan_en``
+as an input with its 4 ns budget, because its transition at the end of a
+shift must reach every scan flop, clock gate and SRAM enable within the cycle.
+Capture uses the functional clock, so ``func`` covers it.
+
+``rst_n`` is synchronous and active low. It is registered at the port and
+reaches the control registers through two more register stages, so the reset
+takes effect a fixed three cycles after the edge that samples the pin low, and
+ends three cycles after the edge that samples it high. Datapath registers have
+no reset. The transmit pass-through has no reset at all.
+
+Scan uses 16 chains of about 700 flops, stitched by location after the first
+global placement, with ``scan_in[15:0]`` on the west edge and ``scan_out[15:0]``
+on the east. The RTL carries the scan ports, with ``scan_out`` tied low until
+the chains are stitched. Clock gates take ``scan_en`` as their test enable.
+
+Sizing
+------
+
+The number of lanes is set once after trial synthesis to come nearest 51,000
+placed cells. The figures of that synthesis and the reason for the setting are
+recorded under *Trial synthesis* in the run records.
+
+Verification plan
+-----------------
+
+The reference model (``model/``) is bit-exact to this specification. It
+encodes product-code frames, passes them through a seeded channel that
+quantizes to 3-bit LLRs, and decodes them as above. The testbench compares
+every output beat with the model's and checks the port rules of *Cacao-FEC
+interface*. The cases of the design review and its tests are listed in
+*Cacao-FEC design review*.
