@@ -1,1 +1,13 @@
 from .bch import decode_word, encode_payload, encode_word, solve, syndromes
+from .channel import (
+    MINUS_ZERO,
+    QUANT_STEP,
+    channel_llrs,
+    clean_llrs,
+    flip_bits,
+    hard_bits,
+    llr_code,
+    llr_pair,
+    llr_value,
+    set_magnitudes,
+)
