@@ -11,3 +11,4 @@ from .channel import (
     llr_value,
     set_magnitudes,
 )
+from .decoder import decode_frame, hard, saturate
