@@ -12,3 +12,12 @@ from .channel import (
     set_magnitudes,
 )
 from .decoder import decode_frame, hard, saturate
+from .stream import (
+    MARKER_BEAT,
+    config_word,
+    llr_beats,
+    llrs_from_beats,
+    read_config,
+    status_fields,
+    stream_model,
+)
