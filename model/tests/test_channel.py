@@ -1,7 +1,7 @@
 import unittest
 
-from model import channel_llrs, clean_llrs, flip_bits, hard_bits, llr_code, llr_value, set_magnitudes
-from model.channel import MINUS_ZERO, quantize
+from model import channel_llrs, clean_llrs, flip_bits, hard_bits, set_magnitudes
+from model.channel import MINUS_ZERO, llr_code, llr_value, quantize
 
 ZERO_FRAME = [[0] * 128 for _ in range(128)]
 

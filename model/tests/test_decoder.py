@@ -1,8 +1,9 @@
 import random
 import unittest
 
-from model import channel_llrs, clean_llrs, decode_frame, encode_payload, flip_bits, llr_code, llr_pair
+from model import channel_llrs, clean_llrs, decode_frame, encode_payload, flip_bits
 from model.bch import solve
+from model.channel import llr_code, llr_pair
 from model.decoder import hard, saturate
 from model.tests.test_code import horner_syndromes
 
