@@ -1,9 +1,8 @@
-from .field import ANTILOG, HALF_ROOT, LOG, ORDER, divide, multiply, power, trace
+from .field import ANTILOG, HALF_ROOT, LOG, divide, multiply, power, trace
 
 LENGTH = 128
 PARITY_INDEX = 127
 INFO_LENGTH = 113
-PAYLOAD = INFO_LENGTH * INFO_LENGTH
 
 
 def locator(index):
@@ -87,10 +86,6 @@ def to_word(bits):
         if bit:
             word |= 1 << index
     return word
-
-
-def to_bits(word, length=LENGTH):
-    return [(word >> index) & 1 for index in range(length)]
 
 
 # generator polynomial m1(x) m3(x), bit k holds the coefficient of x^k

@@ -1,12 +1,12 @@
 import math
 import random
 
-# An LLR is a pair (sign, magnitude): sign 1 is negative and favours bit 1,
+# an LLR is a pair (sign, magnitude): sign 1 is negative and favours bit 1,
 # magnitude 0 to 3. The pair keeps -0 apart from +0. Plain signed ints are
 # also accepted wherever LLRs go in, and 0 is then +0.
 MINUS_ZERO = (1, 0)
 
-# The received sample is cut into magnitude bins of half the BPSK amplitude,
+# the received sample is cut into magnitude bins of half the BPSK amplitude,
 # so a noiseless bit lands at magnitude 2 and only a favourable noise of half
 # the amplitude or more gives 3. Negative samples within one step give -0.
 QUANT_STEP = 0.5
@@ -26,11 +26,6 @@ def llr_pair(llr):
 def llr_code(llr):
     sign, magnitude = llr_pair(llr)
     return (sign << 2) | magnitude
-
-
-def llr_value(llr):
-    sign, magnitude = llr_pair(llr)
-    return -magnitude if sign else magnitude
 
 
 def quantize(sample, step=QUANT_STEP):

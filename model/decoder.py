@@ -19,10 +19,6 @@ def hard(weight, code, accumulator):
     return sign
 
 
-def vote(bit):
-    return -1 if bit else 1
-
-
 # HARD[weight][code][accumulator + 3]
 HARD = [[[hard(weight, code, accumulator) for accumulator in range(-3, 4)] for code in range(8)] for weight in range(16)]
 
@@ -59,7 +55,7 @@ def decode_frame(llrs, iterations, weights):
             stored = accumulators[row]
 
             # column vote, A1 and x
-            first = [0] * LENGTH
+            a1_row = [0] * LENGTH
             x_word = 0
             for column in range(LENGTH):
                 code = llr_row[column]
@@ -72,7 +68,7 @@ def decode_frame(llrs, iterations, weights):
                             a1 -= 1
                     elif a1 < 6:
                         a1 += 1
-                first[column] = a1
+                a1_row[column] = a1
                 if hard_now[code][a1]:
                     x_word |= 1 << column
 
@@ -81,7 +77,7 @@ def decode_frame(llrs, iterations, weights):
             if decoded:
                 rows_ok += 1
             for column in range(LENGTH):
-                a2 = first[column]
+                a2 = a1_row[column]
                 if decoded:
                     corrected = ((x_word ^ flips) >> column) & 1
                     if corrected:

@@ -1,7 +1,7 @@
 import unittest
 
 from model import channel_llrs, clean_llrs, flip_bits, hard_bits, set_magnitudes
-from model.channel import MINUS_ZERO, llr_code, llr_value, quantize
+from model.channel import MINUS_ZERO, llr_code, quantize
 
 ZERO_FRAME = [[0] * 128 for _ in range(128)]
 
@@ -21,7 +21,6 @@ class QuantizerTest(unittest.TestCase):
         self.assertEqual(llr_code(0), 0b000)
         self.assertEqual(llr_code(-3), 0b111)
         self.assertEqual(llr_code((0, 2)), 0b010)
-        self.assertEqual(llr_value(MINUS_ZERO), 0)
         with self.assertRaises(ValueError):
             llr_code(4)
         with self.assertRaises(ValueError):

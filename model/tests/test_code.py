@@ -46,8 +46,7 @@ class SyndromeTest(unittest.TestCase):
             bits = [generator.getrandbits(1) for _ in range(128)]
             self.assertEqual(syndromes(to_word(bits)), horner_syndromes(bits))
 
-    # design review R2
-    def test_index_0_126_127_apart(self):
+    def test_r2_index_0_126_127_apart(self):
         self.assertEqual(syndromes(word_of(0)), (ANTILOG[126], ANTILOG[3 * 126 % 127], 1))
         self.assertEqual(syndromes(word_of(126)), (1, 1, 1))
         self.assertEqual(syndromes(word_of(127)), (0, 0, 1))

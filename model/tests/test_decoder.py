@@ -17,7 +17,7 @@ def flips_of(decoded, errors):
     return set(errors) if decoded else set()
 
 
-# the numbered lane steps, bit by bit, with no tables
+# a second decoder, bit by bit and without tables
 def reference_decode(llrs, iterations, weights):
     codes = [[llr_code(llr) for llr in row] for row in llrs]
     accumulator = [[0] * 128 for _ in range(128)]
@@ -118,7 +118,7 @@ class ReferenceTest(unittest.TestCase):
 
 
 class DesignReviewTest(unittest.TestCase):
-    # R2: the failing row leaves its errors to the columns
+    # the failing row leaves its errors to the columns
     def test_r2_rows_0_126_127_of_one_column(self):
         frame = random_frame(1)
         for target in (0, 126, 127):
@@ -128,7 +128,7 @@ class DesignReviewTest(unittest.TestCase):
                 self.assertEqual(frame_errors(out, frame), [])
                 self.assertEqual((rows_ok, cols_ok), (127, 128))
 
-    # A weight below 1.0 lets the row vote outweigh an LLR of magnitude 1 in
+    # a weight below 1.0 lets the row vote outweigh an LLR of magnitude 1 in
     # the first pass. At 1.0 the two tie and the error stays for one more pass.
     def test_r2_columns_0_126_127_of_one_row(self):
         frame = random_frame(2)
