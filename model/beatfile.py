@@ -1,4 +1,4 @@
-# Input lines hold {cfg, last} in one hex digit and then the 192 data bits in
+# input lines hold {cfg, last} in one hex digit and then the 192 data bits in
 # 48 digits. Output lines hold the status flag in one digit and then the 64
 # data bits in 16 digits. Both are written MSB first, one beat per line, as
 # $readmemh reads them.
