@@ -1,0 +1,170 @@
+package cf_pkg;
+
+  // frame and stream sizes
+  localparam int ROWS = 128;
+  localparam int READS = 2 * ROWS;
+  localparam int OUT_DEPTH = 12;
+
+  // lanes per replicated broadcast register, and column solvers
+  localparam int GROUP_LANES = 8;
+  localparam int SOLVERS = 4;
+
+  // a column syndrome is {P, S3, S1}
+  localparam int SYNDROME_BITS = 15;
+
+  // a decision entry is {decoded, valid1, index1, valid0, index0}
+  localparam int ENTRY_BITS = 17;
+  localparam int ENTRY_DECODED = 16;
+
+  // pipeline depths, counted in cycles from the read of a half-row
+  localparam int SOLVER_LATENCY = 4;
+  localparam int AGE_HEAD = 4;
+  localparam int AGE_VOTE = 11;
+  localparam int AGE_WRITE = 12;
+
+  // idle cycles between the last read of a row pass and the first read of the next
+  localparam int GAP_CYCLES = 45;
+
+  // GF(2^7) with x^7 + x^3 + 1
+  function automatic logic [6:0] gf_times_alpha(input logic [6:0] a);
+    return {a[5:0], 1'b0} ^ (a[6] ? 7'b000_1001 : 7'b000_0000);
+  endfunction
+
+  function automatic logic [6:0] gf_times_alpha3(input logic [6:0] a);
+    return gf_times_alpha(gf_times_alpha(gf_times_alpha(a)));
+  endfunction
+
+  function automatic logic [6:0] gf_power(input int exponent);
+    logic [6:0] value;
+    value = 7'b000_0001;
+    for (int step = 0; step < exponent % 127; step++) begin
+      value = gf_times_alpha(value);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [6:0] gf_multiply(input logic [6:0] a, input logic [6:0] b);
+    logic [6:0] product;
+    logic [6:0] shifted;
+    product = '0;
+    shifted = a;
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      if (b[bit_index]) begin
+        product = product ^ shifted;
+      end
+      shifted = gf_times_alpha(shifted);
+    end
+    return product;
+  endfunction
+
+  // exponent arithmetic modulo 127
+  function automatic logic [6:0] mod127_add(input logic [6:0] a, input logic [6:0] b);
+    logic [7:0] sum;
+    logic [7:0] wrapped;
+    sum = {1'b0, a} + {1'b0, b};
+    wrapped = sum + 8'd1;
+    return wrapped[7] ? wrapped[6:0] : sum[6:0];
+  endfunction
+
+  function automatic int mod127(input int value);
+    return ((value % 127) + 127) % 127;
+  endfunction
+
+  // locators of the component index i: alpha^(126 - i) in S1 and its cube in S3
+  function automatic logic [6:0] s1_locator(input int index);
+    return index < 127 ? gf_power(126 - index) : 7'd0;
+  endfunction
+
+  function automatic logic [6:0] s3_locator(input int index);
+    return index < 127 ? gf_power(mod127(3 * (126 - index))) : 7'd0;
+  endfunction
+
+  // solver tables, entry v at bits [7v +: 7]
+  function automatic logic [7*128-1:0] log_table();
+    logic [7*128-1:0] table_bits;
+    table_bits = '0;
+    for (int exponent = 0; exponent < 127; exponent++) begin
+      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(exponent);
+    end
+    return table_bits;
+  endfunction
+
+  // index of the single error with S1 = X, 126 - log X
+  function automatic logic [7*128-1:0] index_table();
+    logic [7*128-1:0] table_bits;
+    table_bits = '0;
+    for (int exponent = 0; exponent < 127; exponent++) begin
+      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(mod127(126 - exponent));
+    end
+    return table_bits;
+  endfunction
+
+  // -3 log S1, so that log(S3 / S1^3) is one modular add away
+  function automatic logic [7*128-1:0] minus3log_table();
+    logic [7*128-1:0] table_bits;
+    table_bits = '0;
+    for (int exponent = 0; exponent < 127; exponent++) begin
+      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(mod127(-3 * exponent));
+    end
+    return table_bits;
+  endfunction
+
+  // roots of Y^2 + Y = alpha^e + 1, as -log of each root, with bit 14 set when they exist
+  function automatic logic [15*128-1:0] root_table();
+    logic [15*128-1:0] table_bits;
+    logic [6:0] constant;
+    logic [6:0] root;
+    int first;
+    table_bits = '0;
+    for (int exponent = 1; exponent < 127; exponent++) begin
+      constant = gf_power(exponent) ^ 7'd1;
+      first = 0;
+      for (int candidate = 2; candidate < 128; candidate++) begin
+        root = 7'(candidate);
+        if (first == 0 && (gf_multiply(root, root) ^ root) == constant) begin
+          first = candidate;
+        end
+      end
+      if (first != 0) begin
+        for (int exponent_y = 0; exponent_y < 127; exponent_y++) begin
+          if (gf_power(exponent_y) == 7'(first)) begin
+            table_bits[15 * exponent +: 7] = 7'(mod127(-exponent_y));
+          end
+          if (gf_power(exponent_y) == (7'(first) ^ 7'd1)) begin
+            table_bits[15 * exponent + 7 +: 7] = 7'(mod127(-exponent_y));
+          end
+        end
+        table_bits[15 * exponent + 14] = 1'b1;
+      end
+    end
+    return table_bits;
+  endfunction
+
+  // hard decision of w * L + 4 a from the sign of L, the thresholds {w|L| >= 12, >= 8, >= 4}
+  // and the accumulator value a, -3 to +3 in two's complement
+  function automatic logic hard_decision(input logic sign, input logic [2:0] threshold,
+                                         input logic [2:0] accumulator);
+    logic result;
+    unique case (accumulator)
+      3'b101: result = sign | ~threshold[2];
+      3'b110: result = sign | ~threshold[1];
+      3'b111: result = sign | ~threshold[0];
+      3'b001: result = sign & threshold[0];
+      3'b010: result = sign & threshold[1];
+      3'b011: result = sign & threshold[2];
+      default: result = sign;
+    endcase
+    return result;
+  endfunction
+
+  // accumulator plus one, held to +3
+  function automatic logic [2:0] saturate_up(input logic [2:0] accumulator);
+    return accumulator == 3'b011 ? 3'b011 : accumulator + 3'd1;
+  endfunction
+
+  // accumulator minus one, held to -3
+  function automatic logic [2:0] saturate_down(input logic [2:0] accumulator);
+    return accumulator == 3'b101 ? 3'b101 : accumulator - 3'd1;
+  endfunction
+
+endpackage
