@@ -1,0 +1,220 @@
+module cf_lane
+  import cf_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                     clk,
+  input  logic                     scan_en,
+
+  // read registers of this lane
+  input  logic [1:0]               llr_magnitude,
+  input  logic                     llr_sign,
+  input  logic [2:0]               accumulator,
+
+  // broadcast for the first lane stage
+  input  logic [3:0]               weight,
+  input  logic [3:0]               previous_weight,
+  input  logic                     first_iteration,
+  input  logic [6:0]               read_row,
+  input  logic                     read_half,
+
+  // broadcast for the second lane stage
+  input  logic                     output_pass,
+
+  // broadcast for the delay line and the row vote
+  input  logic                     delay_enable,
+  input  logic [ENTRY_BITS-1:0]    row_entry,
+  input  logic                     vote_half,
+  input  logic                     vote_first_row,
+  input  logic                     vote_last_row,
+  input  logic [1:0]               syndrome_enable,
+  input  logic                     syndrome_shift,
+  input  logic                     entry_enable,
+
+  // column chains
+  input  logic [SYNDROME_BITS-1:0] syndrome_in,
+  output logic [SYNDROME_BITS-1:0] syndrome_out,
+  input  logic [ENTRY_BITS-1:0]    entry_in,
+  output logic [ENTRY_BITS-1:0]    entry_out,
+
+  output logic                     hard_bit,
+  output logic [2:0]               accumulator_new
+);
+
+  localparam int DEPTH = AGE_VOTE - AGE_HEAD + 1;
+
+  // weighted magnitude thresholds
+  function automatic logic [2:0] thresholds(input logic [3:0] weight_code,
+                                            input logic [1:0] magnitude);
+    logic [5:0] product;
+    product = 6'(weight_code) * 6'(magnitude);
+    return {product >= 6'd12, product >= 6'd8, product >= 6'd4};
+  endfunction
+
+  function automatic logic flips(input logic [15:0] entry, input logic [6:0] index);
+    return (entry[7] && entry[6:0] == index) || (entry[15] && entry[14:8] == index);
+  endfunction
+
+  logic [ENTRY_BITS-1:0] entry0;
+  logic [ENTRY_BITS-1:0] entry1;
+  logic [ENTRY_BITS-1:0] read_entry;
+
+  assign read_entry = read_half ? entry1 : entry0;
+
+  // stage 1: column decision, previous hard bit and thresholds
+  logic       l1_sign;
+  logic [2:0] l1_threshold;
+  logic [2:0] l1_accumulator;
+  logic       l1_previous;
+  logic       l1_flip;
+  logic       l1_decoded;
+
+  logic [2:0] accumulator_read;
+
+  assign accumulator_read = first_iteration ? 3'b000 : accumulator;
+
+  always_ff @(posedge clk) begin
+    l1_sign <= llr_sign;
+    l1_threshold <= thresholds(weight, llr_magnitude);
+    l1_accumulator <= accumulator_read;
+    l1_previous <= hard_decision(llr_sign, thresholds(previous_weight, llr_magnitude),
+                                 accumulator_read);
+    l1_flip <= flips(read_entry[15:0], read_row);
+    l1_decoded <= read_entry[ENTRY_DECODED] && !first_iteration;
+  end
+
+  // stage 2: column vote, hard input and the two outcomes of the row vote
+  logic [2:0] a1;
+  logic       column_bit;
+  logic       output_bit;
+
+  assign column_bit = l1_previous ^ l1_flip;
+  assign output_bit = l1_previous ^ (l1_decoded & l1_flip);
+
+  always_comb begin
+    a1 = l1_accumulator;
+    if (l1_decoded) begin
+      a1 = column_bit ? saturate_down(l1_accumulator) : saturate_up(l1_accumulator);
+    end
+  end
+
+  // delay line until the row vote, entry 0 written by stage 2
+  logic             delay_clk;
+  logic [DEPTH-1:0][2:0] delay_a1;
+  logic [DEPTH-1:0] delay_x;
+  logic [DEPTH-1:0] delay_up;
+  logic [DEPTH-1:0] delay_down;
+
+  cf_clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (delay_enable),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_a1[0] <= a1;
+    delay_x[0] <= output_pass ? output_bit : hard_decision(l1_sign, l1_threshold, a1);
+    delay_up[0] <= hard_decision(l1_sign, l1_threshold, saturate_up(a1));
+    delay_down[0] <= hard_decision(l1_sign, l1_threshold, saturate_down(a1));
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      delay_a1[stage] <= delay_a1[stage-1];
+      delay_x[stage] <= delay_x[stage-1];
+      delay_up[stage] <= delay_up[stage-1];
+      delay_down[stage] <= delay_down[stage-1];
+    end
+  end
+
+  assign hard_bit = delay_x[0];
+
+  // row vote
+  logic [6:0] column;
+  logic       row_flip;
+  logic       row_bit;
+  logic       vote_bit;
+
+  assign column = {vote_half, 6'(LANE)};
+  assign row_flip = flips(row_entry[15:0], column);
+  assign row_bit = delay_x[DEPTH-1] ^ row_flip;
+
+  always_comb begin
+    vote_bit = delay_x[DEPTH-1];
+    if (row_entry[ENTRY_DECODED]) begin
+      vote_bit = row_bit ? delay_down[DEPTH-1] : delay_up[DEPTH-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulator_new <= delay_a1[DEPTH-1];
+    if (row_entry[ENTRY_DECODED]) begin
+      accumulator_new <= row_bit ? saturate_down(delay_a1[DEPTH-1])
+                                 : saturate_up(delay_a1[DEPTH-1]);
+    end
+  end
+
+  // column syndromes, loaded by row 0 and updated by Horner's rule
+  logic [SYNDROME_BITS-1:0] syndrome0;
+  logic [SYNDROME_BITS-1:0] syndrome1;
+  logic [SYNDROME_BITS-1:0] syndrome_update;
+  logic [SYNDROME_BITS-1:0] syndrome_vote;
+
+  assign syndrome_vote = vote_half ? syndrome1 : syndrome0;
+
+  always_comb begin
+    if (vote_first_row) begin
+      syndrome_update = {vote_bit, 6'd0, vote_bit, 6'd0, vote_bit};
+    end else if (vote_last_row) begin
+      syndrome_update = syndrome_vote ^ {vote_bit, 14'd0};
+    end else begin
+      syndrome_update = {syndrome_vote[14] ^ vote_bit,
+                         gf_times_alpha3(syndrome_vote[13:7]) ^ {6'd0, vote_bit},
+                         gf_times_alpha(syndrome_vote[6:0]) ^ {6'd0, vote_bit}};
+    end
+  end
+
+  logic syndrome0_clk;
+  logic syndrome1_clk;
+
+  cf_clock_gate u_syndrome0_gate (
+    .clk       (clk),
+    .enable    (syndrome_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (syndrome0_clk)
+  );
+
+  cf_clock_gate u_syndrome1_gate (
+    .clk       (clk),
+    .enable    (syndrome_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (syndrome1_clk)
+  );
+
+  // the chain runs from column 64 + k to column k and on to the lane below
+  always_ff @(posedge syndrome0_clk) begin
+    syndrome0 <= syndrome_shift ? syndrome1 : syndrome_update;
+  end
+
+  always_ff @(posedge syndrome1_clk) begin
+    syndrome1 <= syndrome_shift ? syndrome_in : syndrome_update;
+  end
+
+  assign syndrome_out = syndrome0;
+
+  // decision entries arrive from the far end of the chain
+  logic entry_clk;
+
+  cf_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (entry_enable),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry0 <= entry1;
+    entry1 <= entry_in;
+  end
+
+  assign entry_out = entry0;
+
+endmodule
