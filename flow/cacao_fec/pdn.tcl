@@ -1,0 +1,26 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails follow the rows on M1 and M2, and stacks join them to the M9 straps. M8 straps run only over the macro
+# columns, where there are no rails, because a stack from a rail to M9 can't pass an M8 strap of the other net.
+# The cut pitch keeps the deck's via spacing on V6 and V8.
+set m9_width 0.8
+set m9_pitch 20.0
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# frame buffers: M8 straps across each macro, and stacks from its M4 pins to the M9 straps
+set m8_width 1.6
+set m8_pitch 10.0
+define_pdn_grid -name frame_buffers -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo 1.0 -starts_with POWER
+add_pdn_stripe -grid frame_buffers -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 2.0
+add_pdn_connect -grid frame_buffers -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid frame_buffers -layers {M8 M9} -cut_pitch 0.114
+
+pdngen

@@ -1,0 +1,63 @@
+proc read_platform {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# A query that matches nothing stops the stage while the constraints are read.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query ::flow::$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow::QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow::$query ::$query
+    }
+    if {$failed} {
+        error "$sdc: $message"
+    }
+    source $::env(RC_FILE)
+    set_dont_use $::env(DONT_USE)
+}
+
+proc open_stage {name} {
+    read_platform
+    read_db $::env(FLOW_DIR)/$name.odb
+    read_constraints $::env(SDC_FUNC)
+}
+
+proc save_stage {name} {
+    write_db $::env(FLOW_DIR)/$name.odb
+    write_def $::env(FLOW_DIR)/$name.def
+    file mkdir $::env(FLOW_DIR)/reports
+    set reports $::env(FLOW_DIR)/reports/$name
+    report_design_area > $reports.area.rpt
+}
+
+proc report_stage_timing {name} {
+    set reports $::env(FLOW_DIR)/reports/$name
+    report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $reports.hold.rpt
+    report_tns -digits 1 > $reports.summary.rpt
+    report_wns -digits 1 >> $reports.summary.rpt
+    report_worst_slack -max -digits 1 >> $reports.summary.rpt
+    report_worst_slack -min -digits 1 >> $reports.summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+}
