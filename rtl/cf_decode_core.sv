@@ -243,8 +243,8 @@ module cf_decode_core
   logic [AGE_HEAD:1]   out_token;
   logic [AGE_HEAD:1]   status_token;
   logic [AGE_VOTE-1:1] token_half;
-  logic [AGE_VOTE-1:1] token_first_row;
-  logic [AGE_VOTE-1:1] token_last_row;
+  logic [AGE_VOTE-2:1] token_first_row;
+  logic [AGE_VOTE-2:1] token_last_row;
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
@@ -260,8 +260,8 @@ module cf_decode_core
 
   always_ff @(posedge clk) begin
     token_half <= {token_half[AGE_VOTE-2:1], issue_half};
-    token_first_row <= {token_first_row[AGE_VOTE-2:1], issue_row_index == 7'd0};
-    token_last_row <= {token_last_row[AGE_VOTE-2:1], issue_row_index == 7'(ROWS - 1)};
+    token_first_row <= {token_first_row[AGE_VOTE-3:1], issue_row_index == 7'd0};
+    token_last_row <= {token_last_row[AGE_VOTE-3:1], issue_row_index == 7'(ROWS - 1)};
   end
 
   // read registers, with the buffer selects copied once per 64-bit slice
@@ -300,9 +300,12 @@ module cf_decode_core
   end
 
   // column decode schedule, counted from the issue of the last read of a row pass
+  logic early_shift;
   logic column_shift;
   logic entry_shift;
 
+  assign early_shift = column_running && column_step >= 6'(AGE_VOTE - 1)
+                       && column_step < 6'(AGE_VOTE - 1 + 2 * CHAIN_LANES);
   assign column_shift = column_running && column_step >= 6'(AGE_VOTE)
                         && column_step < 6'(AGE_VOTE + 2 * CHAIN_LANES);
   assign entry_shift = column_running && column_step >= 6'(AGE_VOTE + SOLVER_LATENCY)
@@ -349,11 +352,11 @@ module cf_decode_core
   logic [GROUPS-1:0]                 group_output_pass;
   logic [GROUPS-1:0][ENTRY_BITS-1:0] group_row_entry;
   logic [GROUPS-1:0]                 group_vote_half;
-  logic [GROUPS-1:0]                 group_vote_first;
-  logic [GROUPS-1:0]                 group_vote_last;
+  logic [GROUPS-1:0]                 group_next_first;
+  logic [GROUPS-1:0]                 group_next_last;
+  logic [GROUPS-1:0]                 group_next_shift;
   logic [GROUPS-1:0]                 group_delay_enable;
   logic [GROUPS-1:0][1:0]            group_syndrome_enable;
-  logic [GROUPS-1:0]                 group_syndrome_shift;
   logic [GROUPS-1:0]                 group_entry_enable;
 
   logic [SOLVERS-1:0][ENTRY_BITS-1:0] solver_entry;
@@ -370,9 +373,9 @@ module cf_decode_core
       group_half[group] <= stage1_half;
       group_row_entry[group] <= solver_entry[0];
       group_vote_half[group] <= token_half[AGE_VOTE-1];
-      group_vote_first[group] <= token_first_row[AGE_VOTE-1];
-      group_vote_last[group] <= token_last_row[AGE_VOTE-1];
-      group_syndrome_shift[group] <= column_shift;
+      group_next_first[group] <= token_first_row[AGE_VOTE-2];
+      group_next_last[group] <= token_last_row[AGE_VOTE-2];
+      group_next_shift[group] <= early_shift;
     end
   end
 
@@ -436,11 +439,11 @@ module cf_decode_core
       .delay_enable    (group_delay_enable[GROUP]),
       .row_entry       (group_row_entry[GROUP]),
       .vote_half       (group_vote_half[GROUP]),
-      .vote_first_row  (group_vote_first[GROUP]),
-      .vote_last_row   (group_vote_last[GROUP]),
       .syndrome_enable (group_syndrome_enable[GROUP]),
-      .syndrome_shift  (group_syndrome_shift[GROUP]),
       .entry_enable    (group_entry_enable[GROUP]),
+      .next_first_row  (group_next_first[GROUP]),
+      .next_last_row   (group_next_last[GROUP]),
+      .next_shift      (group_next_shift[GROUP]),
       .syndrome_in     (syndrome_in),
       .syndrome_out    (chain_syndrome[k]),
       .entry_in        (entry_in),

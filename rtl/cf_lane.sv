@@ -25,11 +25,13 @@ module cf_lane
   input  logic                     delay_enable,
   input  logic [ENTRY_BITS-1:0]    row_entry,
   input  logic                     vote_half,
-  input  logic                     vote_first_row,
-  input  logic                     vote_last_row,
   input  logic [1:0]               syndrome_enable,
-  input  logic                     syndrome_shift,
   input  logic                     entry_enable,
+
+  // syndrome controls, one cycle ahead of their use
+  input  logic                     next_first_row,
+  input  logic                     next_last_row,
+  input  logic                     next_shift,
 
   // column chains
   input  logic [SYNDROME_BITS-1:0] syndrome_in,
@@ -57,9 +59,6 @@ module cf_lane
 
   logic [ENTRY_BITS-1:0] entry0;
   logic [ENTRY_BITS-1:0] entry1;
-  logic [ENTRY_BITS-1:0] read_entry;
-
-  assign read_entry = read_half ? entry1 : entry0;
 
   // stage 1: column decision, previous hard bit and thresholds
   logic       l1_sign;
@@ -79,8 +78,8 @@ module cf_lane
     l1_accumulator <= accumulator_read;
     l1_previous <= hard_decision(llr_sign, thresholds(previous_weight, llr_magnitude),
                                  accumulator_read);
-    l1_flip <= flips(read_entry[15:0], read_row);
-    l1_decoded <= read_entry[ENTRY_DECODED] && !first_iteration;
+    l1_flip <= read_half ? flips(entry1[15:0], read_row) : flips(entry0[15:0], read_row);
+    l1_decoded <= (read_half ? entry1[ENTRY_DECODED] : entry0[ENTRY_DECODED]) && !first_iteration;
   end
 
   // stage 2: column vote, hard input and the two outcomes of the row vote
@@ -153,27 +152,34 @@ module cf_lane
   end
 
   // column syndromes, loaded by row 0 and updated by Horner's rule
-  logic [SYNDROME_BITS-1:0] syndrome0;
-  logic [SYNDROME_BITS-1:0] syndrome1;
-  logic [SYNDROME_BITS-1:0] syndrome_update;
-  logic [SYNDROME_BITS-1:0] syndrome_vote;
-
-  assign syndrome_vote = vote_half ? syndrome1 : syndrome0;
-
-  always_comb begin
-    if (vote_first_row) begin
-      syndrome_update = {vote_bit, 6'd0, vote_bit, 6'd0, vote_bit};
-    end else if (vote_last_row) begin
-      syndrome_update = syndrome_vote ^ {vote_bit, 14'd0};
-    end else begin
-      syndrome_update = {syndrome_vote[14] ^ vote_bit,
-                         gf_times_alpha3(syndrome_vote[13:7]) ^ {6'd0, vote_bit},
-                         gf_times_alpha(syndrome_vote[6:0]) ^ {6'd0, vote_bit}};
+  function automatic logic [SYNDROME_BITS-1:0] horner(input logic [SYNDROME_BITS-1:0] syndrome,
+                                                      input logic bit_value, input logic first,
+                                                      input logic last);
+    logic [SYNDROME_BITS-1:0] next;
+    next = {syndrome[14], gf_times_alpha3(syndrome[13:7]), gf_times_alpha(syndrome[6:0])};
+    if (first) begin
+      next = '0;
+    end else if (last) begin
+      next = syndrome;
     end
+    return next ^ {bit_value, 6'd0, bit_value & !last, 6'd0, bit_value & !last};
+  endfunction
+
+  // local copies of the controls that reach every syndrome bit
+  logic first_row;
+  logic last_row;
+  logic shift;
+
+  always_ff @(posedge clk) begin
+    first_row <= next_first_row;
+    last_row <= next_last_row;
+    shift <= next_shift;
   end
 
-  logic syndrome0_clk;
-  logic syndrome1_clk;
+  logic [SYNDROME_BITS-1:0] syndrome0;
+  logic [SYNDROME_BITS-1:0] syndrome1;
+  logic                     syndrome0_clk;
+  logic                     syndrome1_clk;
 
   cf_clock_gate u_syndrome0_gate (
     .clk       (clk),
@@ -191,11 +197,11 @@ module cf_lane
 
   // the chain runs from column 64 + k to column k and on to the lane below
   always_ff @(posedge syndrome0_clk) begin
-    syndrome0 <= syndrome_shift ? syndrome1 : syndrome_update;
+    syndrome0 <= shift ? syndrome1 : horner(syndrome0, vote_bit, first_row, last_row);
   end
 
   always_ff @(posedge syndrome1_clk) begin
-    syndrome1 <= syndrome_shift ? syndrome_in : syndrome_update;
+    syndrome1 <= shift ? syndrome_in : horner(syndrome1, vote_bit, first_row, last_row);
   end
 
   assign syndrome_out = syndrome0;

@@ -21,10 +21,10 @@ module lane_tb;
   logic        delay_enable;
   logic [16:0] row_entry;
   logic        vote_half;
-  logic        vote_first_row;
-  logic        vote_last_row;
+  logic        next_first_row;
+  logic        next_last_row;
   logic [1:0]  syndrome_enable;
-  logic        syndrome_shift;
+  logic        next_shift;
   logic        entry_enable;
   logic [14:0] syndrome_in;
   logic [14:0] syndrome_out;
@@ -50,11 +50,11 @@ module lane_tb;
     .delay_enable    (delay_enable),
     .row_entry       (row_entry),
     .vote_half       (vote_half),
-    .vote_first_row  (vote_first_row),
-    .vote_last_row   (vote_last_row),
     .syndrome_enable (syndrome_enable),
-    .syndrome_shift  (syndrome_shift),
     .entry_enable    (entry_enable),
+    .next_first_row  (next_first_row),
+    .next_last_row   (next_last_row),
+    .next_shift      (next_shift),
     .syndrome_in     (syndrome_in),
     .syndrome_out    (syndrome_out),
     .entry_in        (entry_in),
@@ -227,12 +227,12 @@ module lane_tb;
         output_pass <= output_mode;
       end
       syndrome_enable <= 2'b00;
-      syndrome_shift <= 1'b0;
+      next_shift <= 1'b0;
+      next_first_row <= (vote_read + 1) / 2 == 0;
+      next_last_row <= (vote_read + 1) / 2 == 127;
       if (vote_read >= 0 && vote_read < Reads) begin
         row_entry <= read_row_entry[vote_read];
         vote_half <= 1'(vote_read % 2);
-        vote_first_row <= vote_read / 2 == 0;
-        vote_last_row <= vote_read / 2 == 127;
         if (!output_mode) begin
           syndrome_enable <= vote_read % 2 == 0 ? 2'b01 : 2'b10;
         end
@@ -255,7 +255,9 @@ module lane_tb;
     if (!output_mode) begin
       check("syndrome of column k", int'(syndrome_out),
             (syndrome_p[0] << 14) | (syndrome_s3[0] << 7) | syndrome_s1[0], pass_number, -1);
-      syndrome_shift <= 1'b1;
+      next_shift <= 1'b1;
+      @(posedge clk);
+      #0.1;
       syndrome_enable <= 2'b11;
       syndrome_in <= 15'h5a5a;
       @(posedge clk);
@@ -265,7 +267,7 @@ module lane_tb;
       @(posedge clk);
       #0.1;
       check("syndrome chain input", int'(syndrome_out), 16'h5a5a, pass_number, -1);
-      syndrome_shift <= 1'b0;
+      next_shift <= 1'b0;
       syndrome_enable <= 2'b00;
     end
   endtask
@@ -276,7 +278,9 @@ module lane_tb;
     entry_enable = 1'b0;
     delay_enable = 1'b0;
     syndrome_enable = 2'b00;
-    syndrome_shift = 1'b0;
+    next_shift = 1'b0;
+    next_first_row = 1'b0;
+    next_last_row = 1'b0;
     syndrome_in = '0;
     row_entry = '0;
     @(posedge clk);
