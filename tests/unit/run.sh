@@ -11,7 +11,7 @@ rtl=$root/rtl
 unit=$root/tests/unit
 status=0
 
-run() {
+build() {
     name=$1
     shift
     rm -rf "$out/$name"
@@ -21,15 +21,47 @@ run() {
             > "$out/$name/build.log" 2>&1; then
         echo "$name: build failed, see $out/$name/build.log"
         status=1
-        return
+        return 1
     fi
-    if ! "$out/$name/${name}_tb" > "$out/$name/run.log" 2>&1; then
-        status=1
-    fi
-    grep -E '^(solver|lane|mismatch)' "$out/$name/run.log" || true
 }
 
-run solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"
-run lane "$rtl/cf_pkg.sv" "$rtl/cf_lane.sv" "$rtl/cf_clock_gate.sv" "$unit/ICGx1_ASAP7_75t_R.sv"
+run() {
+    name=$1
+    log=$2
+    shift 2
+    if ! "$out/$name/${name}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
+        status=1
+    fi
+    grep -E '^(solver|lane|engine|mismatch|beat|extra)' "$out/$name/$log.log" || true
+}
+
+if build solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"; then
+    run solver run
+fi
+
+if build lane "$rtl/cf_pkg.sv" "$rtl/cf_lane.sv" "$rtl/cf_clock_gate.sv" "$unit/ICGx1_ASAP7_75t_R.sv"; then
+    run lane run
+fi
+
+# the whole block against the reference model
+vectors=$out/vectors
+mkdir -p "$vectors"
+python3 "$unit/engine_frames.py" "$vectors"
+files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=""
+for file in $files; do
+    sources="$sources $root/$file"
+done
+
+# shellcheck disable=SC2086
+if build engine $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
+        "$unit/ICGx1_ASAP7_75t_R.sv"; then
+    run engine stream +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex"
+    run engine stalls +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex" +stall=50
+    for cycle in 300 700 1000; do
+        run engine "reset_$cycle" +in="$vectors/reset_in.hex" +out="$vectors/reset_out.hex" \
+            +reset_at="$cycle" +resume=256
+    done
+fi
 
 exit $status
