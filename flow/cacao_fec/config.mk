@@ -27,3 +27,8 @@ RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
 # cells that neither synthesis nor repair may use
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+
+# routing layers and scan
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+SCAN_CHAINS := 16

@@ -23,4 +23,5 @@ add_pdn_stripe -grid frame_buffers -layer M8 -width $m8_width -spacing [expr {$m
 add_pdn_connect -grid frame_buffers -layers {M4 M9} -cut_pitch 0.114
 add_pdn_connect -grid frame_buffers -layers {M8 M9} -cut_pitch 0.114
 
-pdngen
+# The trim would drop the M8 straps of the macro grids, which the grid check finds connected, so it is skipped.
+pdngen -skip_trim

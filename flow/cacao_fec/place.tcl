@@ -5,11 +5,13 @@ source $::env(FLOW_LIB)/scan.tcl
 open_stage floorplan
 set block [ord::get_db_block]
 
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
 # global placement, timing driven, with room for the wires of the lane array
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains by location
-puts "scan flops stitched: [stitch_scan_chains 16 scan_in scan_out]"
+puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out]"
 
 # port buffers; scan_en is held by case analysis, so it gets its buffer by hand
 estimate_parasitics -placement

@@ -142,10 +142,13 @@ foreach entry $slots {
         set x [expr {$x + $spine_width}]
     }
     set members [expr {$kind eq "lane" ? [dict get $fields $field] : [dict get $read_fields $kind $field]}]
-    dict for {lane inst} $members {
-        set bottom [snap_up [expr {$column_y + $lane * $strip}] $row_height]
-        set worst [expr {max($worst, [place_scripted $inst $x [expr {$bottom + $row * $row_height}]])}]
+    set insts {}
+    set ys {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend insts [dict get $members $lane]
+        lappend ys [expr {[snap_up [expr {$column_y + $lane * $strip}] $row_height] + $row * $row_height}]
     }
+    set worst [expr {max($worst, [place_scripted_column $insts $x $ys])}]
     incr slot
 }
 puts [format "lane slices placed, largest shift from the slot %.2f um" $worst]
