@@ -8,6 +8,7 @@ SDC_SHIFT := constraints/cacao_fec_shift.sdc
 FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(DESIGN)
 
+export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
 export DESIGN THREADS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_FILE DONT_USE
 export SDC_FUNC SDC_SHIFT FLOW_LIB FLOW_BLOCK RTL_FILES
 export FLOW_DIR := $(BUILD)
@@ -15,7 +16,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC_FUNC)
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all flow synth floorplan place equiv ci clean-flow FORCE
+.PHONY: all flow synth floorplan place equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -31,7 +32,7 @@ define content_stamp
 endef
 
 SETTINGS := Makefile flow/$(DESIGN)/config.mk tools/tools.mk
-FLOW_SOURCES := $(SETTINGS) $(wildcard $(FLOW_LIB)/*.tcl)
+FLOW_SOURCES := $(SETTINGS) $(filter-out $(FLOW_LIB)/picture.tcl,$(wildcard $(FLOW_LIB)/*.tcl))
 
 $(BUILD)/stamps/synth: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SETTINGS))
@@ -56,6 +57,34 @@ $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
 	tools/equiv.sh $(BUILD)/equiv $(BUILD)/place.proof.v $(SYNTH_DIR)/stages > $(BUILD)/logs/equiv.log 2>&1 || (tail -20 $(BUILD)/logs/equiv.log; exit 1)
 	touch $@
 equiv: $(BUILD)/equiv/passed
+
+# floorplan and scan targets on the placed design, and the check's own bad input
+LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+check-floorplan: $(BUILD)/place.odb
+	python3 checks/floorplan_check.py $(BUILD)/place.def --lef $(LEFS)
+
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)/logs
+	@if python3 checks/floorplan_check.py tests/cases/floorplan/bad_outline.def --lef $(LEFS) > $(BUILD)/logs/floorplan_selftest.log; then \
+		echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan/bad_outline.expected
+	@echo "floorplan check rejects tests/cases/floorplan/bad_outline.def as expected"
+
+# constraints and taps of the placed design, before routing
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
+
+# sign-off of the sources alone
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench -j $(THREADS)
+
+ci: bench place equiv early check-floorplan check-floorplan-selftest
+
+# a picture of the placed design
+PICTURE ?= runs/$(DESIGN)_place.png
+picture: $(BUILD)/place.odb
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/place.png -resize 70% -colors 32 $(PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the specification's floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+
+UTILIZATION = (47.5, 50.0)
+ASPECT = 1.6
+CHAINS = 16
+SIGNAL_TOP = "M7"
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+CHANNEL = 14.0
+CLEARANCE = 5.0
+LANES = 64
+ORIENTS = {
+    "u_llr_buf0": "FN",
+    "u_llr_buf1": "N",
+    "u_acc_buf0": "FN",
+    "u_acc_buf1": "N",
+}
+SIDES = {
+    "west": ["clk", "rst_n", "llr_*", "scan_en", "scan_in*"],
+    "east": ["dec_*", "scan_out*"],
+    "north": ["tx_in_*"],
+    "south": ["tx_out_*"],
+}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = {"scale": scale, "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "rows": []}
+    die = [float(v) / scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        site, x, y, count, _, step, _ = match.groups()
+        design["rows"].append((float(x) / scale, float(y) / scale, float(x) / scale + int(count) * float(step) / scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name.replace("\\", "")] = (master, float(x) / scale, float(y) / scale, orient, status)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET.*?LAYER\s+(\S+).*?(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
+        if match:
+            name, layer, x, y = match.groups()
+            design["pins"][name.replace("\\", "")] = (layer, float(x) / scale, float(y) / scale)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for layer, x1, y1, x2, y2 in re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)\s+\d+\s+\+\s+SHAPE\s+\w+\s+\(\s*(\S+)\s+(\S+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", section.group(1)):
+            x2, y2 = (x1 if x2 == "*" else x2), (y1 if y2 == "*" else y2)
+            if abs(float(x2) - float(x1)) + abs(float(y2) - float(y1)) > 2 * scale:
+                design["special_layers"].add(layer)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match:
+            terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+            design["nets"][match.group(1).replace("\\", "")] = ([(i.replace("\\", ""), p) for i, p in terminals], layers)
+    return design
+
+
+def read_settings(floorplan_tcl, config_mk):
+    settings = {}
+    for line in open(floorplan_tcl):
+        match = re.match(r"set (utilization|aspect|channel|column_clearance) (\S+)", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    for line in open(config_mk):
+        match = re.match(r"(SIGNAL_LAYERS|CLOCK_LAYERS|SCAN_CHAINS)\s*:?=\s*(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def check(design, sizes, settings):
+    faults = []
+    x0, y0, x1, y1 = design["die"]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+
+    # outline
+    for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
+        if abs(width / height - ASPECT) > 0.01:
+            faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
+    if settings.get("aspect") != ASPECT or settings.get("utilization") != 0.48:
+        faults.append(f"the floorplan script sizes for aspect {settings.get('aspect')} and utilization {settings.get('utilization')}")
+    area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values()
+               if not master.startswith(("FILLER", "DECAP")))
+    utilization = 100 * area / (core_width * core_height)
+    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
+        faults.append(f"utilization {utilization:.1f}%, outside {UTILIZATION[0]} to {UTILIZATION[1]}%")
+
+    # macros: orientation, facing columns, keep-outs
+    macros = {name: c for name, c in design["components"].items() if c[0].startswith("fakeram")}
+    if len(macros) != 8:
+        faults.append(f"{len(macros)} macros, not 8")
+    spans = {}
+    for name, (master, x, y, orient, status) in macros.items():
+        wrapper = name.split(".")[0]
+        if ORIENTS.get(wrapper) != orient:
+            faults.append(f"{name} is {orient}, not {ORIENTS.get(wrapper)}")
+        low, high = spans.get(wrapper, (y, y + sizes[master][1]))
+        spans[wrapper] = (min(low, y), max(high, y + sizes[master][1]))
+    for wrapper, (low, high) in spans.items():
+        if low - core[1] < CLEARANCE - 1e-3 or core[3] - high < CLEARANCE - 1e-3:
+            faults.append(f"the column of {wrapper} stands within {CLEARANCE} um of the north or south core edge")
+    columns = {}
+    for name, (master, x, y, orient, status) in macros.items():
+        columns.setdefault(name.split(".")[0], set()).add(round(x, 3))
+    if all(w in columns for w in ORIENTS):
+        width = sizes["fakeram_256x128"][0]
+        if any(len(xs) != 1 for xs in columns.values()):
+            faults.append("a frame buffer's two macros do not stand in one column")
+        west = min(columns["u_llr_buf1"]) - min(columns["u_llr_buf0"]) - width
+        east = min(columns["u_acc_buf1"]) - min(columns["u_acc_buf0"]) - width
+        for side, gap in (("west", west), ("east", east)):
+            if abs(gap - CHANNEL) > 0.5:
+                faults.append(f"the {side} channel is {gap:.2f} um wide, not {CHANNEL}")
+        if abs(min(columns["u_llr_buf0"]) - core[0]) > 1e-3 or abs(min(columns["u_acc_buf1"]) + width - core[2]) > 1e-3:
+            faults.append("the outer macro columns are not flush with the core's west and east edges")
+
+    # pins: sides, bit order, the clock in the middle of the west edge
+    edges = {"west": x0, "east": x1, "south": y0, "north": y1}
+    for side, patterns in SIDES.items():
+        for pin, (layer, x, y) in design["pins"].items():
+            if any(re.fullmatch(p.replace("*", r".*").replace("[", r"\[").replace("]", r"\]"), pin) for p in patterns):
+                distance = abs((x if side in ("west", "east") else y) - edges[side])
+                if distance > 1.0:
+                    faults.append(f"pin {pin} is not on the {side} edge")
+    for prefix in ("tx_in", "tx_out"):
+        xs = [design["pins"].get(f"{prefix}_data[{bit}]", (None, None, None))[1] for bit in range(256)]
+        xs.append(design["pins"].get(f"{prefix}_valid", (None, None, None))[1])
+        if None in xs or xs != sorted(xs):
+            faults.append(f"{prefix} pins are not in bit order from west to east")
+    for bit in range(256):
+        north, south = design["pins"].get(f"tx_in_data[{bit}]"), design["pins"].get(f"tx_out_data[{bit}]")
+        if north and south and abs(north[1] - south[1]) > 0.05:
+            faults.append(f"tx_out_data[{bit}] is not under tx_in_data[{bit}]")
+            break
+    if "clk" in design["pins"] and abs(design["pins"]["clk"][2] - (y0 + y1) / 2) > 2.0:
+        faults.append("clk is not in the middle of the west edge")
+
+    # scripted sites: one column for each lane field, one flop in each strip, pass-through flops under their pins
+    fields = {}
+    for name, (master, x, y, orient, status) in design["components"].items():
+        match = re.match(r"u_core\.g_lane\[(\d+)\]\.u_lane\.(.+)", name)
+        if match and master.startswith("SDFH"):
+            fields.setdefault(match.group(2), []).append((int(match.group(1)), x, y, status))
+    for field, members in fields.items():
+        members.sort()
+        if len({round(x, 3) for _, x, _, _ in members}) != 1 or len(members) != LANES:
+            faults.append(f"lane field {field} is not one column of {LANES} flops")
+        elif [y for _, _, y, _ in members] != sorted(y for _, _, y, _ in members):
+            faults.append(f"lane field {field} does not rise from lane 0 to lane {LANES - 1}")
+        elif any(status != "FIRM" and status != "FIXED" for *_, status in members):
+            faults.append(f"lane field {field} is not fixed")
+    if not fields:
+        faults.append("no lane registers found")
+    for name, (master, x, y, orient, status) in design["components"].items():
+        match = re.match(r"u_tx\.stage([12])_(?:data\[(\d+)\]|valid)", name)
+        if match and master.startswith("SDFH"):
+            port = ("tx_in" if match.group(1) == "1" else "tx_out") + (f"_data[{match.group(2)}]" if match.group(2) else "_valid")
+            pin_x = design["pins"][port][1]
+            if abs(x + sizes[master][0] / 2 - pin_x) > 2.0:
+                faults.append(f"{name} stands over 2 um from its pin")
+
+    # scan chains, through any buffers and inverter pairs that repair put on them
+    loads = {}
+    output_net = {}
+    nets_of_pin = {}
+    for net, (terminals, layers) in design["nets"].items():
+        for inst, pin in terminals:
+            nets_of_pin[(inst, pin)] = net
+            if pin in ("QN", "Y"):
+                output_net[inst] = net
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    def next_flop(net, seen):
+        for inst, pin in loads.get(net, []):
+            if pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
+                return inst, pin
+        for inst, pin in loads.get(net, []):
+            master = design["components"].get(inst, ("",))[0]
+            if master.startswith(("BUF", "INV", "HB")) and inst not in seen:
+                seen.add(inst)
+                found = next_flop(output_net.get(inst), seen)
+                if found:
+                    return found
+        return None
+    chains = 0
+    for bit in range(CHAINS):
+        net = nets_of_pin.get(("PIN", f"scan_in[{bit}]"))
+        length = 0
+        step = next_flop(net, set()) if net else None
+        while step and step[1] == "SI" and length <= len(design["components"]):
+            length += 1
+            step = next_flop(output_net.get(step[0]), set())
+        if step == ("PIN", f"scan_out[{bit}]") and length:
+            chains += 1
+        else:
+            faults.append(f"scan_in[{bit}] reaches no scan_out[{bit}] through a chain")
+    if settings.get("SCAN_CHAINS") != str(CHAINS):
+        faults.append(f"the flow stitches {settings.get('SCAN_CHAINS')} chains, not {CHAINS}")
+    scan_flops = sum(1 for master, *_ in design["components"].values() if master.startswith("SDFH"))
+    plain_flops = sum(1 for master, *_ in design["components"].values() if master.startswith("DFF"))
+    if plain_flops:
+        faults.append(f"{plain_flops} flops have no scan input")
+
+    # routing layers
+    if settings.get("SIGNAL_LAYERS", "").split("-")[-1] != SIGNAL_TOP or settings.get("CLOCK_LAYERS", "").split("-")[-1] != SIGNAL_TOP:
+        faults.append(f"the flow routes signals on {settings.get('SIGNAL_LAYERS')} and clocks on {settings.get('CLOCK_LAYERS')}")
+    if not design["special_layers"] <= SUPPLY_LAYERS:
+        faults.append(f"supply wires on {sorted(design['special_layers'] - SUPPLY_LAYERS)}")
+    if not {"M8", "M9"} <= design["special_layers"]:
+        faults.append("the supply has no straps on M8 and M9")
+    too_high = [net for net, (terminals, layers) in design["nets"].items() if any(int(l[1:]) > int(SIGNAL_TOP[1:]) for l in layers)]
+    if too_high:
+        faults.append(f"{len(too_high)} signal nets are routed above {SIGNAL_TOP}, such as {too_high[0]}")
+
+    figures = {"utilization_pct": round(utilization, 2), "core_um": f"{core_width:.3f} x {core_height:.3f}",
+               "aspect": round(core_width / core_height, 4), "chains": chains, "scan_flops": scan_flops,
+               "lane_fields": len(fields)}
+    return faults, figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--floorplan", default="flow/cacao_fec/floorplan.tcl")
+    parser.add_argument("--config", default="flow/cacao_fec/config.mk")
+    args = parser.parse_args()
+    faults, figures = check(read_def(args.def_file), read_lef_sizes(args.lef), read_settings(args.floorplan, args.config))
+    for name, value in figures.items():
+        print(f"{name}: {value}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("floorplan check:", "FAIL" if faults else "PASS")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
