@@ -6,9 +6,10 @@ module cf_bch_solver
   output logic [ENTRY_BITS-1:0]    entry
 );
 
-  localparam logic [7*128-1:0] LOG = log_table();
-  localparam logic [7*128-1:0] INDEX = index_table();
-  localparam logic [7*128-1:0] MINUS3LOG = minus3log_table();
+  // log X, the single error index 126 - log X, and -3 log X
+  localparam logic [7*128-1:0] LOG = log_table(1, 0);
+  localparam logic [7*128-1:0] INDEX = log_table(-1, 126);
+  localparam logic [7*128-1:0] MINUS3LOG = log_table(-3, 0);
   localparam logic [15*128-1:0] ROOTS = root_table();
 
   logic [6:0] s1;

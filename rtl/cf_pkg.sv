@@ -34,15 +34,6 @@ package cf_pkg;
     return gf_times_alpha(gf_times_alpha(gf_times_alpha(a)));
   endfunction
 
-  function automatic logic [6:0] gf_power(input int exponent);
-    logic [6:0] value;
-    value = 7'b000_0001;
-    for (int step = 0; step < exponent % 127; step++) begin
-      value = gf_times_alpha(value);
-    end
-    return value;
-  endfunction
-
   function automatic logic [6:0] gf_multiply(input logic [6:0] a, input logic [6:0] b);
     logic [6:0] product;
     logic [6:0] shifted;
@@ -70,70 +61,51 @@ package cf_pkg;
     return ((value % 127) + 127) % 127;
   endfunction
 
-  // locators of the component index i: alpha^(126 - i) in S1 and its cube in S3
-  function automatic logic [6:0] s1_locator(input int index);
-    return index < 127 ? gf_power(126 - index) : 7'd0;
-  endfunction
-
-  function automatic logic [6:0] s3_locator(input int index);
-    return index < 127 ? gf_power(mod127(3 * (126 - index))) : 7'd0;
-  endfunction
-
-  // solver tables, entry v at bits [7v +: 7]
-  function automatic logic [7*128-1:0] log_table();
+  // tables of 7-bit entries, entry v at bits [7v +: 7]
+  function automatic logic [7*128-1:0] power_table();
     logic [7*128-1:0] table_bits;
+    logic [6:0] element;
     table_bits = '0;
+    element = 7'd1;
     for (int exponent = 0; exponent < 127; exponent++) begin
-      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(exponent);
+      table_bits[7 * exponent +: 7] = element;
+      element = gf_times_alpha(element);
     end
     return table_bits;
   endfunction
 
-  // index of the single error with S1 = X, 126 - log X
-  function automatic logic [7*128-1:0] index_table();
+  // each nonzero element X mapped to a function of log X
+  function automatic logic [7*128-1:0] log_table(input int scale, input int offset);
     logic [7*128-1:0] table_bits;
+    logic [6:0] element;
     table_bits = '0;
+    element = 7'd1;
     for (int exponent = 0; exponent < 127; exponent++) begin
-      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(mod127(126 - exponent));
+      table_bits[7 * int'(element) +: 7] = 7'(mod127(offset + scale * exponent));
+      element = gf_times_alpha(element);
     end
     return table_bits;
   endfunction
 
-  // -3 log S1, so that log(S3 / S1^3) is one modular add away
-  function automatic logic [7*128-1:0] minus3log_table();
-    logic [7*128-1:0] table_bits;
-    table_bits = '0;
-    for (int exponent = 0; exponent < 127; exponent++) begin
-      table_bits[7 * int'(gf_power(exponent)) +: 7] = 7'(mod127(-3 * exponent));
-    end
-    return table_bits;
-  endfunction
-
-  // roots of Y^2 + Y = alpha^e + 1, as -log of each root, with bit 14 set when they exist
+  // roots of Y^2 + Y = alpha^e + 1 for each e, as -log of each root, with bit 14 set
+  // when they exist
   function automatic logic [15*128-1:0] root_table();
     logic [15*128-1:0] table_bits;
+    logic [7*128-1:0] logs;
     logic [6:0] constant;
     logic [6:0] root;
-    int first;
+    logic [6:0] other_root;
+    int exponent;
     table_bits = '0;
-    for (int exponent = 1; exponent < 127; exponent++) begin
-      constant = gf_power(exponent) ^ 7'd1;
-      first = 0;
-      for (int candidate = 2; candidate < 128; candidate++) begin
-        root = 7'(candidate);
-        if (first == 0 && (gf_multiply(root, root) ^ root) == constant) begin
-          first = candidate;
-        end
-      end
-      if (first != 0) begin
-        for (int exponent_y = 0; exponent_y < 127; exponent_y++) begin
-          if (gf_power(exponent_y) == 7'(first)) begin
-            table_bits[15 * exponent +: 7] = 7'(mod127(-exponent_y));
-          end
-          if (gf_power(exponent_y) == (7'(first) ^ 7'd1)) begin
-            table_bits[15 * exponent + 7 +: 7] = 7'(mod127(-exponent_y));
-          end
-        end
+    logs = log_table(1, 0);
+    for (int candidate = 2; candidate < 128; candidate++) begin
+      root = 7'(candidate);
+      other_root = root ^ 7'd1;
+      constant = gf_multiply(root, root) ^ root ^ 7'd1;
+      exponent = int'(logs[7 * int'(constant) +: 7]);
+      if (constant != 7'd0 && !table_bits[15 * exponent + 14]) begin
+        table_bits[15 * exponent +: 7] = 7'(mod127(-int'(logs[7 * int'(root) +: 7])));
+        table_bits[15 * exponent + 7 +: 7] = 7'(mod127(-int'(logs[7 * int'(other_root) +: 7])));
         table_bits[15 * exponent + 14] = 1'b1;
       end
     end

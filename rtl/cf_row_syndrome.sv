@@ -9,9 +9,14 @@ module cf_row_syndrome
   output logic [SYNDROME_BITS-1:0] syndrome
 );
 
-  // column terms {1, alpha^3(126-c), alpha^(126-c)} of half-row 0 and half-row 1
+  localparam logic [7*128-1:0] POWERS = power_table();
+
+  // column terms {1, alpha^3(126-c), alpha^(126-c)}, the parity column in P alone
   function automatic logic [SYNDROME_BITS-1:0] column_term(input int column);
-    return {1'b1, s3_locator(column), s1_locator(column)};
+    if (column == ROWS - 1) begin
+      return {1'b1, 14'd0};
+    end
+    return {1'b1, POWERS[7 * mod127(3 * (126 - column)) +: 7], POWERS[7 * (126 - column) +: 7]};
   endfunction
 
   logic [SYNDROME_BITS-1:0] half0_sum;

@@ -93,6 +93,18 @@ module engine_tb;
     end
   end
 
+  // no control output of the engine is unknown once its reset has taken effect
+  int unknown_controls;
+
+  always @(negedge clk) begin
+    if (cycle > 12 && $isunknown({dut.u_core.frame_release, dut.u_core.llr_rd_en, dut.u_core.llr_rd_addr,
+                                  dut.u_core.acc_rd_en, dut.u_core.acc_rd_addr, dut.u_core.acc_wr_en,
+                                  dut.u_core.acc_wr_addr, dut.u_core.out_valid, dut.u_core.out_status})) begin
+      unknown_controls++;
+      if (unknown_controls == 1) $display("unknown engine control output at cycle %0d", cycle);
+    end
+  end
+
   // stimulus changes at the falling edge
   initial begin
     string input_file;
@@ -115,6 +127,7 @@ module engine_tb;
     input_index = 0;
     output_index = 0;
     failed = 0;
+    unknown_controls = 0;
     status_count = 0;
     last_status_cycle = 0;
     frame_cycles = 0;
@@ -138,6 +151,10 @@ module engine_tb;
     end
     repeat (50) @(negedge clk);
 
+    if (unknown_controls != 0) begin
+      failed++;
+      $display("%0d cycles with unknown engine control outputs", unknown_controls);
+    end
     if (output_index != expected_count) begin
       failed++;
       $display("%0d of %0d beats came out in %0d cycles", output_index, expected_count, cycle);
