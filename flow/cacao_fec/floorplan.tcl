@@ -113,6 +113,7 @@ puts [format "core %.3f x %.3f um, first estimate %.3f um high" [expr {$core_x1 
 check_macros
 
 source $::env(FLOW_BLOCK)/tracks.tcl
+source $::env(FLOW_BLOCK)/setup.tcl
 source $::env(FLOW_BLOCK)/pins.tcl
 source $::env(FLOW_BLOCK)/pdn.tcl
 source $::env(FLOW_BLOCK)/slices.tcl

@@ -5,8 +5,6 @@ source $::env(FLOW_LIB)/scan.tcl
 open_stage floorplan
 set block [ord::get_db_block]
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
 # global placement, timing driven, with room for the wires of the lane array
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 

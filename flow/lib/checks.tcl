@@ -1,8 +1,9 @@
 proc check_constrained {name} {
     set report $::env(FLOW_DIR)/reports/$name.constraints.rpt
+    report_worst_slack -max > /dev/null
     check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -generated_clocks -loops > $report
     set channel [open $report]
-    set text [string trim [read $channel]]
+    set text [string trim [join [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\[(INFO|WARNING) }] \n]]
     close $channel
     if {$text ne ""} {
         error "timing is incomplete, see $report:\n[join [lrange [split $text \n] 0 9] \n]"

@@ -33,14 +33,13 @@ proc read_constraints {sdc} {
     if {$failed} {
         error "$sdc: $message"
     }
-    source $::env(RC_FILE)
-    set_dont_use $::env(DONT_USE)
 }
 
 proc open_stage {name} {
     read_platform
     read_db $::env(FLOW_DIR)/$name.odb
     read_constraints $::env(SDC_FUNC)
+    source $::env(FLOW_BLOCK)/setup.tcl
 }
 
 proc save_stage {name} {
