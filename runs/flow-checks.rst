@@ -1,0 +1,21 @@
+flow-checks: the flow's stops on bad inputs
+===========================================
+
+Each of the flow's own stops was run once on a copy of a good stage with one
+fault put in by hand, outside the repository. Each ended the session with
+exit 1.
+
+=====================================  ====================================================================
+Fault                                  What the flow printed
+=====================================  ====================================================================
+output delay left off ``dec_data``     ``timing is incomplete, see .../negative.constraints.rpt:``
+                                       ``Warning: There are 64 output ports missing set_output_delay.``
+``rst_n`` misspelt in the SDC          ``get_ports reset_n matches nothing``
+a macro moved onto its column partner  ``illegal macros: u_llr_buf1.u_sign overlaps u_llr_buf1.u_mag``
+one flop's VDD pin disconnected        ``1 supply pins are unconnected, such as u_core.llr_rd_q\[0\]$_DFF_P_/VDD``
+=====================================  ====================================================================
+
+The first run also showed that the timer's check report picked up library
+notes printed during the timing update (STA-1122 on the fast corner's XOR
+cells). The check now updates timing before it writes the report and reads
+only the check's own lines.
