@@ -14,7 +14,7 @@ eight macros. Of these 246 are SLVT (0.6%) and 993 LVT.
     scan flops stitched: 11400
     [INFO GPL-0047] Routing estimate: top 1% at 0.861 of the target, top 5% 0.775 horizontal, 0.448 vertical
     [INFO GPL-1019] Final overflow: 0.0999
-    Design area 15612 um^2 49% utilization.
+    Design area 15619 um^2 49% utilization.
 
 Setup at SS with ideal clocks, 25 ps of uncertainty and the 5% derates meets
 with 16.0 ps to spare. The worst paths, by end:

@@ -12,7 +12,7 @@ Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 place-01 (f0065ad)     placed      +16.5     0         -1.1      not run     --     15,600 (45.5%)
 place-02 (f0065ad)     placed      -7.2      -15.3     -1.1      not run     --     15,600 (49%)
-place-03 (b9bacc8)     placed      +16.0     0         -1.9      not run     --     15,612 (48.8%)
+place-03 (b9bacc8)     placed      +16.0     0         -1.9      not run     --     15,619 (48.8%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
