@@ -8,9 +8,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout: one session for each stage script
 LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
 
-# equivalence: netlist against the RTL, run in the folder of the job
-REFERENCE = gatesyn ref
-EQUIVALENCE = eqcheck --config
+# equivalence: a layout netlist against the RTL, with WORK NETLIST STAGES as arguments
+EQUIVALENCE = tools/equiv.sh
 
 # simulation
 SIMULATE = poppy sim
