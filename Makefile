@@ -54,7 +54,7 @@ $(BUILD)/place.odb: $(BUILD)/stamps/place
 $(BUILD)/stamps/equiv: $(BUILD)/place.odb FORCE
 	$(call content_stamp,$(BUILD)/place.proof.v $(RTL_FILES) tools/equiv.sh)
 $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
-	tools/equiv.sh $(BUILD)/equiv $(BUILD)/place.proof.v $(SYNTH_DIR)/stages > $(BUILD)/logs/equiv.log 2>&1 || (tail -20 $(BUILD)/logs/equiv.log; exit 1)
+	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/place.proof.v $(SYNTH_DIR)/stages > $(BUILD)/logs/equiv.log 2>&1 || (tail -20 $(BUILD)/logs/equiv.log; exit 1)
 	touch $@
 equiv: $(BUILD)/equiv/passed
 
