@@ -29,7 +29,7 @@ module cf_decode_core
 
   localparam int GROUPS = LANES / GROUP_LANES;
   localparam int CHAIN_LANES = LANES / SOLVERS;
-  localparam int SLICES = 3;
+  localparam int SELECTS = 12;
 
   // weight of iteration number, 0 for none
   function automatic logic [3:0] pass_weight(input logic [15:0] weights, input logic [2:0] number);
@@ -200,8 +200,8 @@ module cf_decode_core
   logic       issue_half;
   logic [6:0] issue_row_index;
   logic       issue_first;
-  logic [3:0] issue_weight;
-  logic [3:0] issue_previous_weight;
+  logic [5:0] issue_limits;
+  logic [5:0] issue_previous_limits;
   logic       issue_buffer;
   logic       issue_copy;
 
@@ -231,9 +231,9 @@ module cf_decode_core
     issue_half <= slot[0];
     issue_row_index <= slot[7:1];
     issue_first <= row_fire && iteration == 3'd1;
-    issue_weight <= pass_weight(frame_weights, iteration);
-    issue_previous_weight <= row_fire ? pass_weight(frame_weights, iteration - 3'd1)
-                                      : pass_weight(frame_weights, frame_iterations);
+    issue_limits <= magnitude_limits(pass_weight(frame_weights, iteration));
+    issue_previous_limits <= row_fire ? magnitude_limits(pass_weight(frame_weights, iteration - 3'd1))
+                                      : magnitude_limits(pass_weight(frame_weights, frame_iterations));
     issue_buffer <= frame_buffer;
     issue_copy <= acc_last;
   end
@@ -264,23 +264,23 @@ module cf_decode_core
     token_last_row <= {token_last_row[AGE_VOTE-3:1], issue_row_index == 7'(ROWS - 1)};
   end
 
-  // read registers, with the buffer selects copied once per 64-bit slice
-  logic [SLICES-1:0] read_buffer;
-  logic [SLICES-1:0] read_copy;
-  logic [191:0]      llr_rd_q;
-  logic [191:0]      acc_rd_q;
+  // read registers, with a copy of the buffer select for every 16 bits
+  logic [SELECTS-1:0] read_buffer;
+  logic [SELECTS-1:0] read_copy;
+  logic [191:0]       llr_rd_q;
+  logic [191:0]       acc_rd_q;
 
   always_ff @(posedge clk) begin
-    read_buffer <= {SLICES{issue_buffer}};
-    read_copy <= {SLICES{issue_copy}};
+    read_buffer <= {SELECTS{issue_buffer}};
+    read_copy <= {SELECTS{issue_copy}};
   end
 
   always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      llr_rd_q[64*slice +: 64] <= read_buffer[slice] ? llr_rd_data1[64*slice +: 64]
-                                                     : llr_rd_data0[64*slice +: 64];
-      acc_rd_q[64*slice +: 64] <= read_copy[slice] ? acc_rd_data1[64*slice +: 64]
-                                                   : acc_rd_data0[64*slice +: 64];
+    for (int part = 0; part < SELECTS; part++) begin
+      llr_rd_q[16*part +: 16] <= read_buffer[part] ? llr_rd_data1[16*part +: 16]
+                                                   : llr_rd_data0[16*part +: 16];
+      acc_rd_q[16*part +: 16] <= read_copy[part] ? acc_rd_data1[16*part +: 16]
+                                                 : acc_rd_data0[16*part +: 16];
     end
   end
 
@@ -288,15 +288,15 @@ module cf_decode_core
   logic       stage1_half;
   logic [6:0] stage1_row_index;
   logic       stage1_first;
-  logic [3:0] stage1_weight;
-  logic [3:0] stage1_previous_weight;
+  logic [5:0] stage1_limits;
+  logic [5:0] stage1_previous_limits;
 
   always_ff @(posedge clk) begin
     stage1_half <= issue_half;
     stage1_row_index <= issue_row_index;
     stage1_first <= issue_first;
-    stage1_weight <= issue_weight;
-    stage1_previous_weight <= issue_previous_weight;
+    stage1_limits <= issue_limits;
+    stage1_previous_limits <= issue_previous_limits;
   end
 
   // column decode schedule, counted from the issue of the last read of a row pass
@@ -344,8 +344,8 @@ module cf_decode_core
   end
 
   // broadcast registers, one copy per group of lanes
-  logic [GROUPS-1:0][3:0]            group_weight;
-  logic [GROUPS-1:0][3:0]            group_previous_weight;
+  logic [GROUPS-1:0][5:0]            group_limits;
+  logic [GROUPS-1:0][5:0]            group_previous_limits;
   logic [GROUPS-1:0]                 group_first;
   logic [GROUPS-1:0][6:0]            group_row_index;
   logic [GROUPS-1:0]                 group_half;
@@ -366,8 +366,8 @@ module cf_decode_core
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      group_weight[group] <= stage1_weight;
-      group_previous_weight[group] <= stage1_previous_weight;
+      group_limits[group] <= stage1_limits;
+      group_previous_limits[group] <= stage1_previous_limits;
       group_first[group] <= stage1_first;
       group_row_index[group] <= stage1_row_index;
       group_half[group] <= stage1_half;
@@ -430,8 +430,8 @@ module cf_decode_core
       .llr_magnitude   (llr_rd_q[2*k +: 2]),
       .llr_sign        (llr_rd_q[128+k]),
       .accumulator     ({acc_rd_q[128+k], acc_rd_q[2*k +: 2]}),
-      .weight          (group_weight[GROUP]),
-      .previous_weight (group_previous_weight[GROUP]),
+      .weight_limits   (group_limits[GROUP]),
+      .previous_limits (group_previous_limits[GROUP]),
       .first_iteration (group_first[GROUP]),
       .read_row        (group_row_index[GROUP]),
       .read_half       (group_half[GROUP]),

@@ -12,8 +12,8 @@ module cf_lane
   input  logic [2:0]               accumulator,
 
   // broadcast for the first lane stage
-  input  logic [3:0]               weight,
-  input  logic [3:0]               previous_weight,
+  input  logic [5:0]               weight_limits,
+  input  logic [5:0]               previous_limits,
   input  logic                     first_iteration,
   input  logic [6:0]               read_row,
   input  logic                     read_half,
@@ -45,12 +45,8 @@ module cf_lane
 
   localparam int DEPTH = AGE_VOTE - AGE_HEAD + 1;
 
-  // weighted magnitude thresholds
-  function automatic logic [2:0] thresholds(input logic [3:0] weight_code,
-                                            input logic [1:0] magnitude);
-    logic [5:0] product;
-    product = 6'(weight_code) * 6'(magnitude);
-    return {product >= 6'd12, product >= 6'd8, product >= 6'd4};
+  function automatic logic [2:0] thresholds(input logic [5:0] limits, input logic [1:0] magnitude);
+    return {magnitude > limits[5:4], magnitude > limits[3:2], magnitude > limits[1:0]};
   endfunction
 
   function automatic logic flips(input logic [15:0] entry, input logic [6:0] index);
@@ -74,9 +70,9 @@ module cf_lane
 
   always_ff @(posedge clk) begin
     l1_sign <= llr_sign;
-    l1_threshold <= thresholds(weight, llr_magnitude);
+    l1_threshold <= thresholds(weight_limits, llr_magnitude);
     l1_accumulator <= accumulator_read;
-    l1_previous <= hard_decision(llr_sign, thresholds(previous_weight, llr_magnitude),
+    l1_previous <= hard_decision(llr_sign, thresholds(previous_limits, llr_magnitude),
                                  accumulator_read);
     l1_flip <= read_half ? flips(entry1[15:0], read_row) : flips(entry0[15:0], read_row);
     l1_decoded <= (read_half ? entry1[ENTRY_DECODED] : entry0[ENTRY_DECODED]) && !first_iteration;

@@ -112,6 +112,21 @@ package cf_pkg;
     return table_bits;
   endfunction
 
+  // for each of the thresholds 4, 8 and 12 of w |L|, the magnitude that |L| must exceed
+  // to reach it, 3 for never
+  function automatic logic [5:0] magnitude_limits(input logic [3:0] weight);
+    logic [5:0] limits;
+    for (int level = 0; level < 3; level++) begin
+      limits[2*level +: 2] = 2'd3;
+      for (int magnitude = 3; magnitude >= 1; magnitude--) begin
+        if (int'(weight) * magnitude >= 4 * (level + 1)) begin
+          limits[2*level +: 2] = 2'(magnitude - 1);
+        end
+      end
+    end
+    return limits;
+  endfunction
+
   // hard decision of w * L + 4 a from the sign of L, the thresholds {w|L| >= 12, >= 8, >= 4}
   // and the accumulator value a, -3 to +3 in two's complement
   function automatic logic hard_decision(input logic sign, input logic [2:0] threshold,

@@ -12,8 +12,8 @@ module lane_tb;
   logic [1:0]  llr_magnitude;
   logic        llr_sign;
   logic [2:0]  accumulator;
-  logic [3:0]  weight;
-  logic [3:0]  previous_weight;
+  logic [5:0]  weight_limits;
+  logic [5:0]  previous_limits;
   logic        first_iteration;
   logic [6:0]  read_row;
   logic        read_half;
@@ -41,8 +41,8 @@ module lane_tb;
     .llr_magnitude   (llr_magnitude),
     .llr_sign        (llr_sign),
     .accumulator     (accumulator),
-    .weight          (weight),
-    .previous_weight (previous_weight),
+    .weight_limits   (weight_limits),
+    .previous_limits (previous_limits),
     .first_iteration (first_iteration),
     .read_row        (read_row),
     .read_half       (read_half),
@@ -78,6 +78,18 @@ module lane_tb;
     if (sum > 0) return 0;
     if (sum < 0) return 1;
     return int'(sign);
+  endfunction
+
+  // for thresholds 4, 8 and 12, the largest magnitude below it (3 if none reaches it)
+  function automatic logic [5:0] limits(input int weight_code);
+    logic [5:0] result;
+    for (int level = 1; level <= 3; level++) begin
+      int below;
+      below = 0;
+      while (below < 3 && weight_code * (below + 1) < 4 * level) below++;
+      result[2*level-2 +: 2] = 2'(below);
+    end
+    return result;
   endfunction
 
   function automatic int saturate(input int value);
@@ -216,8 +228,8 @@ module lane_tb;
         llr_sign <= read_sign[read];
         llr_magnitude <= read_magnitude[read];
         accumulator <= read_accumulator[read];
-        weight <= 4'(weight_now);
-        previous_weight <= 4'(weight_before);
+        weight_limits <= limits(weight_now);
+        previous_limits <= limits(weight_before);
         first_iteration <= first;
         read_row <= 7'(read / 2);
         read_half <= 1'(read % 2);
