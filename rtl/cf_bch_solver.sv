@@ -6,7 +6,7 @@ module cf_bch_solver
   output logic [ENTRY_BITS-1:0]    entry
 );
 
-  // log X, the single error index 126 - log X, and -3 log X
+  // tables of log X, 126 - log X and -3 log X
   localparam logic [7*128-1:0] LOG = log_table(1, 0);
   localparam logic [7*128-1:0] INDEX = log_table(-1, 126);
   localparam logic [7*128-1:0] MINUS3LOG = log_table(-3, 0);
@@ -18,7 +18,7 @@ module cf_bch_solver
   assign s1 = syndrome[6:0];
   assign s3 = syndrome[13:7];
 
-  // stage 1: logarithms
+  // logarithms
   logic       s1_zero_1;
   logic       s3_zero_1;
   logic       parity_1;
@@ -35,7 +35,7 @@ module cf_bch_solver
     minus3log_s1_1 <= MINUS3LOG[7 * s1 +: 7];
   end
 
-  // stage 2: exponent of S3 / S1^3
+  // exponent of S3 / S1^3
   logic       s1_zero_2;
   logic       s3_zero_2;
   logic       parity_2;
@@ -50,7 +50,7 @@ module cf_bch_solver
     ratio_log_2 <= mod127_add(log_s3_1, minus3log_s1_1);
   end
 
-  // stage 3: roots of Y^2 + Y = S3 / S1^3 + 1
+  // roots of the quadratic
   logic       s1_zero_3;
   logic       s3_zero_3;
   logic       parity_3;
@@ -69,7 +69,7 @@ module cf_bch_solver
     {roots_3, root1_3, root0_3} <= ROOTS[15 * ratio_log_2 +: 15];
   end
 
-  // stage 4: error indices and the acceptance rule
+  // indices and acceptance
   logic [6:0] pair_index0;
   logic [6:0] pair_index1;
   logic [ENTRY_BITS-1:0] decision;

@@ -31,7 +31,7 @@ module cf_decode_core
   localparam int CHAIN_LANES = LANES / SOLVERS;
   localparam int SELECTS = 12;
 
-  // weight of iteration number, 0 for none
+  // weight of an iteration
   function automatic logic [3:0] pass_weight(input logic [15:0] weights, input logic [2:0] number);
     logic [3:0] weight;
     unique case (number)
@@ -84,7 +84,7 @@ module cf_decode_core
   assign row_fire = phase == ROW_PASS;
   assign out_fire = phase == OUTPUT_PASS && credits != 4'd0 && !status_pending;
   assign status_fire = status_pending && credits != 4'd0;
-  assign last_out = out_fire && slot == 8'd255;
+  assign last_out = out_fire && slot == 8'(READS - 1);
   assign start_frame = frame_full[next_buffer] && (phase == IDLE || last_out);
   assign next_desc = next_buffer ? frame_desc1 : frame_desc0;
 
@@ -148,7 +148,7 @@ module cf_decode_core
     end
   end
 
-  // descriptor fields that only reach the status word and the weights
+  // frame descriptor
   always_ff @(posedge clk) begin
     if (start_frame) begin
       frame_weights <= next_desc[18:3];
@@ -158,7 +158,7 @@ module cf_decode_core
     end
   end
 
-  // output credits and the status beat
+  // credits and status beat
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       credits <= 4'(OUT_DEPTH);
@@ -180,7 +180,8 @@ module cf_decode_core
     end
   end
 
-  // frame release, one cycle after the issue of the last read
+  // The release comes a cycle after the last read is issued, so that a refill never
+  // meets that read on the single-port macros.
   logic [1:0] release_stage;
 
   always_ff @(posedge clk) begin
@@ -193,7 +194,7 @@ module cf_decode_core
     end
   end
 
-  // issue registers, the read is in flight in the cycle after the decision
+  // read requests, registered at the macro inputs
   logic       issue_row;
   logic       issue_out;
   logic       issue_status;
@@ -238,7 +239,7 @@ module cf_decode_core
     issue_copy <= acc_last;
   end
 
-  // token pipeline, bit n is the read issued n cycles ago
+  // read tokens by age
   logic [AGE_VOTE:1]   row_token;
   logic [AGE_HEAD:1]   out_token;
   logic [AGE_HEAD:1]   status_token;
@@ -264,7 +265,7 @@ module cf_decode_core
     token_last_row <= {token_last_row[AGE_VOTE-3:1], issue_row_index == 7'(ROWS - 1)};
   end
 
-  // read registers, with a copy of the buffer select for every 16 bits
+  // read registers, one select copy per 16 bits
   logic [SELECTS-1:0] read_buffer;
   logic [SELECTS-1:0] read_copy;
   logic [191:0]       llr_rd_q;
@@ -284,7 +285,7 @@ module cf_decode_core
     end
   end
 
-  // fields of the first lane stage, one cycle after the issue
+  // first lane stage fields
   logic       stage1_half;
   logic [6:0] stage1_row_index;
   logic       stage1_first;
@@ -299,7 +300,7 @@ module cf_decode_core
     stage1_previous_limits <= issue_previous_limits;
   end
 
-  // column decode schedule, counted from the issue of the last read of a row pass
+  // column decode schedule
   logic early_shift;
   logic column_shift;
   logic entry_shift;
@@ -343,7 +344,7 @@ module cf_decode_core
     end
   end
 
-  // broadcast registers, one copy per group of lanes
+  // broadcast registers per lane group
   logic [GROUPS-1:0][5:0]            group_limits;
   logic [GROUPS-1:0][5:0]            group_previous_limits;
   logic [GROUPS-1:0]                 group_first;
@@ -468,7 +469,7 @@ module cf_decode_core
     .syndrome  (row_syndrome)
   );
 
-  // solvers, solver 0 also takes the rows during a pass
+  // solvers, solver 0 shared with the rows
   for (genvar s = 0; s < SOLVERS; s++) begin : g_solver
     logic [SYNDROME_BITS-1:0] syndrome;
 
@@ -485,7 +486,7 @@ module cf_decode_core
     );
   end
 
-  // accumulator writes, twelve cycles after the read
+  // accumulator writes
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       acc_wr_en <= '0;
@@ -497,7 +498,7 @@ module cf_decode_core
     end
   end
 
-  // status counts of the last iteration
+  // status counts
   logic [2:0] column_decoded;
 
   always_comb begin

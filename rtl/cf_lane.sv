@@ -6,29 +6,29 @@ module cf_lane
   input  logic                     clk,
   input  logic                     scan_en,
 
-  // read registers of this lane
+  // read register bits
   input  logic [1:0]               llr_magnitude,
   input  logic                     llr_sign,
   input  logic [2:0]               accumulator,
 
-  // broadcast for the first lane stage
+  // first stage broadcast
   input  logic [5:0]               weight_limits,
   input  logic [5:0]               previous_limits,
   input  logic                     first_iteration,
   input  logic [6:0]               read_row,
   input  logic                     read_half,
 
-  // broadcast for the second lane stage
+  // second stage broadcast
   input  logic                     output_pass,
 
-  // broadcast for the delay line and the row vote
+  // delay line and vote broadcast
   input  logic                     delay_enable,
   input  logic [ENTRY_BITS-1:0]    row_entry,
   input  logic                     vote_half,
   input  logic [1:0]               syndrome_enable,
   input  logic                     entry_enable,
 
-  // syndrome controls, one cycle ahead of their use
+  // syndrome controls, a cycle early
   input  logic                     next_first_row,
   input  logic                     next_last_row,
   input  logic                     next_shift,
@@ -56,7 +56,7 @@ module cf_lane
   logic [ENTRY_BITS-1:0] entry0;
   logic [ENTRY_BITS-1:0] entry1;
 
-  // stage 1: column decision, previous hard bit and thresholds
+  // first stage
   logic       l1_sign;
   logic [2:0] l1_threshold;
   logic [2:0] l1_accumulator;
@@ -78,7 +78,7 @@ module cf_lane
     l1_decoded <= (read_half ? entry1[ENTRY_DECODED] : entry0[ENTRY_DECODED]) && !first_iteration;
   end
 
-  // stage 2: column vote, hard input and the two outcomes of the row vote
+  // second stage
   logic [2:0] a1;
   logic       column_bit;
   logic       output_bit;
@@ -93,12 +93,12 @@ module cf_lane
     end
   end
 
-  // delay line until the row vote, entry 0 written by stage 2
-  logic             delay_clk;
+  // delay line to the row vote
+  logic                  delay_clk;
   logic [DEPTH-1:0][2:0] delay_a1;
-  logic [DEPTH-1:0] delay_x;
-  logic [DEPTH-1:0] delay_up;
-  logic [DEPTH-1:0] delay_down;
+  logic [DEPTH-1:0]      delay_x;
+  logic [DEPTH-1:0]      delay_up;
+  logic [DEPTH-1:0]      delay_down;
 
   cf_clock_gate u_delay_gate (
     .clk       (clk),
@@ -147,7 +147,7 @@ module cf_lane
     end
   end
 
-  // column syndromes, loaded by row 0 and updated by Horner's rule
+  // column syndromes
   function automatic logic [SYNDROME_BITS-1:0] horner(input logic [SYNDROME_BITS-1:0] syndrome,
                                                       input logic bit_value, input logic first,
                                                       input logic last);
@@ -161,7 +161,7 @@ module cf_lane
     return next ^ {bit_value, 6'd0, bit_value & !last, 6'd0, bit_value & !last};
   endfunction
 
-  // local copies of the controls that reach every syndrome bit
+  // These controls reach every syndrome bit, so each lane keeps its own copy.
   logic first_row;
   logic last_row;
   logic shift;
@@ -191,7 +191,7 @@ module cf_lane
     .gated_clk (syndrome1_clk)
   );
 
-  // the chain runs from column 64 + k to column k and on to the lane below
+  // syndrome chain toward the solver
   always_ff @(posedge syndrome0_clk) begin
     syndrome0 <= shift ? syndrome1 : horner(syndrome0, vote_bit, first_row, last_row);
   end
@@ -202,7 +202,8 @@ module cf_lane
 
   assign syndrome_out = syndrome0;
 
-  // decision entries arrive from the far end of the chain
+  // Entries enter at the far end of the chain, so that each one lands in its own
+  // column after 32 shifts.
   logic entry_clk;
 
   cf_clock_gate u_entry_gate (

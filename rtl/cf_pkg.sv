@@ -5,24 +5,24 @@ package cf_pkg;
   localparam int READS = 2 * ROWS;
   localparam int OUT_DEPTH = 12;
 
-  // lanes per replicated broadcast register, and column solvers
+  // lanes per broadcast copy, and solvers
   localparam int GROUP_LANES = 8;
   localparam int SOLVERS = 4;
 
-  // a column syndrome is {P, S3, S1}
+  // syndrome {P, S3, S1}
   localparam int SYNDROME_BITS = 15;
 
-  // a decision entry is {decoded, valid1, index1, valid0, index0}
+  // decision entry {decoded, valid1, index1, valid0, index0}
   localparam int ENTRY_BITS = 17;
   localparam int ENTRY_DECODED = 16;
 
-  // pipeline depths, counted in cycles from the read of a half-row
+  // pipeline ages after a read
   localparam int SOLVER_LATENCY = 4;
   localparam int AGE_HEAD = 4;
   localparam int AGE_VOTE = 11;
   localparam int AGE_WRITE = 12;
 
-  // idle cycles between the last read of a row pass and the first read of the next
+  // idle cycles between row passes
   localparam int GAP_CYCLES = 45;
 
   // GF(2^7) with x^7 + x^3 + 1
@@ -48,7 +48,7 @@ package cf_pkg;
     return product;
   endfunction
 
-  // exponent arithmetic modulo 127
+  // exponents modulo 127
   function automatic logic [6:0] mod127_add(input logic [6:0] a, input logic [6:0] b);
     logic [7:0] sum;
     logic [7:0] wrapped;
@@ -61,7 +61,7 @@ package cf_pkg;
     return ((value % 127) + 127) % 127;
   endfunction
 
-  // tables of 7-bit entries, entry v at bits [7v +: 7]
+  // 7-bit tables, entry v at [7v +: 7]
   function automatic logic [7*128-1:0] power_table();
     logic [7*128-1:0] table_bits;
     logic [6:0] element;
@@ -74,7 +74,7 @@ package cf_pkg;
     return table_bits;
   endfunction
 
-  // each nonzero element X mapped to a function of log X
+  // scaled and offset logarithms
   function automatic logic [7*128-1:0] log_table(input int scale, input int offset);
     logic [7*128-1:0] table_bits;
     logic [6:0] element;
@@ -87,8 +87,7 @@ package cf_pkg;
     return table_bits;
   endfunction
 
-  // roots of Y^2 + Y = alpha^e + 1 for each e, as -log of each root, with bit 14 set
-  // when they exist
+  // roots of Y^2 + Y = alpha^e + 1 as -log Y, bit 14 set where they exist
   function automatic logic [15*128-1:0] root_table();
     logic [15*128-1:0] table_bits;
     logic [7*128-1:0] logs;
@@ -112,8 +111,7 @@ package cf_pkg;
     return table_bits;
   endfunction
 
-  // for each of the thresholds 4, 8 and 12 of w |L|, the magnitude that |L| must exceed
-  // to reach it, 3 for never
+  // magnitude that |L| must exceed for w |L| to reach 4, 8 and 12 (3 for never)
   function automatic logic [5:0] magnitude_limits(input logic [3:0] weight);
     logic [5:0] limits;
     for (int level = 0; level < 3; level++) begin
@@ -127,8 +125,7 @@ package cf_pkg;
     return limits;
   endfunction
 
-  // hard decision of w * L + 4 a from the sign of L, the thresholds {w|L| >= 12, >= 8, >= 4}
-  // and the accumulator value a, -3 to +3 in two's complement
+  // hard decision of w L + 4 a from the sign of L and the reached thresholds
   function automatic logic hard_decision(input logic sign, input logic [2:0] threshold,
                                          input logic [2:0] accumulator);
     logic result;

@@ -11,7 +11,7 @@ module cf_row_syndrome
 
   localparam logic [7*128-1:0] POWERS = power_table();
 
-  // column terms {1, alpha^3(126-c), alpha^(126-c)}, the parity column in P alone
+  // column terms {P, S3, S1}
   function automatic logic [SYNDROME_BITS-1:0] column_term(input int column);
     if (column == ROWS - 1) begin
       return {1'b1, 14'd0};
@@ -31,7 +31,7 @@ module cf_row_syndrome
     end
   end
 
-  // half-row 0 arrives first and waits one cycle for half-row 1
+  // half-row 0 sum
   logic [SYNDROME_BITS-1:0] half0_q;
 
   always_ff @(posedge clk) begin
