@@ -18,48 +18,16 @@ module cf_ingress (
   input  logic [1:0]   frame_release
 );
 
-  logic       take;
   logic       data_take;
-  logic       config_take;
-  logic       first_beat;
   logic       frame_end;
+  logic       at_last_beat;
   logic       accepted;
-  logic       dropped;
-  logic       fill_select;
-  logic       fill_select_next;
-  logic [1:0] held;
-  logic [1:0] held_next;
   logic [8:0] beat_count;
 
-  assign take = llr_valid & llr_ready;
-  assign data_take = take & ~llr_cfg;
-  assign config_take = take & llr_cfg;
-  assign first_beat = beat_count == 9'd0;
+  assign data_take = llr_valid & llr_ready & ~llr_cfg;
   assign frame_end = data_take & llr_last;
-  assign accepted = frame_end & (beat_count == 9'd255);
-  assign dropped = frame_end & (beat_count != 9'd255);
-
-  // buffer selection and back-pressure
-  assign fill_select_next = fill_select ^ accepted;
-
-  always_comb begin
-    held_next = held & ~frame_release;
-    if (accepted) begin
-      held_next[fill_select] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_int_n) begin
-      fill_select <= 1'b0;
-      held <= 2'b00;
-      llr_ready <= 1'b0;
-    end else begin
-      fill_select <= fill_select_next;
-      held <= held_next;
-      llr_ready <= ~held_next[fill_select_next];
-    end
-  end
+  assign at_last_beat = beat_count == 9'd255;
+  assign accepted = frame_end & at_last_beat;
 
   // data beats of the frame, held at 256 past its end
   always_ff @(posedge clk) begin
@@ -72,63 +40,29 @@ module cf_ingress (
     end
   end
 
-  // configuration in force
-  logic [2:0]  config_iterations;
-  logic [15:0] config_weights;
-  logic        config_default;
-  logic [2:0]  requested_iterations;
+  // buffer selection and back-pressure
+  logic       fill_select;
+  logic [1:0] held;
+  logic [1:0] released;
+  logic [1:0] held_on_accept;
 
-  assign requested_iterations = llr_data[2:0];
+  assign released = held & ~frame_release;
+  assign held_on_accept = released | (fill_select ? 2'b10 : 2'b01);
 
+  // the port inputs pick one of two precomputed states, so that the path
+  // from the pins to these registers is a single select
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
-      config_iterations <= 3'd4;
-      config_weights <= {4{4'd4}};
-      config_default <= 1'b1;
-    end else if (config_take) begin
-      if (requested_iterations == 3'd0) begin
-        config_iterations <= 3'd1;
-      end else if (requested_iterations > 3'd4) begin
-        config_iterations <= 3'd4;
-      end else begin
-        config_iterations <= requested_iterations;
-      end
-      config_weights <= llr_data[19:4];
-      config_default <= 1'b0;
-    end
-  end
-
-  // drop count and frame number
-  logic [7:0]  dropped_count;
-  logic [15:0] frame_number;
-
-  always_ff @(posedge clk) begin
-    if (!rst_int_n) begin
-      dropped_count <= 8'd0;
-      frame_number <= 16'd0;
+      fill_select <= 1'b0;
+      held <= 2'b00;
+      llr_ready <= 1'b0;
     end else if (accepted) begin
-      dropped_count <= 8'd0;
-      frame_number <= frame_number + 16'd1;
-    end else if (dropped && dropped_count != 8'hff) begin
-      dropped_count <= dropped_count + 8'd1;
-    end
-  end
-
-  // the frame's own configuration and drop count, taken at its first beat
-  logic [27:0] frame_setup;
-
-  always_ff @(posedge clk) begin
-    if (data_take && first_beat) begin
-      frame_setup <= {dropped_count, config_default, config_weights, config_iterations};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accepted && !fill_select) begin
-      frame_desc0 <= {frame_number, frame_setup};
-    end
-    if (accepted && fill_select) begin
-      frame_desc1 <= {frame_number, frame_setup};
+      fill_select <= ~fill_select;
+      held <= held_on_accept;
+      llr_ready <= ~held_on_accept[~fill_select];
+    end else begin
+      held <= released;
+      llr_ready <= ~released[fill_select];
     end
   end
 
@@ -150,18 +84,97 @@ module cf_ingress (
     end
   end
 
-  // the handoff waits one edge after the last write is issued, so that the
-  // engine's first read can never meet that write
-  logic [1:0] written;
+  // bookkeeping runs one cycle behind the port
+  logic        config_seen;
+  logic        first_seen;
+  logic        drop_seen;
+  logic [1:0]  accept_seen;
+  logic [2:0]  config_count;
+  logic [15:0] config_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
-      written <= 2'b00;
+      config_seen <= 1'b0;
+      first_seen <= 1'b0;
+      drop_seen <= 1'b0;
+      accept_seen <= 2'b00;
+    end else begin
+      config_seen <= llr_valid & llr_ready & llr_cfg;
+      first_seen <= data_take & (beat_count == 9'd0);
+      drop_seen <= frame_end & ~at_last_beat;
+      accept_seen <= {accepted & fill_select, accepted & ~fill_select};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    config_count <= llr_data[2:0];
+    config_fields <= llr_data[19:4];
+  end
+
+  // configuration in force
+  logic [2:0]  config_iterations;
+  logic [15:0] config_weights;
+  logic        config_default;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      config_iterations <= 3'd4;
+      config_weights <= {4{4'd4}};
+      config_default <= 1'b1;
+    end else if (config_seen) begin
+      if (config_count == 3'd0) begin
+        config_iterations <= 3'd1;
+      end else if (config_count > 3'd4) begin
+        config_iterations <= 3'd4;
+      end else begin
+        config_iterations <= config_count;
+      end
+      config_weights <= config_fields;
+      config_default <= 1'b0;
+    end
+  end
+
+  // drop count and frame number
+  logic [7:0]  dropped_count;
+  logic [15:0] frame_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      dropped_count <= 8'd0;
+      frame_number <= 16'd0;
+    end else if (accept_seen != 2'b00) begin
+      dropped_count <= 8'd0;
+      frame_number <= frame_number + 16'd1;
+    end else if (drop_seen && dropped_count != 8'hff) begin
+      dropped_count <= dropped_count + 8'd1;
+    end
+  end
+
+  // the frame's own configuration and drop count, taken at its first beat
+  logic [27:0] frame_setup;
+
+  always_ff @(posedge clk) begin
+    if (first_seen) begin
+      frame_setup <= {dropped_count, config_default, config_weights, config_iterations};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_seen[0]) begin
+      frame_desc0 <= {frame_number, frame_setup};
+    end
+    if (accept_seen[1]) begin
+      frame_desc1 <= {frame_number, frame_setup};
+    end
+  end
+
+  // the handoff comes with the descriptor, one edge after the last word is
+  // written, so that the engine's first read can never meet that write
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
       frame_full <= 2'b00;
     end else begin
-      written[0] <= accepted & ~fill_select;
-      written[1] <= accepted & fill_select;
-      frame_full <= (frame_full | written) & ~frame_release;
+      frame_full <= (frame_full | accept_seen) & ~frame_release;
     end
   end
 
