@@ -47,6 +47,17 @@ module cf_output_stream #(
     end
   end
 
+  // index and fill updates are precomputed, so dec_ready only selects them
+  logic [INDEX_BITS-1:0] write_index_next;
+  logic [INDEX_BITS-1:0] read_index_next;
+  logic [INDEX_BITS:0]   fill_up;
+  logic [INDEX_BITS:0]   fill_down;
+
+  assign write_index_next = (write_index == INDEX_BITS'(OUT_DEPTH - 1)) ? '0 : write_index + 1'b1;
+  assign read_index_next = (read_index == INDEX_BITS'(OUT_DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign fill_up = fill + 1'b1;
+  assign fill_down = fill - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       write_index <= '0;
@@ -54,12 +65,16 @@ module cf_output_stream #(
       fill <= '0;
     end else begin
       if (out_valid) begin
-        write_index <= (write_index == INDEX_BITS'(OUT_DEPTH - 1)) ? '0 : write_index + 1'b1;
+        write_index <= write_index_next;
       end
       if (pop) begin
-        read_index <= (read_index == INDEX_BITS'(OUT_DEPTH - 1)) ? '0 : read_index + 1'b1;
+        read_index <= read_index_next;
       end
-      fill <= fill + (INDEX_BITS + 1)'(out_valid) - (INDEX_BITS + 1)'(pop);
+      if (out_valid && !pop) begin
+        fill <= fill_up;
+      end else if (pop && !out_valid) begin
+        fill <= fill_down;
+      end
     end
   end
 
