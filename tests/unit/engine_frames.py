@@ -1,6 +1,3 @@
-"""Writes the LLR-stream beats of the engine's end-to-end check and the decoded
-beats that the reference model gives for them."""
-
 import random
 import sys
 from pathlib import Path
@@ -75,9 +72,9 @@ def stream_case(generator):
 
 
 def reset_case(generator):
-    # the first frame is cut off by a reset in its second row pass, the bench holds the
+    # A reset cuts the first frame off in one of its row passes. The bench holds the
     # stream after its 256 beats until the reset ends, and the frames after it must not
-    # see any state of the first
+    # see any state of the first.
     first = frame_beats(channel_llrs(encode_payload(payload(generator)), 0.9, 11))
     after = config_beat(2, (3, 5, 4, 4))
     after += frame_beats(channel_llrs(encode_payload(payload(generator)), 0.8, 12))

@@ -47,7 +47,7 @@ module engine_tb;
   initial clk = 1'b0;
   always #0.5 clk = ~clk;
 
-  // beats from the model, {cfg, last, data} and {status, data}, ended by a line of ones
+  // model beats {cfg, last, data} and {status, data}, ended by a line of ones
   logic [195:0] input_beats [InputDepth];
   logic [67:0]  expected_beats [OutputDepth];
   int           input_count;

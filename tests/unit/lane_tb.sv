@@ -217,7 +217,7 @@ module lane_tb;
       end
     end
 
-    // drive the lane: stage 1 inputs at cycle c, vote inputs at cycle c + 9
+    // stage 1 inputs at cycle c, vote inputs at cycle c + 9
     for (int cycle = 0; cycle < Reads + VoteDelay + 2; cycle++) begin
       int read;
       int vote_read;

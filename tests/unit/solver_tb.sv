@@ -18,7 +18,7 @@ module solver_tb;
   initial clk = 1'b0;
   always #1 clk = ~clk;
 
-  // reference: every error pattern of up to two positions, index 127 in the parity only
+  // reference syndromes of every pattern of up to two errors
   logic [6:0] power [127];
   logic       expected_decoded [Inputs];
   int         expected_count [Inputs];
@@ -62,7 +62,7 @@ module solver_tb;
     end
   end
 
-  // compare the solver with the reference, one input per cycle
+  // one input per cycle
   int checked;
   int failed;
   int decodable;
