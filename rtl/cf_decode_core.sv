@@ -100,7 +100,7 @@ module cf_decode_core
       acc_last <= 1'b0;
       write_copy <= 1'b0;
     end else begin
-      unique case (phase)
+      case (phase)
         IDLE: begin
           slot <= '0;
         end
