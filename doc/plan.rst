@@ -201,9 +201,33 @@ with the last row, the 128 column solves on four solvers and the write of the
 decision store. The gap G is a fixed number of cycles set by the pipeline and
 is at most 64.
 
-A frame with N iterations takes ``N * (256 + G) + 256`` cycles plus the
-handoff between frames, at most 1,536 cycles with N = 4. At 1.125 GHz that is
-12,769 payload bits per 1.365 us, 9.35 Gb/s. Input needs 256 beats a frame, so
+The pipeline sets G = 45. Counted from the cycle j of a half-row's read:
+
+=====================================================  ==========
+step                                                   cycle
+=====================================================  ==========
+read issued                                            j
+macro output captured in the read register             j + 2
+lane stage 1 (y_prev, Vc, A1)                          j + 3
+hard input x at the head of the delay line             j + 4
+row syndrome of both halves registered                 j + 5
+row solve returned (four solver stages)                j + 9
+error positions broadcast to the lanes                 j + 10
+row vote, y into the column syndromes                  j + 11
+A2 written to the accumulator copy                     j + 12
+=====================================================  ==========
+
+After the last read of a pass (cycle 255 of the pass) the column syndromes
+are complete at 266. They shift into the four solvers in cycles 267 to 298,
+the results return in 271 to 302, and every decision entry is in its lane at
+303. The next pass's first read issues at 301 and reaches lane stage 1 at
+304, so G = 45 leaves 19 cycles of the 64-cycle budget unused.
+
+A frame with N iterations takes ``N * (256 + G) + 256`` cycles. The next
+frame's first read follows the output pass's last read directly, so a frame
+at N = 4 takes 4 x 301 + 256 = 1,460 cycles, against the limit of 1,536. At 1.125 GHz the
+limit is 12,769 payload bits per 1.365 us, 9.35 Gb/s, and 1,460 cycles give
+9.84 Gb/s. Input needs 256 beats a frame, so
 it never limits throughput. The next frame's first pass starts right after the
 output pass's last read.
 
