@@ -21,7 +21,7 @@
     "top": "cacao_fec_tb",
     "files": ["tb/sram/fakeram_256x128.sv", "tb/sram/fakeram_256x64.sv", "tb/cacao_fec_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/bench"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -29,12 +29,14 @@
       "+test=config",
       "+test=errors",
       "+test=directed",
-      "+test=stalls",
-      "+test=backpressure",
       "+test=framing",
+      "+test=backpressure +cases=config",
+      "+test=stalls +cases=workload +seed=1",
+      "+test=stalls +cases=errors +seed=2",
+      "+test=stalls +cases=framing +seed=3",
       "+test=reset_input",
       "+test=reset_pass",
-      "+test=reset_output"
+      "+test=reset_output +cases=reset_pass"
     ]
   },
   "spec": "doc/plan.rst",
