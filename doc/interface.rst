@@ -92,6 +92,8 @@ the middle of a frame therefore leaves that frame alone and applies to the
 next one. Of several configuration beats before a frame's first beat, the last
 one applies. A reset restores the reset configuration (N = 4, every weight
 1.0), and a frame decoded with it has the status flag ``default_cfg`` set.
+Any configuration beat clears the flag for later frames, even one that
+repeats the reset values.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -121,8 +123,9 @@ bits              field           meaning
                                   (or the reset), saturating at 255
 ``[23:16]``       ``rows_ok``     rows decoded in the row pass of iteration N
 ``[31:24]``       ``cols_ok``     columns decoded in the column decode of iteration N
-``[47:32]``       ``frame``       number of the frame since the reset, from 0,
-                                  modulo 65,536
+``[47:32]``       ``frame``       number of the accepted frame since the reset,
+                                  from 0, modulo 65,536. Dropped frames take no
+                                  number
 other bits        zero
 ================  ==============  ===============================================
 
@@ -152,9 +155,9 @@ Reset
 reset takes effect three edges later: after that edge ``llr_ready``,
 ``dec_valid``, ``dec_status`` and ``dec_last`` are low and every control
 register holds its reset value. They stay so until the edge three after the
-first one that samples ``rst_n`` high. Up to the edge at which the reset takes
+first one that samples ``rst_n`` high. Before the edge at which the reset takes
 effect the block works normally, and beats transferred then belong to the
-cut-off traffic.
+cut-off traffic. A beat transferred on that edge itself is discarded.
 
 A reset of the block alone does this:
 
