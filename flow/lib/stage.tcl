@@ -35,7 +35,9 @@ proc read_constraints {sdc} {
     }
 }
 
-proc open_stage {name} {
+# After the clock tree (-tree) the port delays count from the mean arrival at the registers.
+proc open_stage {name {tree ""}} {
+    set ::clock_tree_built [expr {$tree eq "-tree"}]
     read_platform
     read_db $::env(FLOW_DIR)/$name.odb
     read_constraints $::env(SDC_FUNC)
@@ -58,5 +60,15 @@ proc report_stage_timing {name} {
     report_wns -digits 1 >> $reports.summary.rpt
     report_worst_slack -max -digits 1 >> $reports.summary.rpt
     report_worst_slack -min -digits 1 >> $reports.summary.rpt
+    set channel [open $reports.summary.rpt a]
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            with_output_to_variable text {report_checks -path_delay $delay -corner $corner -digits 1}
+            set slack none
+            regexp {(-?[0-9.]+)\s+slack} $text -> slack
+            puts $channel "$corner $check $slack"
+        }
+    }
+    close $channel
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
 }

@@ -1,0 +1,108 @@
+proc is_clock_buffer {inst} {
+    regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]
+}
+
+# Levels of a built tree below a net: {net level} for every net, and the nets that drive registers.
+proc tree_levels {root_name} {
+    set block [ord::get_db_block]
+    set levels [dict create $root_name 0]
+    set leaves {}
+    set front [list [$block findNet $root_name]]
+    set level 0
+    while {[llength $front]} {
+        incr level
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_clock_buffer $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            dict set levels [[$output getNet] getName] $level
+                            lappend next [$output getNet]
+                        }
+                    }
+                } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+                    dict set leaves [$net getName] 1
+                }
+            }
+        }
+        set front $next
+    }
+    list $levels [dict keys $leaves]
+}
+
+proc input_of {inst} {
+    lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0
+}
+
+# Each pin gets a copy of the buffer that feeds the leaf buffer nearest to it, on that buffer's own input, so
+# that it is clocked one level above the registers. Joining the pin to the net above the leaves instead would
+# load that net and make its registers late.
+proc hang_on_tree {root_name pins} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [tree_levels $root_name] levels leaves
+    set parents {}
+    foreach name $leaves {
+        set driver [[$block findNet $name] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|CKINV|INV)} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf [$driver getInst]
+        set parent [[[input_of $leaf] getNet] getFirstOutput]
+        if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+            continue
+        }
+        lappend parents [list [$leaf getLocation] [$parent getInst]]
+    }
+    if {![llength $parents]} {
+        error "the tree below $root_name has no buffers above its leaves"
+    }
+    set hung {}
+    set index 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set best {}
+        foreach entry $parents {
+            lassign $entry location parent
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $parent]
+            }
+        }
+        set parent [lindex $best 1]
+        set copy [odb::dbInst_create $block [$parent getMaster] clkbuf_macro_$index]
+        [input_of $copy] connect [[input_of $parent] getNet]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$copy findITerm Y] connect $net
+        $pin connect $net
+        set macro [[$pin getInst] getBBox]
+        set outward [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 2 : -2}]
+        $copy setLocation [expr {$x + $outward * $dbu}] $y
+        $copy setPlacementStatus PLACED
+        lappend hung $pin [$parent getName]
+        incr index
+    }
+    return $hung
+}
+
+# latency and skew of the tree at each corner
+proc report_clock_tree {name} {
+    set report $::env(FLOW_DIR)/reports/$name.tree.rpt
+    set text ""
+    foreach corner {slow fast} {
+        append text "corner $corner\n"
+        with_output_to_variable latency {report_clock_latency -corner $corner -digits 1}
+        with_output_to_variable setup_skew {report_clock_skew -setup -corner $corner -digits 1}
+        with_output_to_variable hold_skew {report_clock_skew -hold -corner $corner -digits 1}
+        append text $latency $setup_skew $hold_skew
+    }
+    set channel [open $report w]
+    puts -nonewline $channel $text
+    close $channel
+}
