@@ -24,6 +24,7 @@ FAST_LIBS := $(call lib_set,FF) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # cells that neither synthesis nor repair may use
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*

@@ -1,0 +1,36 @@
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/checks.tcl
+
+open_stage clock -tree
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# gcell capacity kept back for pin access and the supply stacks
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+global_route -congestion_report_file $reports/groute.congestion.rpt -verbose
+
+# Timing on the routed estimate. The constraints are read again on these wires so that the port delays count
+# from the right register, and the scan enable is freed as in the clock stage.
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/groute.congestion.rpt
+
+# ASAP7 has no antenna rules, so this finds nothing unless the kit's LEF gains them
+repair_antennas
+check_antennas -report_file $reports/groute.antenna.rpt
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+check_constrained groute
+report_stage_timing groute
+write_guides $::env(FLOW_DIR)/groute.guide
+save_stage groute
