@@ -1,0 +1,82 @@
+source $::env(FLOW_LIB)/stage.tcl
+source $::env(FLOW_LIB)/checks.tcl
+
+open_stage route -tree
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# timing on the extracted wires of the routed layout, with the port delays read again on them
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+read_constraints $::env(SDC_FUNC)
+report_stage_timing eco_before
+
+# cells as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repairs of the last violations: slew and capacitance first, then setup, then hold with the scan enable free.
+# Only new and resized cells may move, so that the rest of the routing stands.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 2
+set_case_analysis 0 [get_ports scan_en]
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco cells: [llength $changed]"
+
+# Every net at a new, resized or moved cell loses its wires and is routed again.
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+puts "eco nets: [dict size $rerouted]"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -output_drc $reports/eco.drc.rpt -verbose 1
+check_antennas -report_file $reports/eco.antenna.rpt
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+save_stage final
+
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+read_constraints $::env(SDC_FUNC)
+check_constrained final
+report_stage_timing final
+
+# hand-off netlist, parasitics and constraints
+write_spef $::env(FLOW_DIR)/final.spef
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_DIR)/final.v
+write_sdc $::env(FLOW_DIR)/final.sdc
