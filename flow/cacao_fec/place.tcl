@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains by location
-puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out]"
+puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
 
 # port buffers; scan_en is held by case analysis, so it gets its buffer by hand
 estimate_parasitics -placement

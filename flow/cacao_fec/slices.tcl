@@ -205,3 +205,13 @@ foreach stage {stage1 stage2} port_prefix {tx_in tx_out} {
     }
 }
 puts [format "pass-through placed with %d buffers, largest shift from the slot %.2f um" $buffered $worst]
+
+# Sites of every scripted cell, in microns, for the check after routing.
+set sites [open $::env(FLOW_DIR)/slice_sites.txt w]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        puts $sites [format "%s %.4f %.4f" [plain_name $inst] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
+close $sites

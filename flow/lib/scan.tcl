@@ -30,8 +30,10 @@ proc swap_scan_flops {enable_port} {
     return $swapped
 }
 
-# Chains take the scan flops in bands from south to north, each band from west to east.
-proc stitch_scan_chains {count in_prefix out_prefix} {
+# Chains take the scan flops in bands from south to north, each band from west to east. The order of every
+# chain, from scan_in to scan_out, goes to the file named.
+proc stitch_scan_chains {count in_prefix out_prefix order_file} {
+    set order [open $order_file w]
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -59,6 +61,7 @@ proc stitch_scan_chains {count in_prefix out_prefix} {
         set previous [[$block findBTerm "$in_prefix\[$chain\]"] getNet]
         foreach entry $band {
             set inst [lindex $entry 0]
+            puts $order "$chain [string map {\\ {}} [$inst getName]]"
             [$inst findITerm SI] connect $previous
             set output [$inst findITerm QN]
             if {[$output getNet] eq "NULL"} {
@@ -87,5 +90,6 @@ proc stitch_scan_chains {count in_prefix out_prefix} {
         $port connect $previous
         $previous rename "$out_prefix\[$chain\]"
     }
+    close $order
     return $total
 }
