@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-UTILIZATION = (47.5, 50.0)
+UTILIZATION = (44.0, 48.5)
 ASPECT = 1.6
 CHAINS = 16
 SIGNAL_TOP = "M7"

@@ -19,6 +19,7 @@ set site_width 0.054
 set row_height 0.27
 set utilization 0.48
 set aspect 1.6
+set growth 1.12
 set margin_y [expr {5 * $row_height}]
 set margin_x [expr {$aspect * $margin_y}]
 set ram_width 16.72
@@ -98,8 +99,12 @@ proc build_outline {cell_area} {
         -halo_width_x $halo -halo_width_y $halo
 }
 
-set cell_area [area_of [$block getInsts]]
-build_outline $cell_area
+# The utilization holds for the routed block. Port buffers, the clock tree and hold repair add about 12% to the
+# area of the cells and taps (measured on the routed layout), so the outline is sized for that from the start.
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macro_area [area_of $macros]
+set cell_area [expr {[area_of [$block getInsts]] - $macro_area}]
+build_outline [expr {$growth * $cell_area + $macro_area}]
 
 # Taps are known only once placed; size the outline again with them.
 set taps [lmap inst [$block getInsts] {expr {[string match TAPCELL* [[$inst getMaster] getName]] ? $inst : [continue]}}]
@@ -108,7 +113,7 @@ set first_height [expr {$core_y1 - $core_y0}]
 foreach tap $taps {
     odb::dbInst_destroy $tap
 }
-build_outline [expr {$cell_area + $tap_area}]
+build_outline [expr {$growth * ($cell_area + $tap_area) + $macro_area}]
 puts [format "core %.3f x %.3f um, first estimate %.3f um high" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $first_height]
 check_macros
 
