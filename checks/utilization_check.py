@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Holds a routed DEF to the specification's outline: 48% utilization and an aspect ratio of 1.6."""
+
+import argparse
+import sys
+
+from floorplan_check import read_def, read_lef_sizes
+
+UTILIZATION = 48.0
+ROUNDING = 0.5
+ASPECT = 1.6
+PHYSICAL_ONLY = ("FILLER", "DECAP")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    design = read_def(args.def_file)
+    sizes = read_lef_sizes(args.lef)
+
+    faults = []
+    x0, y0, x1, y1 = design["die"]
+    rows = design["rows"]
+    if not rows:
+        print("FAIL the DEF has no rows")
+        return 1
+    row_height = 0.27
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
+        if abs(width / height - ASPECT) > 0.01:
+            faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
+
+    area = 0.0
+    for name, (master, *_) in design["components"].items():
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+        if master not in sizes:
+            faults.append(f"{name} has no size in the LEF ({master})")
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    utilization = 100 * area / (core_width * core_height)
+    if utilization > UTILIZATION + ROUNDING:
+        faults.append(f"utilization {utilization:.2f}%, over {UTILIZATION}%")
+
+    print(f"utilization_pct: {utilization:.2f}")
+    print(f"core_um: {core_width:.3f} x {core_height:.3f}")
+    print(f"aspect: {core_width / core_height:.4f}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("utilization check:", "FAIL" if faults else "PASS")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
