@@ -9,19 +9,26 @@ FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(DESIGN)
 
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
-export DESIGN THREADS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_FILE DONT_USE
+export DESIGN THREADS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_FILE EXTRACTION_RULES DONT_USE
 export SDC_FUNC SDC_SHIFT FLOW_LIB FLOW_BLOCK RTL_FILES
 export FLOW_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC_FUNC)
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all flow synth floorplan place equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
+OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
+
+.PHONY: signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+clock: $(BUILD)/clock.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # A stage runs again when the content of its inputs or settings changes, not their dates.
 # $(call content_stamp,FILES) rewrites the stamp only when the hash of the files and the settings differs.
@@ -32,7 +39,8 @@ define content_stamp
 endef
 
 SETTINGS := Makefile flow/$(DESIGN)/config.mk tools/tools.mk
-FLOW_SOURCES := $(SETTINGS) $(filter-out $(FLOW_LIB)/picture.tcl,$(wildcard $(FLOW_LIB)/*.tcl))
+FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl)
+FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
 
 $(BUILD)/stamps/synth: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SETTINGS))
@@ -41,7 +49,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 	$(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
 
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call content_stamp,$(NETLIST) $(SDC_FUNC) $(wildcard $(FLOW_BLOCK)/*.tcl) $(FLOW_SOURCES))
+	$(call content_stamp,$(NETLIST) $(SDC_FUNC) $(FLOORPLAN_SOURCES) $(FLOW_SOURCES))
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(LAYOUT) -log $(BUILD)/logs/floorplan.log $(FLOW_BLOCK)/floorplan.tcl > /dev/null || (tail -20 $(BUILD)/logs/floorplan.log; exit 1)
 
@@ -49,6 +57,46 @@ $(BUILD)/stamps/place: $(BUILD)/floorplan.odb FORCE
 	$(call content_stamp,$(BUILD)/floorplan.def $(SDC_FUNC) $(FLOW_BLOCK)/place.tcl $(FLOW_SOURCES))
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	$(LAYOUT) -log $(BUILD)/logs/place.log $(FLOW_BLOCK)/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/place.log; exit 1)
+
+$(BUILD)/stamps/clock: $(BUILD)/place.odb FORCE
+	$(call content_stamp,$(BUILD)/place.def $(SDC_FUNC) $(FLOW_BLOCK)/clock.tcl $(FLOW_LIB)/clock.tcl $(FLOW_SOURCES))
+$(BUILD)/clock.odb: $(BUILD)/stamps/clock
+	$(LAYOUT) -log $(BUILD)/logs/clock.log $(FLOW_BLOCK)/clock.tcl > /dev/null || (tail -20 $(BUILD)/logs/clock.log; exit 1)
+
+$(BUILD)/stamps/groute: $(BUILD)/clock.odb FORCE
+	$(call content_stamp,$(BUILD)/clock.def $(SDC_FUNC) $(FLOW_BLOCK)/groute.tcl $(FLOW_SOURCES))
+$(BUILD)/groute.odb: $(BUILD)/stamps/groute
+	$(LAYOUT) -log $(BUILD)/logs/groute.log $(FLOW_BLOCK)/groute.tcl > /dev/null || (tail -20 $(BUILD)/logs/groute.log; exit 1)
+
+$(BUILD)/stamps/route: $(BUILD)/groute.odb FORCE
+	$(call content_stamp,$(BUILD)/groute.def $(BUILD)/groute.guide $(SDC_FUNC) $(FLOW_BLOCK)/route.tcl $(FLOW_SOURCES))
+$(BUILD)/route.odb: $(BUILD)/stamps/route
+	$(LAYOUT) -log $(BUILD)/logs/route.log $(FLOW_BLOCK)/route.tcl > /dev/null || (tail -20 $(BUILD)/logs/route.log; exit 1)
+
+# last repairs on the routed layout, and the final DEF, netlist and parasitics
+$(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
+	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_SOURCES))
+$(BUILD)/final.odb: $(BUILD)/stamps/eco
+	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+
+# GDS with the kit's cell layouts; the frame buffer macros have no layout of their own
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_LIB)/gds.py
+	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(KLAYOUT_TECH) $@ $(BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+
+# hand-off views: LEF, Liberty at each corner in a session of its own, netlist, parasitics and constraints
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(DESIGN)_nodrive.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(DESIGN)_nodrive.sdc $(FLOW_BLOCK)/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+	cp $< $@
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef \
+	$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
 
 # the placed netlist against the RTL
 $(BUILD)/stamps/equiv: $(BUILD)/place.odb FORCE
@@ -70,6 +118,43 @@ check-floorplan-selftest:
 	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan/bad_outline.expected
 	@echo "floorplan check rejects tests/cases/floorplan/bad_outline.def as expected"
 
+# the project's own checks of the routed layout, each with a bad input that it must reject
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv
+
+check-utilization: $(BUILD)/final.odb
+	python3 checks/utilization_check.py $(BUILD)/final.def --lef $(LEFS)
+check-slvt: $(BUILD)/final.odb
+	python3 checks/slvt_check.py $(BUILD)/final.def
+check-slice-sites: $(BUILD)/final.odb
+	python3 checks/slice_sites_check.py $(BUILD)/slice_sites.txt $(BUILD)/final.def
+check-pass-through: $(BUILD)/final.odb
+	python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
+check-pins-layers: $(BUILD)/final.odb
+	python3 checks/pins_layers_check.py $(BUILD)/final.def
+check-scan-shift: $(BUILD)/final.odb
+	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
+		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
+
+# Each bad input must fail, with every line of its .expected file in the output.
+CASES := tests/cases
+SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(CASES)/utilization/bad.def --lef $(LEFS)
+SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
+SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slice-sites/bad_sites.txt $(CASES)/slice-sites/bad.def
+SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
+SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
+SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
+	--work $(BUILD)/scan_shift_selftest --simulator "$(SIMULATE)" --models $(CELL_MODELS)
+check-%-selftest:
+	@mkdir -p $(BUILD)/logs
+	@if $(SELFTEST_COMMAND_$*) > $(BUILD)/logs/$*_selftest.log 2>&1; then \
+		echo "the $* check passed its bad input"; exit 1; fi
+	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/$*_selftest.log || { echo "$*: missing '$$line'"; cat $(BUILD)/logs/$*_selftest.log; exit 1; }; done < $(CASES)/$*/bad.expected
+	@echo "the $* check rejects its bad input as expected"
+
+own-checks: $(addprefix check-,$(OWN_CHECKS))
+own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
+
 # constraints and taps of the placed design, before routing
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
@@ -78,7 +163,14 @@ early: $(BUILD)/place.odb
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench -j $(THREADS)
 
-ci: bench place equiv early check-floorplan check-floorplan-selftest
+ci: bench place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
+
+# Everything from the RTL to the GDS and the hand-off views, then the sign-off command and the project's own
+# checks. Each runs even when the other fails, and either failure fails the target.
+signoff-run: views
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS)
+signoff:
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png
