@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -38,7 +38,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := Makefile flow/$(DESIGN)/config.mk tools/tools.mk
+SETTINGS := flow/$(DESIGN)/config.mk tools/tools.mk
 FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl)
 FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
 
@@ -177,6 +177,12 @@ PICTURE ?= runs/$(DESIGN)_place.png
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/place.png -resize 70% -colors 32 $(PICTURE)
+
+# a picture of the final layout
+FINAL_PICTURE ?= runs/$(DESIGN)_final.png
+picture-final: $(BUILD)/final.odb
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
+	convert $(BUILD)/final.png -resize 70% -colors 32 $(FINAL_PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD)
