@@ -1,0 +1,289 @@
+Cacao-FEC verification plan
+===========================
+
+The top-level testbench ``cacao_fec_tb`` (``tb/cacao_fec_tb.sv``) holds one
+instance of ``cacao_fec``, named ``dut``, and works only through its ports. It
+is written from *Cacao-FEC specification* and *Cacao-FEC interface*. Every
+beat on the decoded stream is compared, in order, with the beats that the
+reference model (``model/``) gives for the same LLR stream, and the port rules
+of the interface are checked in every cycle. The bench writes no files, uses
+no DPI and overrides no parameter, so it runs unchanged in the sign-off
+command's Verilator build, in the four-state simulator and on netlists.
+
+Testbench
+---------
+
+The clock period comes from ``+period_ns`` (0.888888 ns when it is absent).
+The bench drives every input at the falling edge and samples the outputs a
+quarter period later, so each decision is taken on values that are stable up
+to the next rising edge. A transfer is counted when valid and ready are both
+high at that point.
+
+Each run starts with ``rst_n`` low for 8 cycles. No output is judged before
+the reset has taken effect, because a gate-level run starts from random
+register states. The LLR source offers its first beat while the block is
+still in reset and the sink is ready, so the access on the first cycle after
+the reset ends is checked in every run. While ``llr_valid`` is low the bench
+drives random values on ``llr_data``, ``llr_cfg`` and ``llr_last``.
+
+The transmit inputs carry a random symbol and a random valid in every cycle
+of every run, including every reset.
+
+The bench keeps its own random generator (xorshift, seeded by ``+seed``), so
+a run repeats exactly in any simulator.
+
+Beat files
+----------
+
+Each case is one or more segments, and each segment is a pair of files in
+``tests/cases/bench``. A segment starts at a reset, so its expected beats
+start with the marker beat.
+
+==========================  ===========================================================
+file                        line
+==========================  ===========================================================
+``CASE_SEGMENT_in.hex``     one hex digit {``llr_cfg``, ``llr_last``}, then the 48 hex
+                            digits of ``llr_data``, most significant first
+``CASE_SEGMENT_out.hex``    one hex digit holding ``dec_status``, then the 16 hex digits
+                            of ``dec_data``
+==========================  ===========================================================
+
+These are the files that the model's command line reads and writes
+(``python3 -m model IN OUT``). ``tests/gen_cases.py`` writes all of them from
+the model's functions and marks each with a comment line. After a change to
+the model or the cases, ``python3 tests/gen_cases.py`` rewrites them and
+``python3 tests/gen_cases.py --check`` reports any file that differs.
+
+Checks
+------
+
+==============================  ===========================================================
+check                           rule
+==============================  ===========================================================
+decoded beats                   every transferred beat, data or status, equals the next
+                                expected beat, and no beat arrives after the last one
+stability                       a beat that is valid and not ready is still valid and
+                                unchanged in the next cycle, unless a reset has taken effect
+``dec_last``                    equals ``dec_status`` in every cycle after the first reset
+                                has acted
+levels in reset                 ``llr_ready``, ``dec_valid``, ``dec_status`` and
+                                ``dec_last`` are low in every cycle between the edge at
+                                which the reset takes effect and the edge at which it ends
+first cycle after reset         ``llr_ready`` and ``dec_valid`` are high, the offered LLR
+                                beat is taken and the marker beat is the first beat out
+free buffer                     ``llr_ready`` is high whenever at most one accepted frame
+                                has not yet sent its status beat, allowing 4 cycles after
+                                each status beat for the buffer's release to reach the port
+pass-through                    ``tx_out_valid`` and ``tx_out_data`` equal ``tx_in_valid``
+                                and ``tx_in_data`` of two cycles earlier, in every cycle
+                                from the third on
+unknown values                  ``llr_ready`` and ``dec_valid`` are 0 or 1 once the first
+                                reset has acted
+throughput                      in the workload run, the cycles between consecutive status
+                                beats are equal from the second frame on, and their number
+                                times the lane count over 64 is within the specification's
+                                1,536
+progress                        a run fails after 8,000 cycles without a transfer, and at
+                                its cycle limit (40,000, or 60,000 with random stalls)
+==============================  ===========================================================
+
+Each check was seen to fail on a deliberately broken stand-in of the block
+that replays the expected beats, with one fault at a time. The faults were a
+one-stage pass-through, ``dec_valid`` high in reset, one flipped data bit, a
+held beat that changes, ``llr_ready`` low for one cycle with both buffers
+free, ``dec_last`` low on status beats, a reset that ends one cycle late, an
+unknown ``dec_valid`` in the four-state simulator, unequal frame intervals,
+and a stream that stops. A missing beat file ends the run with
+``BENCH FAIL``.
+
+At a reset in mid-traffic the bench holds ``llr_valid`` low from the cut
+until the reset has taken effect, so that the cut point in the LLR stream is
+exact. Beats received before the reset takes effect are compared with the
+earlier segment, whose remaining expected beats are then discarded. The next
+segment's beats continue the LLR stream where the cut left it.
+
+Runs
+----
+
+A run is named by its plusargs. ``+test`` selects the traffic and ``+cases``
+the beat files, which default to the test's own name. The sign-off command
+adds ``+period_ns=0.888888`` to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 14
+
+   * - plusargs
+     - traffic and purpose
+     - findings
+   * - ``+test=workload``
+     - Back-to-back frames at four iterations with no stall on either
+       stream. Prints ``FIGURE frame_cycles`` and ``FIGURE lanes`` and gives
+       the activity for power.
+     -
+   * - ``+test=config``
+     - No stalls. Configuration beats as the first beat after reset, inside a
+       frame after its first beat and before its last, three in a row before
+       a frame, and between frames, with iteration counts 0, 2, 3, 5, 6 and 7
+       and weights of 0 in the first, second and third passes.
+     - D1
+   * - ``+test=errors``
+     - No stalls. Uncorrectable and miscorrecting frames.
+     -
+   * - ``+test=directed``
+     - No stalls. The directed frames of R2, R3 and R4, and a frame that
+       saturates the accumulators.
+     - R2, R3, R4
+   * - ``+test=framing``
+     - Source gaps (10%, up to 40 cycles) and long sink stalls (200 to 900
+       cycles), so that dropped frames arrive while an earlier frame's beats
+       are held.
+     - R5, D3
+   * - ``+test=backpressure +cases=config``
+     - ``dec_ready`` low for 1 or 2 cycles before many data beats, for 40
+       cycles at a position that moves from frame to frame, and for 12 to 16
+       cycles before every status beat. The long stalls fill the output FIFO,
+       so the output pass waits at different rows.
+     - R7
+   * - ``+test=stalls +cases=workload +seed=1``
+     - Random gaps on the source (25%, up to 12 cycles) and random stalls of
+       the sink (30%, 1 to 16 cycles).
+     -
+   * - ``+test=stalls +cases=errors +seed=2``
+     - The same traffic on the error cases.
+     -
+   * - ``+test=stalls +cases=framing +seed=3``
+     - The same traffic on the framing case.
+     - R5, D3
+   * - ``+test=reset_input``
+     - A reset of one cycle right after beat 100 of the second frame. The
+       source then sends the other 156 beats, which must be dropped and
+       counted, and one more frame with the reset configuration.
+     - R5, D1
+   * - ``+test=reset_pass``
+     - A reset 440 cycles after the last beat of a noisy frame, in the
+       middle of its second row pass, then a clean frame that must decode
+       without errors.
+     - R1
+   * - ``+test=reset_output +cases=reset_pass``
+     - After 120 data beats of the first frame the sink stops for 40 cycles
+       and a reset of 6 cycles follows while it is stopped. The marker must
+       be the first beat after the reset.
+     - D2
+
+The pass-through check in every run covers R6.
+
+Cases
+-----
+
+Noisy frames come from the model's seeded channel, which quantizes the
+received sample in steps of half the amplitude, so a noiseless bit has
+magnitude 2. At sigma = 0.44 all four workload frames decode without error,
+and at 0.6 almost nothing decodes. A frame that decodes fully hides most
+faults of the lane arithmetic, because the corrections mend them, so the
+configuration case uses frames whose columns mostly fail. Planted frames
+start from noiseless LLRs and flip chosen bits. The generator asserts the
+outcome that each planted frame was built for, using the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64
+
+   * - case
+     - content
+   * - ``workload``
+     - Four frames at sigma = 0.44 with the reset configuration.
+   * - ``config``
+     - Four frames whose rows are codewords on their own, with up to three
+       errors a row and random magnitudes from 0 to 3. Most rows decode and
+       most columns fail, so the output shows the lane's hard decision for
+       many mixes of weight, LLR and accumulator, in every lane and in both
+       LLR buffers. They are decoded with N = 1 (from count 0, weight 0),
+       N = 3 (weights 3.75, 0 and 2.5), N = 2 (weights 3.25 and 0.5) and N = 4
+       (from count 7, weights 1.75, 2.75, 0 and 0.75).
+   * - ``errors``
+     - A frame at sigma = 0.6 with N = 4 (from count 5). A frame with N = 1
+       in which six rows hold three errors that the BCH solve alone takes
+       for two, so only the parity rejects them, two rows hold five errors
+       that are miscorrected as one, and three rows hold four errors that are
+       miscorrected as two. Its status beat must report 122 rows decoded. A
+       frame at sigma = 0.45 with 100 wrong bits at magnitudes 2 and 3, one
+       in each of 100 rows and columns, decoded with N = 4 (from count 6) and
+       weights 2.5, 0.25, 2 and 3.25.
+   * - ``framing``
+     - A frame long by one beat, 260 one-beat frames, an accepted frame
+       (dropped count 255), a frame short by one beat with a configuration
+       beat inside it, a frame of 768 beats, three one-beat frames and an
+       accepted frame (dropped count 5, with the configuration from inside
+       the short frame).
+   * - ``reset_input``
+     - One frame and 100 beats of the next, then, after the reset, the other
+       156 beats and one more frame (dropped count 1).
+   * - ``reset_pass``
+     - A frame at sigma = 0.5, then, after the reset, a noiseless frame.
+   * - ``directed``
+     - R4: with the reset configuration, 24 bits in distinct rows and
+       columns received at magnitude 3 against their value. All must leave
+       corrected. Saturation: with the reset configuration, three wrong bits
+       at magnitude 2 in one column of every lane, at most two in a row. The
+       rows turn them in the third pass, so the accumulators saturate and
+       take further votes, and any fault there leaves the column failed. R2:
+       with N = 1 and weight 0.5, single errors at columns 0, 126 and 127 in
+       nine rows that decode them, three to a column, so that the column
+       fails and only the row vote corrects them (at magnitude 1). Rows 0,
+       126 and 127 each hold three errors, so they fail and nine columns
+       correct their single error at those rows. R3: with N = 1, 80 rows hold
+       three errors each and fail, and the 128 columns hold 128 different
+       patterns of one or two errors, all corrected by the column decode.
+
+Results
+-------
+
+All twelve runs pass on the RTL. The workload run measures 1,460 cycles
+between frames at 64 lanes, against the specification's 1,536. The times
+below are for the simulation alone, after a build of about 50 seconds, and
+add up to 4.2 seconds.
+
+========================================  ======  ======  ======
+run                                       cycles  frames  time
+========================================  ======  ======  ======
+``+test=workload``                        6,219   4       0.44 s
+``+test=config``                          4,416   4       0.28 s
+``+test=errors``                          3,857   3       0.20 s
+``+test=directed``                        4,413   4       0.33 s
+``+test=framing``                         8,631   2       0.43 s
+``+test=backpressure +cases=config``      6,138   4       0.35 s
+``+test=stalls +cases=workload +seed=1``  9,816   4       0.59 s
+``+test=stalls +cases=errors +seed=2``    7,118   3       0.39 s
+``+test=stalls +cases=framing +seed=3``   8,124   2       0.41 s
+``+test=reset_input``                     2,356   1       0.16 s
+``+test=reset_pass``                      2,543   1       0.17 s
+``+test=reset_output +cases=reset_pass``  3,479   1       0.24 s
+========================================  ======  ======  ======
+
+The frames column counts the frames whose status beat reached the port, so
+frames cut by a reset are not in it. The same twelve runs also pass in the
+four-state simulator, which flags no unknown value on a checked output.
+
+The sign-off command's mutation check catches 28 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic, against bars of 26
+and 14. The survivors are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - mutant
+     - reason
+   * - bit 1 of the fourth weight stuck at 1 where the output pass compares
+       the weight with a multiple of 4
+     - Setting bit 1 of a weight never carries it across a multiple of 4,
+       so no input changes a decision.
+   * - bit 2 of the weight times 3 inverted in the pass's magnitude limits
+     - Not caught. It changes a decision only for a few weights with an LLR
+       of magnitude 3 against an accumulator of the other sign.
+   * - bit 5 of the reset value of the rows decoded count inverted
+     - The count is written in every row pass before a status beat reads
+       it, so its reset value never reaches a port.
+   * - the busy flag of the lanes' delay line stuck at 1
+     - It keeps a clock gate open and changes power only.
