@@ -48,7 +48,7 @@ detailed_placement
 # and its buffer tree is repaired with the rest.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 10
@@ -57,7 +57,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 check_constrained clock
 report_stage_timing clock
 report_clock_tree clock

@@ -22,9 +22,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_timing -hold -hold_margin 2
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 set changed {}
 foreach inst [$block getInsts] {

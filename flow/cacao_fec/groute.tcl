@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports/groute.congestion.rpt -verbose
 # from the right register, and the scan enable is freed as in the clock stage.
 estimate_parasitics -global_routing
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin 5
@@ -29,7 +29,7 @@ repair_antennas
 check_antennas -report_file $reports/groute.antenna.rpt
 
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 check_constrained groute
 report_stage_timing groute
 write_guides $::env(FLOW_DIR)/groute.guide

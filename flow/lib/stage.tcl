@@ -72,3 +72,14 @@ proc report_stage_timing {name} {
     close $channel
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
 }
+
+# Repairs see the shift paths with scan_en free. It then counts from the mean register arrival, as in the
+# shift mode, so that its own tree gets hold repair at the scan flops too.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    set_case_analysis 0 [get_ports scan_en]
+}
