@@ -5,9 +5,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails follow the rows on M1 and M2, and stacks join them to the M9 straps. M8 straps run only over the macro
 # columns, where there are no rails, because a stack from a rail to M9 can't pass an M8 strap of the other net.
-# The cut pitch keeps the deck's via spacing on V6 and V8.
-set m9_width 0.8
-set m9_pitch 20.0
+# The cut pitch keeps the deck's via spacing on V6 and V8. VDD and VSS alternate every 5 um, so that each
+# 14 um channel and each 16.72 um macro column has a strap of either net: at a 20 um pitch the channel rails
+# of one net and the M4 supply pins of some macros had no strap of their own.
+# The stacks' pads on M5 and M7 take the strap's width, so it stays under the deck's 0.64 um width limit of M7.
+set m9_width 0.544
+set m9_pitch 10.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
