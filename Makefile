@@ -79,6 +79,8 @@ $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 
+PYTHON_EXE ?= python3
+
 # GDS with the kit's cell layouts; the frame buffer macros have no layout of their own
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
