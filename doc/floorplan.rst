@@ -13,28 +13,31 @@ Outline
 
 The core is sized from the synthesized netlist after the scan flops have
 replaced the plain ones. Cells, tap cells and macros together cover 48% of
-the core, and the core is 1.6 times as wide as tall. The die adds 1.35 um
-above and below the core and 2.16 um on each side, so the die has the same
-aspect as the core.
+the core in the routed block, and the core is 1.6 times as wide as tall. Port
+buffers, the clock tree and hold repair add about 12% to the area of the
+cells and taps (50.5% of a core sized for 48% at synthesis was measured in
+the first routed layout), so the floorplan sizes the core for the cells and
+taps times 1.12. The die adds 1.35 um above and below the core and 2.16 um on
+each side, so the die has the same aspect as the core.
 
 The height is rounded up to two rows (0.54 um) and the width to the site
 (0.054 um). It is never less than the macro column plus 5 um above and below
 it, which keeps room for the pass-through bands.
 
-==========================================  ==================  =======================
+==========================================  ==================  ==============================
 Quantity                                    Value               Source
-==========================================  ==================  =======================
-cells with scan flops                       6,782 um2           synthesis, LANES = 64
-tap and end cells (4,378)                   128 um2             0.108 x 0.27 um each
+==========================================  ==================  ==============================
+cells with scan flops                       6,784 um2           synthesis, LANES = 64
+tap and end cells (4,469)                   130 um2             0.108 x 0.27 um each
 macros, 4 x 256x128 and 4 x 256x64          8,427 um2           16.72 x 84 and 16.72 x 42 um
-core area at 48%                            32,027 um2          (6,782 + 128 + 8,427) / 0.48
-core                                        226.368 x 141.480   height sqrt(area / 1.6)
-die                                         230.688 x 144.180   core plus the margins
-==========================================  ==================  =======================
+core area at 48%                            33,690 um2          (1.12 x 6,914 + 8,427) / 0.48
+core                                        232.416 x 145.260   height sqrt(area / 1.6)
+die                                         236.736 x 147.960   core plus the margins
+routed cells, taps and macros               16,249 um2          48.1% of the core
+==========================================  ==================  ==============================
 
 These figures come from the netlist of the RTL as it stands. A new netlist
-gives a new outline by the same rule. Placement adds port and repair buffers
-on top of the 48%, about one point.
+gives a new outline by the same rule.
 
 Frame buffer columns
 --------------------
@@ -43,7 +46,7 @@ Each frame buffer is one column, its 256x128 macro under its 256x64 macro.
 The upper macro stands on the next multiple of 2.16 um, which lies on both
 the row grid and the M4 track grid of the macros' pins, so a column is
 126.24 um tall. Columns are centred in height on that grid. With the outline
-above they stop 7.3 um short of the south core edge and 7.9 um short of the
+above they stop 9.5 um short of the south core edge and 9.6 um short of the
 north one.
 
 The macros have all their pins on one edge. The two columns of a group face
@@ -86,7 +89,7 @@ ordered from west to east:
 A column holds as many fields as there are slice rows in a strip, between two
 and six, chosen so that the flops take at most 77% of the columns' width.
 With the present RTL there are 128 lane fields, three slice rows in a strip
-and 45 columns at 2.48 um. Each column takes the free x nearest its slot that
+and 45 columns at 2.61 um. Each column takes the free x nearest its slot that
 is free in all 64 strips, and every slice flop is fixed there before global
 placement.
 
@@ -101,7 +104,7 @@ pin pitch. The middle segment runs the full core height in one cycle.
 
 Over a macro column no cell can stand under the wire for 126 um. Each stage-1
 flop whose pin lies over a column therefore drives its wire through a
-``BUFx4`` in the third row, beside the flop. With the present outline 82 bits
+``BUFx4`` in the third row, beside the flop. With the present outline 78 bits
 get one. These buffers are fixed and kept from later repair.
 
 Pins
@@ -126,15 +129,21 @@ south    257    ``tx_out_data[0:255]``, ``tx_out_valid``
 ``clk`` is the 108th of 215 west pins, exactly at the middle of the edge. The
 valid bit of the pass-through continues the data's bit order as bit 256, at
 the east end of both edges. ``tx_out_data[i]`` lies directly under
-``tx_in_data[i]``. The pin pitch is 0.66 um on the west edge and 0.88 um on
+``tx_in_data[i]``. The pin pitch is 0.68 um on the west edge and 0.90 um on
 the north and south edges.
 
 Power grid
 ----------
 
 The rails follow the rows on M1 and M2 (0.018 um). Straps run only on M8 and
-M9. The M9 straps are 0.8 um wide and run north to south, VDD and VSS 10 um
-apart, so each net has a strap every 20 um. Via stacks join each M9 strap to
+M9. The M9 straps are 0.544 um wide and run north to south, VDD and VSS 5 um
+apart, so each net has a strap every 10 um. That pitch puts a strap of each
+net over every 14 um channel and every 16.72 um macro column. The rows in a
+channel end at the macros on both sides and reach the grid only through
+straps over the channel, and a macro's M4 supply pins reach M9 only through
+straps over the macro itself. The pads that the via stacks leave on M5 and M7
+are as wide as the strap, and the kit's rules allow M7 at most 0.64 um
+across, which sets the strap width. Via stacks join each M9 strap to
 the rails of its net where it crosses them, and to the macros' M4 supply
 pins. M8 straps of 1.6 um cross the macro columns every 5 um, alternating
 nets, and join the M9 straps there. The M9 straps are the block's supply
@@ -155,10 +164,10 @@ about 98 ohm, divided by the cuts in each layer.
 =================================  ===================================  ==========
 Path                               Load                                 Drop
 =================================  ===================================  ==========
-rail, M1 and M2 in parallel        1.5 uA/um over 20 um between straps  2.0 mV
-stacks from rail to M9             29 uA in about seven cuts a layer    0.5 mV
-M9 strap over logic                55 uA/um over 40 um between feeds    5.5 mV
-logic, total                                                            8.0 mV (1.1%)
+rail, M1 and M2 in parallel        1.5 uA/um over 10 um between straps  0.5 mV
+stacks from rail to M9             15 uA in about seven cuts a layer    0.3 mV
+M9 strap over logic                28 uA/um over 40 um between feeds    2.8 mV
+logic, total                                                            3.6 mV (0.5%)
 M9 strap over a 256x128 macro      7.1 mA over 84 um                    8.5 mV
 macro pin stacks                   65 uA in each of 109 stacks          0.4 mV
 macro, total                                                            8.9 mV (1.3%)
@@ -172,15 +181,73 @@ sign-off configuration once the outline is fixed.
 Clock
 -----
 
-``clk`` enters at the middle of the west edge and is the only clock. Clock
-wires run on M4 to M7, and the timer estimates them with the resistance of M5.
-The tree is balanced from the centre of the core, so that the registers at
-the ports lie within 44 ps (5% of the period) of the mean arrival at the
-registers, the budget against which the port delays count. The macros' clock
-pins hang one buffer level above the register leaves, about 15 ps early at
-the fast corner, because their 50 ps hold requirement leaves no margin for a
-flop beside the pin. Up to the placed stage the clock is ideal, and the tree
-is built in the clock stage.
+``clk`` enters at the middle of the west edge and is the only clock. Up to
+the placed stage the clock is ideal. The clock stage (``clock.tcl``) places a
+``BUFx24`` root at the centre of the core, fed from the pin, and builds the
+register tree below it from ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` with a
+skew limit of 25 ps and a slew aim of 45 ps at the registers. The tree is
+built from the clock's source, so the branches behind the clock gates of the
+lanes are balanced against the free ones. Clock wires run on M4 to M7, and
+the timer estimates them with the resistance of M5, about a third of the
+platform's value for clock wires.
+
+The registers at the ports must lie within 44 ps (5% of the period) of the
+mean arrival at the registers, the budget against which the port delays
+count. After the tree the constraints are read again with the tree marked
+as built, so that the port delays count from the register nearest that
+mean at each corner.
+
+The frame buffer macros need 50 ps of hold at their inputs, which leaves no
+margin for a flop beside the pin. Their clock pins are taken off the net
+before the tree is built. Afterwards each macro gets a copy of the buffer
+that feeds the leaf buffer nearest its pin, on that buffer's input, so it is
+clocked one buffer level above the registers (about 15 ps early at the fast
+corner). Joining the pins straight to the net above the leaves was tried
+first. It loaded those nets with 25 fF a pin and made about 300 registers
+near the macros 80 ps late.
+
+Timing repair follows the tree at the slow and fast corners together. Setup
+is repaired to 10 ps and hold to 5 ps, with ``scan_en`` freed from its case
+analysis, so that the shift paths get hold repair too and ``scan_en`` gets a
+buffer tree from the repair of slew and fanout (about 660 leaf nets of up to
+42 scan flops with the present RTL).
+
+Routing
+-------
+
+Global routing (``groute.tcl``) keeps back 30% of the gcell capacity on M2
+and M3 and 20% on M4 to M7 for pin access and the supply stacks. Timing is
+repaired again on the routed estimate, and the guides are saved for
+detailed routing (``route.tcl``), which routes signals on M2 to M7 with
+vias into the M1 pins. Fill cells of every threshold flavour close the rows
+after routing. Antenna repair runs after global routing, but the kit's LEF
+has no antenna rules, so it finds nothing.
+
+Each stage writes its database, DEF and reports under ``build/flow`` and
+runs again only when the content of its inputs changes.
+
+ECO
+---
+
+``eco.tcl`` works on the routed database. It extracts the wires, reads the
+constraints again on them and repairs slew and capacitance, then setup, then
+hold (to 2 ps, with ``scan_en`` freed). Every cell that was there before
+stays locked while the new and resized cells are legalized. The nets at new
+or resized cells lose their wires and are routed again, and the fill is laid
+again. The stage writes the final database and DEF, the netlist without
+fill and tap cells, the SPEF and the constraints as read. ``make eco`` runs
+it, and ``make gds`` streams the final DEF with the kit's cell layouts.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views under ``build/flow/views``: the
+GDS, an abstract LEF, the netlist, the SPEF, the constraints and a Liberty
+model at each of the slow and fast corners. Each Liberty model is written in
+a session with that corner's libraries alone, from the functional
+constraints without ``set_driving_cell``, because the driving cell's delay
+would count into every arc. The frame buffer macros have no layout in the
+kit, so the GDS holds them as their LEF outline.
 
 Scan
 ----
@@ -191,7 +258,7 @@ and threshold flavour (``DFFHQNxN`` to ``SDFHxN``), with its enable on
 placement the flops are stitched into 16 chains by location: the flops are
 split by height into 16 bands of equal count, south to north, and each band
 is chained from west to east, from ``scan_in[n]`` to ``scan_out[n]``. With
-the present RTL each chain holds 712 or 713 flops. ``scan_en`` gets its own
+the present RTL each chain holds 717 or 718 flops. ``scan_en`` gets its own
 port buffer and a buffer tree from repair, since the functional constraints
 hold it at 0.
 
@@ -206,7 +273,8 @@ and on an endpoint or port that the timer leaves unconstrained.
 ``make check-floorplan`` holds the placed DEF and the flow's settings to the
 targets of this chapter:
 
-* utilization from 47.5% to 50% (cells, taps and macros over the core);
+* utilization from 44% to 48.5% (cells, taps and macros over the core),
+  which leaves room for the growth up to the routed block;
 * die and core aspect of 1.6 within 0.01;
 * macro orientations and columns as in the table above, channels of 14 um
   within 0.5 um, outer columns flush with the core and at least 5 um from the
@@ -223,3 +291,35 @@ targets of this chapter:
 ``make check-floorplan-selftest`` runs it on a bad floorplan
 (``tests/cases/floorplan/bad_outline.def``) and requires the faults listed
 beside it.
+
+The routed block has checks of its own for what the sign-off command does
+not measure. Each has a make target, runs on the final DEF or netlist, and
+has a bad input under ``tests/cases/<check>/`` that it must reject with the
+lines of its ``bad.expected``. ``make own-checks`` runs them all and
+``make own-checks-selftest`` runs them on their bad inputs.
+
+========================  ===========================================================
+Target                    Requirement
+========================  ===========================================================
+``check-utilization``     cells, taps and macros cover at most 48% of the core
+                          (48.5% with rounding), die and core aspect 1.6 within 0.01
+``check-slvt``            at most 35% of the cells are SLVT (tap, fill and macros
+                          not counted)
+``check-slice-sites``     every lane register, read register and pass-through flop
+                          within 2 um of the site in ``slice_sites.txt``, which
+                          ``slices.tcl`` writes
+``check-pass-through``    exactly two flop stages, without inversion, from every
+                          ``tx_in`` bit to its ``tx_out`` bit in the final netlist,
+                          and both pin rows in bit order on their edges
+``check-pins-layers``     every port on its edge, signal pins and wires on M1 to
+                          M7, supply pins on M8 or M9, supply wires only on the M1
+                          and M2 rails and the M8 and M9 straps
+``check-scan-shift``      a shift of random data through all 16 chains of the final
+                          netlist in the simulator, each chain as long as
+                          ``scan_chains.txt`` from the stitch step
+========================  ===========================================================
+
+The scan shift simulation runs the netlist with the kit's cell models, with
+copies for the LVT and SLVT names. The copies give each flop 50 ps from clock
+to output, because with zero-delay clock buffers a flop could otherwise take
+its neighbour's new value in the same edge.
