@@ -1,11 +1,14 @@
 Layout runs
 ===========
 
-Each row is a run of the flow on the RTL at the commit named. Timing is at
-the slow corner in the functional mode, with ideal clocks up to the placed
-stage. Overflow is that of global routing, and DRC counts the router's
+Each row is a run of the flow on the RTL at the commit named. Setup (WNS,
+TNS) is at the slow corner and hold at the fast corner, in the functional
+mode, with ideal clocks up to the placed stage and on extracted wires from
+route-03 on. Overflow is that of global routing in real tracks, with the
+gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
-from the placed DEF of the last row.
+from the placed DEF of place-03, and ``cacao_fec_final.png`` by
+``make picture-final`` from the final DEF of route-05.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -13,6 +16,12 @@ Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC
 place-01 (f0065ad)     placed      +16.5     0         -1.1      not run     --     15,600 (45.5%)
 place-02 (f0065ad)     placed      -7.2      -15.3     -1.1      not run     --     15,600 (49%)
 place-03 (b9bacc8)     placed      +16.0     0         -1.9      not run     --     15,619 (48.8%)
+clock-01 (9c495ed)     clock       +19.0     0         -10.8     not run     --     not read (52.2%)
+route-01 (74e4cb4)     routed      +104.5    0         -14.0     0 (78)      0      16,205 (50.6%)
+route-02 (74e4cb4)     ECO, GDS    +85.7     0         +6.2      0 (81)      0      16,186 (50.5%)
+route-03 (74e4cb4)     ECO, GDS    +121.5    0         +8.6      0 (68)      0      16,249 (48.1%)
+route-04 (41c5c56)     ECO, GDS    +121.6    0         +8.1      0 (67)      0      16,191 (48.0%)
+route-05 (41c5c56)     ECO, GDS    +106.3    0         +8.5      0 (1)       0      16,199 (48.0%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -30,3 +39,17 @@ Records
 
 ``flow-checks.rst``
     The flow's own stops, each seen to fail once.
+
+``clock-01.rst``
+    The clock gates' branches built as trees of their own, and the fix.
+
+``clock-02.rst``
+    The macro clock pins joined to the net above the leaves, and the fix.
+
+``route-01.rst``
+    The first routed layouts: fill of every threshold flavour, and the
+    outline sized for the growth up to the routed block.
+
+``signoff-02.rst``
+    The first sign-off run, on route-04: the power grid's strap pitch and
+    width, and the timing of ``scan_en`` in the repairs.
