@@ -59,7 +59,7 @@ $(BUILD)/place.odb: $(BUILD)/stamps/place
 	$(LAYOUT) -log $(BUILD)/logs/place.log $(FLOW_BLOCK)/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/place.log; exit 1)
 
 $(BUILD)/stamps/clock: $(BUILD)/place.odb FORCE
-	$(call content_stamp,$(BUILD)/place.def $(SDC_FUNC) $(FLOW_BLOCK)/clock.tcl $(FLOW_LIB)/clock.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/place.def $(SDC_FUNC) $(FLOW_BLOCK)/clock.tcl $(FLOW_LIB)/clock.tcl $(LAYOUT_HOOKS) $(FLOW_SOURCES))
 $(BUILD)/clock.odb: $(BUILD)/stamps/clock
 	$(LAYOUT) -log $(BUILD)/logs/clock.log $(FLOW_BLOCK)/clock.tcl > /dev/null || (tail -20 $(BUILD)/logs/clock.log; exit 1)
 

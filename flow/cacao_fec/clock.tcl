@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock.tcl
+source $::env(LAYOUT_HOOKS)
 
 open_stage place
 set block [ord::get_db_block]
@@ -31,10 +32,12 @@ puts "clock root [$root getName] drives [$core_net getName]"
 
 # Register tree below the root, balanced through the clock gates. Naming the gates' nets with -clk_nets would
 # build them as trees of their own, and their registers came out about 150 ps late.
+set max_skew 25
+set max_slew 45
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_R \
     -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-    -max_skew 25 -max_slew 45 -apply_ndr half
+    -apply_ndr half {*}[tree_limits $max_skew $max_slew]
 
 # macros one buffer level above the register leaves
 set hung [hang_on_tree [$core_net getName] $macro_clock_pins]
@@ -50,7 +53,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 free_scan_enable
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement

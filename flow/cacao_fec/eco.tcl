@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
 # timing on the extracted wires of the routed layout, with the port delays read again on them
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+extract_wires eco_before
 read_constraints $::env(SDC_FUNC)
 report_stage_timing eco_before
 
@@ -71,12 +71,11 @@ global_connect
 check_placement
 save_stage final
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+extract_wires final
 read_constraints $::env(SDC_FUNC)
 check_constrained final
 report_stage_timing final
 
-# hand-off netlist, parasitics and constraints
-write_spef $::env(FLOW_DIR)/final.spef
+# hand-off netlist and constraints, beside the SPEF of the extraction
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_DIR)/final.v
 write_sdc $::env(FLOW_DIR)/final.sdc

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 read_constraints $::env(SDC_FUNC)
 free_scan_enable
 global_route -start_incremental
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -32,5 +32,13 @@ estimate_parasitics -global_routing
 hold_scan_enable
 check_constrained groute
 report_stage_timing groute
+
+# Detailed routing starts only from a global route that nearly meets setup (within 5% of the period). Global
+# routing itself stops on overflow, since it is not allowed congestion.
+with_output_to_variable worst {report_worst_slack -max -digits 1}
+if {![regexp {(-?[0-9.]+)} $worst -> slack] || $slack < -44.0} {
+    error "setup misses by more than 44 ps at global routing ($worst); detailed routing is not started"
+}
+
 write_guides $::env(FLOW_DIR)/groute.guide
 save_stage groute

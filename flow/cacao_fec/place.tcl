@@ -16,7 +16,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_tree
 
-repair_design -case_ports
+free_scan_enable
+repair_design
+hold_scan_enable
 detailed_placement
 check_placement
 

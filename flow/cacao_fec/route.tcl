@@ -18,7 +18,7 @@ check_placement
 
 # The database is written before extraction, which drops the router's patches.
 save_stage route
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+extract_wires route
 read_constraints $::env(SDC_FUNC)
 check_constrained route
 report_stage_timing route

@@ -83,3 +83,10 @@ proc free_scan_enable {} {
 proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# Extracted wires reach the timer through a SPEF, which the stage keeps.
+proc extract_wires {name} {
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef $::env(FLOW_DIR)/$name.spef
+    read_spef $::env(FLOW_DIR)/$name.spef
+}
