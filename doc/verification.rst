@@ -263,7 +263,9 @@ run                                       cycles  frames  time
 
 The frames column counts the frames whose status beat reached the port, so
 frames cut by a reset are not in it. The same twelve runs also pass in the
-four-state simulator, which flags no unknown value on a checked output.
+four-state simulator, which flags no unknown value on a checked output, and
+in the sign-off command's gate-level check, on the synthesized and the final
+netlist, from three random starts and from all ones.
 
 The sign-off command's mutation check catches 28 of the 30 mutants drawn
 over all modules and 18 of the 20 drawn in control logic, against bars of 26
@@ -287,3 +289,11 @@ and 14. The survivors are these:
        it, so its reset value never reaches a port.
    * - the busy flag of the lanes' delay line stuck at 1
      - It keeps a clock gate open and changes power only.
+
+A second draw of mutants (``--seed 2``) catches 26 of 30 over all modules
+and 19 of 20 in control logic. Its survivors are two faults of one lane's
+hard decision that act only on conflicting evidence, an inverted column bit
+in one lane, which complements whole columns and leaves their syndromes
+unchanged because the all-ones word is a codeword, an accumulator read in
+the first pass, which no output uses, and an output register that waits for
+``dec_ready`` while it is empty, which only delays beats.
