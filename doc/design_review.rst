@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it. A second
 reading of the plan against the requirements added cases D1 to D3. Each
 finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
-named by their plusargs (*Cacao-FEC verification plan*).
+named as the sign-off command names them, by their plusargs (*Cacao-FEC
+verification plan*). Every bench run also checks the pass-through and the
+port levels in reset.
 
 Findings
 --------
@@ -60,7 +62,8 @@ Findings
      - A frame ends only at ``llr_last``. A frame whose ``llr_last`` is not
        its 256th beat is dropped and counted, and beats past the 256th are
        discarded.
-     - bench runs ``test=framing`` and ``test=reset_input``
+     - bench runs ``test=framing``, ``test=stalls,cases=framing,seed=3`` and
+       ``test=reset_input``
    * - R6
      - A reset of the decoder alone would blank the pass-through for its
        duration, and ``dec_last`` and ``dec_status`` had no reset.
@@ -77,7 +80,7 @@ Findings
      - The project's macro models change only the write rule. The engine
        issues an output-pass read only with a credit for the output FIFO, so
        a stall never reaches the SRAM pipeline.
-     - bench run ``test=backpressure``
+     - bench run ``test=backpressure,cases=config``
    * - R8
      - With ``scan_en`` constant in both modes its paths to the scan flops,
        clock gates and SRAM enables are never timed.
@@ -122,7 +125,7 @@ Findings
      - serious
      - After every reset the first decoded beat is a marker status beat, and
        the sink discards the data beats since the previous status beat.
-     - bench run ``test=reset_output``
+     - bench run ``test=reset_output,cases=reset_pass``
    * - D3
      - A dropped-frame count reported in the next status beat in time can
        land on a frame accepted before the drop, depending on the source's
