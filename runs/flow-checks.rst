@@ -13,6 +13,8 @@ output delay left off ``dec_data``     ``timing is incomplete, see .../negative.
 ``rst_n`` misspelt in the SDC          ``get_ports reset_n matches nothing``
 a macro moved onto its column partner  ``illegal macros: u_llr_buf1.u_sign overlaps u_llr_buf1.u_mag``
 one flop's VDD pin disconnected        ``1 supply pins are unconnected, such as u_core.llr_rd_q\[0\]$_DFF_P_/VDD``
+period cut to 600 ps, global route     ``setup misses by more than 44 ps at global routing``, at
+                                       -144.3 ps, before the guides and the database are written
 =====================================  ====================================================================
 
 The first run also showed that the timer's check report picked up library
