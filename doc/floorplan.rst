@@ -217,11 +217,27 @@ Routing
 
 Global routing (``groute.tcl``) keeps back 30% of the gcell capacity on M2
 and M3 and 20% on M4 to M7 for pin access and the supply stacks. Timing is
-repaired again on the routed estimate, and the guides are saved for
-detailed routing (``route.tcl``), which routes signals on M2 to M7 with
+repaired again on the routed estimate. Global routing stops the flow on any
+overflow, and the stage stops it when setup still misses by more than 44 ps
+(5% of the period), before detailed routing is started. Otherwise the guides
+are saved for detailed routing (``route.tcl``), which routes signals on M2 to M7 with
 vias into the M1 pins. Fill cells of every threshold flavour close the rows
 after routing. Antenna repair runs after global routing, but the kit's LEF
 has no antenna rules, so it finds nothing.
+
+Over a macro column M1 to M4 are blocked and M5 and M7 run north to south,
+so only M6 crosses a column, on 1,972 tracks less the supply stacks. At
+global routing of the present RTL the guides that cross a whole column on M6
+belong to these nets:
+
+==============  ===========  ============
+Column          M6 nets      Share
+==============  ===========  ============
+``u_llr_buf0``  137          7%
+``u_llr_buf1``  148          8%
+``u_acc_buf0``  291          15%
+``u_acc_buf1``  53           3%
+==============  ===========  ============
 
 Each stage writes its database, DEF and reports under ``build/flow`` and
 runs again only when the content of its inputs changes.
