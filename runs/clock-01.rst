@@ -8,15 +8,9 @@ them, at 206 to 219 ps, and each gate's own tree added 66 to 153 ps behind
 the gate, so the gated lane registers came out up to 150 ps after the free
 ones.
 
-::
-
-    Clock net "clk_core3669" has 4568 sinks.
-     Latency 206.2 - 219.4 ps, skew 13.2 ps, largest slew at a register 45.8 ps
-    Clock net "_12249_" has 48 sinks.
-     Latency 151.6 - 153.4 ps, skew 1.7 ps, largest slew at a register 19.1 ps
-    Found 3044 endpoints with hold violations.
-        0 |  ... | -166.095 | -73058.267 | u_core.g_lane[0].u_lane.delay_a1[19]$_DFF_P_/SI
-    Max buffer count reached: hold repair stopped after inserting 9582 buffers
+Before repair 3,044 endpoints missed hold, the worst by 166 ps at the scan
+input of ``u_core.g_lane[0].u_lane.delay_a1[19]``. The router's lines are
+kept in ``tools/logs/clock-01.txt``.
 
 The scan chains, stitched by location, join gated and free registers, so
 the skew showed as hold misses on the scan inputs. Hold repair gave up at
