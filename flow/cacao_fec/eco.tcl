@@ -13,7 +13,7 @@ report_stage_timing eco_before
 # cells as routed
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repairs of the last violations: slew and capacitance first, then setup, then hold with the scan enable free.
@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         lappend changed $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco cells: [llength $changed]"
 
-# Every net at a new, resized or moved cell loses its wires and is routed again.
+# Every net at a new or resized cell loses its wires and is routed again.
 set rerouted {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {

@@ -2,15 +2,12 @@ proc is_clock_buffer {inst} {
     regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]
 }
 
-# Levels of a built tree below a net: {net level} for every net, and the nets that drive registers.
-proc tree_levels {root_name} {
+# Nets of a built tree below a net that drive registers, found through its buffers and clock gates.
+proc tree_leaves {root_name} {
     set block [ord::get_db_block]
-    set levels [dict create $root_name 0]
     set leaves {}
     set front [list [$block findNet $root_name]]
-    set level 0
     while {[llength $front]} {
-        incr level
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
@@ -21,7 +18,6 @@ proc tree_levels {root_name} {
                 if {[is_clock_buffer $inst]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            dict set levels [[$output getNet] getName] $level
                             lappend next [$output getNet]
                         }
                     }
@@ -32,7 +28,7 @@ proc tree_levels {root_name} {
         }
         set front $next
     }
-    list $levels [dict keys $leaves]
+    dict keys $leaves
 }
 
 proc input_of {inst} {
@@ -45,7 +41,7 @@ proc input_of {inst} {
 proc hang_on_tree {root_name pins} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [tree_levels $root_name] levels leaves
+    set leaves [tree_leaves $root_name]
     set parents {}
     foreach name $leaves {
         set driver [[$block findNet $name] getFirstOutput]
