@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -161,11 +161,19 @@ own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
 
-# sign-off of the sources alone
+# sign-off of the sources alone: the bench, its coverage and its mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/bench -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-ci: bench place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
+# unit tests of the reference model and of the decode engine
+model-test:
+	python3 -m unittest discover -s model/tests -t .
+unit:
+	tests/unit/run.sh $(BUILD)/unit
+
+include tests/xprop/xprop.mk
+
+ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
 
 # Everything from the RTL to the GDS and the hand-off views, then the sign-off command and the project's own
 # checks. Each runs even when the other fails, and either failure fails the target.
