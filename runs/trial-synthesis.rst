@@ -10,11 +10,11 @@ cells and the eight macros (run place-03). The sign-off run of the RTL at
 The plan sets the lane count once, within 32 to 64, to come nearest 51,000
 placed cells. Every lane count below 64 gives fewer cells than 64 lanes do,
 and 64 lanes already lie under 51,000, so ``LANES`` stays at 64, the
-largest count and the nearest to the estimate. The difference comes mostly
-from the lanes, which the plan estimated at 18,000 cells and which came out
-at about 35,000 cells for the whole engine, with far fewer cells than
-estimated elsewhere. With 64 lanes a frame takes 1,460 cycles, so the
-throughput needs no scaling.
+largest count and the nearest to the estimate. The plan's estimates of the
+units add up to about 39,500 cells, close to what synthesis gives, and the
+engine alone synthesizes to about 35,100 cells. The placed count grows less
+than the plan assumed, because timing closes with little repair. With 64
+lanes a frame takes 1,460 cycles, so the throughput needs no scaling.
 
 ==========================  ==============  ===========
 figure                      plan            measured
