@@ -344,8 +344,16 @@ Sizing
 ------
 
 The number of lanes is set once after trial synthesis to come nearest 51,000
-placed cells. The figures of that synthesis and the reason for the setting are
-recorded under *Trial synthesis* in the run records.
+placed cells. Every count below 64 gives fewer cells, and 64 lanes give
+43,418 placed cells, so ``LANES`` is 64. The figures are recorded under
+*Trial synthesis and the lane count* in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4ad5715. The sign-off run on the routed block of
+that RTL asked for no change to it. A later change to the RTL needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Verification plan
 -----------------
