@@ -136,22 +136,26 @@ Power grid
 ----------
 
 The rails follow the rows on M1 and M2 (0.018 um). Straps run only on M8 and
-M9. The M9 straps are 0.544 um wide and run north to south, VDD and VSS 5 um
+M9. The M9 straps are 1.6 um wide and run north to south, VDD and VSS 5 um
 apart, so each net has a strap every 10 um. That pitch puts a strap of each
 net over every 14 um channel and every 16.72 um macro column. The rows in a
 channel end at the macros on both sides and reach the grid only through
 straps over the channel, and a macro's M4 supply pins reach M9 only through
-straps over the macro itself. The pads that the via stacks leave on M5 and M7
-are as wide as the strap, and the kit's rules allow M7 at most 0.64 um
-across, which sets the strap width. Via stacks join each M9 strap to
+straps over the macro itself.
+
+Every via stack to M9 has at most five columns of cuts at a pitch of
+0.12 um. Its pads on M5 and M7 are then 0.504 um and about 0.52 um wide,
+whatever the strap's width. The kit's rules allow M7 at most 0.64 um across
+and M5 only the widths 0.024 + 0.096k um, and the first layouts broke both
+with pads as wide as the strap or 0.48 um wide. Via stacks join each M9 strap to
 the rails of its net where it crosses them, and to the macros' M4 supply
 pins. M8 straps of 1.6 um cross the macro columns every 5 um, alternating
 nets, and join the M9 straps there. The M9 straps are the block's supply
 pins.
 
 M8 straps are kept off the rows because a stack from a rail to M9 cannot pass
-an M8 strap of the other net. The stacks use a cut pitch of 0.114 um, which
-keeps the via spacing of the kit's rules on V6 and V8.
+an M8 strap of the other net. The M8 to M9 vias over the macros use a cut
+pitch of 0.114 um, which keeps the via spacing of the kit's rules on V8.
 
 The pitch follows from 3% of the supply (21 mV at 0.7 V) with the planned
 power: 45 mW of logic over the 23,600 um2 of core outside the columns, and

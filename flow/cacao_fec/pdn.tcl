@@ -8,22 +8,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The cut pitch keeps the deck's via spacing on V6 and V8. VDD and VSS alternate every 5 um, so that each
 # 14 um channel and each 16.72 um macro column has a strap of either net: at a 20 um pitch the channel rails
 # of one net and the M4 supply pins of some macros had no strap of their own.
-# The stacks' pads on M5 and M7 take the strap's width, so it stays under the deck's 0.64 um width limit of M7.
-set m9_width 0.544
+# Each stack is held to five columns of cuts at 0.12 um. Its pads on M5 and M7 would otherwise take the
+# strap's width, over the deck's 0.64 um limit on M7, and at a 0.114 um pitch the M5 pad came out an even
+# multiple of the M5 width, which the deck forbids. The straps themselves are 1.6 um wide, because the drop
+# along the M9 straps sets most of the drop at the macros.
+set m9_width 1.6
 set m9_pitch 10.0
+set stack_pitch 0.12
+set stack_columns 5
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
 
 # frame buffers: M8 straps across each macro, and stacks from its M4 pins to the M9 straps
 set m8_width 1.6
 set m8_pitch 10.0
 define_pdn_grid -name frame_buffers -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo 1.0 -starts_with POWER
 add_pdn_stripe -grid frame_buffers -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 2.0
-add_pdn_connect -grid frame_buffers -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid frame_buffers -layers {M4 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
 add_pdn_connect -grid frame_buffers -layers {M8 M9} -cut_pitch 0.114
 
 # The trim would drop the M8 straps of the macro grids, which the grid check finds connected, so it is skipped.
