@@ -31,6 +31,7 @@ FRAME_BEATS = 2 * LENGTH
 CONFIG_FIELDS = 0xFFFF7
 RESET_WEIGHTS = (4, 4, 4, 4)
 DIRECTED_WEIGHTS = (2, 2, 2, 2)
+CONFLICT_WEIGHTS = (4, 4, 3, 4)
 
 # noise levels of the seeded channel
 SIGMA_WORKLOAD = 0.44
@@ -331,6 +332,77 @@ def r3_frame():
     return planted
 
 
+def confident_rows_frame():
+    """Four wrong bits at magnitude 3 in each of 32 rows, one in every column.
+
+    The rows fail in every pass and the columns correct the bits, so in the
+    third pass each of these bits meets an accumulator of +2 against its
+    channel value, and a weight of 0.75 still lets the channel win."""
+    frame = payload_frame(703)
+    llrs = clean_llrs(frame, 2)
+    generator = random.Random(703)
+    rows = generator.sample(range(LENGTH), 32)
+    while True:
+        free = list(range(LENGTH))
+        positions = []
+        for row in rows:
+            # four errors can pass for two, so draw again until the row fails
+            for _ in range(20):
+                columns = generator.sample(free, 4)
+                if not decode_word(sum(1 << column for column in columns))[0]:
+                    break
+            positions += [(row, column) for column in columns]
+            free = [column for column in free if column not in columns]
+        planted = set_magnitudes(flip_bits(llrs, positions), positions, 3)
+        bits = hard_bits(planted)
+        if all(row_fails(bits, row) for row in rows):
+            break
+    result = errors_left(frame, planted, 3, CONFLICT_WEIGHTS)
+    assert result == (0, LENGTH - 32, LENGTH), result
+    return planted
+
+
+def weight_six_word(generator, anchor, taken):
+    """Positions of a codeword of weight 6 that holds anchor and avoids taken."""
+    while True:
+        others = [index for index in range(LENGTH) if index != anchor and index not in taken]
+        indices = [anchor] + generator.sample(others, 4)
+        decoded, flips = decode_word(sum(1 << index for index in indices))
+        extra = flips.bit_length() - 1
+        if decoded and flips.bit_count() == 1 and extra not in taken and extra != anchor:
+            return indices + [extra]
+
+
+def planted_columns_frame():
+    """Columns received as another codeword, which disagrees with six of its rows.
+
+    In the last lane of each group of eight, one column carries a codeword of
+    weight 6 on top of the frame, at magnitude 3 except in its anchor row.
+    Five rows correct their bit from the start. The anchor row also holds two
+    errors that other columns correct, so it fails until the third pass and
+    then corrects its bit against an accumulator of -2. The column keeps its
+    own codeword, so these 48 bits leave as received."""
+    frame = payload_frame(704)
+    llrs = clean_llrs(frame, 2)
+    generator = random.Random(704)
+    columns = [LANES * (group % 2) + 8 * group + 7 for group in range(LANES // 8)]
+    spares = generator.sample([column for column in range(LENGTH) if column not in columns], 2 * len(columns))
+    taken = set()
+    positions = []
+    confident = []
+    for number, column in enumerate(columns):
+        anchor = next(row for row in generator.sample(range(LENGTH), LENGTH) if row not in taken and frame[row][column] == 0)
+        rows = weight_six_word(generator, anchor, taken)
+        taken.update(rows)
+        positions += [(row, column) for row in rows]
+        confident += [(row, column) for row in rows[1:]]
+        positions += [(anchor, spare) for spare in spares[2 * number : 2 * number + 2]]
+    planted = set_magnitudes(flip_bits(llrs, positions), confident, 3)
+    result = errors_left(frame, planted, 3, CONFLICT_WEIGHTS)
+    assert result == (6 * len(columns), LENGTH, LENGTH), result
+    return planted
+
+
 def directed():
     generator = random.Random(7)
     beats = data_beats(r4_frame())
@@ -338,6 +410,9 @@ def directed():
     beats.append(config_beat(generator, 1, DIRECTED_WEIGHTS))
     beats += data_beats(r2_frame())
     beats += data_beats(r3_frame())
+    beats.append(config_beat(generator, 3, CONFLICT_WEIGHTS))
+    beats += data_beats(confident_rows_frame())
+    beats += data_beats(planted_columns_frame())
     return [beats]
 
 
