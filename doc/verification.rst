@@ -143,7 +143,10 @@ adds ``+period_ns=0.888888`` to each.
      - ``dec_ready`` low for 1 or 2 cycles before many data beats, for 40
        cycles at a position that moves from frame to frame, and for 12 to 16
        cycles before every status beat. The long stalls fill the output FIFO,
-       so the output pass waits at different rows.
+       so the output pass waits at different rows. The sink also keeps
+       ``dec_ready`` low while ``dec_valid`` is low, as the valid/ready rules
+       allow, so a block that waits for ``dec_ready`` before it offers a beat
+       stops at the progress limit.
      - R7
    * - ``+test=stalls +cases=workload +seed=1``
      - Random gaps on the source (25%, up to 12 cycles) and random stalls of
@@ -235,65 +238,134 @@ outcome that each planted frame was built for, using the model.
        correct their single error at those rows. R3: with N = 1, 80 rows hold
        three errors each and fail, and the 128 columns hold 128 different
        patterns of one or two errors, all corrected by the column decode.
+       Third pass: two frames with N = 3 and weights 1.0, 1.0 and 0.75. In
+       the first, 32 rows hold four wrong bits at magnitude 3 each, one in
+       every column. The rows fail in every pass and the columns correct the
+       bits, so in the third pass each bit meets an accumulator of +2, which
+       its channel value outweighs. In the second, one column in the last
+       lane of each group of eight carries a codeword of weight 6 on top of
+       the frame, at magnitude 3 except in its anchor row. That row holds two
+       more errors, which their columns correct, so it fails until the third
+       pass and then corrects its bit against an accumulator of -2. The
+       column keeps its own codeword, so the 48 planted bits leave as
+       received.
 
 Results
 -------
 
 All twelve runs pass on the RTL. The workload run measures 1,460 cycles
 between frames at 64 lanes, against the specification's 1,536. The times
-below are for the simulation alone, after a build of about 50 seconds, and
-add up to 4.2 seconds.
+below are for the simulation alone and add up to 3.1 seconds. The sign-off
+command's bench check, which builds the bench first, took 91 seconds.
 
 ========================================  ======  ======  ======
 run                                       cycles  frames  time
 ========================================  ======  ======  ======
-``+test=workload``                        6,219   4       0.44 s
-``+test=config``                          4,416   4       0.28 s
-``+test=errors``                          3,857   3       0.20 s
-``+test=directed``                        4,413   4       0.33 s
-``+test=framing``                         8,631   2       0.43 s
-``+test=backpressure +cases=config``      6,138   4       0.35 s
-``+test=stalls +cases=workload +seed=1``  9,816   4       0.59 s
-``+test=stalls +cases=errors +seed=2``    7,118   3       0.39 s
-``+test=stalls +cases=framing +seed=3``   8,124   2       0.41 s
-``+test=reset_input``                     2,356   1       0.16 s
-``+test=reset_pass``                      2,543   1       0.17 s
-``+test=reset_output +cases=reset_pass``  3,479   1       0.24 s
+``+test=workload``                        6,219   4       0.28 s
+``+test=config``                          4,416   4       0.19 s
+``+test=errors``                          3,857   3       0.19 s
+``+test=directed``                        6,731   6       0.31 s
+``+test=framing``                         8,631   2       0.33 s
+``+test=backpressure +cases=config``      6,141   4       0.26 s
+``+test=stalls +cases=workload +seed=1``  9,816   4       0.45 s
+``+test=stalls +cases=errors +seed=2``    7,118   3       0.33 s
+``+test=stalls +cases=framing +seed=3``   8,124   2       0.31 s
+``+test=reset_input``                     2,356   1       0.13 s
+``+test=reset_pass``                      2,543   1       0.12 s
+``+test=reset_output +cases=reset_pass``  3,479   1       0.18 s
 ========================================  ======  ======  ======
 
 The frames column counts the frames whose status beat reached the port, so
-frames cut by a reset are not in it. The same twelve runs also pass in the
+frames cut by a reset are not in it. The twelve runs also passed in the
 four-state simulator, which flags no unknown value on a checked output, and
 in the sign-off command's gate-level check, on the synthesized and the final
-netlist, from three random starts and from all ones.
+netlist, from three random starts and from all ones. Those two checks were
+last run before the third-pass frames of the directed case and the waiting
+sink of the back-pressure run were added, so they have not yet seen them.
 
-The sign-off command's mutation check catches 28 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic, against bars of 26
-and 14. The survivors are these:
+Mutants
+~~~~~~~
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 in control logic, and the bars are 26 and 14. In the second draw the
+check set aside one mutant of an LLR buffer's chip enable under scan by its
+own rule and drew another in its place.
+
+================  ==================  ==================
+draw              all modules         control logic
+================  ==================  ==================
+default           28 of 30            18 of 20
+``--seed 2``      28 of 30            20 of 20
+================  ==================  ==================
+
+Three mutants of the second draw are caught by the third-pass frames of the
+directed case and by the waiting sink of the back-pressure run:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 40
 
    * - mutant
-     - reason
-   * - bit 1 of the fourth weight stuck at 1 where the output pass compares
-       the weight with a multiple of 4
-     - Setting bit 1 of a weight never carries it across a multiple of 4,
-       so no input changes a decision.
-   * - bit 2 of the weight times 3 inverted in the pass's magnitude limits
-     - Not caught. It changes a decision only for a few weights with an LLR
-       of magnitude 3 against an accumulator of the other sign.
-   * - bit 5 of the reset value of the rows decoded count inverted
-     - The count is written in every row pass before a status beat reads
-       it, so its reset value never reaches a port.
-   * - the busy flag of the lanes' delay line stuck at 1
-     - It keeps a clock gate open and changes power only.
+     - caught by
+   * - lane 33's hard decision at an accumulator of +2 stuck at 0
+     - ``+test=directed``, first third-pass frame: a row that fails sends
+       that hard decision to its column, which then leaves a wrong bit
+       uncorrected.
+   * - bit 2 of the accumulator stuck at 0 in lane 55's up-vote
+     - ``+test=directed``, second third-pass frame: at an accumulator of -2
+       the up-vote's hard decision reaches the column syndrome, and the
+       column flips the planted bit.
+   * - the output register's ``~dec_valid`` term stuck at 0, so that it loads
+       a beat only while ``dec_ready`` is high
+     - ``+test=backpressure +cases=config``: the waiting sink and the block
+       then wait for each other until the progress limit.
 
-A second draw of mutants (``--seed 2``) catches 26 of 30 over all modules
-and 19 of 20 in control logic. Its survivors are two faults of one lane's
-hard decision that act only on conflicting evidence, an inverted column bit
-in one lane, which complements whole columns and leaves their syndromes
-unchanged because the all-ones word is a codeword, an accumulator read in
-the first pass, which no output uses, and an output register that waits for
-``dec_ready`` while it is empty, which only delays beats.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants below survive every run. None of them has an effect at the
+ports, for the reason given, but the check's own proof stopped at its time
+limit without an answer, so they count as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 44
+
+   * - draw
+     - mutant
+     - reason
+   * - default
+     - bit 2 of ``3 w`` inverted where the current pass's weight is
+       compared with 8
+     - For w of 0 to 2 the product is 0, 3 or 6 and the changed value 4, 7
+       or 2, both below 8. For w of 3 to 15 the product is at least 9 and
+       the changed value at least 8. The compare never changes.
+   * - default
+     - bit 1 of the weight stuck at 1 where the last pass's weight is
+       compared with 12
+     - 12 is binary 1100, so the compare reads only bits 3 and 2.
+   * - default
+     - bit 5 of the reset value of the rows decoded count inverted
+     - The count is cleared when a frame starts, and a status beat follows
+       only a frame that has started, so the reset value never reaches a
+       port.
+   * - default
+     - the busy flag of the lanes' delay line stuck at 1
+     - The flag already enables the clock gate in every cycle in which a
+       read is between the lane's first stage and its vote. The extra
+       shifts move only values that no read uses, so only power changes.
+   * - ``--seed 2``
+     - lane 15's column bit inverted
+     - It complements the bit that lane 15 sends to its two columns' syndromes
+       in every row of a pass, which adds the all-ones word. That word is a
+       codeword of the extended code (the 127 powers of alpha and of alpha
+       cubed each sum to 0, and 128 ones have even parity), so S1, S3 and
+       the parity are unchanged. The column vote and the output pass
+       recompute y in the lane, the row vote uses the row's own bit, and a
+       pass cut by a reset is restarted from its first row.
+   * - ``--seed 2``
+     - bit 0 of the iteration inverted where the accumulator read is enabled
+     - The iteration is 1 to 4, because a count of 0 is taken as 1, so the
+       fault only adds reads in the first pass. The lane replaces that read
+       with 0 in the first pass, and the pass writes the other copy, so no
+       data changes.
