@@ -36,7 +36,9 @@ port                   dir    edge    function
 Both streams follow the usual valid/ready rules. Once a source raises valid
 it holds the beat and valid until the transfer. The block's ``dec_valid`` never
 depends on ``dec_ready`` in the same cycle, and ``llr_ready`` never depends on
-``llr_valid`` in the same cycle.
+``llr_valid`` in the same cycle. The block raises ``dec_valid`` as soon as it
+has a beat, without waiting for ``dec_ready``, so a sink may hold
+``dec_ready`` low until it sees ``dec_valid``.
 
 LLR stream
 ----------
