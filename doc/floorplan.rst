@@ -143,11 +143,12 @@ channel end at the macros on both sides and reach the grid only through
 straps over the channel, and a macro's M4 supply pins reach M9 only through
 straps over the macro itself.
 
-Every via stack to M9 has at most five columns of cuts at a pitch of
-0.12 um. Its pads on M5 and M7 are then 0.504 um and about 0.52 um wide,
-whatever the strap's width. The kit's rules allow M7 at most 0.64 um across
-and M5 only the widths 0.024 + 0.096k um, and the first layouts broke both
-with pads as wide as the strap or 0.48 um wide. Via stacks join each M9 strap to
+Every via stack to M9 has at most four columns of cuts at a pitch of
+0.128 um. Its pads on M5 and M7 are then 0.408 um and 0.416 um wide,
+whatever the strap's width. The kit's rules allow M7 at most 0.64 um across,
+and on M5 and M7 only the widths 0.024 + 0.096k um and 0.032 + 0.128k um.
+The first layouts broke these rules with pads as wide as the strap, then
+with 0.48 um pads on M5, then with 0.512 um pads on M7. Via stacks join each M9 strap to
 the rails of its net where it crosses them, and to the macros' M4 supply
 pins. M8 straps of 1.6 um cross the macro columns every 5 um, alternating
 nets, and join the M9 straps there. The M9 straps are the block's supply

@@ -8,14 +8,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The cut pitch keeps the deck's via spacing on V6 and V8. VDD and VSS alternate every 5 um, so that each
 # 14 um channel and each 16.72 um macro column has a strap of either net: at a 20 um pitch the channel rails
 # of one net and the M4 supply pins of some macros had no strap of their own.
-# Each stack is held to five columns of cuts at 0.12 um. Its pads on M5 and M7 would otherwise take the
-# strap's width, over the deck's 0.64 um limit on M7, and at a 0.114 um pitch the M5 pad came out an even
-# multiple of the M5 width, which the deck forbids. The straps themselves are 1.6 um wide, because the drop
-# along the M9 straps sets most of the drop at the macros.
+# Each stack is held to four columns of cuts at 0.128 um, which spans 0.384 um. Its pads are then 0.408 um
+# on M5 and 0.416 um on M7, widths that the deck allows on both (0.024 + 0.096k and 0.032 + 0.128k); wider
+# pads broke the M7 width limit and even multiples of the minimum width are forbidden on both layers.
+# The straps themselves are 1.6 um wide, because the drop along the M9 straps sets most of the drop at the
+# macros.
 set m9_width 1.6
 set m9_pitch 10.0
-set stack_pitch 0.12
-set stack_columns 5
+set stack_pitch 0.128
+set stack_columns 4
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
