@@ -8,7 +8,7 @@ route-03 on. Overflow is that of global routing in real tracks, with the
 gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
 from the placed DEF of place-03, and ``cacao_fec_final.png`` by
-``make picture-final`` from the final DEF of route-05.
+``make picture-final`` from the final DEF of route-06.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -22,6 +22,8 @@ route-02 (74e4cb4)     ECO, GDS    +85.7     0         +6.2      0 (81)      0  
 route-03 (74e4cb4)     ECO, GDS    +121.5    0         +8.6      0 (68)      0      16,249 (48.1%)
 route-04 (41c5c56)     ECO, GDS    +121.6    0         +8.1      0 (67)      0      16,191 (48.0%)
 route-05 (41c5c56)     ECO, GDS    +106.3    0         +8.5      0 (1)       0      16,199 (48.0%)
+route-06 (29149f7)     ECO, GDS    +101.8    0         +8.4      0 (1)       0      16,201 (48.0%)
+route-07 (29149f7)     ECO, GDS    +114.1    0         +8.5      0 (4)       0      16,198 (48.0%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -53,3 +55,7 @@ Records
 ``signoff-02.rst``
     The first sign-off run, on route-04: the power grid's strap pitch and
     width, and the timing of ``scan_en`` in the repairs.
+
+``signoff-04.rst``
+    The sign-off runs on route-05 and route-06: the drop along the M9 straps
+    at the macros and the widths of the via stacks' pads on M5 and M7.
