@@ -53,3 +53,9 @@ mutants caught             80%               passed            passed
 =========================  ================  ================  ================
 
 ``runs/signoff.csv`` holds the figures that signoff-05 recorded.
+
+signoff-06 judged route-07 with the four-cut stacks. DRC passed on the 72 of
+360 windows that the deck ran (no judged marker), the drop passed, and so did
+every check that had finished when this record was written; the mutants and
+the comparison with ``runs/signoff.csv`` had not. Nothing stands in
+``signoff/pending`` from the layout.
