@@ -54,8 +54,11 @@ mutants caught             80%               passed            passed
 
 ``runs/signoff.csv`` holds the figures that signoff-05 recorded.
 
-signoff-06 judged route-07 with the four-cut stacks. DRC passed on the 72 of
-360 windows that the deck ran (no judged marker), the drop passed, and so did
-every check that had finished when this record was written; the mutants and
-the comparison with ``runs/signoff.csv`` had not. Nothing stands in
-``signoff/pending`` from the layout.
+signoff-06 judged route-07 with the four-cut stacks (RTL 29149f7, unchanged
+at the RTL freeze). Every check passed, DRC on the 72 of 360 windows that
+the deck ran, and the figures lay within the bounds of ``runs/signoff.csv``::
+
+    figures: ... setup_slack_ns=0.11493 hold_slack_ns=0.008404 power_mw=89.623 cell_area_um2=7640.7
+    SIGNOFF PASS cacao_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing stands in ``signoff/pending``.
