@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -196,3 +196,14 @@ picture-final: $(BUILD)/final.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# timing of the design review's layout findings, on the layout and parasitics of a sign-off run
+REVIEW_RUN ?= $(BUILD)/signoff
+review-paths:
+	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
+		mode=$${mode_corner%/*}; corner=$${mode_corner#*/}; \
+		libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(REVIEW_RUN)/timing/$$mode_corner/sta.tcl | tr -d '"'); \
+		REVIEW_ODB=$(REVIEW_RUN)/layout/final.odb REVIEW_SPEF=$(REVIEW_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
+		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_TITLE="$$mode $$corner" \
+		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/review_paths.tcl | grep -A8 '^=='; \
+	done

@@ -87,14 +87,16 @@ Findings
      - minor
      - Mode ``shift`` times ``scan_en`` as an input with its 4 ns budget.
        Only ``func`` holds it.
-     - shift-mode timing at SS and FF in the sign-off run
+     - shift-mode timing at SS and FF in the sign-off run, and run
+       review-findings (``scan_en`` setup +5,268 ps, hold +21.4 ps)
    * - R9
      - The pass-through's middle segment runs about 145 um, and over a macro
        column 126 um of M7 has no buffer site.
      - minor
      - The budget is 145 um, and each stage-1 flop above a macro column
        drives its wire through a scripted buffer beside it.
-     - placed timing and slew of the pass-through at SS
+     - run review-findings: stage 1 to 2 at SS, setup +388 ps, slew
+       117 ps
    * - R10
      - At FF a flop beside an SRAM input gives about 54 ps of clock-to-output
        after the early derate, against 50 ps of hold plus 8 ps of
@@ -102,13 +104,14 @@ Findings
      - minor
      - The macros' clock pins hang on the register tree one buffer level
        above the leaves.
-     - hold at FF on every macro input after the clock tree
+     - run review-findings: hold at FF on every macro input, +10.5 ps
    * - R11
      - Only M6 crosses a macro column horizontally, and unmuxed accumulator
        reads plus the decoded stream would take about 80% of it.
      - minor
      - The accumulator reads are muxed in the east channel.
-     - global-route congestion over the macro columns
+     - global-route crossings over the macro columns, at most 15% of the
+       M6 tracks (run review-findings)
    * - D1
      - After a reset the iteration count and weights had no defined value,
        and the source has no reason to send them again, so every later frame

@@ -59,3 +59,13 @@ Records
 ``signoff-04.rst``
     The sign-off runs on route-05 and route-06: the drop along the M9 straps
     at the macros and the widths of the via stacks' pads on M5 and M7.
+
+``signoff-07.rst``
+    The sign-off run on route-07 with the final bench, recorded in
+    ``runs/signoff.csv``.
+
+``review-findings.rst``
+    The layout findings R8 to R11 of the design review, read on route-07.
+
+``trial-synthesis.rst``
+    The first synthesis and why the lane count stays at 64.
