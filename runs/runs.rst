@@ -8,7 +8,7 @@ route-03 on. Overflow is that of global routing in real tracks, with the
 gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
 from the placed DEF of place-03, and ``cacao_fec_final.png`` by
-``make picture-final`` from the final DEF of route-06.
+``make picture-final`` from the final DEF of route-07.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)

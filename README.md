@@ -1,0 +1,84 @@
+# Cacao-FEC
+
+Cacao-FEC is an iterative soft-aided decoder for 128 x 128-bit product-code
+frames whose rows and columns are extended BCH(128,113) codewords. It takes
+3-bit channel LLRs on a 192-bit stream, runs up to four iterations of row and
+column decoding with accumulated votes, and sends the decoded rows on a
+64-bit stream with a status beat for each frame. A 257-bit transmit bus
+crosses the block in exactly two flop stages. The block is one flat ASAP7
+hard macro, `cacao_fec`, clocked at 1.125 GHz, with 64 bit lanes and eight
+SRAM macros.
+
+![Routed layout](runs/cacao_fec_final.png)
+
+The picture is the final layout of run route-07 (`runs/runs.rst`).
+
+The sign-off command (`signoff run signoff/cacao_fec.toml`) gives SIGNOFF PASS
+on the routed block, with nothing pending, and the project's own checks pass.
+`runs/` keeps the table of layout runs, a record of each run that decided
+something and excerpts of the sign-off reports.
+
+## Targets and results
+
+Figures are from the sign-off run signoff-07 on the layout of run route-07
+(RTL frozen at 4ad5715, flow and bench at 7aaff27), recorded in
+`runs/signoff.csv`, unless the row names another source. Figures that rest
+on the SRAM macros' typical-only views are estimates.
+
+| target | limit | measured |
+|---|---|---|
+| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +114.9 ps |
+| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.4 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.27 ns, hold +8.4 ps |
+| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) |
+| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s |
+| placed cells | about 51,000 (ceiling 102,000) | 47,881 |
+| SLVT share | at most 35% | 0.38% |
+| utilization (cells, taps, macros over core) | 48% | 47.98% |
+| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) |
+| static IR drop per rail | at most 3% | 2.79% (estimate) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) |
+| pass-through | exactly two flop stages | two (own check and bench) |
+| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) |
+| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches |
+| mutants | 85% all, 70% control | 93% and 90% |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) |
+| antennas | clean | not judged: the kit has no antenna rules |
+| power on the workload | about 77 mW (typical) | 89.6 mW (estimate, TT) |
+
+## Using it
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, and the floorplan, scan and own-check self-tests |
+| `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
+| `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, in `build/flow/views` |
+| `make signoff` | every stage from a clean checkout, the sign-off run and the project's own checks |
+| `make own-checks` | the checks that the sign-off command does not make |
+| `make xprop` | the four-state simulation of the control outputs after reset |
+| `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
+| `python3 -m unittest discover model/tests` | the reference model's unit tests |
+
+The project needs the machine's sign-off command `signoff`, the ASAP7 kit and
+platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3. The
+tools for synthesis, layout, simulation and equivalence, their versions and
+the step that each runs are listed in `tools/README.rst`. `build/` holds every
+generated file.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog of the block, one module per file |
+| `tb/` | the self-checking testbench and the project's models of the two SRAM macros |
+| `model/` | the bit-exact reference model in Python, with its unit tests |
+| `tests/` | the generator of the bench's beat files (`gen_cases.py`), the beat files and the bad inputs of the own checks in `tests/cases/`, the engine's unit tests and the four-state simulation |
+| `constraints/` | the SDC of the modes `func` and `shift` |
+| `flow/` | the layout scripts: a small library and the block's stage scripts |
+| `checks/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `doc/` | the specification, the interface, the floorplan, the verification plan, the design review and the integration notes |
+| `runs/` | the table of layout runs, a record of each run that decided something, and sign-off excerpts |
+| `tools/` | the tool-specific make include, synthesis script and notes |
