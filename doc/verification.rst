@@ -279,10 +279,9 @@ The frames column counts the frames whose status beat reached the port, so
 frames cut by a reset are not in it. The twelve runs also passed in the
 four-state simulator, which flags no unknown value on a checked output, and
 in the sign-off command's gate-level check, on the synthesized and the final
-netlist, from three random starts and from all ones. The gate-level check
-was last run before the third-pass frames of the directed case and the
-waiting sink of the back-pressure run were added, so it has not yet seen
-them. The two changed runs pass again in the four-state simulator.
+netlist, from three random starts and from all ones, in sign-off run
+signoff-07, which includes the third-pass frames of the directed case and
+the waiting sink of the back-pressure run.
 
 Mutants
 ~~~~~~~
