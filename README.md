@@ -11,7 +11,7 @@ SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is the final layout of run route-07 (`runs/runs.rst`).
+The picture is the final layout of run route-07, listed in *Layout runs* in `runs/`.
 
 The sign-off command (`signoff run signoff/cacao_fec.toml`) gives SIGNOFF PASS
 on the routed block, with nothing pending, and the project's own checks pass.
@@ -64,7 +64,7 @@ on the SRAM macros' typical-only views are estimates.
 The project needs the machine's sign-off command `signoff`, the ASAP7 kit and
 platform under `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3. The
 tools for synthesis, layout, simulation and equivalence, their versions and
-the step that each runs are listed in `tools/README.rst`. `build/` holds every
+the step that each runs are listed in *Tools* in `tools/`. `build/` holds every
 generated file.
 
 ## Layout of the repository
