@@ -30,8 +30,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# A stage runs again when the content of its inputs or settings changes, not their dates.
-# $(call content_stamp,FILES) rewrites the stamp only when the hash of the files and the settings differs.
+# content stamps, so that a stage reruns only when the hash of its inputs or settings changes
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(THREADS) $(VT_LIST) $(DONT_USE) $(RTL_FILES)'; } | sha256sum > $@.new
@@ -73,7 +72,7 @@ $(BUILD)/stamps/route: $(BUILD)/groute.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	$(LAYOUT) -log $(BUILD)/logs/route.log $(FLOW_BLOCK)/route.tcl > /dev/null || (tail -20 $(BUILD)/logs/route.log; exit 1)
 
-# last repairs on the routed layout, and the final DEF, netlist and parasitics
+# last repairs on the routed layout
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_SOURCES))
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
@@ -108,7 +107,7 @@ $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
 	touch $@
 equiv: $(BUILD)/equiv/passed
 
-# floorplan and scan targets on the placed design, and the check's own bad input
+# floorplan and scan targets
 LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 check-floorplan: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py $(BUILD)/place.def --lef $(LEFS)
@@ -120,7 +119,7 @@ check-floorplan-selftest:
 	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan/bad_outline.expected
 	@echo "floorplan check rejects tests/cases/floorplan/bad_outline.def as expected"
 
-# the project's own checks of the routed layout, each with a bad input that it must reject
+# own checks of the routed layout
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv
 
@@ -138,7 +137,7 @@ check-scan-shift: $(BUILD)/final.odb
 	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
 		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
 
-# Each bad input must fail, with every line of its .expected file in the output.
+# bad inputs must fail with every line of their .expected file
 CASES := tests/cases
 SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(CASES)/utilization/bad.def --lef $(LEFS)
 SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
@@ -157,11 +156,11 @@ check-%-selftest:
 own-checks: $(addprefix check-,$(OWN_CHECKS))
 own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
 
-# constraints and taps of the placed design, before routing
+# early sign-off of the placed design
 early: $(BUILD)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
 
-# sign-off of the sources alone: the bench, its coverage and its mutants
+# bench, coverage and mutants
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
@@ -175,8 +174,7 @@ include tests/xprop/xprop.mk
 
 ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
 
-# Everything from the RTL to the GDS and the hand-off views, then the sign-off command and the project's own
-# checks. Each runs even when the other fails, and either failure fails the target.
+# full sign-off, with -k so that the own checks run even when the command fails
 signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS)
 signoff:
@@ -197,7 +195,7 @@ picture-final: $(BUILD)/final.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# timing of the design review's layout findings, on the layout and parasitics of a sign-off run
+# timing of the review's layout findings on a sign-off run
 REVIEW_RUN ?= $(BUILD)/signoff
 review-paths:
 	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
