@@ -1,6 +1,4 @@
 #!/bin/bash
-# Proves a layout netlist equal to the RTL: equiv.sh WORK NETLIST STAGES
-# DESIGN, RTL_FILES, SLOW_LIBS and THREADS come from the Makefile's environment.
 set -euo pipefail
 
 work=$(realpath -m "$1")
