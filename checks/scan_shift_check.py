@@ -8,19 +8,19 @@ import sys
 from pathlib import Path
 
 CHAINS = 16
-FLAVOURS = ("L", "SL")
+FLAVORS = ("L", "SL")
 
 
 def cell_models(sources, work):
-    """Run-time copies of the kit's cell models. The flops get 50 ps from clock to output, so that a clock tree
-    of zero-delay buffers cannot race the data, and the other threshold flavours get their names."""
+    """Run-time copies of the kit's cell models, one for each threshold flavor."""
     models = []
     for source in sources:
         text = Path(source).read_text()
+        # 50 ps from clock to output, so that zero-delay clock buffers cannot race the data
         text = re.sub(r"\bbuf \((QN?),", r"buf #0.05 (\1,", text)
-        for flavour in ("R",) + FLAVOURS:
-            copy = work / f"{Path(source).stem}_{flavour}.v"
-            renamed = text if flavour == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+        for flavor in ("R",) + FLAVORS:
+            copy = work / f"{Path(source).stem}_{flavor}.v"
+            renamed = text if flavor == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text)
             copy.write_text(renamed)
             models.append(copy)
     return models

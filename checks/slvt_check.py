@@ -16,18 +16,18 @@ def main():
     args = parser.parse_args()
     design = read_def(args.def_file)
 
-    flavours = {"R": 0, "L": 0, "SL": 0}
+    flavors = {"R": 0, "L": 0, "SL": 0}
     for master, *_ in design["components"].values():
         if master.startswith(NOT_COUNTED):
             continue
-        flavour = master.rsplit("_", 1)[-1]
-        flavours[flavour] = flavours.get(flavour, 0) + 1
-    cells = sum(flavours.values())
-    share = 100 * flavours["SL"] / cells if cells else 100.0
+        flavor = master.rsplit("_", 1)[-1]
+        flavors[flavor] = flavors.get(flavor, 0) + 1
+    cells = sum(flavors.values())
+    share = 100 * flavors["SL"] / cells if cells else 100.0
 
     print(f"cells: {cells}")
-    for flavour, count in sorted(flavours.items()):
-        print(f"cells_{flavour}VT: {count}")
+    for flavor, count in sorted(flavors.items()):
+        print(f"cells_{flavor}VT: {count}")
     print(f"slvt_pct: {share:.2f}")
     failed = not cells or share > LIMIT
     if not cells:

@@ -12,7 +12,7 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
-# scan_en is low in functional operation; shift paths are timed in the shift mode
+# scan_en held low, its paths are timed in the shift mode
 set_case_analysis 0 [get_ports scan_en]
 
 # port environment

@@ -93,6 +93,10 @@ and 45 columns at 2.61 um. Each column takes the free x nearest its slot that
 is free in all 64 strips, and every slice flop is fixed there before global
 placement.
 
+Global placement then spreads the other cells to a target density of 62%,
+with one site of padding on each side of every cell, to leave room for the
+wires of the lane array.
+
 Pass-through bands
 ------------------
 
@@ -178,10 +182,12 @@ macro pin stacks                   65 uA in each of 109 stacks          0.4 mV
 macro, total                                                            8.9 mV (1.3%)
 =================================  ===================================  ==========
 
-The rest of the 3% is left to the level above, whose drop adds to the
-block's. These figures are a derivation from planned powers. The sign-off
-command measures the drop on the routed block, and its sources stand in the
-sign-off configuration once the outline is fixed.
+The M9 straps are 1.6 um wide because most of the drop at a macro lies
+along the M9 strap that crosses it. The rest of the 3% is left to the level
+above, whose drop adds to the block's. These figures are a derivation from
+planned powers. The sign-off command measures the drop on the routed block,
+and its sources stand in the sign-off configuration once the outline is
+fixed.
 
 Clock
 -----

@@ -7,7 +7,7 @@ open_stage place
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# frame buffer clock pins leave the net until the register tree stands
+# macro clock pins off the net until the tree is built
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -17,21 +17,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Root buffer at the centre of the core, fed from the pin at the middle of the west edge. The tree is built
-# below it, so every branch starts from the same point.
+# root buffer at the core center
 set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set root [insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_R -buffer_name clk_root -net_name clk_core \
-    -location [list [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]]
+    -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]]
 set root [$block findInst [get_full_name $root]]
 detailed_placement
 $root setPlacementStatus FIRM
 set core_net [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
 puts "clock root [$root getName] drives [$core_net getName]"
 
-# Register tree below the root, balanced through the clock gates. Naming the gates' nets with -clk_nets would
-# build them as trees of their own, and their registers came out about 150 ps late.
+# one tree below the root, gated branches included
 set max_skew 25
 set max_slew 45
 clock_tree_synthesis \
@@ -47,8 +45,7 @@ foreach {pin parent} $hung {
 global_connect
 detailed_placement
 
-# Port budgets follow the tree from here on. scan_en is freed so that the shift paths get hold repair too,
-# and its buffer tree is repaired with the rest.
+# repair on the built tree, scan_en free
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 free_scan_enable

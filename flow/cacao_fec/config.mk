@@ -2,7 +2,7 @@ DESIGN := cacao_fec
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-# threshold flavours, flops and clock buffers come from the first
+# threshold flavors, flops and clock buffers come from the first
 VT_LIST := RVT LVT SLVT
 vt_tag = $(patsubst %VT,%,$(1))
 

@@ -5,7 +5,7 @@ open_stage route -tree
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
-# timing on the extracted wires of the routed layout, with the port delays read again on them
+# timing on extracted wires
 extract_wires eco_before
 read_constraints $::env(SDC_FUNC)
 report_stage_timing eco_before
@@ -16,8 +16,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repairs of the last violations: slew and capacitance first, then setup, then hold with the scan enable free.
-# Only new and resized cells may move, so that the rest of the routing stands.
+# last repairs
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -26,6 +25,7 @@ free_scan_enable
 repair_timing -hold -hold_margin 2
 hold_scan_enable
 
+# legalize new and resized cells only
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco cells: [llength $changed]"
 
-# Every net at a new or resized cell loses its wires and is routed again.
+# reroute nets of changed cells
 set rerouted {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -76,6 +76,6 @@ read_constraints $::env(SDC_FUNC)
 check_constrained final
 report_stage_timing final
 
-# hand-off netlist and constraints, beside the SPEF of the extraction
+# hand-off netlist and constraints
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_DIR)/final.v
 write_sdc $::env(FLOW_DIR)/final.sdc

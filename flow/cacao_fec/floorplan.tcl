@@ -48,8 +48,7 @@ proc area_of {insts} {
     expr {$total / $::dbu / $::dbu}
 }
 
-# The outline follows from the cell area. The macro columns, with room for the pass-through bands above and
-# below them, set the least height.
+# outline and macro columns
 proc build_outline {cell_area} {
     global block dbu site_width row_height utilization aspect margin_x margin_y
     global ram_width mag_height sign_height channel macro_grid column_clearance tap_distance halo
@@ -69,7 +68,7 @@ proc build_outline {cell_area} {
         -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
         -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-    # frame buffers: the LLR buffers west, the accumulator copies east, each pair facing across its channel
+    # frame buffer columns
     set column_y [snap [expr {$core_y0 + ($height - $column_height) / 2}] $macro_grid]
     set west_outer $core_x0
     set west_inner [snap [expr {$west_outer + $ram_width + $channel}] $site_width]
@@ -99,14 +98,13 @@ proc build_outline {cell_area} {
         -halo_width_x $halo -halo_width_y $halo
 }
 
-# The utilization holds for the routed block. Port buffers, the clock tree and hold repair add about 12% to the
-# area of the cells and taps (measured on the routed layout), so the outline is sized for that from the start.
+# size for the routed area, which grows about 12% after placement
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set macro_area [area_of $macros]
 set cell_area [expr {[area_of [$block getInsts]] - $macro_area}]
 build_outline [expr {$growth * $cell_area + $macro_area}]
 
-# Taps are known only once placed; size the outline again with them.
+# size again with the taps
 set taps [lmap inst [$block getInsts] {expr {[string match TAPCELL* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set tap_area [area_of $taps]
 set first_height [expr {$core_y1 - $core_y0}]

@@ -1,4 +1,4 @@
-# Pins in microns. West and east pins are on M4, north and south pins on M5, each centred on a track.
+# sizes in microns
 set pin_length 0.5
 set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
@@ -40,7 +40,7 @@ proc place_side {side names low high} {
     }
 }
 
-# west, south to north, with clk exactly in the middle
+# west, south to north, clk in the middle
 set west [concat \
     [ports scan_in 0 7] [ports llr_data 0 95] \
     llr_valid llr_ready llr_cfg clk llr_last rst_n scan_en \
@@ -54,7 +54,7 @@ set east [concat \
     [ports dec_data 32 63] [ports scan_out 8 15]]
 place_side east $east $core_y0 $core_y1
 
-# pass-through, west to east in bit order with the valid bit last, each output under its input
+# pass-through in bit order, each output under its input
 place_side north [concat [ports tx_in_data 0 255] tx_in_valid] $core_x0 $core_x1
 place_side south [concat [ports tx_out_data 0 255] tx_out_valid] $core_x0 $core_x1
 

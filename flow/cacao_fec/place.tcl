@@ -5,13 +5,13 @@ source $::env(FLOW_LIB)/scan.tcl
 open_stage floorplan
 set block [ord::get_db_block]
 
-# global placement, timing driven, with room for the wires of the lane array
+# global placement
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains by location
 puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
 
-# port buffers; scan_en is held by case analysis, so it gets its buffer by hand
+# port buffers, scan_en by hand because case analysis holds it
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_tree
@@ -28,7 +28,7 @@ check_supplies
 report_stage_timing place
 save_stage place
 
-# The proof netlist leaves out scan_out, which is no function of the RTL.
+# proof netlist without scan_out
 foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm

@@ -1,4 +1,4 @@
-# Register slices and pass-through bands, placed before global placement and fixed there.
+# lane strips
 set lanes 64
 set spine_width 16.0
 set array_gap 2.0
@@ -13,7 +13,7 @@ proc is_register {inst} {
     string match {SDFH*} [[$inst getMaster] getName]
 }
 
-# The lane that a read register feeds, found through its fan-out cone up to the next registers.
+# lane fed by a read register, through its fan-out cone
 proc lane_of {inst} {
     set found {}
     set visited {}
@@ -67,7 +67,7 @@ dict for {field members} $fields {
     }
 }
 
-# read registers: each lane's bits of one word form fields in bit order
+# read register fields, in bit order within each lane
 foreach word {llr_rd_q acc_rd_q} {
     set word_fields {}
     set named [lmap inst [dict get $read_registers $word] {list [plain_name $inst] $inst}]
@@ -87,7 +87,7 @@ foreach word {llr_rd_q acc_rd_q} {
     }
 }
 
-# A first placement by wire length alone gives the order of the lane fields from west to east.
+# lane field order from a placement by wire length
 global_placement -skip_nesterov_place
 set order {}
 dict for {field members} $fields {
@@ -104,10 +104,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# columns: llr read fields at the west end, lane fields on both sides of the spine, accumulator read fields at the east end
+# slice columns, west to east
 set west_edge [expr {[lindex $columns 4] + $ram_width + $array_gap}]
 set east_edge [expr {[lindex $columns 7] - $array_gap}]
-set centre [expr {($west_edge + $east_edge) / 2}]
 set flop_width [expr {double([[[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] getWidth]) / $dbu}]
 set llr_count [dict size [dict get $read_fields llr_rd_q]]
 set acc_count [dict size [dict get $read_fields acc_rd_q]]
@@ -153,8 +152,7 @@ foreach entry $slots {
 }
 puts [format "lane slices placed, largest shift from the slot %.2f um" $worst]
 
-# Pass-through bands: stage 1 under the north pins and stage 2 over the south pins, even bits in the row nearest
-# the edge. Over a macro column a stage-1 flop gets a buffer beside it, since no cell can stand under its wire there.
+# pass-through bands, even bits nearest the edge
 set pass_through {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_tx\.(stage[12])_(?:data\[(\d+)\]|valid)} [plain_name $inst] -> stage bit] && [is_register $inst]} {
@@ -187,6 +185,7 @@ foreach stage {stage1 stage2} port_prefix {tx_in tx_out} {
         if {$stage ne "stage1"} {
             continue
         }
+        # no cell can stand under the wire across a macro column, so the flop gets a buffer beside it
         set over_column 0
         foreach {wrapper column_x orient} $columns {
             if {$x + $flop_width > $column_x && $x < $column_x + $ram_width} {
@@ -206,7 +205,7 @@ foreach stage {stage1 stage2} port_prefix {tx_in tx_out} {
 }
 puts [format "pass-through placed with %d buffers, largest shift from the slot %.2f um" $buffered $worst]
 
-# Sites of every scripted cell, in microns, for the check after routing.
+# scripted sites for the routed check
 set sites [open $::env(FLOW_DIR)/slice_sites.txt w]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {

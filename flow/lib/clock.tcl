@@ -2,7 +2,7 @@ proc is_clock_buffer {inst} {
     regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]
 }
 
-# Nets of a built tree below a net that drive registers, found through its buffers and clock gates.
+# leaf nets of a built tree, through buffers and clock gates
 proc tree_leaves {root_name} {
     set block [ord::get_db_block]
     set leaves {}
@@ -35,9 +35,7 @@ proc input_of {inst} {
     lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0
 }
 
-# Each pin gets a copy of the buffer that feeds the leaf buffer nearest to it, on that buffer's own input, so
-# that it is clocked one level above the registers. Joining the pin to the net above the leaves instead would
-# load that net and make its registers late.
+# each pin gets its own copy of the buffer above its nearest leaf, one level above the registers
 proc hang_on_tree {root_name pins} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,8 +1,3 @@
-"""Streams a routed DEF to GDS with the kit's cell layouts, every cell kept as an instance.
-
-python3 gds.py TECH.lyt OUT.gds DEF LEF... -- GDS...
-"""
-
 import sys
 
 import klayout.db as db
@@ -26,7 +21,7 @@ def main(argv):
     layout.read(def_file, options)
     top = layout.top_cell()
 
-    # A cell with no drawn layout stays as the LEF's outline; only the frame buffer macros may do so.
+    # only the frame buffer macros may lack a drawn layout
     empty = set()
     for cell in layout.each_cell():
         if cell.cell_index() == top.cell_index():

@@ -1,11 +1,10 @@
-# A picture of a stage's DEF: openroad -exit flow/lib/picture.tcl, with PICTURE_DEF and PICTURE_PNG set.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros with M5 to M7, without the rails, the M9 straps and the supply nets
+# cells, macros and M5 to M7 only
 set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]

@@ -1,5 +1,3 @@
-# Scripted placement: cells go to the free site nearest a target, in the row at that height, and stay there.
-
 namespace eval scripted {
     variable rows {}
     variable taken {}
@@ -41,7 +39,7 @@ proc scripted::free {y x1 x2} {
     return 1
 }
 
-# Target in microns; returns the distance moved, in microns.
+# free site nearest a target in microns, returns the shift in microns
 proc place_scripted {inst x y {search 40}} {
     set rows $::scripted::rows
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -88,7 +86,7 @@ proc place_scripted {inst x y {search 40}} {
     return [expr {hypot($left - $want_x, $row_y - $want_y) / $dbu}]
 }
 
-# Cells of one column share the free x nearest the target, each in the row nearest its own height.
+# one column of cells at the free x nearest the target
 proc place_scripted_column {insts x ys {search 40}} {
     set rows $::scripted::rows
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

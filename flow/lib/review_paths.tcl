@@ -1,5 +1,3 @@
-# Timing of the review's layout findings on the final layout and its extracted parasitics:
-# openroad -exit flow/lib/review_paths.tcl, with REVIEW_ODB, REVIEW_SPEF, REVIEW_LIBS, REVIEW_SDC and REVIEW_TITLE set.
 foreach lib $::env(REVIEW_LIBS) {
     read_liberty $lib
 }

@@ -1,14 +1,14 @@
-# Each plain flop becomes the scan flop of the same drive and flavour, with its enable on the scan_en port.
+# plain flops to scan flops of the same drive and flavor
 proc swap_scan_flops {enable_port} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable [[$block findBTerm $enable_port] getNet]
     set swapped 0
     foreach inst [$block getInsts] {
-        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} {
             continue
         }
-        set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
         if {$scan eq "NULL"} {
             error "no scan flop for [[$inst getMaster] getName]"
         }
@@ -30,8 +30,7 @@ proc swap_scan_flops {enable_port} {
     return $swapped
 }
 
-# Chains take the scan flops in bands from south to north, each band from west to east. The order of every
-# chain, from scan_in to scan_out, goes to the file named.
+# chains in bands from south to north, each band west to east
 proc stitch_scan_chains {count in_prefix out_prefix order_file} {
     set order [open $order_file w]
     set block [ord::get_db_block]
@@ -49,7 +48,7 @@ proc stitch_scan_chains {count in_prefix out_prefix order_file} {
         set last [expr {($chain + 1) * $total / $count - 1}]
         set band [lsort -integer -index 1 [lrange $flops $first $last]]
 
-        # the last flop must not already drive a port, which then would share its net with scan_out
+        # a flop that drives a port cannot end a chain, since its net would become scan_out
         for {set tail [expr {[llength $band] - 1}]} {$tail > 0} {incr tail -1} {
             set net [[[lindex $band $tail 0] findITerm QN] getNet]
             if {$net eq "NULL" || ![llength [$net getBTerms]]} {

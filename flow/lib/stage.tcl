@@ -12,7 +12,7 @@ proc read_platform {} {
     }
 }
 
-# A query that matches nothing stops the stage while the constraints are read.
+# a query that matches nothing stops the stage
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
@@ -35,7 +35,7 @@ proc read_constraints {sdc} {
     }
 }
 
-# After the clock tree (-tree) the port delays count from the mean arrival at the registers.
+# with -tree the port delays count from the mean register arrival
 proc open_stage {name {tree ""}} {
     set ::clock_tree_built [expr {$tree eq "-tree"}]
     read_platform
@@ -73,8 +73,7 @@ proc report_stage_timing {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
 }
 
-# Repairs see the shift paths with scan_en free. It then counts from the mean register arrival, as in the
-# shift mode, so that its own tree gets hold repair at the scan flops too.
+# scan_en free for repair, timed as in the shift mode so that its tree gets hold repair
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
@@ -84,7 +83,7 @@ proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Extracted wires reach the timer through a SPEF, which the stage keeps.
+# extracted wires reach the timer through a SPEF
 proc extract_wires {name} {
     extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
     write_spef $::env(FLOW_DIR)/$name.spef
