@@ -80,24 +80,49 @@ $(BUILD)/final.odb: $(BUILD)/stamps/eco
 
 PYTHON_EXE ?= python3
 
-# GDS with the kit's cell layouts; the frame buffer macros have no layout of their own
+# GDS with the kit's cell layouts
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_LIB)/gds.py
 	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(KLAYOUT_TECH) $@ $(BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
-# hand-off views: LEF, Liberty at each corner in a session of its own, netlist, parasitics and constraints
+# hand-off views
 VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN)_nodrive.sdc: $(SDC_FUNC)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _scan.txt)
+views: $(VIEW_FILES)
+
+$(BUILD)/$(DESIGN)_nodrive.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(VIEWS)/$(DESIGN)_nodrive.sdc $(FLOW_BLOCK)/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(VIEWS)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/$(DESIGN)_nodrive.sdc $(FLOW_BLOCK)/views.tcl $(FLOW_LIB)/stage.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(FLOW_BLOCK)/views_lef.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT) -log $(BUILD)/logs/views_lef.log $(FLOW_BLOCK)/views_lef.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/$(DESIGN)_%.sdc $(FLOW_BLOCK)/views_sdc.tcl $(FLOW_LIB)/stage.tcl
+	@mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(DESIGN)_scan.txt: $(BUILD)/final.odb $(FLOW_LIB)/scan_chains.py
+	@mkdir -p $(@D)
+	python3 $(FLOW_LIB)/scan_chains.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $@
 $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+	@mkdir -p $(@D)
 	cp $< $@
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN).lef \
-	$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc
+
+# the views read back against the block: the abstract against the die and the pin plan, and each Liberty
+# model against the flat block under the same constraints
+.PHONY: view-check
+VIEW_CHECK := $(BUILD)/view_check
+$(VIEW_CHECK)/block_%.txt: $(BUILD)/final.odb $(SDC_FUNC) $(FLOW_LIB)/view_check.tcl
+	@mkdir -p $(@D)
+	VIEW_SIDE=block VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/logs/view_check_block_$*.log $(FLOW_LIB)/view_check.tcl > /dev/null || (tail -20 $(BUILD)/logs/view_check_block_$*.log; exit 1)
+view-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEW_CHECK)/block_slow.txt $(VIEW_CHECK)/block_fast.txt
+	@failed=0; for corner in slow fast; do \
+		rm -f $(VIEW_CHECK)/$$corner.rpt; \
+		VIEW_SIDE=model VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/logs/view_check_$$corner.log $(FLOW_LIB)/view_check.tcl > /dev/null || failed=1; \
+		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
+	done; exit $$failed
 
 # the placed netlist against the RTL
 $(BUILD)/stamps/equiv: $(BUILD)/place.odb FORCE

@@ -1,98 +1,268 @@
 Cacao-FEC integration notes
 ===========================
 
-``cacao_fec`` is delivered as a hard macro for the chip's top level. The chip
-places 44 instances behind its 400G line. This chapter says what the
-top-level owner receives and what the macro expects of its surroundings. The
-port behaviour is in *Cacao-FEC interface*, and the outline, pins and grid in
-*Cacao-FEC floorplan, pins, power grid and clock*.
+``cacao_fec`` is delivered as a flat hard macro for the chip's top level,
+which places 44 instances behind its 400G line. Each instance is a rectangle
+of 236.736 x 147.960 um with one clock, one synchronous reset, the LLR stream
+entering on the west edge, the decoded stream leaving on the east edge and
+the transmit bus crossing from north to south. The behaviour at the ports is
+specified in *Cacao-FEC interface*, and the outline, pins, grid and clock tree
+in *Floorplan, pins, power grid and clock*. Unless a figure names another
+source, it comes from layout run route-07 (RTL 4ad5715), from its sign-off
+run signoff-07 or from the run record views-01, which read the views back on
+that layout.
 
 Views
 -----
 
 ``make views`` builds every view from the committed sources into
-``build/flow/views``. None of them is committed.
+``build/flow/views``, and each file is also a make target of its own. None of
+them is committed. ``make view-check`` reads the abstract and the Liberty
+models back against the block (run record views-01).
 
-========================  ==================================================
-file                      content
-========================  ==================================================
-``cacao_fec.gds``         the layout, with the frame buffer macros as
-                          instances of their kit cells
-``cacao_fec.lef``         the abstract: outline, signal pins on M4 and M5,
-                          supply pins on M9, obstructions up to M9
-``cacao_fec_slow.lib``    timing model at SS (0.63 V, 100 C)
-``cacao_fec_fast.lib``    timing model at FF (0.77 V, 25 C)
-``cacao_fec.v``           the final netlist, scan chains stitched
-``cacao_fec.spef``        parasitics extracted from the final layout
-``cacao_fec.sdc``         the functional constraints as the layout read them
-``model/``                the bit-exact reference model (Python 3, in the
-                          repository)
-========================  ==================================================
+===============  ==============================================  ===========================================
+view             make target                                     content
+===============  ==============================================  ===========================================
+layout           ``make build/flow/views/cacao_fec.gds``         the final layout with the kit's cell
+                                                                 layouts; the eight frame buffer macros are
+                                                                 instances of empty cells named
+                                                                 ``fakeram_256x128`` and ``fakeram_256x64``,
+                                                                 for the chip's merge
+abstract         ``make build/flow/views/cacao_fec.lef``         outline, signal pins on M4 and M5, supply
+                                                                 pins on M9, obstructions on M1 to M9
+timing, SS       ``make build/flow/views/cacao_fec_slow.lib``    the block as one cell at 0.63 V and 100 C
+timing, FF       ``make build/flow/views/cacao_fec_fast.lib``    the block as one cell at 0.77 V and 0 C
+netlist          ``make build/flow/views/cacao_fec.v``           the final netlist, scan chains stitched,
+                                                                 without fill and tap cells
+parasitics       ``make build/flow/views/cacao_fec.spef``        the extraction of the final layout
+constraints      ``make build/flow/views/cacao_fec_func.sdc``    mode ``func`` as read on the final layout
+constraints      ``make build/flow/views/cacao_fec_shift.sdc``   mode ``shift`` as read on the final layout
+scan chains      ``make build/flow/views/cacao_fec_scan.txt``    ports, length, flop order and polarity of
+                                                                 each chain
+reference model  ``model/`` in the repository                    the bit-exact decoder in Python 3
+===============  ==============================================  ===========================================
 
-The Liberty models are written without a driving cell on the ports, so the
-top's own drivers set the input transitions. The frame buffer macros have a
-typical timing view only, so every path through them carries a 10% derate
-and the slack figures that rest on them are estimates.
+Each Liberty model is written in a session that loads only its own corner's
+libraries, from the functional constraints without ``set_driving_cell``, so
+the top's own drivers set the input transitions. The arcs of the models are
+nominal. The top must apply its on-chip variation derates to the block's cell
+as to any other cell, and with the derates of the block's constraints (0.95
+early, 1.05 late) the models agree with the flat block within 1.5 ps at SS
+and 0.9 ps at FF, over every timed port.
 
-Placement at the top
---------------------
+The kit's extraction rules hold a single model, so there is one SPEF, and it
+serves the slow and the fast corner alike. The two SDC files name the
+register nearest the mean clock arrival in each port delay (``-reference_pin``),
+so they are read with the netlist and the SPEF, for flat timing of the block
+inside the top.
 
-The LLR stream and ``clk`` enter on the west edge, the decoded stream leaves
-on the east edge, and the transmit bus enters on the north edge and leaves on
-the south edge, each bit straight down. Instances that abut north to south
-can join ``tx_out_data[i]`` of one to ``tx_in_data[i]`` of the next with no
-crossing, because both edges keep the same bit order.
+The scan description lists the 16 chains in one line each, then every chain
+from the flop next to ``scan_in`` to the flop next to ``scan_out``, each with
+its position, its polarity and its instance name. It is traced from the
+final netlist and is written only when it equals the order of the stitch
+step.
 
-The block is meant to be placed in R0. Mirroring it about either axis swaps
-two edges and breaks the plan's direction of data flow.
+Placement
+---------
 
-Clock and timing budgets
-------------------------
+The block must be placed in R0. Mirroring it about either axis swaps two
+edges and reverses the direction of the data flow of the plan. It needs no
+halo of its own. Its core, which holds every cell and macro, lies 2.16 um
+inside the west and east edges and 1.35 um inside the north and south edges,
+and every pin is reached from outside the outline on its own layer, so the
+top's cells may stand against the outline.
 
-``clk`` is a single clock at 1.125 GHz. The port delays of the specification
-count from the mean clock arrival at the block's registers, and the registers
-at the ports lie within 5% of the period of that arrival. The top must
-deliver ``clk`` to the pin so that its arrival, plus the block's insertion
-delay given in the Liberty models, meets those budgets:
+The abstract blocks every metal layer from M1 to M9 over the whole outline.
+The block routes its signals on M2 to M7, and its supply takes M8 (straps
+over the macros and the pads of the via stacks over the rows) and M9. The
+top must route no wire across the block, and it joins the supply straps on
+M9 from the layer above.
 
-==============================  ========================  ===================
-ports                           time outside the block    direction
-==============================  ========================  ===================
-LLR stream and ``rst_n``        400 ps                    each way
-decoded stream                  355 ps                    each way
-transmit pass-through           490 ps                    each way
-every port in ``shift``         4 ns                      each way
-==============================  ========================  ===================
+Two instances in the same x that abut north to south join without routing.
+Each ``tx_out_data[i]`` pin of the upper instance meets ``tx_in_data[i]`` of
+the lower one, since both edges keep the same bit order and every ``tx_out``
+pin lies directly under its ``tx_in`` pin. The west and east edges do not
+match each other and are joined by the top's routing.
 
-Mode ``shift`` runs ``clk`` at 100 MHz. ``scan_en`` is timed as an input in
-that mode, so it may change at any edge with its 4 ns budget.
+Pins
+----
 
-Reset and scan
---------------
+Each signal pin is a rectangle 0.5 um deep and 0.024 um wide at the edge,
+centred on a track of its layer. M4 runs east to west and M5 north to south,
+so every pin is left straight out of the block. The pins of an edge are
+spread evenly along the core's span of that edge, in this order:
 
-``rst_n`` is synchronous to ``clk``. The top may route it as a plain data
-signal within its 400 ps budget. The pass-through has no reset, so the top
-can reset a decoder without losing transmit symbols.
+=====  =====  ======  =========  ===================================================================
+edge   layer  pins    pitch      order, south to north or west to east
+=====  =====  ======  =========  ===================================================================
+west   M4     215     0.68 um    ``scan_in[0:7]``, ``llr_data[0:95]``, ``llr_valid``, ``llr_ready``,
+                                 ``llr_cfg``, ``clk``, ``llr_last``, ``rst_n``, ``scan_en``,
+                                 ``llr_data[96:191]``, ``scan_in[8:15]``
+east   M4     84      1.73 um    ``scan_out[0:7]``, ``dec_data[0:31]``, ``dec_valid``, ``dec_ready``,
+                                 ``dec_status``, ``dec_last``, ``dec_data[32:63]``, ``scan_out[8:15]``
+north  M5     257     0.90 um    ``tx_in_data[0:255]``, ``tx_in_valid``
+south  M5     257     0.90 um    ``tx_out_data[0:255]``, ``tx_out_valid``
+=====  =====  ======  =========  ===================================================================
 
-The block has 16 scan chains from ``scan_in[n]`` on the west edge to
-``scan_out[n]`` on the east edge. ``scan_en`` must be 0 in functional
-operation. While it is high the frame buffers' chip enables are low. The
-chain order comes from the layout flow (``build/flow/scan_chains.txt``).
+The pitch varies by up to 0.05 um, since each pin is centred on a track. The
+transmit pins run from x = 2.604 um (bit 0) to x = 234.108 um (the valid),
+the same on both edges. ``clk`` is the 108th of the 215 west pins, at
+y = 73.98 um. The supply pins are listed under Power below.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 1.125 GHz (888.888 ps) in mode
+``func`` and at 100 MHz in mode ``shift``, and enters a tree whose root
+buffer stands at the centre of the core. The models give its insertion delay
+as a range over the block's clock sinks, taken at the slew that reached
+``clk`` in the check:
+
+======  ===========  =======================  ===================================
+corner  slew at clk  insertion in the model   mean arrival at the registers
+======  ===========  =======================  ===================================
+SS      25.9 ps      269.4 to 320.2 ps        307.1 ps (views-01), 310.5 ps
+                                              (signoff-07)
+FF      12.5 ps      155.8 to 183.8 ps        172.9 ps (views-01), 175.6 ps
+                                              (signoff-07)
+======  ===========  =======================  ===================================
+
+The port budgets of the specification count from the mean arrival at the
+block's registers, and every register at a port lies within 44 ps of that
+mean (11.5 ps at most in signoff-07). The top meets them by balancing its
+tree so that its own registers at these ports are clocked at the block's
+mean arrival, that is, about 310 ps at SS and 176 ps at FF after the edge at
+the block's ``clk`` pin. The time left outside the block is then:
+
+==============================  ======================  ==========
+ports                           time outside the block  direction
+==============================  ======================  ==========
+LLR stream and ``rst_n``        400 ps                  each way
+decoded stream                  355 ps                  each way
+transmit pass-through           490 ps                  each way
+scan ports in ``func``          400 ps                  each way
+every port in ``shift``         4 ns                    each way
+==============================  ======================  ==========
+
+A top that times its paths with the models needs no budgets, since the
+models hold the block's side of each path from the ``clk`` pin.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the top may route it as a data
+signal within its 400 ps. It is registered at the port and passes two more
+register stages, so a reset takes effect at the third edge after the first
+edge that samples ``rst_n`` low, and ends at the third edge after the first
+edge that samples it high. Until the reset takes effect the block works
+normally. The ports show this:
+
+=================================  ==============================  ==========================================
+ports                              while the reset is in effect    first cycle after it ends
+=================================  ==============================  ==========================================
+``llr_ready``                      low                             high, and a beat offered is accepted
+``dec_valid``                      low                             high, with the marker beat
+``dec_status``, ``dec_last``       low                             high, since the marker is a status beat
+``dec_data``                       not specified                   the marker: ``reset_mark`` = 1, every
+                                                                   other bit 0
+``tx_out_valid``, ``tx_out_data``  ``tx_in`` of two cycles         the same, since the pass-through has no
+                                   earlier                         reset
+``scan_out``                       not specified                   not specified
+=================================  ==============================  ==========================================
+
+A beat transferred on the edge at which the reset takes effect is discarded.
+A reset of one instance alone abandons the frames that it holds and the
+frame being received, which the source completes as a short frame that is
+dropped and counted, and it restores the reset configuration. The transmit
+bus goes on unchanged.
+
+Scan
+----
+
+Every register is a scan flop, on one of 16 chains from ``scan_in[n]`` on
+the west edge to ``scan_out[n]`` on the east edge. The chains with an even
+number hold 717 flops and those with an odd number 718, 11,480 in all. Each
+flop passes its inverted output to the next, so the flop at position k holds
+the bit shifted in at ``scan_in`` inverted k - 1 times, and ``scan_out`` shows
+the complement on the chains of 717. The scan description gives the order and
+polarity of each flop.
+
+Shift runs with ``scan_en`` at 1 and ``clk`` at up to 100 MHz. In mode
+``shift`` every port has 4 ns outside the block, ``scan_en`` among them, and
+it reaches every scan flop, clock gate and macro enable with 5,268 ps of
+setup slack at SS and 21.4 ps of hold slack at FF (design review finding R8,
+read on the parasitics of signoff-07). Mode ``func`` holds ``scan_en`` at 0,
+so a change of ``scan_en`` is timed only for a cycle of 10 ns. The top must
+let it settle within such a cycle before the first capture edge, also when
+the capture runs at the functional clock.
+
+While ``scan_en`` is 1 the clock gates pass the clock, so every flop shifts,
+and the frame buffers' chip enables are low, so the macros neither read nor
+write and keep their contents. Their read data is unknown after every edge
+with the chip enable low, so the read registers capture unknown data unless
+a read precedes the capture. Pattern generation must take the macros as
+black boxes with unknown outputs. The pass-through flops are on the chains,
+so ``tx_out_valid`` and ``tx_out_data`` carry chain data during shift, and
+the DAC interface must ignore them while ``scan_en`` is 1.
 
 Power
 -----
 
-The block has one supply and one ground, VDD and VSS, whose pins are the
-M9 straps, every 10 um for each net. The top feeds each strap, and the
-block's own grid was sized for a feed every 40 um along each strap. The
-static drop limit of 3% per rail is the budget of the block alone. At the
-top the drops of the chip grid and of the block add, so the top must keep
-its own share of the chip's limit. The sign-off run gives the block's power
-on the bench's sustained workload and its drop from those feed points.
+The block has one supply and one ground, VDD and VSS, whose pins are the M9
+straps. Each strap is 1.6 um wide and runs north to south from y = 1.341 um
+to y = 146.619 um. The 23 VDD straps are centred at x = 6.16 + 10k um and the
+23 VSS straps at x = 11.16 + 10k um, for k from 0 to 22.
 
-What was not done
------------------
+The block's drop was computed with ideal supplies at four feed points on
+every strap, at y = 14, 54, 94 and 134 um, which is one feed every 40 um along
+each strap and 92 for each net. From them the drop in signoff-07 is 2.41% on
+VDD (16.9 mV, at ``u_acc_buf0.u_sign``) and 2.79% on VSS (19.6 mV, at
+``u_llr_buf0.u_sign``). The limit of 3% per rail holds for the sum of the
+chip's drop and the block's, so the chip's grid may lose at most 0.59%
+(4.1 mV) on VDD and 0.21% (1.5 mV) on VSS between its supply and these feed
+points. Feeds farther apart than 40 um along a strap raise the block's own
+share.
 
-No timing view has been characterized against a circuit simulation, and no
-silicon exists. The frame buffer macros are abstract views without
-transistors, so the drawn checks see only their pins.
+On the bench's sustained workload, at TT, the block draws 89.6 mW
+(signoff-07), of which 57.4 mW is in the macros, 9.0 mW in the clock tree and
+1.0 mW leakage. The 44 instances draw about 3.9 W at that rate.
+
+Reference model
+---------------
+
+The model reads a file of LLR-stream beats and writes the decoded-stream
+beats that follow a reset, in the file formats of *Cacao-FEC verification
+plan* (Beat files)::
+
+    python3 -m model IN OUT
+
+Run on ``tests/cases/bench/workload_0_in.hex``, it writes the beats of
+``tests/cases/bench/workload_0_out.hex``. The bench compares every decoded
+beat of the netlist with the model's beat files. Its twelve runs on the
+synthesized and the final netlist, from three random starts and from all
+ones, are started by::
+
+    signoff run signoff/cacao_fec.toml --only gatesim --out build/gatesim
+
+They passed in signoff-07.
+
+What was not checked
+--------------------
+
+* Every figure that rests on the frame buffer macros is an estimate, since
+  their timing view is typical only and carries a 10% derate. This covers
+  the macros' paths inside the models, the power and the drop.
+* The power takes its activity from a simulation without cell delays, so
+  glitches are left out.
+* There is one extraction corner, so the slow and fast models and the SDC
+  sessions use the same parasitics. The views use the flow's extraction, on
+  which the mean register arrival at SS is 3.4 ps below the one that
+  sign-off measured on its own extraction.
+* The models cover mode ``func`` only. Shift is timed on the netlist with the
+  SPEF and the shift SDC. The models hold no power, and their cell area
+  (15,896 um2) is that of the cells and macros, not of the outline.
+* No view was compared with a circuit simulation, and no silicon exists.
+* The macros have no layout in the kit, so the chip's DRC and LVS see only
+  their pins. The sign-off DRC ran on 72 of the die's 360 windows, and the
+  kit has no antenna rules, so neither the layout nor the abstract carries
+  antenna data.
