@@ -149,7 +149,7 @@ CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv
 
 check-utilization: $(BUILD)/final.odb
-	python3 checks/utilization_check.py $(BUILD)/final.def --lef $(LEFS)
+	python3 checks/utilization_check.py $(BUILD)/final.def --lef $(LEFS) $(OUTLINE)
 check-slvt: $(BUILD)/final.odb
 	python3 checks/slvt_check.py $(BUILD)/final.def
 check-slice-sites: $(BUILD)/final.odb
@@ -164,7 +164,9 @@ check-scan-shift: $(BUILD)/final.odb
 
 # bad inputs must fail with every line of their .expected file
 CASES := tests/cases
-SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(CASES)/utilization/bad.def --lef $(LEFS)
+OUTLINE := --die $(DIE_AREA) --core $(CORE_AREA)
+SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(CASES)/utilization/bad.def --lef $(LEFS) $(OUTLINE)
+SELFTEST_COMMAND_outline = python3 checks/utilization_check.py $(CASES)/outline/bad.def --lef $(LEFS) $(OUTLINE)
 SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
 SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slice-sites/bad_sites.txt $(CASES)/slice-sites/bad.def
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
@@ -179,7 +181,7 @@ check-%-selftest:
 	@echo "the $* check rejects its bad input as expected"
 
 own-checks: $(addprefix check-,$(OWN_CHECKS))
-own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS)))
+own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outline))
 
 # early sign-off of the placed design
 early: $(BUILD)/place.odb

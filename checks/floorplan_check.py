@@ -79,14 +79,13 @@ def read_def(path):
 
 def read_settings(floorplan_tcl, config_mk):
     settings = {}
-    for line in open(floorplan_tcl):
-        match = re.match(r"set (utilization|aspect|channel|column_clearance) (\S+)", line)
-        if match:
-            settings[match.group(1)] = float(match.group(2))
     for line in open(config_mk):
         match = re.match(r"(SIGNAL_LAYERS|CLOCK_LAYERS|SCAN_CHAINS)\s*:?=\s*(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
+        match = re.match(r"(DIE_AREA|CORE_AREA)\s*:?=\s*(.+)", line)
+        if match:
+            settings[match.group(1)] = [float(value) for value in match.group(2).split()]
     return settings
 
 
@@ -101,8 +100,10 @@ def check(design, sizes, settings):
     for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
         if abs(width / height - ASPECT) > 0.01:
             faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
-    if settings.get("aspect") != ASPECT or settings.get("utilization") != 0.48:
-        faults.append(f"the floorplan script sizes for aspect {settings.get('aspect')} and utilization {settings.get('utilization')}")
+    for label, found, name in (("die", design["die"], "DIE_AREA"), ("core", core, "CORE_AREA")):
+        fixed = settings.get(name, [])
+        if len(fixed) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(found, fixed)):
+            faults.append(f"the {label} differs from the fixed outline {name} ({' '.join(map(str, fixed))})")
     area = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values()
                if not master.startswith(("FILLER", "DECAP")))
     utilization = 100 * area / (core_width * core_height)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed DEF to the specification's outline: 48% utilization and an aspect ratio of 1.6."""
+"""Holds a routed DEF to the fixed outline (die and core), 48% utilization and an aspect ratio of 1.6."""
 
 import argparse
 import sys
@@ -8,6 +8,7 @@ from floorplan_check import read_def, read_lef_sizes
 
 UTILIZATION = 48.0
 ROUNDING = 0.5
+TOLERANCE = 0.001
 ASPECT = 1.6
 PHYSICAL_ONLY = ("FILLER", "DECAP")
 
@@ -16,7 +17,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     args = parser.parse_args()
+    print("holds: die and core equal to the fixed outline, utilization at most "
+          f"{UTILIZATION + ROUNDING}%, aspect {ASPECT}")
     design = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
 
@@ -29,6 +34,10 @@ def main():
     row_height = 0.27
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+    for label, found, fixed in (("die", design["die"], args.die), ("core", core, args.core)):
+        if any(abs(a - b) > TOLERANCE for a, b in zip(found, fixed)):
+            faults.append(f"{label} ({' '.join(f'{v:.3f}' for v in found)}) differs from the fixed outline "
+                          f"({' '.join(f'{v:.3f}' for v in fixed)})")
     for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
         if abs(width / height - ASPECT) > 0.01:
             faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
@@ -46,6 +55,7 @@ def main():
         faults.append(f"utilization {utilization:.2f}%, over {UTILIZATION}%")
 
     print(f"utilization_pct: {utilization:.2f}")
+    print(f"die_um: {x1 - x0:.3f} x {y1 - y0:.3f}")
     print(f"core_um: {core_width:.3f} x {core_height:.3f}")
     print(f"aspect: {core_width / core_height:.4f}")
     for fault in faults:

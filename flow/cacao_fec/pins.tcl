@@ -40,23 +40,25 @@ proc place_side {side names low high} {
     }
 }
 
+# pin ranges fixed with the outline
+
 # west, south to north, clk in the middle
 set west [concat \
     [ports scan_in 0 7] [ports llr_data 0 95] \
     llr_valid llr_ready llr_cfg clk llr_last rst_n scan_en \
     [ports llr_data 96 191] [ports scan_in 8 15]]
-place_side west $west $core_y0 $core_y1
+place_side west $west 1.350 146.610
 
 # east, south to north
 set east [concat \
     [ports scan_out 0 7] [ports dec_data 0 31] \
     dec_valid dec_ready dec_status dec_last \
     [ports dec_data 32 63] [ports scan_out 8 15]]
-place_side east $east $core_y0 $core_y1
+place_side east $east 1.350 146.610
 
 # pass-through in bit order, each output under its input
-place_side north [concat [ports tx_in_data 0 255] tx_in_valid] $core_x0 $core_x1
-place_side south [concat [ports tx_out_data 0 255] tx_out_valid] $core_x0 $core_x1
+place_side north [concat [ports tx_in_data 0 255] tx_in_valid] 2.160 234.576
+place_side south [concat [ports tx_out_data 0 255] tx_out_valid] 2.160 234.576
 
 set placed 0
 foreach bterm [$block getBTerms] {
