@@ -1,6 +1,8 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock.tcl
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/hold_report.tcl
 source $::env(LAYOUT_HOOKS)
 
 open_stage place
@@ -42,6 +44,9 @@ set hung [hang_on_tree [$core_net getName] $macro_clock_pins]
 foreach {pin parent} $hung {
     puts "[[$pin getInst] getName]/clk beside $parent"
 }
+
+# chains again, by clock leaf
+puts "scan flops restitched: [restitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
 global_connect
 detailed_placement
 
@@ -52,7 +57,11 @@ free_scan_enable
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+hold_before_repair clock 5
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 5
+set_dont_use $::env(HOLD_CELLS)
+hold_after_repair clock
 detailed_placement
 check_placement
 

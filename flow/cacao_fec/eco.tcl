@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/hold_report.tcl
 
 open_stage route -tree
 set block [ord::get_db_block]
@@ -22,7 +23,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 free_scan_enable
+hold_before_repair eco 2
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 2
+set_dont_use $::env(HOLD_CELLS)
+hold_after_repair eco
 hold_scan_enable
 
 # legalize new and resized cells only

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # scan chains by location
-puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
+puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains_place.txt]"
 
 # port buffers, scan_en by hand because case analysis holds it
 estimate_parasitics -placement
