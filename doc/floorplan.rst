@@ -1,5 +1,5 @@
-Floorplan, pins, power grid and clock
-=====================================
+Cacao-FEC floorplan, pins, power grid and clock
+===============================================
 
 The block is a rectangle 1.6 times as wide as tall. Its two groups of frame
 buffer macros stand at the west and east ends, the bit lanes fill the middle
@@ -45,7 +45,7 @@ Frame buffer columns
 Each frame buffer is one column, its 256x128 macro under its 256x64 macro.
 The upper macro stands on the next multiple of 2.16 um, which lies on both
 the row grid and the M4 track grid of the macros' pins, so a column is
-126.24 um tall. Columns are centred in height on that grid. With the outline
+126.24 um tall. Columns are centered in height on that grid. With the outline
 above they stop 9.5 um short of the south core edge and 9.6 um short of the
 north one.
 
@@ -72,7 +72,7 @@ The lane array spans the space between the inner columns, less 2 um on each
 side, and the height of the columns. Lane K is a strip of 126.24 / 64 =
 1.9725 um, lane 0 at the south and lane 63 at the north. The solvers, the
 row syndrome trees and the decode control are left to global placement. They
-gather on a spine of 16 um at the array's centre, which no slice occupies.
+gather on a spine of 16 um at the array's center, which no slice occupies.
 
 A register slice is one field bit of all 64 lanes (``g_lane[K].u_lane``). Its
 64 flops stand in one column, one flop in each strip, at the same row offset
@@ -115,7 +115,7 @@ Pins
 ----
 
 West and east pins are on M4 and north and south pins on M5, each 0.5 um long
-and centred on a track. Each edge's pins are spread evenly along the core's
+and centered on a track. Each edge's pins are spread evenly along the core's
 span of that edge, in the order below.
 
 =======  =====  ========================================================================
@@ -194,7 +194,7 @@ Clock
 
 ``clk`` enters at the middle of the west edge and is the only clock. Up to
 the placed stage the clock is ideal. The clock stage (``clock.tcl``) places a
-``BUFx24`` root at the centre of the core, fed from the pin, and builds the
+``BUFx24`` root at the center of the core, fed from the pin, and builds the
 register tree below it from ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` with a
 skew limit of 25 ps and a slew aim of 45 ps at the registers. The tree is
 built from the clock's source, so the branches behind the clock gates of the
@@ -232,7 +232,7 @@ repaired again on the routed estimate. Global routing stops the flow on any
 overflow, and the stage stops it when setup still misses by more than 44 ps
 (5% of the period), before detailed routing is started. Otherwise the guides
 are saved for detailed routing (``route.tcl``), which routes signals on M2 to M7 with
-vias into the M1 pins. Fill cells of every threshold flavour close the rows
+vias into the M1 pins. Fill cells of every threshold flavor close the rows
 after routing. Antenna repair runs after global routing, but the kit's LEF
 has no antenna rules, so it finds nothing.
 
@@ -280,7 +280,7 @@ Scan
 ----
 
 After the floorplan every plain flop becomes the scan flop of the same drive
-and threshold flavour (``DFFHQNxN`` to ``SDFHxN``), with its enable on
+and threshold flavor (``DFFHQNxN`` to ``SDFHxN``), with its enable on
 ``scan_en``. Synthesis uses no flop without a scan twin. After global
 placement the flops are stitched into 16 chains by location: the flops are
 split by height into 16 bands of equal count, south to north, and each band
@@ -349,4 +349,4 @@ Target                    Requirement
 The scan shift simulation runs the netlist with the kit's cell models, with
 copies for the LVT and SLVT names. The copies give each flop 50 ps from clock
 to output, because with zero-delay clock buffers a flop could otherwise take
-its neighbour's new value in the same edge.
+its neighbor's new value in the same edge.

@@ -5,9 +5,9 @@ Cacao-FEC integration notes
 which places 44 instances behind its 400G line. Each instance is a rectangle
 of 236.736 x 147.960 um with one clock, one synchronous reset, the LLR stream
 entering on the west edge, the decoded stream leaving on the east edge and
-the transmit bus crossing from north to south. The behaviour at the ports is
+the transmit bus crossing from north to south. The behavior at the ports is
 specified in *Cacao-FEC interface*, and the outline, pins, grid and clock tree
-in *Floorplan, pins, power grid and clock*. Unless a figure names another
+in *Cacao-FEC floorplan, pins, power grid and clock*. Unless a figure names another
 source, it comes from layout run route-07 (RTL 4ad5715), from its sign-off
 run signoff-07 or from the run record views-01, which read the views back on
 that layout.
@@ -88,7 +88,7 @@ Pins
 ----
 
 Each signal pin is a rectangle 0.5 um deep and 0.024 um wide at the edge,
-centred on a track of its layer. M4 runs east to west and M5 north to south,
+centered on a track of its layer. M4 runs east to west and M5 north to south,
 so every pin is left straight out of the block. The pins of an edge are
 spread evenly along the core's span of that edge, in this order:
 
@@ -104,7 +104,7 @@ north  M5     257     0.90 um    ``tx_in_data[0:255]``, ``tx_in_valid``
 south  M5     257     0.90 um    ``tx_out_data[0:255]``, ``tx_out_valid``
 =====  =====  ======  =========  ===================================================================
 
-The pitch varies by up to 0.05 um, since each pin is centred on a track. The
+The pitch varies by up to 0.05 um, since each pin is centered on a track. The
 transmit pins run from x = 2.604 um (bit 0) to x = 234.108 um (the valid),
 the same on both edges. ``clk`` is the 108th of the 215 west pins, at
 y = 73.98 um. The supply pins are listed under Power below.
@@ -114,7 +114,7 @@ Clock
 
 ``clk`` is the only clock. It runs at 1.125 GHz (888.888 ps) in mode
 ``func`` and at 100 MHz in mode ``shift``, and enters a tree whose root
-buffer stands at the centre of the core. The models give its insertion delay
+buffer stands at the center of the core. The models give its insertion delay
 as a range over the block's clock sinks, taken at the slew that reached
 ``clk`` in the check:
 
@@ -210,7 +210,7 @@ Power
 
 The block has one supply and one ground, VDD and VSS, whose pins are the M9
 straps. Each strap is 1.6 um wide and runs north to south from y = 1.341 um
-to y = 146.619 um. The 23 VDD straps are centred at x = 6.16 + 10k um and the
+to y = 146.619 um. The 23 VDD straps are centered at x = 6.16 + 10k um and the
 23 VSS straps at x = 11.16 + 10k um, for k from 0 to 22.
 
 The block's drop was computed with ideal supplies at four feed points on

@@ -9,29 +9,29 @@ edge at which both valid and ready are high.
 Ports
 -----
 
-=====================  =====  ======  ==================================================
-port                   dir    edge    function
-=====================  =====  ======  ==================================================
-``clk``                in     west    the clock, 1.125 GHz in ``func``, 100 MHz in ``shift``
-``rst_n``              in     west    synchronous reset, active low
-``llr_valid``          in     west    the LLR stream's beat is valid
-``llr_ready``          out    west    the block accepts a beat
-``llr_data[191:0]``    in     west    64 LLRs, or a configuration
-``llr_cfg``            in     west    the beat is a configuration beat
-``llr_last``           in     west    the beat is the last data beat of a frame
-``dec_valid``          out    east    the decoded stream's beat is valid
-``dec_ready``          in     east    the sink accepts a beat
-``dec_data[63:0]``     out    east    64 decoded bits, or a status word
-``dec_status``         out    east    the beat is a status beat
-``dec_last``           out    east    the beat ends a frame (equal to ``dec_status``)
-``tx_in_valid``        in     north   transmit valid from the encoder
-``tx_in_data[255:0]``  in     north   transmit symbols from the encoder
-``tx_out_valid``       out    south   transmit valid to the DAC interface
-``tx_out_data[255:0]`` out    south   transmit symbols to the DAC interface
-``scan_en``            in     west    scan shift enable, 0 in functional operation
-``scan_in[15:0]``      in     west    scan chain inputs
-``scan_out[15:0]``     out    east    scan chain outputs
-=====================  =====  ======  ==================================================
+======================  =====  ======  ==================================================
+port                    dir    edge    function
+======================  =====  ======  ==================================================
+``clk``                 in     west    the clock, 1.125 GHz in ``func``, 100 MHz in ``shift``
+``rst_n``               in     west    synchronous reset, active low
+``llr_valid``           in     west    the LLR stream's beat is valid
+``llr_ready``           out    west    the block accepts a beat
+``llr_data[191:0]``     in     west    64 LLRs, or a configuration
+``llr_cfg``             in     west    the beat is a configuration beat
+``llr_last``            in     west    the beat is the last data beat of a frame
+``dec_valid``           out    east    the decoded stream's beat is valid
+``dec_ready``           in     east    the sink accepts a beat
+``dec_data[63:0]``      out    east    64 decoded bits, or a status word
+``dec_status``          out    east    the beat is a status beat
+``dec_last``            out    east    the beat ends a frame (equal to ``dec_status``)
+``tx_in_valid``         in     north   transmit valid from the encoder
+``tx_in_data[255:0]``   in     north   transmit symbols from the encoder
+``tx_out_valid``        out    south   transmit valid to the DAC interface
+``tx_out_data[255:0]``  out    south   transmit symbols to the DAC interface
+``scan_en``             in     west    scan shift enable, 0 in functional operation
+``scan_in[15:0]``       in     west    scan chain inputs
+``scan_out[15:0]``      out    east    scan chain outputs
+======================  =====  ======  ==================================================
 
 Both streams follow the usual valid/ready rules. Once a source raises valid
 it holds the beat and valid until the transfer. The block's ``dec_valid`` never
@@ -115,21 +115,21 @@ order in which the frames were accepted. Data beat ``2 r + h`` carries
 pass). ``dec_status`` and ``dec_last`` are both low on data beats and both
 high on the status beat.
 
-================  ==============  ===============================================
-bits              field           meaning
-================  ==============  ===============================================
-``[0]``           ``reset_mark``  1 only on the marker beat after a reset
-``[1]``           ``default_cfg`` the frame was decoded with the reset configuration
-``[4:2]``         ``iterations``  the iteration count N used, 1 to 4
-``[15:8]``        ``dropped``     frames dropped since the previous accepted frame
-                                  (or the reset), saturating at 255
-``[23:16]``       ``rows_ok``     rows decoded in the row pass of iteration N
-``[31:24]``       ``cols_ok``     columns decoded in the column decode of iteration N
-``[47:32]``       ``frame``       number of the accepted frame since the reset,
-                                  from 0, modulo 65,536. Dropped frames take no
-                                  number
+================  ===============  ===============================================
+bits              field            meaning
+================  ===============  ===============================================
+``[0]``           ``reset_mark``   1 only on the marker beat after a reset
+``[1]``           ``default_cfg``  the frame was decoded with the reset configuration
+``[4:2]``         ``iterations``   the iteration count N used, 1 to 4
+``[15:8]``        ``dropped``      frames dropped since the previous accepted frame
+                                   (or the reset), saturating at 255
+``[23:16]``       ``rows_ok``      rows decoded in the row pass of iteration N
+``[31:24]``       ``cols_ok``      columns decoded in the column decode of iteration N
+``[47:32]``       ``frame``        number of the accepted frame since the reset,
+                                   from 0, modulo 65,536. Dropped frames take no
+                                   number
 other bits        zero
-================  ==============  ===============================================
+================  ===============  ===============================================
 
 After every reset the first beat on the decoded stream is a marker beat: a
 status beat with ``reset_mark`` = 1 and every other bit 0. A sink discards the

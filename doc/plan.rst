@@ -8,8 +8,7 @@ macros. Channel LLRs arrive on a 192-bit valid/ready stream from the west,
 decoded rows leave on a 64-bit valid/ready stream to the east, and a 257-bit
 transmit bus crosses the block from north to south through exactly two flop
 stages. What is seen at the ports is specified in *Cacao-FEC interface*. The
-floorplan, pin plan, power grid and clock tree are specified in *Cacao-FEC
-floorplan and power grid*.
+floorplan, pin plan, power grid and clock tree are specified in *Cacao-FEC floorplan, pins, power grid and clock*.
 
 The decoder follows the soft-aided iterative decoding of product codes with
 accumulated votes. The masked parallel shift-and-XOR of the reference paper
@@ -89,7 +88,7 @@ Frame, LLRs and memories
 A frame is 128 rows of 128 bits. Row r is read as two half-rows h = 0 and 1,
 and lane k holds column c = 64 h + k. The channel value of each bit is an LLR
 L of 3 bits in sign-magnitude form, sign in the upper bit. A positive value
-favours bit 0, so the hard decision of L is its sign bit. Magnitudes run from
+favors bit 0, so the hard decision of L is its sign bit. Magnitudes run from
 0 to 3, and -0 is a legal value whose hard decision is 1.
 
 Each bit also has an accumulator A, a two's complement value held to the range
@@ -107,7 +106,7 @@ accumulator copy    bits 2k+1:2k, bits 1:0 of A   bit k, bit 2 of A of lane k
 
 Each buffer is a wrapper ``cf_frame_buffer`` around one fakeram_256x128 and
 one fakeram_256x64. The macros are single-port and read one cycle after the
-address. The kit's behavioural model of these macros ORs a write into the old
+address. The kit's behavioral model of these macros ORs a write into the old
 word, so the project's own models (the macros' models, under ``tb/sram``)
 write plainly. They keep the kit's read rule: the read data becomes unknown at
 every clock edge with the chip enable low, so a read word must be captured in
@@ -252,14 +251,14 @@ bit lane (``cf_lane``)        lane arithmetic, delay line, two columns'
                               syndromes and decision entries
 row syndrome                  XOR trees from 64 lanes into S1, S3, P
 (``cf_row_syndrome``)
-BCH solver (``cf_bch_solver``)  pipelined double-error solve with the rule
-                              above, shared by rows and columns
+BCH solver                    pipelined double-error solve with the rule
+(``cf_bch_solver``)           above, shared by rows and columns
 output stream                 FIFO, status and reset-marker beats,
 (``cf_output_stream``)        back-pressure
 transmit pass-through         257 bits, exactly two flop stages, no reset
 (``cf_tx_pass``)
-clock gate (``cf_clock_gate``)  wrapper of ICGx1_ASAP7_75t_R, test enable on
-                              ``scan_en``
+clock gate                    wrapper of ICGx1_ASAP7_75t_R, test enable on
+(``cf_clock_gate``)           ``scan_en``
 ============================  ==============================================
 
 Lanes
@@ -274,7 +273,7 @@ each of two errors a valid bit and a 7-bit row index). The row index of the
 half-row in flight is broadcast to every lane, which compares it with its
 entries to form flip_c.
 
-Column syndromes leave the lanes on shift chains between neighbouring lanes,
+Column syndromes leave the lanes on shift chains between neighboring lanes,
 32 entries for each of the four solvers, and decision entries return on a
 second chain. Results leave a solver in the order in which syndromes entered
 it, so the decision chain is fed from the far end: after 32 shifts every entry
@@ -295,22 +294,22 @@ Internal interfaces
 These signals join the units in ``cacao_fec``. ``rst_int_n`` is the reset at
 the end of the reset pipeline.
 
-=====================  =========  ====================================================
-signal                 from       meaning
-=====================  =========  ====================================================
-``frame_full[1:0]``    ingress    LLR buffer b holds an accepted frame not yet released
-``frame_desc0/1``      ingress    that frame's descriptor: iterations [2:0], weights
-                                  [18:3] (w1 in the low bits), default configuration
-                                  [19], dropped count [27:20], frame number [43:28]
-``frame_release[1:0]`` engine     one-cycle pulse after the output pass's last read
-                                  of buffer b, which ingress may then refill
-LLR buffer write port  ingress    ``wr_en``, ``wr_addr[7:0]``, ``wr_data[191:0]``
-LLR buffer read port   engine     ``rd_en``, ``rd_addr[7:0]``, data one cycle later
-accumulator ports      engine     both ports of both copies
-``out_valid``          engine     a beat for the output FIFO: ``out_data[63:0]``,
-                                  ``out_status`` marks the status beat
-``out_credit``         output     one-cycle pulse for each FIFO entry freed
-=====================  =========  ====================================================
+======================  =========  ====================================================
+signal                  from       meaning
+======================  =========  ====================================================
+``frame_full[1:0]``     ingress    LLR buffer b holds an accepted frame not yet released
+``frame_desc0/1``       ingress    that frame's descriptor: iterations [2:0], weights
+                                   [18:3] (w1 in the low bits), default configuration
+                                   [19], dropped count [27:20], frame number [43:28]
+``frame_release[1:0]``  engine     one-cycle pulse after the output pass's last read
+                                   of buffer b, which ingress may then refill
+LLR buffer write port   ingress    ``wr_en``, ``wr_addr[7:0]``, ``wr_data[191:0]``
+LLR buffer read port    engine     ``rd_en``, ``rd_addr[7:0]``, data one cycle later
+accumulator ports       engine     both ports of both copies
+``out_valid``           engine     a beat for the output FIFO: ``out_data[63:0]``,
+                                   ``out_status`` marks the status beat
+``out_credit``          output     one-cycle pulse for each FIFO entry freed
+======================  =========  ====================================================
 
 Frames are accepted into LLR buffers 0, 1, 0, 1 and so on from reset, and the
 engine takes them in the same order. The engine latches the descriptor when it

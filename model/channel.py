@@ -1,13 +1,13 @@
 import math
 import random
 
-# an LLR is a pair (sign, magnitude): sign 1 is negative and favours bit 1,
+# an LLR is a pair (sign, magnitude): sign 1 is negative and favors bit 1,
 # magnitude 0 to 3. The pair keeps -0 apart from +0. Plain signed ints are
 # also accepted wherever LLRs go in, and 0 is then +0.
 MINUS_ZERO = (1, 0)
 
 # the received sample is cut into magnitude bins of half the BPSK amplitude,
-# so a noiseless bit lands at magnitude 2 and only a favourable noise of half
+# so a noiseless bit lands at magnitude 2 and only a favorable noise of half
 # the amplitude or more gives 3. Negative samples within one step give -0.
 QUANT_STEP = 0.5
 

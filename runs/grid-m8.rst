@@ -11,7 +11,7 @@ net, since their stacks would have to pass through it:
     [WARNING PDN-0178] Remaining channel (50.7060, 93.1410) - (196.3980, 97.4790) on M2 for nets: VDD, VSS
     [ERROR PDN-0179] Unable to repair all channels.
 
-M8 straps of 0.32 um centred on rails of their own net still left channels
+M8 straps of 0.32 um centered on rails of their own net still left channels
 of 1.37 um around each strap. Stacks from the rails to M8 would have run
 along every rail under a strap and walled off the vertical signal layers, so
 they were not tried. The grid now has M9 straps over the whole core and M8

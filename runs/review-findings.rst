@@ -29,8 +29,8 @@ R9       pass-through middle segment at SS, slew and timing     setup +388 ps, s
                                                                 (the review feared 306 ps)
 R10      hold at FF on every frame buffer macro input           +10.5 ps, all inputs met
 R11      global-route crossings of the macro columns on M6      at most 15% of the 1,972
-                                                                tracks (*Cacao-FEC floorplan*,
-                                                                Routing)
+                                                                tracks (see Routing in the
+                                                                floorplan chapter)
 =======  =====================================================  ==============================
 
 The SRAM timing rests on the macros' typical-only views with a 10% derate,

@@ -8,7 +8,7 @@ the fill, because the rows hold LVT and SLVT cells and only RVT fillers were
 named. The router's lines are kept in ``tools/logs/route-01.txt``.
 
 The route stage now fills with ``FILLER`` and ``FILLERxp5`` of all three
-flavours.
+flavors.
 
 route-02, on the same RTL, reached the GDS. Every own check passed but the
 utilization, which had grown from 48.8% at placement to 50.5% after the

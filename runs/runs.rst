@@ -49,7 +49,7 @@ Records
     The macro clock pins joined to the net above the leaves, and the fix.
 
 ``route-01.rst``
-    The first routed layouts: fill of every threshold flavour, and the
+    The first routed layouts: fill of every threshold flavor, and the
     outline sized for the growth up to the routed block.
 
 ``signoff-02.rst``

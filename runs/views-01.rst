@@ -41,7 +41,7 @@ Abstract
 --------
 
 The check reads the LEF in an empty session and holds it to the final DEF and
-to the pin plan of *Floorplan, pins, power grid and clock*::
+to the pin plan of *Cacao-FEC floorplan, pins, power grid and clock*::
 
     outline 236.736 x 147.960 um, die of the final DEF 236.736 x 147.960 um: held
     west  edge: 215 pins on M4, plan 215 on M4, in the plan's order: held
@@ -49,8 +49,8 @@ to the pin plan of *Floorplan, pins, power grid and clock*::
     north edge: 257 pins on M5, plan 257 on M5, in the plan's order: held
     south edge: 257 pins on M5, plan 257 on M5, in the plan's order: held
     largest offset in x of a tx_out pin from its tx_in pin: 0.000 um
-    supply VDD on M9: 23 straps, centres from x = 6.16 to 226.16 um, pitch 10.00 um
-    supply VSS on M9: 23 straps, centres from x = 11.16 to 231.16 um, pitch 10.00 um
+    supply VDD on M9: 23 straps, centers from x = 6.16 to 226.16 um, pitch 10.00 um
+    supply VSS on M9: 23 straps, centers from x = 11.16 to 231.16 um, pitch 10.00 um
 
 Each of M1 to M9 has one obstruction over the whole outline, and so has each
 threshold implant layer (LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP).

@@ -202,7 +202,7 @@ if {$corner eq "slow"} {
     dict for {key xs} $supplies {
         set xs [lsort -real $xs]
         set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / max(1, [llength $xs] - 1)}]
-        puts $report [format "supply %s: %d straps, centres from x = %.2f to %.2f um, pitch %.2f um" \
+        puts $report [format "supply %s: %d straps, centers from x = %.2f to %.2f um, pitch %.2f um" \
             $key [llength $xs] [lindex $xs 0] [lindex $xs end] $pitch]
     }
 

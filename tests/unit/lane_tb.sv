@@ -66,7 +66,7 @@ module lane_tb;
   initial clk = 1'b0;
   always #1 clk = ~clk;
 
-  // behavioural lane arithmetic, in quarters
+  // behavioral lane arithmetic, in quarters
   function automatic int signed_llr(input logic sign, input logic [1:0] magnitude);
     return sign ? -int'(magnitude) : int'(magnitude);
   endfunction
