@@ -11,33 +11,54 @@ bands along the north and south edges. The scripts that build it are
 Outline
 -------
 
-The core is sized from the synthesized netlist after the scan flops have
-replaced the plain ones. Cells, tap cells and macros together cover 48% of
-the core in the routed block, and the core is 1.6 times as wide as tall. Port
-buffers, the clock tree and hold repair add about 12% to the area of the
-cells and taps (50.5% of a core sized for 48% at synthesis was measured in
-the first routed layout), so the floorplan sizes the core for the cells and
-taps times 1.12. The die adds 1.35 um above and below the core and 2.16 um on
-each side, so the die has the same aspect as the core.
+The outline is fixed at the RTL freeze. It was derived once, from the netlist
+of run route-07 (RTL at 4ad5715), and the scripts hold the results as figures:
+``DIE_AREA`` and ``CORE_AREA`` in the flow's settings, the column positions in
+the floorplan script and the pin ranges in the pin script. A later netlist, an
+ECO or a change in repair therefore moves neither the outline, nor a macro, nor
+a pin, and the abstract that the top level plans around stays valid.
 
-The height is rounded up to two rows (0.54 um) and the width to the site
-(0.054 um). It is never less than the macro column plus 5 um above and below
-it, which keeps room for the pass-through bands.
+The derivation follows the specification's targets. Cells, tap cells and
+macros together cover 48% of the core in the routed block, and the core is
+1.6 times as wide as tall. Port buffers, the clock tree and hold repair add
+about 12% to the area of the cells and taps (50.5% of a core sized for 48% at
+synthesis was measured in the first routed layout), so the core is sized for
+the cells and taps times 1.12. The height is rounded up to two rows (0.54 um)
+and the width to the site (0.054 um). The die adds 1.35 um above and below the
+core and 2.16 um on each side, so the die has the same aspect as the core.
 
-==========================================  ==================  ==============================
-Quantity                                    Value               Source
-==========================================  ==================  ==============================
-cells with scan flops                       6,784 um2           synthesis, LANES = 64
-tap and end cells (4,469)                   130 um2             0.108 x 0.27 um each
-macros, 4 x 256x128 and 4 x 256x64          8,427 um2           16.72 x 84 and 16.72 x 42 um
-core area at 48%                            33,690 um2          (1.12 x 6,914 + 8,427) / 0.48
-core                                        232.416 x 145.260   height sqrt(area / 1.6)
-die                                         236.736 x 147.960   core plus the margins
-routed cells, taps and macros               16,249 um2          48.1% of the core
-==========================================  ==================  ==============================
+==========================================  ==================  =====================================
+Quantity                                    Value               Derivation
+==========================================  ==================  =====================================
+cells with scan flops                       6,784.3 um2         route-07 netlist after the scan swap
+tap and end cells (4,469)                   130.3 um2           0.108 x 0.27 um each
+macros, 4 x 256x128 and 4 x 256x64          8,426.9 um2         16.72 x 84 and 16.72 x 42 um
+core area at 48%                            33,690 um2          (1.12 x 6,914.6 + 8,426.9) / 0.48
+core height                                 145.260 um          sqrt(33,690 / 1.6) = 145.11, up to
+                                                                269 double rows
+core width                                  232.416 um          1.6 x 145.260, 4,304 sites
+die                                         236.736 x 147.960   core plus 2 x 2.16 and 2 x 1.35 um
+die area                                    35,027 um2          the specification's goal: 35,100
+==========================================  ==================  =====================================
 
-These figures come from the netlist of the RTL as it stands. A new netlist
-gives a new outline by the same rule.
+The fixed figures are these, in microns from the die's lower left corner.
+
+======================  ==========================================
+Item                    Figure
+======================  ==========================================
+die                     (0, 0) to (236.736, 147.960)
+core                    (2.160, 1.350) to (234.576, 146.610)
+macro columns, x        2.160, 32.886, 187.110 and 217.856
+macro rows, y           10.800 (256x128) and 95.040 (256x64)
+west and east pins      spread from y = 1.350 to 146.610
+north and south pins    spread from x = 2.160 to 234.576
+======================  ==========================================
+
+The floorplan stage computes the same estimate for the netlist that it reads,
+(1.12 x (cells + taps) + macros) / core area, and stops with a message when it
+exceeds 48.5%. The netlist of the present flow gives 47.87% there. A netlist
+that no longer fits needs a new outline, derived as above and recorded here,
+and the top level must be told.
 
 Frame buffer columns
 --------------------
@@ -45,9 +66,8 @@ Frame buffer columns
 Each frame buffer is one column, its 256x128 macro under its 256x64 macro.
 The upper macro stands on the next multiple of 2.16 um, which lies on both
 the row grid and the M4 track grid of the macros' pins, so a column is
-126.24 um tall. Columns are centered in height on that grid. With the outline
-above they stop 9.5 um short of the south core edge and 9.6 um short of the
-north one.
+126.24 um tall. Columns are centered in height on that grid, and stop 9.45 um
+short of the south core edge and 9.57 um short of the north one.
 
 The macros have all their pins on one edge. The two columns of a group face
 each other across a channel of 14 um, so that their pins share it.
@@ -217,11 +237,22 @@ corner). Joining the pins straight to the net above the leaves was tried
 first. It loaded those nets with 25 fF a pin and made about 300 registers
 near the macros 80 ps late.
 
-Timing repair follows the tree at the slow and fast corners together. Setup
-is repaired to 10 ps and hold to 5 ps, with ``scan_en`` freed from its case
-analysis, so that the shift paths get hold repair too and ``scan_en`` gets a
-buffer tree from the repair of slew and fanout (about 660 leaf nets of up to
-42 scan flops with the present RTL).
+Once the tree stands, the scan chains are stitched again by clock leaf (see
+Scan). Timing repair then follows at the slow and fast corners together.
+Setup is repaired to 10 ps and hold to 5 ps, with ``scan_en`` freed from its
+case analysis, so that the shift paths get hold repair too and ``scan_en``
+gets a buffer tree from the repair of slew and fanout (about 660 leaf nets of
+up to 42 scan flops with the present RTL).
+
+Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+are barred from synthesis and every other repair. Most hold endpoints below
+the margin are inputs: the port budgets allow a minimum delay of 0 from the
+mean arrival, so every input path needs the flop's hold time, the hold
+uncertainty and the early and late derates on the whole clock insertion
+(about 34 ps at SS) as delay inside the block. A delay cell gives that with a
+third of the cells that buffers need. The stage reports its hold endpoints
+before repair and the cells that the repair added (``reports/clock.hold_*``),
+and ``flow/lib/hold_classes.py`` sorts both by class (run record hold-01).
 
 Routing
 -------
@@ -284,22 +315,34 @@ and threshold flavor (``DFFHQNxN`` to ``SDFHxN``), with its enable on
 ``scan_en``. Synthesis uses no flop without a scan twin. After global
 placement the flops are stitched into 16 chains by location: the flops are
 split by height into 16 bands of equal count, south to north, and each band
-is chained from west to east, from ``scan_in[n]`` to ``scan_out[n]``. With
-the present RTL each chain holds 717 or 718 flops. ``scan_en`` gets its own
+is chained from west to east, from ``scan_in[n]`` to ``scan_out[n]``. This
+order gives the placed netlist its chains (``scan_chains_place.txt``).
+
+After the clock tree is built the chains are stitched again, so that
+consecutive flops share a clock leaf. The leaf clusters (the flops on one
+leaf net, behind a clock gate or not) are sorted south to north by their
+centers, and the sequence is cut into 16 bands of equal count. Each band is
+chained cluster by cluster from west to east, and within a cluster from west
+to east. Hops between clusters then join neighboring leaves. Buffers that
+served only the old hops are removed. The final order is in
+``scan_chains.txt``. With the present RTL each chain holds 717 or 718
+flops. ``scan_en`` gets its own
 port buffer and a buffer tree from repair, since the functional constraints
 hold it at 0.
 
 Checks
 ------
 
-The floorplan stage stops on a macro that is not fixed, lies outside the
-core, is off the manufacturing grid or overlaps another, and on a supply pin
-that is not connected. Each stage stops on a constraint that matches nothing
+The floorplan stage stops on a netlist that no longer fits the fixed
+outline, on a macro that is not fixed, lies outside the core, is off the
+manufacturing grid or overlaps another, and on a supply pin that is not
+connected. Each stage stops on a constraint that matches nothing
 and on an endpoint or port that the timer leaves unconstrained.
 
 ``make check-floorplan`` holds the placed DEF and the flow's settings to the
 targets of this chapter:
 
+* die and core equal to the fixed outline (``DIE_AREA``, ``CORE_AREA``);
 * utilization from 44% to 48.5% (cells, taps and macros over the core),
   which leaves room for the growth up to the routed block;
 * die and core aspect of 1.6 within 0.01;
@@ -328,8 +371,11 @@ lines of its ``bad.expected``. ``make own-checks`` runs them all and
 ========================  ===========================================================
 Target                    Requirement
 ========================  ===========================================================
-``check-utilization``     cells, taps and macros cover at most 48% of the core
-                          (48.5% with rounding), die and core aspect 1.6 within 0.01
+``check-utilization``     die and core equal to the fixed outline, cells, taps and
+                          macros cover at most 48% of the core (48.5% with
+                          rounding), die and core aspect 1.6 within 0.01. A second
+                          bad input (``tests/cases/outline``) has the right aspect
+                          and a low utilization on a larger die
 ``check-slvt``            at most 35% of the cells are SLVT (tap, fill and macros
                           not counted)
 ``check-slice-sites``     every lane register, read register and pass-through flop
@@ -343,7 +389,7 @@ Target                    Requirement
                           and M2 rails and the M8 and M9 straps
 ``check-scan-shift``      a shift of random data through all 16 chains of the final
                           netlist in the simulator, each chain as long as
-                          ``scan_chains.txt`` from the stitch step
+                          ``scan_chains.txt`` from the stitch after the tree
 ========================  ===========================================================
 
 The scan shift simulation runs the netlist with the kit's cell models, with

@@ -15,6 +15,8 @@ a macro moved onto its column partner  ``illegal macros: u_llr_buf1.u_sign overl
 one flop's VDD pin disconnected        ``1 supply pins are unconnected, such as u_core.llr_rd_q\[0\]$_DFF_P_/VDD``
 period cut to 600 ps, global route     ``setup misses by more than 44 ps at global routing``, at
                                        -144.3 ps, before the guides and the database are written
+1,000 ``BUFx24`` cells added to the    ``the netlist no longer fits the fixed outline: 49.32%``
+synthesized netlist, floorplan         ``expected, 48.5% at most``
 =====================================  ====================================================================
 
 The first run also showed that the timer's check report picked up library
