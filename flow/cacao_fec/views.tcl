@@ -19,3 +19,18 @@ set_propagated_clock [all_clocks]
 
 set design $::env(DESIGN)
 write_timing_model -library_name ${design}_$corner $::env(FLOW_DIR)/views/${design}_$corner.lib
+
+# the cell's area is the outline's, not the sum of its instances
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set path $::env(FLOW_DIR)/views/${design}_$corner.lib
+set channel [open $path]
+set text [read $channel]
+close $channel
+if {[regsub -all {area : [0-9.]+;} $text "area : $area;" text] != 1} {
+    error "$path: no single cell area to replace"
+}
+set channel [open $path w]
+puts -nonewline $channel $text
+close $channel
