@@ -8,7 +8,9 @@ finding below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Bench runs are
 named as the sign-off command names them, by their plusargs (*Cacao-FEC
 verification plan*). Every bench run also checks the pass-through and the
-port levels in reset.
+port levels in reset. Each serious finding is also planted as a fault in a copy
+of the RTL, which the named bench run must fail (*Cacao-FEC verification plan*,
+section Planted faults).
 
 Findings
 --------
@@ -30,14 +32,16 @@ Findings
      - serious
      - The first row of every pass loads the column syndromes instead of
        accumulating.
-     - bench run ``test=reset_pass``; the four-state simulation
+     - bench run ``test=reset_pass``, which catches planted fault
+       ``syndrome_first_row_accumulates``; the four-state simulation
    * - R2
      - A Horner update over all 128 rows gives row 0 the weight alpha^127 = 1,
        the same as the parity row, so errors in rows 0 and 127 look alike.
      - serious
      - Index i in 0 to 126 has locator alpha^(126 - i). Index 127 is the
        overall parity and enters only P, in rows and columns.
-     - model unit tests (positions 0, 126, 127); bench run ``test=directed``
+     - model unit tests (positions 0, 126, 127); bench run ``test=directed``,
+       which catches planted fault ``locator_over_128_rows``
    * - R3
      - Syndromes leave a 32-entry chain nearest-first. Decision entries fed in
        at the solver end land in mirror order, so each lane applies another
@@ -45,7 +49,8 @@ Findings
      - serious
      - The decision chain is fed from the far end, so each entry lands in
        its own column's lane.
-     - bench run ``test=directed`` (a different pattern in every column)
+     - bench run ``test=directed`` (a different pattern in every column),
+       which catches planted fault ``decision_chain_near_end``
    * - R4
      - A bit sent as 1 and received at L = +3 with all weights 1.0 is
        corrected in every pass, but A saturates at -3 and sign(3 - 3) keeps
@@ -53,7 +58,8 @@ Findings
      - serious
      - The output pass sends y_prev xor flip for decoded columns and y_prev
        (the row pass's x) for failed ones.
-     - model unit test; bench run ``test=directed``
+     - model unit test; bench run ``test=directed``, which catches planted
+       fault ``output_pass_row_decision``
    * - R5
      - The LLR source is not reset with the block. After a reset during beat
        100 the source goes on with beat 101, which would land in word 0, so
@@ -63,7 +69,8 @@ Findings
        its 256th beat is dropped and counted, and beats past the 256th are
        discarded.
      - bench runs ``test=framing``, ``test=stalls,cases=framing,seed=3`` and
-       ``test=reset_input``
+       ``test=reset_input``, which each catch planted fault
+       ``frame_by_beat_count``
    * - R6
      - A reset of the decoder alone would blank the pass-through for its
        duration, and ``dec_last`` and ``dec_status`` had no reset.
@@ -71,7 +78,8 @@ Findings
      - The pass-through has no reset and follows its input exactly two
        cycles later at all times. ``dec_last`` and ``dec_status`` are low in
        reset.
-     - pass-through assertion in every bench run; the four-state simulation
+     - pass-through assertion in every bench run, which catches planted
+       fault ``pass_through_reset``; the four-state simulation
    * - R7
      - The kit's fakeram model makes read data unknown at an edge with the
        chip enable low. A model that keeps the data would hide a read lost on
@@ -120,7 +128,8 @@ Findings
      - The reset configuration is N = 4 with every weight 1.0. It stays in
        force until a configuration beat replaces it, and the status flag
        ``default_cfg`` marks each frame decoded with it.
-     - bench runs ``test=config`` and ``test=reset_input``
+     - bench runs ``test=config`` and ``test=reset_input``, the second of
+       which catches planted fault ``config_not_reset``
    * - D2
      - A reset during the output pass leaves a partial frame on the decoded
        stream with no status beat, so a sink that was not reset joins it to
@@ -128,7 +137,8 @@ Findings
      - serious
      - After every reset the first decoded beat is a marker status beat, and
        the sink discards the data beats since the previous status beat.
-     - bench run ``test=reset_output,cases=reset_pass``
+     - bench run ``test=reset_output,cases=reset_pass``. Planted fault
+       ``no_reset_marker`` fails the first-cycle check of every run.
    * - D3
      - A dropped-frame count reported in the next status beat in time can
        land on a frame accepted before the drop, depending on the source's
@@ -137,4 +147,5 @@ Findings
      - The count is stored with the next accepted frame at its first beat
        and reported only in that frame's status beat. It is 8 bits and
        saturates at 255.
-     - bench run ``test=framing``
+     - bench run ``test=framing``, which catches planted fault
+       ``drop_count_at_status``

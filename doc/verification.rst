@@ -159,14 +159,15 @@ adds ``+period_ns=0.888888`` to each.
      - The same traffic on the framing case.
      - R5, D3
    * - ``+test=reset_input``
-     - A reset of one cycle right after beat 100 of the second frame. The
-       source then sends the other 156 beats, which must be dropped and
-       counted, and one more frame with the reset configuration.
+     - A configuration beat before the first frame, and a reset of one cycle
+       right after beat 100 of the second frame. The source then sends the
+       other 156 beats, which must be dropped and counted, and one more
+       frame, which must be decoded with the reset configuration.
      - R5, D1
    * - ``+test=reset_pass``
      - A reset 440 cycles after the last beat of a noisy frame, in the
-       middle of its second row pass, then a clean frame that must decode
-       without errors.
+       middle of its second row pass, then a clean frame decoded in one
+       pass, which must leave without errors and with every column decoded.
      - R1
    * - ``+test=reset_output +cases=reset_pass``
      - After 120 data beats of the first frame the sink stops for 40 cycles
@@ -220,10 +221,12 @@ outcome that each planted frame was built for, using the model.
        accepted frame (dropped count 5, with the configuration from inside
        the short frame).
    * - ``reset_input``
-     - One frame and 100 beats of the next, then, after the reset, the other
-       156 beats and one more frame (dropped count 1).
+     - A configuration beat (N = 3, weights 1.5, 0.75, 1.25 and 1.0), one
+       frame and 100 beats of the next, then, after the reset, the other 156
+       beats and one more frame (dropped count 1, reset configuration).
    * - ``reset_pass``
-     - A frame at sigma = 0.5, then, after the reset, a noiseless frame.
+     - A frame at sigma = 0.5, then, after the reset, a configuration beat
+       with N = 1 and weight 1.0 and a noiseless frame.
    * - ``directed``
      - R4: with the reset configuration, 24 bits in distinct rows and
        columns received at magnitude 3 against their value. All must leave
@@ -255,24 +258,24 @@ Results
 
 All twelve runs pass on the RTL. The workload run measures 1,460 cycles
 between frames at 64 lanes, against the specification's 1,536. The times
-below are for the simulation alone and add up to 3.1 seconds. The sign-off
-command's bench check, which builds the bench first, took 91 seconds.
+below are for the simulation alone and add up to 3.0 seconds. The sign-off
+command's bench check, which builds the bench first, took 77 seconds.
 
 ========================================  ======  ======  ======
 run                                       cycles  frames  time
 ========================================  ======  ======  ======
-``+test=workload``                        6,219   4       0.28 s
-``+test=config``                          4,416   4       0.19 s
-``+test=errors``                          3,857   3       0.19 s
-``+test=directed``                        6,731   6       0.31 s
-``+test=framing``                         8,631   2       0.33 s
-``+test=backpressure +cases=config``      6,141   4       0.26 s
-``+test=stalls +cases=workload +seed=1``  9,816   4       0.45 s
-``+test=stalls +cases=errors +seed=2``    7,118   3       0.33 s
-``+test=stalls +cases=framing +seed=3``   8,124   2       0.31 s
-``+test=reset_input``                     2,356   1       0.13 s
-``+test=reset_pass``                      2,543   1       0.12 s
-``+test=reset_output +cases=reset_pass``  3,479   1       0.18 s
+``+test=workload``                        6,219   4       0.30 s
+``+test=config``                          4,416   4       0.20 s
+``+test=errors``                          3,857   3       0.17 s
+``+test=directed``                        6,731   6       0.44 s
+``+test=framing``                         8,631   2       0.45 s
+``+test=backpressure +cases=config``      6,141   4       0.24 s
+``+test=stalls +cases=workload +seed=1``  9,816   4       0.35 s
+``+test=stalls +cases=errors +seed=2``    7,118   3       0.30 s
+``+test=stalls +cases=framing +seed=3``   8,124   2       0.26 s
+``+test=reset_input``                     2,357   1       0.10 s
+``+test=reset_pass``                      1,641   1       0.07 s
+``+test=reset_output +cases=reset_pass``  2,577   1       0.09 s
 ========================================  ======  ======  ======
 
 The frames column counts the frames whose status beat reached the port, so
@@ -281,7 +284,10 @@ four-state simulator, which flags no unknown value on a checked output, and
 in the sign-off command's gate-level check, on the synthesized and the final
 netlist, from three random starts and from all ones, in sign-off run
 signoff-07, which includes the third-pass frames of the directed case and
-the waiting sink of the back-pressure run.
+the waiting sink of the back-pressure run. The cases ``reset_input`` and
+``reset_pass`` changed after that run (section Planted faults). The three runs
+that use them pass again in the four-state simulator, and the gate-level check
+has not yet run them.
 
 Mutants
 ~~~~~~~
@@ -369,3 +375,87 @@ limit without an answer, so they count as survivors.
        fault only adds reads in the first pass. The lane replaces that read
        with 0 in the first pass, and the pass writes the other copy, so no
        data changes.
+
+Planted faults
+--------------
+
+Each serious finding of *Cacao-FEC design review* is also kept as a planted
+fault. Its patch, in ``tests/faults``, brings back the failing case of the
+finding in a copy of the RTL, and the sign-off command's fault check applies
+it with ``patch -p1`` and runs the bench on that copy. A fault is caught when
+a run that passes on the clean RTL fails on the copy. All nine faults below
+were caught, and the bench passed all twelve runs on the clean RTL with the
+same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 31 40
+
+   * - fault
+     - finding
+     - patch
+     - runs that fail
+   * - ``syndrome_first_row_accumulates``
+     - R1
+     - ``syndrome_first_row_accumulates.patch``
+     - ``+test=reset_pass``, on the first data beat after the reset
+   * - ``locator_over_128_rows``
+     - R2
+     - ``locator_over_128_rows.patch``
+     - all twelve
+   * - ``decision_chain_near_end``
+     - R3
+     - ``decision_chain_near_end.patch``
+     - all but ``+test=reset_pass``
+   * - ``output_pass_row_decision``
+     - R4
+     - ``output_pass_row_decision.patch``
+     - ``+test=directed`` on its first frame, and eight more, all but the
+       two framing runs and ``+test=reset_pass``
+   * - ``frame_by_beat_count``
+     - R5
+     - ``frame_by_beat_count.patch``
+     - ``+test=framing``, ``+test=stalls +cases=framing +seed=3`` and
+       ``+test=reset_input``
+   * - ``pass_through_reset``
+     - R6
+     - ``pass_through_reset.patch``
+     - all twelve, during the first reset
+   * - ``config_not_reset``
+     - D1
+     - ``config_not_reset.patch``
+     - ``+test=reset_input``, on the status beat of its last frame, and the
+       seven runs whose first frame comes without a configuration beat
+   * - ``no_reset_marker``
+     - D2
+     - ``no_reset_marker.patch``
+     - all twelve, on the first cycle after the first reset
+   * - ``drop_count_at_status``
+     - D3
+     - ``drop_count_at_status.patch``
+     - ``+test=framing``, ``+test=stalls +cases=framing +seed=3`` and
+       ``+test=reset_input``
+
+The R2 patch gives index i the locator alpha^(127 - i) in the row syndrome,
+the column syndromes and the solver alike, so indices 1 to 126 are still
+located correctly. Every codeword whose parity bit is 1 then has S1 = S3 = 1
+and is taken for two errors at indices 0 and 127, which is why every run
+fails.
+
+Two cases were changed for these faults:
+
+* ``syndrome_first_row_accumulates`` first passed every run. The clean frame
+  of ``reset_pass`` was decoded in four passes, and the column decode of the
+  first pass shifts every syndrome out of the chain, so the later passes
+  mended the false column votes. The case now sends a configuration beat
+  with N = 1 before the clean frame, so its data and column count come from
+  the first pass after the reset.
+* ``config_not_reset`` was first caught only because the simulator starts
+  every register at 0, which gives an iteration count of 0. No run had a
+  configuration of its own in force at a reset in mid-traffic. The case
+  ``reset_input`` now starts with a configuration beat, so its last frame
+  fails on the configuration that the fault keeps over the reset.
+
+With the changed cases, coverage (100% of lines, 99.4% of branches) and the
+default mutant draw (28 of 30 and 18 of 20, with the same four survivors) are
+as before.

@@ -81,3 +81,50 @@ sources.VSS = [
     ["M9", 221.16, 14.0], ["M9", 221.16, 54.0], ["M9", 221.16, 94.0], ["M9", 221.16, 134.0],
     ["M9", 231.16, 14.0], ["M9", 231.16, 54.0], ["M9", 231.16, 94.0], ["M9", 231.16, 134.0],
 ]
+
+# serious findings of the design review, planted one at a time
+
+[[fault]]
+name = "syndrome_first_row_accumulates"
+patch = "tests/faults/syndrome_first_row_accumulates.patch"
+fails = "bench"
+
+[[fault]]
+name = "locator_over_128_rows"
+patch = "tests/faults/locator_over_128_rows.patch"
+fails = "bench"
+
+[[fault]]
+name = "decision_chain_near_end"
+patch = "tests/faults/decision_chain_near_end.patch"
+fails = "bench"
+
+[[fault]]
+name = "output_pass_row_decision"
+patch = "tests/faults/output_pass_row_decision.patch"
+fails = "bench"
+
+[[fault]]
+name = "frame_by_beat_count"
+patch = "tests/faults/frame_by_beat_count.patch"
+fails = "bench"
+
+[[fault]]
+name = "pass_through_reset"
+patch = "tests/faults/pass_through_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "config_not_reset"
+patch = "tests/faults/config_not_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "no_reset_marker"
+patch = "tests/faults/no_reset_marker.patch"
+fails = "bench"
+
+[[fault]]
+name = "drop_count_at_status"
+patch = "tests/faults/drop_count_at_status.patch"
+fails = "bench"

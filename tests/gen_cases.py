@@ -248,15 +248,24 @@ def framing():
 
 
 def reset_input():
-    first = data_beats(noisy_llrs(500, SIGMA_WORKLOAD))
+    # A configuration other than the reset one is in force at the cut, so the
+    # last frame shows that the reset restores the default.
+    generator = random.Random(5)
+    first = [config_beat(generator, 3, (6, 3, 5, 4))] + data_beats(noisy_llrs(500, SIGMA_WORKLOAD))
     cut = data_beats(noisy_llrs(501, SIGMA_WORKLOAD))
     last = data_beats(noisy_llrs(502, SIGMA_WORKLOAD))
     return [first + cut[:100], cut[100:] + last]
 
 
 def reset_pass():
+    # The clean frame is decoded in one pass, so its output comes from the column
+    # syndromes of the first pass after the reset. Later passes would mend them.
+    generator = random.Random(6)
     before = data_beats(noisy_llrs(600, 0.5))
-    clean = data_beats(clean_llrs(payload_frame(601), 2))
+    frame = payload_frame(601)
+    llrs = clean_llrs(frame, 2)
+    assert errors_left(frame, llrs, 1, RESET_WEIGHTS) == (0, LENGTH, LENGTH)
+    clean = [config_beat(generator, 1, RESET_WEIGHTS)] + data_beats(llrs)
     return [before, clean]
 
 
