@@ -79,7 +79,8 @@ Findings
        cycles later at all times. ``dec_last`` and ``dec_status`` are low in
        reset.
      - pass-through assertion in every bench run, which catches planted
-       fault ``pass_through_reset``; the four-state simulation
+       fault ``pass_through_reset``; the four-state simulation, which
+       catches planted fault ``status_not_reset``
    * - R7
      - The kit's fakeram model makes read data unknown at an edge with the
        chip enable low. A model that keeps the data would hide a read lost on

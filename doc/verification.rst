@@ -383,9 +383,12 @@ Each serious finding of *Cacao-FEC design review* is also kept as a planted
 fault. Its patch, in ``tests/faults``, brings back the failing case of the
 finding in a copy of the RTL, and the sign-off command's fault check applies
 it with ``patch -p1`` and runs the bench on that copy. A fault is caught when
-a run that passes on the clean RTL fails on the copy. All nine faults below
-were caught, and the bench passed all twelve runs on the clean RTL with the
-same cases.
+a run that passes on the clean RTL fails on the copy. R6 has two faults, one
+for each of its parts. The second, a missing reset of ``dec_status`` and
+``dec_last``, cannot show in the two-state bench, which starts every register
+at 0, so its entry runs the four-state simulation instead. All ten faults
+below were caught, and the bench passed all twelve runs on the clean RTL with
+the same cases.
 
 .. list-table::
    :header-rows: 1
@@ -421,6 +424,10 @@ same cases.
      - R6
      - ``pass_through_reset.patch``
      - all twelve, during the first reset
+   * - ``status_not_reset``
+     - R6
+     - ``status_not_reset.patch``
+     - the four-state simulation (``make xprop``), in reset
    * - ``config_not_reset``
      - D1
      - ``config_not_reset.patch``
@@ -442,7 +449,7 @@ located correctly. Every codeword whose parity bit is 1 then has S1 = S3 = 1
 and is taken for two errors at indices 0 and 127, which is why every run
 fails.
 
-Two cases were changed for these faults:
+Two cases and the four-state simulation were changed for these faults:
 
 * ``syndrome_first_row_accumulates`` first passed every run. The clean frame
   of ``reset_pass`` was decoded in four passes, and the column decode of the
@@ -455,6 +462,13 @@ Two cases were changed for these faults:
   configuration of its own in force at a reset in mid-traffic. The case
   ``reset_input`` now starts with a configuration beat, so its last frame
   fails on the configuration that the fault keeps over the reset.
+
+* ``status_not_reset`` first passed the four-state simulation. Its reset
+  pipeline is unknown for the first cycles, and a register under
+  ``if (!rst_int_n)`` then takes its else branch, which loaded a known 0 into
+  ``dec_status`` and ``dec_last``. The simulation now makes the four control
+  output registers unknown once the reset has reached them, so that only
+  their own reset can clear them before the check in reset.
 
 With the changed cases, coverage (100% of lines, 99.4% of branches) and the
 default mutant draw (28 of 30 and 18 of 20, with the same four survivors) are

@@ -114,6 +114,13 @@ name = "pass_through_reset"
 patch = "tests/faults/pass_through_reset.patch"
 fails = "bench"
 
+# the two-state bench starts every register at 0, so the four-state simulation catches this one
+[[fault]]
+name = "status_not_reset"
+patch = "tests/faults/status_not_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
 [[fault]]
 name = "config_not_reset"
 patch = "tests/faults/config_not_reset.patch"

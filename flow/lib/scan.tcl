@@ -118,14 +118,17 @@ proc restitch_scan_chains {count in_prefix out_prefix order_file} {
             set net [$net getNet]
         }
         set heads($chain) $net
+        # back through the buffers that serve the port alone
         set net [[$block findBTerm "$out_prefix\[$chain\]"] getNet]
         while 1 {
             set input [buffer_input [[$net getFirstOutput] getInst]]
-            set driver [[$input getNet] getFirstOutput]
-            if {[string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+            set upstream [$input getNet]
+            set driver [[$upstream getFirstOutput] getInst]
+            set loads [lmap iterm [$upstream getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {![is_data_buffer $driver] || [llength $loads] != 1 || [llength [$upstream getBTerms]]} {
                 break
             }
-            set net [$input getNet]
+            set net $upstream
         }
         set tails($chain) $input
     }

@@ -42,6 +42,22 @@ module xprop_tb;
     repeat (8) begin
       @(posedge clk);
       cycle++;
+      // The reset pipeline is unknown for its first cycles, and a register under
+      // if (!rst_n) then takes its else branch, which can hide a missing reset.
+      // Once the reset has reached the output registers they are made unknown,
+      // so that only their own reset can clear them.
+      if (cycle == 5) begin
+        #0.1;
+        force dut.u_ingress.llr_ready = 1'bx;
+        force dut.u_output.dec_valid = 1'bx;
+        force dut.u_output.dec_status = 1'bx;
+        force dut.u_output.dec_last = 1'bx;
+        #0.1;
+        release dut.u_ingress.llr_ready;
+        release dut.u_output.dec_valid;
+        release dut.u_output.dec_status;
+        release dut.u_output.dec_last;
+      end
     end
     #0.1;
     check_known("in reset");
