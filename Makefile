@@ -202,10 +202,11 @@ include tests/xprop/xprop.mk
 ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
 
 # full sign-off, with -k so that the own checks run even when the command fails
+SIGNOFF_FLAGS ?=
 signoff-run: views
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png

@@ -45,7 +45,8 @@ proc hold_before_repair {name margin} {
     }
 }
 
-# each new cell with the pin that drives its chain of new cells and the pins that the chain drives
+# each new cell with the pin that drives its chain of new cells, and the pins that the chain drives through
+# buffers and inverters
 proc hold_after_repair {name} {
     set block [ord::get_db_block]
     set channel [open $::env(FLOW_DIR)/reports/$name.hold_cells.txt w]
@@ -84,7 +85,7 @@ proc hold_after_repair {name} {
                         continue
                     }
                     set load [$iterm getInst]
-                    if {![dict exists $::hold_cells_before [$load getName]]} {
+                    if {![dict exists $::hold_cells_before [$load getName]] || [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
                         lappend next {*}[lmap pin [$load getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]}}]
                     } else {
                         lappend sinks "[[$load getMaster] getName]/[[$iterm getMTerm] getName] [$load getName]"
