@@ -8,7 +8,7 @@ route-03 on. Overflow is that of global routing in real tracks, with the
 gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
 from the placed DEF of place-03, and ``cacao_fec_final.png`` by
-``make picture-final`` from the final DEF of route-07.
+``make picture-final`` from the final DEF of route-08.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -24,6 +24,7 @@ route-04 (41c5c56)     ECO, GDS    +121.6    0         +8.1      0 (67)      0  
 route-05 (41c5c56)     ECO, GDS    +106.3    0         +8.5      0 (1)       0      16,199 (48.0%)
 route-06 (29149f7)     ECO, GDS    +101.8    0         +8.4      0 (1)       0      16,201 (48.0%)
 route-07 (29149f7)     ECO, GDS    +114.1    0         +8.5      0 (4)       0      16,198 (48.0%)
+route-08 (cb59ba9)     ECO, GDS    +56.8     0         +8.4      0 (12)      0      16,012 (47.4%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -69,3 +70,14 @@ Records
 
 ``trial-synthesis.rst``
     The first synthesis and why the lane count stays at 64.
+
+``cleanup-01.rst``
+    The flow scripts' comments cut to labels, with the rebuilt layout equal
+    to route-07 byte for byte.
+
+``hold-01.rst``
+    Hold repair by class on route-07 and route-08: the scan chains stitched
+    again by clock leaf, and delay cells for the port inputs.
+
+``views-01.rst``
+    The hand-off views read back against the block.

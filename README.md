@@ -54,8 +54,9 @@ on the SRAM macros' typical-only views are estimates.
 | `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, and the floorplan, scan and own-check self-tests |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC, in `build/flow/views` |
-| `make signoff` | every stage from a clean checkout, the sign-off run and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
+| `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
+| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks and the view check; `SIGNOFF_FLAGS=--release` for a release |
 | `make own-checks` | the checks that the sign-off command does not make |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
