@@ -206,8 +206,9 @@ The M9 straps are 1.6 um wide because most of the drop at a macro lies
 along the M9 strap that crosses it. The rest of the 3% is left to the level
 above, whose drop adds to the block's. These figures are a derivation from
 planned powers. The sign-off command measures the drop on the routed block,
-and its sources stand in the sign-off configuration once the outline is
-fixed.
+with its sources in the sign-off configuration. In run signoff-08 the block
+drew 89.2 mW, of which 57.4 mW in the macros (specification, Power), and the
+worst rail dropped 2.79% (19.5 mV), most of it at the macros.
 
 Clock
 -----

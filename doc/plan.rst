@@ -347,6 +347,32 @@ placed cells. Every count below 64 gives fewer cells, and 64 lanes give
 43,418 placed cells, so ``LANES`` is 64. The figures are recorded under
 *Trial synthesis and the lane count* in the run records.
 
+Power
+-----
+
+The plan's budget was about 45 mW of logic and 32 mW of SRAM, 77 mW in all,
+at the typical corner. The sign-off run signoff-08 measured 89.2 mW on the
+workload (typical corner, 1.125 GHz, activity from the bench's workload run
+on the final netlist):
+
+==========================  ==========  ==========
+part                        budget      signoff-08
+==========================  ==========  ==========
+clock tree and clock gates  \-          9.0 mW
+sequential                  \-          15.2 mW
+combinational               \-          7.6 mW
+logic in all                45 mW       31.8 mW
+SRAM macros                 32 mW       57.4 mW
+block                       77 mW       89.2 mW
+==========================  ==========  ==========
+
+Leakage is 1.0 mW of these. The logic came in under its estimate. The SRAM
+part exceeded it: the specification's limits add 5 mW for each 256x128 macro
+and 3 mW for each 256x64 macro to the power that the macros' own views give,
+and the views give 3.17 mW for each macro on the workload, 25.4 mW for the
+eight. The budget had taken the 32 mW as the macros' whole power. Both SRAM
+figures rest on typical-only views and are estimates.
+
 RTL freeze
 ----------
 
