@@ -65,6 +65,10 @@ Records
     The sign-off run on route-07 with the final bench, recorded in
     ``runs/signoff.csv``.
 
+``signoff-08.rst``
+    The sign-off run on route-08 from a clean checkout, recorded in
+    ``runs/signoff.csv``, with the review notes answered.
+
 ``review-findings.rst``
     The layout findings R8 to R11 of the design review, read on route-07.
 

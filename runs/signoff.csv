@@ -1,16 +1,16 @@
 name,figure,value
 cacao_fec,bench_frame_cycles,1460
 cacao_fec,bench_lanes,64
-cacao_fec,cell_area_um2,7640.68
+cacao_fec,cell_area_um2,7455.22
 cacao_fec,core_area_um2,33760.7
 cacao_fec,die_area_um2,35027.5
 cacao_fec,excepted_endpoints,0
 cacao_fec,exceptions,1
 cacao_fec,frame_cycles_at_64_lanes,1460
-cacao_fec,hold_slack_ns,0.008404
+cacao_fec,hold_slack_ns,0.008398
 cacao_fec,period_ns,0.888888
-cacao_fec,power_mw,89.6227
-cacao_fec,setup_slack_ns,0.114931
+cacao_fec,power_mw,89.1996
+cacao_fec,setup_slack_ns,0.061265
 cacao_fec,synth_cells,39571
 cacao_fec,timed_endpoints,60546
-cacao_fec,wire_length_um,405455
+cacao_fec,wire_length_um,415027
