@@ -8,8 +8,8 @@ entering on the west edge, the decoded stream leaving on the east edge and
 the transmit bus crossing from north to south. The behavior at the ports is
 specified in *Cacao-FEC interface*, and the outline, pins, grid and clock tree
 in *Cacao-FEC floorplan, pins, power grid and clock*. Unless a figure names another
-source, it comes from layout run route-07 (RTL 4ad5715), from its sign-off
-run signoff-07 or from the run record views-01, which read the views back on
+source, it comes from layout run route-08 (RTL 4ad5715), from its sign-off
+run signoff-08 or from the run record views-01, which read the views back on
 that layout.
 
 Views
@@ -44,11 +44,12 @@ reference model  ``model/`` in the repository                    the bit-exact d
 
 Each Liberty model is written in a session that loads only its own corner's
 libraries, from the functional constraints without ``set_driving_cell``, so
-the top's own drivers set the input transitions. The arcs of the models are
-nominal. The top must apply its on-chip variation derates to the block's cell
-as to any other cell, and with the derates of the block's constraints (0.95
-early, 1.05 late) the models agree with the flat block within 1.5 ps at SS
-and 0.9 ps at FF, over every timed port.
+the top's own drivers set the input transitions. Each model gives the area
+of the outline, 35,027 um2, as the area of its cell. The arcs of the models
+are nominal. The top must apply its on-chip variation derates to the block's
+cell as to any other cell, and with the derates of the block's constraints
+(0.95 early, 1.05 late) the models agree with the flat block within 1.6 ps at
+SS and 1.0 ps at FF, over every timed port.
 
 The kit's extraction rules hold a single model, so there is one SPEF, and it
 serves the slow and the fast corner alike. The two SDC files name the
@@ -60,7 +61,7 @@ The scan description lists the 16 chains in one line each, then every chain
 from the flop next to ``scan_in`` to the flop next to ``scan_out``, each with
 its position, its polarity and its instance name. It is traced from the
 final netlist and is written only when it equals the order of the stitch
-step.
+after the clock tree.
 
 Placement
 ---------
@@ -121,17 +122,17 @@ as a range over the block's clock sinks, taken at the slew that reached
 ======  ===========  =======================  ===================================
 corner  slew at clk  insertion in the model   mean arrival at the registers
 ======  ===========  =======================  ===================================
-SS      25.9 ps      269.4 to 320.2 ps        307.1 ps (views-01), 310.5 ps
-                                              (signoff-07)
-FF      12.5 ps      155.8 to 183.8 ps        172.9 ps (views-01), 175.6 ps
-                                              (signoff-07)
+SS      27.1 ps      269.1 to 320.3 ps        307.4 ps (views-01), 311.9 ps
+                                              (signoff-08)
+FF      13.1 ps      154.7 to 183.3 ps        172.2 ps (views-01), 175.8 ps
+                                              (signoff-08)
 ======  ===========  =======================  ===================================
 
 The port budgets of the specification count from the mean arrival at the
 block's registers, and every register at a port lies within 44 ps of that
-mean (11.5 ps at most in signoff-07). The top meets them by balancing its
+mean (12.2 ps at most in signoff-08). The top meets them by balancing its
 tree so that its own registers at these ports are clocked at the block's
-mean arrival, that is, about 310 ps at SS and 176 ps at FF after the edge at
+mean arrival, that is, about 312 ps at SS and 176 ps at FF after the edge at
 the block's ``clk`` pin. The time left outside the block is then:
 
 ==============================  ======================  ==========
@@ -187,14 +188,22 @@ the bit shifted in at ``scan_in`` inverted k - 1 times, and ``scan_out`` shows
 the complement on the chains of 717. The scan description gives the order and
 polarity of each flop.
 
+The chains are stitched again once the clock tree is built, by leaf cluster
+(*Cacao-FEC floorplan, pins, power grid and clock*, Scan). The flops on one
+clock leaf are kept together, the clusters are cut into 16 bands of equal
+count from south to north, and each band is chained cluster by cluster from
+west to east. Chain 0 holds the southern band and chain 15 the northern one.
+The order is not that of the placed netlist, so pattern generation must take
+it from the scan description of the final netlist.
+
 Shift runs with ``scan_en`` at 1 and ``clk`` at up to 100 MHz. In mode
 ``shift`` every port has 4 ns outside the block, ``scan_en`` among them, and
-it reaches every scan flop, clock gate and macro enable with 5,268 ps of
-setup slack at SS and 21.4 ps of hold slack at FF (design review finding R8,
-read on the parasitics of signoff-07). Mode ``func`` holds ``scan_en`` at 0,
-so a change of ``scan_en`` is timed only for a cycle of 10 ns. The top must
-let it settle within such a cycle before the first capture edge, also when
-the capture runs at the functional clock.
+it reaches every scan flop, clock gate and macro enable with 5,196 ps of
+setup slack at SS and 31.6 ps of hold slack at FF (design review finding R8,
+read in the timing of mode ``shift`` in signoff-08). Mode ``func`` holds
+``scan_en`` at 0, so a change of ``scan_en`` is timed only for a cycle of
+10 ns. The top must let it settle within such a cycle before the first
+capture edge, also when the capture runs at the functional clock.
 
 While ``scan_en`` is 1 the clock gates pass the clock, so every flop shifts,
 and the frame buffers' chip enables are low, so the macros neither read nor
@@ -215,16 +224,16 @@ to y = 146.619 um. The 23 VDD straps are centered at x = 6.16 + 10k um and the
 
 The block's drop was computed with ideal supplies at four feed points on
 every strap, at y = 14, 54, 94 and 134 um, which is one feed every 40 um along
-each strap and 92 for each net. From them the drop in signoff-07 is 2.41% on
-VDD (16.9 mV, at ``u_acc_buf0.u_sign``) and 2.79% on VSS (19.6 mV, at
+each strap and 92 for each net. From them the drop in signoff-08 is 2.41% on
+VDD (16.9 mV, at ``u_acc_buf0.u_sign``) and 2.79% on VSS (19.5 mV, at
 ``u_llr_buf0.u_sign``). The limit of 3% per rail holds for the sum of the
 chip's drop and the block's, so the chip's grid may lose at most 0.59%
 (4.1 mV) on VDD and 0.21% (1.5 mV) on VSS between its supply and these feed
 points. Feeds farther apart than 40 um along a strap raise the block's own
 share.
 
-On the bench's sustained workload, at TT, the block draws 89.6 mW
-(signoff-07), of which 57.4 mW is in the macros, 9.0 mW in the clock tree and
+On the bench's sustained workload, at TT, the block draws 89.2 mW
+(signoff-08), of which 57.4 mW is in the macros, 9.0 mW in the clock tree and
 1.0 mW leakage. The 44 instances draw about 3.9 W at that rate.
 
 Reference model
@@ -244,7 +253,7 @@ ones, are started by::
 
     signoff run signoff/cacao_fec.toml --only gatesim --out build/gatesim
 
-They passed in signoff-07.
+They passed in signoff-08.
 
 What was not checked
 --------------------
@@ -256,11 +265,10 @@ What was not checked
   glitches are left out.
 * There is one extraction corner, so the slow and fast models and the SDC
   sessions use the same parasitics. The views use the flow's extraction, on
-  which the mean register arrival at SS is 3.4 ps below the one that
-  sign-off measured on its own extraction.
+  which the mean register arrival at SS is 4.5 ps below the one that
+  sign-off measured on its own extraction in signoff-08.
 * The models cover mode ``func`` only. Shift is timed on the netlist with the
-  SPEF and the shift SDC. The models hold no power, and their cell area
-  (15,896 um2) is that of the cells and macros, not of the outline.
+  SPEF and the shift SDC. The models hold no power.
 * No view was compared with a circuit simulation, and no silicon exists.
 * The macros have no layout in the kit, so the chip's DRC and LVS see only
   their pins. The sign-off DRC ran on 72 of the die's 360 windows, and the
