@@ -301,12 +301,15 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views under ``build/flow/views``: the
-GDS, an abstract LEF, the netlist, the SPEF, the constraints and a Liberty
-model at each of the slow and fast corners. Each Liberty model is written in
-a session with that corner's libraries alone, from the functional
-constraints without ``set_driving_cell``, because the driving cell's delay
-would count into every arc. The frame buffer macros have no layout in the
-kit, so the GDS holds them as their LEF outline.
+GDS, an abstract LEF, the netlist, the SPEF, the constraints of both modes,
+the scan chain description and a Liberty model at each of the slow and fast
+corners. Each Liberty model is written in a session with that corner's
+libraries alone, from the functional constraints without
+``set_driving_cell``, because the driving cell's delay would count into every
+arc, and it gives the outline's area as the cell's. The frame buffer macros
+have no layout in the kit, so the GDS places them as empty cells of their
+names. ``make view-check`` reads the views back against the block (run
+record views-01).
 
 Scan
 ----

@@ -283,11 +283,8 @@ frames cut by a reset are not in it. The twelve runs also passed in the
 four-state simulator, which flags no unknown value on a checked output, and
 in the sign-off command's gate-level check, on the synthesized and the final
 netlist, from three random starts and from all ones, in sign-off run
-signoff-07, which includes the third-pass frames of the directed case and
-the waiting sink of the back-pressure run. The cases ``reset_input`` and
-``reset_pass`` changed after that run (section Planted faults). The three runs
-that use them pass again in the four-state simulator, and the gate-level check
-has not yet run them.
+signoff-08 (24 of 24 items), with the cases ``reset_input`` and
+``reset_pass`` as changed for the planted faults.
 
 Mutants
 ~~~~~~~
