@@ -69,6 +69,9 @@ Records
     The sign-off run on route-08 from a clean checkout, recorded in
     ``runs/signoff.csv``, with the review notes answered.
 
+``signoff-09.rst``
+    The release run for 1.0 on route-08, from a clean checkout.
+
 ``review-findings.rst``
     The layout findings R8 to R11 of the design review, read on route-07.
 

@@ -14,16 +14,17 @@ SRAM macros.
 The picture is the final layout of run route-08, listed in *Layout runs* in `runs/`.
 
 The sign-off command (`signoff run signoff/cacao_fec.toml`) gives SIGNOFF PASS
-on the routed block, with nothing pending, and the project's own checks and
-the view check pass. `runs/` keeps the table of layout runs, a
+on the routed block with `--release`, with nothing pending, and the project's
+own checks and the view check pass. `runs/` keeps the table of layout runs, a
 record of each run that decided something and excerpts of the sign-off
 reports.
 
 ## Targets and results
 
-Figures are from the sign-off run signoff-08 on the layout of run route-08
-(RTL frozen at 4ad5715), built from a clean checkout of commit d5b1943 and
-recorded in `runs/signoff.csv`, unless the row names another source. Figures that rest on the SRAM macros'
+Figures are from the release run signoff-09 on the layout of run route-08
+(RTL frozen at 4ad5715), built from a clean checkout of commit 169b687,
+unless the row names another source. They equal those that signoff-08
+recorded in `runs/signoff.csv` on the same layout. Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
 | target | limit | measured |
@@ -50,6 +51,16 @@ typical-only views are estimates.
 | antennas | clean | not judged: the kit has no antenna rules |
 | power on the workload | no limit | 89.2 mW (estimate, TT): 31.8 mW logic, 57.4 mW macros |
 | hold repair cells | no limit | 883 (3,011 on route-07, run record hold-01) |
+
+## Releases
+
+| release | commit | sign-off run | holds |
+|---|---|---|---|
+| 1.0 | 169b687 (tag `v1.0`) | signoff-09, `--release`: SIGNOFF PASS, 30 passed | the RTL frozen at 4ad5715, the flow that builds route-08 on its fixed outline, the sign-off configuration with its ten planted faults, the reference model in `model/`, the documents, and the views that `make views` builds: GDS, abstract LEF, Liberty at SS and FF, final netlist, SPEF, the SDC of both modes and the scan chain description |
+
+The release is built again from its commit with `make signoff`. Nothing is
+open: no item is pending. What was not checked is listed in the run records
+signoff-08, signoff-09 and views-01 and in *Cacao-FEC integration notes*.
 
 ## Using it
 
