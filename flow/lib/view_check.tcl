@@ -64,7 +64,7 @@ if {$side eq "block"} {
     read_constraints $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
 
-    # the helper of the constraints measures the mean register arrival only with the tree built
+    # at_mean_arrival measures the mean register arrival only once the tree is marked built
     set channel [open $work/block_$corner.txt w]
     set ::clock_tree_built 1
     puts $channel "clk mean_arrival [format %.1f [mean_clock_arrival clk]]"
