@@ -115,21 +115,36 @@ order in which the frames were accepted. Data beat ``2 r + h`` carries
 pass). ``dec_status`` and ``dec_last`` are both low on data beats and both
 high on the status beat.
 
-================  ===============  ===============================================
-bits              field            meaning
-================  ===============  ===============================================
-``[0]``           ``reset_mark``   1 only on the marker beat after a reset
-``[1]``           ``default_cfg``  the frame was decoded with the reset configuration
-``[4:2]``         ``iterations``   the iteration count N used, 1 to 4
-``[15:8]``        ``dropped``      frames dropped since the previous accepted frame
-                                   (or the reset), saturating at 255
-``[23:16]``       ``rows_ok``      rows decoded in the row pass of iteration N
-``[31:24]``       ``cols_ok``      columns decoded in the column decode of iteration N
-``[47:32]``       ``frame``        number of the accepted frame since the reset,
-                                   from 0, modulo 65,536. Dropped frames take no
-                                   number
-other bits        zero
-================  ===============  ===============================================
+====================  ===============  ===============================================
+bits                  field            meaning
+====================  ===============  ===============================================
+``[0]``               ``reset_mark``   1 only on the marker beat after a reset
+``[1]``               ``default_cfg``  the frame was decoded with the reset configuration
+``[4:2]``             ``iterations``   the iteration count N used, 1 to 4
+``[15:8]``            ``dropped``      frames dropped since the previous accepted frame
+                                       (or the reset), saturating at 255
+``[23:16]``           ``rows_ok``      rows decoded in the row pass of iteration N
+``[31:24]``           ``cols_ok``      columns decoded in the column decode of iteration N
+``[47:32]``           ``frame``        number of the accepted frame since the reset,
+                                       from 0, modulo 65,536. Dropped frames take no
+                                       number
+``[62:48]``           ``corrected``    decoded bits of the frame that differ from the
+                                       channel hard decision, 0 to 16,384, from
+                                       release 1.1 (0 in release 1.0)
+``[7:5]``, ``[63]``   zero
+====================  ===============  ===============================================
+
+``corrected`` counts the positions (r, c) of the frame's 256 data beats at which
+``out(r, c)`` differs from the sign bit of the channel LLR L(r, c), which is
+the hard decision at a weight of 0 (*Cacao-FEC specification*, lane
+arithmetic). The count covers these 16,384 bits whatever the back-pressure.
+Every frame's count starts from 0, and a frame cut off by a reset takes its
+partial count with it.
+
+From release 1.1 the status beat follows the frame's last data beat by three
+cycles when ``dec_ready`` is high, where release 1.0 sends it in the next
+cycle. The two cycles let the count take in the last data beat. The interval
+between frames does not change.
 
 After every reset the first beat on the decoded stream is a marker beat: a
 status beat with ``reset_mark`` = 1 and every other bit 0. A sink discards the

@@ -190,6 +190,16 @@ of iteration N and the number of columns decoded in the column decode of
 iteration N, with the configuration and frame counts listed in *Cacao-FEC
 interface*.
 
+From release 1.1 it also reports ``corrected``, the number of positions at
+which the output pass's ``out(r, c)`` differs from the sign bit of L(r, c),
+which is ``hard(0, L, 0)``. The count runs from 0 to 16,384 over the frame's
+256 data beats and needs 15 bits. Each lane forms its difference bit where the
+data beat leaves the lanes, and the engine sums the 64 bits of every data beat
+in two registered steps and adds the sum to the frame's count. The status beat
+is therefore sent two cycles later than in release 1.0, and a reset clears the
+count with the rest of the frame. The gathering and its placement are
+described in *Cacao-FEC ECO 1: corrected-bit count*.
+
 Schedule and throughput
 -----------------------
 
