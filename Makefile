@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-run signoff-run-eco1 bench-eco1 all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -205,14 +205,23 @@ unit:
 
 include tests/xprop/xprop.mk
 
-ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
+# the ECO's copy: lock, design and bench
+bench-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1)/bench -j $(THREADS)
 
-# full sign-off, with -k so that the own checks run even when the command fails
+ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest \
+	bench-eco1 model-test-eco1
+
+# full sign-off of release 1.0 and of ECO 1, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-run-eco1: eco1-views
+	signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1)/signoff -j $(THREADS) $(ECO1_SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check \
+		signoff-run-eco1 eco1-own-checks eco1-view-check model-test-eco1 unit-eco1 xprop-eco1
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png
@@ -292,7 +301,7 @@ endif
 # views and own checks of the ECO's layout, by the release's rules on the ECO's folder; the abstract must
 # equal the release's
 ECO1_MAKE = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO1)
-.PHONY: eco1-views eco1-own-checks eco1-view-check picture-eco1
+.PHONY: eco1-views eco1-own-checks eco1-view-check picture-eco1 eco1-paths
 eco1-views: $(ECO1)/final.gds
 	$(ECO1_MAKE) views
 eco1-own-checks: $(ECO1)/final.gds
@@ -317,3 +326,15 @@ picture-eco1: $(ECO1)/final.odb
 	python3 $(FLOW_LIB)/picture_marks.py $(ECO1)/final.def $(ECO1)/reports/eco1.changes.rpt \
 		$$(identify -format '%w %h' $(ECO1)/final.png) 0.25 $(ECO1)/marks.mvg
 	convert $(ECO1)/final.png -draw "$$(cat $(ECO1)/marks.mvg)" -resize 70% -colors 32 $(ECO1_PICTURE)
+
+# the worst paths into the ECO's registers on a sign-off run's layout and parasitics, into D in the
+# functional mode and into the scan input in shift
+ECO1_RUN ?= $(ECO1)/signoff
+eco1-paths:
+	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
+		mode=$${mode_corner%/*}; corner=$${mode_corner#*/}; \
+		libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(ECO1_RUN)/timing/$$mode_corner/sta.tcl | tr -d '"'); \
+		REVIEW_ODB=$(ECO1_RUN)/layout/final.odb REVIEW_SPEF=$(ECO1_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
+		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_MODE=$$mode REVIEW_CORNER=$$corner \
+		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/eco_paths.tcl | grep -E '^(func|shift) '; \
+	done
