@@ -150,3 +150,133 @@ Findings
        saturates at 255.
      - bench run ``test=framing``, which catches planted fault
        ``drop_count_at_status``
+
+ECO 1 plan review
+-----------------
+
+The plan of *Cacao-FEC ECO 1: corrected-bit count* was reviewed once before
+its patch was written, by a reviewer who had only the requirements, the
+change request and the plan, and who worked concrete cases through it: a
+frame with ``dec_ready`` high, long back-pressure at a frame's end, two frames
+back to back, resets in the output pass and before the status beat, the
+counting bounds, row passes, scan, the ECO stage, and timing. The findings
+and what now covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two flops between ``status_fire`` and ``issue_status``. With
+       ``dec_ready`` low for over 1,300 cycles at a frame's end, the next
+       frame decodes and waits at the full FIFO. When credits return, its
+       first beat reaches the head a cycle before the status beat, and its
+       second meets the status beat there.
+     - serious
+     - ``last_out`` passes through ``status_wait[2:1]`` before it sets
+       ``status_pending``, so the status beat is issued two cycles later and
+       no read can pass it. RTL assertions: the status beat never meets a
+       data beat or a count at the head.
+     - bench run ``test=backpressure,cases=config``, which holds
+       ``dec_ready`` low for 2,000 cycles at three frame ends and failed on a
+       copy with the reviewed delay; planted fault ``eco1_count_token_early``
+   * - E2
+     - New flops take the clock of the nearest neighbour. ``group_count``
+       beside the lanes would take a lane's gated clock and miss beats that
+       a gap follows.
+     - serious
+     - Each new flop takes its clock leaf from a register that shares its
+       clock net in the patched netlist.
+     - gate-level runs of the sign-off command on the ECO's final netlist;
+       the ``equiv`` and ``rtl`` proofs, item clocks
+   * - E3
+     - Nothing proves the ECO's final netlist, which holds the copied
+       cones, chosen clock nets and the scan stitching.
+     - moderate
+     - The sign-off configuration of the ECO proves the final netlist
+       against the new synthesized netlist and against the patched RTL.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off; gate-level runs
+   * - E4
+     - ``output_bit`` is no register, so the cone of ``diff`` reaches back
+       into the lane.
+     - moderate
+     - The cone ends at the three stage-1 registers behind ``output_bit``
+       and at ``l1_sign``: four gates a lane.
+     - the stage's patch summary (530 gates in all) and the goal on cells
+       added
+   * - E5
+     - Changed registers found by comparing two syntheses' structure.
+     - moderate
+     - Changed registers are the planned ones, and the stage stops if the
+       new netlist adds, changes or drops any other. A trial of the
+       structural comparison flagged 2,807 registers.
+     - the stage's register check, which found ``out_data[63]`` and the
+       ``status_word`` bits that synthesis drops, now in the plan;
+       ``equiv`` and ``rtl``
+   * - E6
+     - New loads land on release nets whose drivers repair may not touch.
+     - moderate
+     - The paths into the new registers and the release's worst paths are
+       read at both corners in both modes.
+     - the ECO's run record; ``slack`` of the ECO's sign-off
+   * - E7
+     - Removing the wires of nets that only gained pins reroutes clock
+       leaves and release nets.
+     - moderate
+     - A trial that kept those wires left 439 nets open, so every net whose
+       pins changed is routed again. The bound on rerouted nets allows for
+       the neighbours that the router moves.
+     - ``parasitics``, ``clocks`` and ``slack`` of the ECO's sign-off; the
+       frozen layers M8 and M9; the goal on nets rerouted
+   * - E8
+     - 122 flops over chains of 717 and 718 do not give 725 and 726, and
+       nearest-flop joining does not keep the lengths within one.
+     - moderate
+     - Lengths follow from the chain description after the removed
+       registers: 724 and 725. A flop joins the nearest flop among chains
+       with room. Hold on the new hops is repaired with ``scan_en`` free.
+     - own scan shift check on the ECO's netlist; the run record's shift
+       paths
+   * - E9
+     - ``diff`` is a lane register without a scripted site.
+     - moderate
+     - It takes the free site nearest ``delay_x[0]`` within its lane's
+       strip, fixed, and joins the slice sites.
+     - own slice-site check on the ECO's layout
+   * - E10
+     - The frozen table and the removed fill are not planned.
+     - moderate
+     - The frozen table excepts each removed cell and added flop. The
+       sign-off command's placement comparison does not count fill.
+     - ``frozen`` of the ECO's sign-off
+   * - E11
+     - Decoding never flips most of a frame, so the count's upper bits and
+       carries are never reached.
+     - moderate
+     - A unit test forces the lanes' ``diff`` flops to reach 8,192, 8,448
+       and 16,384.
+     - ``make unit-eco1``, test ``count``
+   * - E12
+     - The plan contradicted itself on resets and on the clear against the
+       add.
+     - minor
+     - The plan as built says which registers are reset, and that the add
+       and the clear never meet (an RTL assertion).
+     - the RTL assertions, in every bench run
+   * - E13
+     - The gathering path's budget was assumed, not derived.
+     - minor
+     - Derived in the plan, about 480 ps of 888.9 ps.
+     - the ECO's run record, worst ``beat_count`` path
+   * - E14
+     - Parts of the change request are missing from the plan: the frozen
+       table, bounds, faults, coverage, power, CI, views, notes, release.
+     - moderate
+     - The plan as built, its sign-off section and the ECO's run record
+       cover them.
+     - the ECO's sign-off run and run record
