@@ -8,7 +8,10 @@ route-03 on. Overflow is that of global routing in real tracks, with the
 gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
 from the placed DEF of place-03, and ``cacao_fec_final.png`` by
-``make picture-final`` from the final DEF of route-08.
+``make picture-final`` from the final DEF of route-08. ``cacao_fec_eco1.png``
+is made by ``make picture-eco1`` from the final DEF of eco1-01, with the ECO's
+cells marked. eco1-01 is ECO 1's stage on route-08, whose global routing was
+incremental and reported no overflow figure.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -25,6 +28,7 @@ route-05 (41c5c56)     ECO, GDS    +106.3    0         +8.5      0 (1)       0  
 route-06 (29149f7)     ECO, GDS    +101.8    0         +8.4      0 (1)       0      16,201 (48.0%)
 route-07 (29149f7)     ECO, GDS    +114.1    0         +8.5      0 (4)       0      16,198 (48.0%)
 route-08 (cb59ba9)     ECO, GDS    +56.8     0         +8.4      0 (12)      0      16,012 (47.4%)
+eco1-01 (7510450)      ECO 1, GDS  +53.9     0         +8.4      not read    0      16,109 (47.7%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -71,6 +75,11 @@ Records
 
 ``signoff-09.rst``
     The release run for 1.0 on route-08, from a clean checkout.
+
+``eco1-01.rst``
+    ECO 1 on route-08: the cells added, removed and moved, the nets
+    rerouted, the paths into the new logic, and its first sign-off run,
+    signoff-10.
 
 ``review-findings.rst``
     The layout findings R8 to R11 of the design review, read on route-07.
