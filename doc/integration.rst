@@ -255,6 +255,42 @@ ones, are started by::
 
 They passed in signoff-08.
 
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 is ECO 1 on the routed database of release 1.0 (*Cacao-FEC ECO 1:
+corrected-bit count*). Its figures come from layout run eco1-01 and its
+sign-off run signoff-10. For the top level:
+
+==============================  ==================================================
+item                            release 1.1 against release 1.0
+==============================  ==================================================
+status beat                     gains ``corrected`` in ``dec_data[62:48]``
+                                (*Cacao-FEC interface*, decoded stream)
+status beat's place             three cycles after the last data beat with
+                                ``dec_ready`` high, where release 1.0 sent it
+                                in the next cycle; frame interval unchanged
+abstract (LEF)                  unchanged: the ECO's view check compares it
+                                byte for byte with release 1.0's
+outline, pins, grid, macros     unchanged
+layout (GDS)                    delivered again: 690 cells added, 65 removed,
+                                none moved, 1,471 nets rerouted
+timing models (Liberty)         delivered again; within 1.5 ps of the flat
+                                block at SS and 1.0 ps at FF over every port
+netlist, SPEF, SDC              delivered again
+scan description                delivered again: 16 chains of 724 and 725 flops
+mean clock arrival              307.3 ps at SS, 172.1 ps at FF (307.4 and 172.2)
+power on the workload           89.5 mW (89.2 mW)
+==============================  ==================================================
+
+The ECO's views are built by ``make eco1-views`` into ``build/eco1/views``,
+with the same names as release 1.0's, and read back by
+``make eco1-view-check``. A top that was balanced to release 1.0's models
+needs no new clock tree work for the 0.1 ps change of arrival, but must take
+the new models and GDS, since the internal paths and the layout changed.
+The reference model of release 1.1 is the patched copy's, ``make eco1-src``
+writes it to ``build/eco1/src/model``.
+
 What was not checked
 --------------------
 
@@ -270,6 +306,8 @@ What was not checked
 * The models cover mode ``func`` only. Shift is timed on the netlist with the
   SPEF and the shift SDC. The models hold no power.
 * No view was compared with a circuit simulation, and no silicon exists.
+* Release 1.1's views were read back on eco1-01 only, with the same limits
+  as release 1.0's.
 * The macros have no layout in the kit, so the chip's DRC and LVS see only
   their pins. The sign-off DRC ran on 72 of the die's 360 windows, and the
   kit has no antenna rules, so neither the layout nor the abstract carries

@@ -470,3 +470,81 @@ Two cases and the four-state simulation were changed for these faults:
 With the changed cases, coverage (100% of lines, 99.4% of branches) and the
 default mutant draw (28 of 30 and 18 of 20, with the same four survivors) are
 as before.
+
+Release 1.1 (ECO 1)
+-------------------
+
+ECO 1 is verified on the patched copy that ``make eco1-src`` writes to
+``build/eco1/src``: the release sources with the patches of the ECO, whose
+RTL, model, bench and expected beats are patches (*Cacao-FEC ECO 1:
+corrected-bit count*). The ECO's sign-off configuration runs the same twelve
+runs on that copy. Only these changed:
+
+* The bench reads its cases from the folder that ``+cases_dir`` names, and
+  prints ``corrected`` with the other status fields. It checks every status
+  bit, the count included, against the model's beat files.
+* The expected beats were written again by the patched model
+  (``eco/cases.sh``, which also checks that two runs of the generator agree
+  and that no input beat changed). Eight files changed. The largest count in
+  the cases is 291.
+* ``+test=backpressure +cases=config`` holds ``dec_ready`` low for 2,000
+  cycles at three frame ends. At the first two the sink hands the FIFO back
+  one entry at a time until ``llr_ready`` shows that the frame's last read
+  has issued, so the status beat waits for a credit while the next frame
+  decodes and waits behind it. The third starts on a frame's last data beat.
+  After each stall ``dec_ready`` pulses 1, 2 and 3 cycles apart. On a copy
+  whose status beat is delayed after its issue, as the reviewed plan had it,
+  the next frame's first beat overtook the status beat and this run failed,
+  while the other eleven and the release bench passed.
+* The model's unit tests check the count on frames with 0, 1, 37 and 128
+  channel errors that the decoder corrects, a zero magnitude by its sign,
+  and the marker beat (``make model-test-eco1``, 49 tests).
+* An own unit test, ``count`` in ``make unit-eco1``, forces the lanes'
+  ``diff`` flops for whole frames, since decoding corrects at most two bits
+  in a component decode and never reaches the count's upper bits. It reads
+  0, 256, 8,448 (33 lanes), 16,384 twice, 8,192, a pattern that changes
+  every cycle, and 512 after a reset that cut a frame off. Copies with a
+  14-bit count, no clear at reset or a count one step early each fail it.
+
+In signoff-10 the twelve runs passed in 380 s with the bench's build, and
+took 3.3 s of simulation, the backpressure run 9,873 cycles where release 1.0
+took 6,141. The gate-level check passed on the ECO's synthesized and final
+netlists (24 of 24), and the four-state simulation passes on the copy
+(``make xprop-eco1``). Coverage was 100% of lines and 99.4% of branches. The
+default mutant draw caught 28 of 30 and 18 of 20, and its four survivors are
+release 1.0's, listed above. No mutant of the count survived.
+
+The ten planted faults of release 1.0 are planted in the release RTL and
+patched again into the copy, and three faults of the count are planted in
+the copy. All thirteen were caught in signoff-10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - fault
+     - change
+     - first run that fails
+   * - the ten of release 1.0
+     - as in release 1.0
+     - ``status_not_reset`` the four-state simulation, the other nine a bench
+       run, each the run that signoff-10's fault report names
+   * - ``eco1_count_lane_left_out``
+     - lane 0 of the first group is left out of the count
+     - ``+test=workload``, frame 0's status beat (159 for 162)
+   * - ``eco1_count_not_cleared``
+     - the count is not cleared at the status beat
+     - ``+test=workload``, frame 1's status beat (332 for 170)
+   * - ``eco1_count_token_early``
+     - each beat's sum is added under the token of the stage before
+     - ``+test=workload``, frame 0's status beat (185 for 162)
+
+What ECO 1's verification leaves out:
+
+* No bench run checks the place of the status beat, three cycles after the
+  last data beat. It was read in one simulation only.
+* The bench cannot see that the next frame waits at its output pass in the
+  stepped stalls, which is internal. A simulation that read the engine's
+  state confirmed it once.
+* Only the unit test reaches counts over 291, and the sign-off command's
+  mutants and coverage do not count it.
