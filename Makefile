@@ -205,10 +205,6 @@ unit:
 
 include tests/xprop/xprop.mk
 
-# the ECO's copy: lock, design and bench
-bench-eco1: $(ECO1_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1)/bench -j $(THREADS)
-
 ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest \
 	bench-eco1 model-test-eco1
 
@@ -309,6 +305,10 @@ eco1-own-checks: $(ECO1)/final.gds
 eco1-view-check: eco1-views views
 	$(ECO1_MAKE) view-check
 	cmp $(VIEWS)/$(DESIGN).lef $(ECO1)/views/$(DESIGN).lef && echo "the ECO's abstract equals the release's"
+
+# the ECO's copy: lock, design and bench for CI
+bench-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1)/bench -j $(THREADS)
 
 # four-state simulation and unit tests of the ECO's copy
 .PHONY: xprop-eco1 unit-eco1 model-test-eco1
