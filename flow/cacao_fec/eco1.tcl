@@ -1,6 +1,5 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
-source $::env(FLOW_LIB)/hold_report.tcl
 source $::env(FLOW_LIB)/eco_patch.tcl
 
 set out $::env(FLOW_DIR)
