@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: picture-final signoff signoff-run signoff-run-eco1 bench-eco1 all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-eco1 signoff-run signoff-run-eco1 bench-eco1 all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -218,6 +218,9 @@ signoff-run-eco1: eco1-views
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check \
 		signoff-run-eco1 eco1-own-checks eco1-view-check model-test-eco1 unit-eco1 xprop-eco1
+signoff-eco1:
+	@$(MAKE) --no-print-directory -k signoff-run-eco1 eco1-own-checks own-checks-selftest eco1-view-check \
+		model-test-eco1 unit-eco1 xprop-eco1
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png

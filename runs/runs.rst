@@ -81,6 +81,10 @@ Records
     rerouted, the paths into the new logic, and its first sign-off run,
     signoff-10.
 
+``signoff-11.rst``
+    Release 1.0 and ECO 1 from a clean checkout, with ECO 1's figures
+    recorded in ``runs/signoff.csv``.
+
 ``review-findings.rst``
     The layout findings R8 to R11 of the design review, read on route-07.
 

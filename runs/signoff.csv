@@ -14,3 +14,18 @@ cacao_fec,setup_slack_ns,0.061265
 cacao_fec,synth_cells,39571
 cacao_fec,timed_endpoints,60546
 cacao_fec,wire_length_um,415027
+cacao_fec_eco1,bench_frame_cycles,1460
+cacao_fec_eco1,bench_lanes,64
+cacao_fec_eco1,cell_area_um2,7551.62
+cacao_fec_eco1,core_area_um2,33760.7
+cacao_fec_eco1,die_area_um2,35027.5
+cacao_fec_eco1,excepted_endpoints,0
+cacao_fec_eco1,exceptions,1
+cacao_fec_eco1,frame_cycles_at_64_lanes,1460
+cacao_fec_eco1,hold_slack_ns,0.008398
+cacao_fec_eco1,period_ns,0.888888
+cacao_fec_eco1,power_mw,89.4956
+cacao_fec_eco1,setup_slack_ns,0.061474
+cacao_fec_eco1,synth_cells,39932
+cacao_fec_eco1,timed_endpoints,61076
+cacao_fec_eco1,wire_length_um,422437

@@ -12,45 +12,55 @@ SRAM macros.
 ![Routed layout](runs/cacao_fec_final.png)
 
 The picture is the final layout of run route-08, listed in *Layout runs* in `runs/`.
+Release 1.1 adds a corrected-bit count to the status beat by an ECO on that
+layout. Below is its final layout, run eco1-01, with the ECO's 690 new cells
+in red.
 
-The sign-off command (`signoff run signoff/cacao_fec.toml`) gives SIGNOFF PASS
-on the routed block with `--release`, with nothing pending, and the project's
-own checks and the view check pass. `runs/` keeps the table of layout runs, a
+![ECO 1 layout](runs/cacao_fec_eco1.png)
+
+The sign-off command gives SIGNOFF PASS with `--release` on each release's
+configuration (`signoff/cacao_fec.toml` for release 1.0,
+`signoff/cacao_fec_eco1.toml` for release 1.1), with nothing pending, and the
+project's own checks and the view checks pass. `runs/` keeps the table of layout runs, a
 record of each run that decided something and excerpts of the sign-off
 reports.
 
 ## Targets and results
 
-Figures are from the release run signoff-09 on the layout of run route-08
-(RTL frozen at 4ad5715), built from a clean checkout of commit 169b687,
-unless the row names another source. They equal those that signoff-08
-recorded in `runs/signoff.csv` on the same layout. Figures that rest on the SRAM macros'
-typical-only views are estimates.
+Release 1.0's figures are from its release run signoff-09 on the layout of run
+route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit 169b687.
+Release 1.1's are from run signoff-11 on the layout of run eco1-01, ECO 1 on
+route-08, built from a clean checkout of commit 6659a40 and recorded in
+`runs/signoff.csv` (*Cacao-FEC ECO 1: corrected-bit count* in `doc/`). A row that names another source says so.
+Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | measured |
-|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +61.3 ps |
-| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.9 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.20 ns, hold +8.4 ps |
-| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) |
-| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s |
-| placed cells | about 51,000 (ceiling 102,000) | 45,682 |
-| SLVT share | at most 35% | 0.22% (own check) |
-| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) |
-| utilization (cells, taps, macros over core) | 48% | 47.43% |
-| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) |
-| static IR drop per rail | at most 3% | 2.79% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) |
-| pass-through | exactly two flop stages | two (own check and bench) |
-| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches |
-| mutants | 85% all, 70% control | 93% and 90% |
-| planted review faults | each caught | 10 of 10 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) |
-| antennas | clean | not judged: the kit has no antenna rules |
-| power on the workload | no limit | 89.2 mW (estimate, TT): 31.8 mW logic, 57.4 mW macros |
-| hold repair cells | no limit | 883 (3,011 on route-07, run record hold-01) |
+| target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) |
+|---|---|---|---|
+| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +61.3 ps | +61.5 ps |
+| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.9 ps (SS) | +8.4 ps (FF), +21.8 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.20 ns, hold +8.4 ps | setup +5.19 ns, hold +8.4 ps |
+| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
+| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s | 9.84 Gb/s |
+| placed cells | about 51,000 (ceiling 102,000) | 45,682 | 46,307 |
+| SLVT share | at most 35% | 0.22% (own check) | 0.29% (own check) |
+| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged |
+| utilization (cells, taps, macros over core) | 48% | 47.43% | 47.71% |
+| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) | 1.600, unchanged |
+| static IR drop per rail | at most 3% | 2.79% (estimate) | 2.79% (estimate) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (frozen) |
+| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
+| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held, with the 64 new lane flops (own check) |
+| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
+| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% |
+| planted faults | each caught | 10 of 10 | 13 of 13 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
+| antennas | clean | not judged: the kit has no antenna rules | not judged |
+| power on the workload | no limit | 89.2 mW (estimate, TT): 31.8 mW logic, 57.4 mW macros | 89.5 mW (estimate, TT): 32.1 mW logic, 57.4 mW macros |
+| hold repair cells | no limit | 883 (3,011 on route-07, run record hold-01) | 915, 32 of them added by the ECO |
+| ECO: cells moved | 0 | | 0 |
+| ECO: cells added | at most 791, from the cone | | 690 (65 removed, none resized) |
+| ECO: nets rerouted | at most 1,989, from the cone | | 1,471 |
 
 ## Releases
 
@@ -66,12 +76,16 @@ signoff-08, signoff-09 and views-01 and in *Cacao-FEC integration notes*.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, and the floorplan, scan and own-check self-tests |
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan and own-check self-tests, and ECO 1's lock, design and bench checks and model tests |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
 | `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
-| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks and the view check; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | every stage from a clean checkout, release 1.0's and ECO 1's sign-off runs, the project's own checks and the view checks of both, and the ECO copy's model, unit and four-state tests; `SIGNOFF_FLAGS` and `ECO1_SIGNOFF_FLAGS` pass `--release` or `--record` to each |
+| `make signoff-eco1` | ECO 1's part of `make signoff` alone, with the stages that it needs; `ECO1_SIGNOFF_FLAGS=--release` for release 1.1 |
+| `make eco1` | ECO 1 on release 1.0's routed database: the patches of `eco/` applied to a copy, its synthesis and the ECO stage, in `build/eco1` |
+| `make eco1-views`, `make eco1-view-check` | the ECO's views in `build/eco1/views`, and their check, which also holds its abstract equal to release 1.0's |
+| `make eco1-paths` | the worst paths into the ECO's registers on its sign-off run |
 | `make own-checks` | the checks that the sign-off command does not make |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
@@ -94,7 +108,8 @@ generated file.
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout scripts: a small library and the block's stage scripts |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
+| `eco/` | ECO 1's patches of the RTL, model, bench and expected beats, their list of changed registers, and the generator of the expected beats |
 | `doc/` | the specification, the interface, the floorplan, the verification plan, the design review and the integration notes |
 | `runs/` | the table of layout runs, a record of each run that decided something, and sign-off excerpts |
 | `tools/` | the tool-specific make include, synthesis script and notes |
