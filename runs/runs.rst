@@ -85,6 +85,9 @@ Records
     Release 1.0 and ECO 1 from a clean checkout, with ECO 1's figures
     recorded in ``runs/signoff.csv``.
 
+``signoff-12.rst``
+    The release run for 1.1 on eco1-01, from a clean checkout.
+
 ``review-findings.rst``
     The layout findings R8 to R11 of the design review, read on route-07.
 

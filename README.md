@@ -67,10 +67,13 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | release | commit | sign-off run | holds |
 |---|---|---|---|
 | 1.0 | 169b687 (tag `v1.0`) | signoff-09, `--release`: SIGNOFF PASS, 30 passed | the RTL frozen at 4ad5715, the flow that builds route-08 on its fixed outline, the sign-off configuration with its ten planted faults, the reference model in `model/`, the documents, and the views that `make views` builds: GDS, abstract LEF, Liberty at SS and FF, final netlist, SPEF, the SDC of both modes and the scan chain description |
+| 1.1 | 7e4f19d (tag `v1.1`) | signoff-12, `--release` on `signoff/cacao_fec_eco1.toml`: SIGNOFF PASS, 31 passed | release 1.0 with ECO 1 on its routed database: the corrected-bit count in the status beat (patches in `eco/`), the ECO stage that builds eco1-01, the ECO's sign-off configuration with thirteen planted faults, and the views that `make eco1-views` builds, of which the abstract LEF is release 1.0's unchanged |
 
-The release is built again from its commit with `make signoff`. Nothing is
-open: no item is pending. What was not checked is listed in the run records
-signoff-08, signoff-09 and views-01 and in *Cacao-FEC integration notes*.
+Each release is built again from its commit with `make signoff` (1.1 also
+with `make signoff-eco1`). Nothing is open: no item is pending. What was not
+checked is listed in the run records signoff-08, signoff-09, views-01, eco1-01
+and signoff-12, in *Cacao-FEC integration notes* and in the verification
+plan's section on release 1.1.
 
 ## Using it
 
