@@ -31,7 +31,9 @@ Release 1.0's figures are from its release run signoff-09 on the layout of run
 route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit 169b687.
 Release 1.1's are from run signoff-11 on the layout of run eco1-01, ECO 1 on
 route-08, built from a clean checkout of commit 6659a40 and recorded in
-`runs/signoff.csv` (*Cacao-FEC ECO 1: corrected-bit count* in `doc/`). A row that names another source says so.
+`runs/signoff.csv` (*Cacao-FEC ECO 1: corrected-bit count* in `doc/`). The
+release run signoff-12 found the same layouts and figures. A row that names
+another source says so.
 Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) |
