@@ -496,6 +496,11 @@ runs on that copy. Only these changed:
   whose status beat is delayed after its issue, as the reviewed plan had it,
   the next frame's first beat overtook the status beat and this run failed,
   while the other eleven and the release bench passed.
+* Where the sink has been ready since before a frame's first data beat, so
+  that the output FIFO holds no backlog, the bench checks that the status
+  beat follows the last data beat by three cycles. Seven runs check 20
+  status beats so. On a copy whose status beat waits one cycle more, the
+  seven runs failed. This check was added after release 1.1's release run.
 * The model's unit tests check the count on frames with 0, 1, 37 and 128
   channel errors that the decoder corrects, a zero magnitude by its sign,
   and the marker beat (``make model-test-eco1``, 49 tests).
@@ -541,8 +546,6 @@ the copy. All thirteen were caught in signoff-10:
 
 What ECO 1's verification leaves out:
 
-* No bench run checks the place of the status beat, three cycles after the
-  last data beat. It was read in one simulation only.
 * The bench cannot see that the next frame waits at its output pass in the
   stepped stalls, which is internal. A simulation that read the engine's
   state confirmed it once.

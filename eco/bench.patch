@@ -5,7 +5,16 @@ Applied by make to a copy of the release sources, with patch -p1.
 diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
 --- a/tb/cacao_fec_tb.sv
 +++ b/tb/cacao_fec_tb.sv
-@@ -20,6 +20,16 @@
+@@ -9,6 +9,8 @@
+   localparam int FrameCycleLimit = 1536;
+   localparam int ResetLatency = 3;
+   localparam int ReadySlack = 4;
++  localparam int StatusGap = 3;
++  localparam int GapReadyRun = 300;
+   localparam int DrainCycles = 100;
+   localparam int ProgressLimit = 8000;
+   localparam int MaxErrors = 8;
+@@ -20,6 +22,16 @@
    localparam int TriggerAfterInput = 2;
    localparam int TriggerOutputCount = 3;
  
@@ -22,7 +31,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
    logic clk;
    logic rst_n;
    logic llr_valid;
-@@ -65,6 +75,7 @@
+@@ -65,6 +77,7 @@
    // run selection
    string test;
    string cases;
@@ -30,7 +39,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
    int seed;
    real period_ns;
  
-@@ -83,6 +94,7 @@
+@@ -83,6 +96,7 @@
    int trigger_stall;
    int reset_cycles;
    int cycle_limit;
@@ -38,10 +47,13 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
  
    // vectors of the current segment
    logic [195:0] input_beats [InputDepth];
-@@ -122,6 +134,13 @@
+@@ -122,6 +136,16 @@
    int ready_quiet;
    int status_cycles [64];
    int status_total;
++  int last_data_cycle;
++  int ready_run;
++  int gaps_checked;
 +  int frame_beat;
 +  int long_count;
 +  int long_state;
@@ -52,7 +64,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
  
    function automatic int unsigned next_random();
      random_state ^= random_state << 13;
-@@ -145,7 +164,7 @@
+@@ -145,7 +169,7 @@
  
    task automatic load_segment(int number);
      string stem;
@@ -61,7 +73,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
      for (int i = 0; i < InputDepth; i++) input_beats[i] = '1;
      for (int i = 0; i < ExpectedDepth; i++) expected_beats[i] = '1;
      $readmemh({stem, "_in.hex"}, input_beats);
-@@ -182,6 +201,7 @@
+@@ -182,6 +206,7 @@
      trigger_stall = 0;
      reset_cycles = 0;
      cycle_limit = 40000;
@@ -69,7 +81,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
  
      case (test)
        "workload": measure = 1;
-@@ -197,6 +217,7 @@
+@@ -197,6 +222,7 @@
        "backpressure": begin
          sink_pattern = 1;
          sink_waits = 1;
@@ -77,7 +89,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
        end
        "framing": begin
          source_gap_percent = 10;
-@@ -242,10 +263,74 @@
+@@ -242,10 +268,74 @@
  
    function automatic string describe(logic [64:0] beat);
      if (!beat[64]) return $sformatf("data %016h", beat[63:0]);
@@ -154,7 +166,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
    function automatic bit in_reset(int index);
      return index >= low_edge + ResetLatency + 1 && index <= high_edge + ResetLatency;
    endfunction
-@@ -274,6 +359,7 @@
+@@ -274,6 +364,7 @@
        frame_beats = 0;
        accepted_frames = 0;
        finished_frames = 0;
@@ -162,7 +174,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
        sink_hold = 0;
        source_gap = 0;
      end
-@@ -304,10 +390,13 @@
+@@ -304,10 +395,13 @@
  
      // decoded sink
      if (cycle == low_edge + ResetLatency + 3) cut_stall = 0;
@@ -176,7 +188,26 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
      end else if (sink_waits && dec_valid !== 1'b1) begin
        // the sink waits for dec_valid, which the valid/ready rules allow, so a
        // block that waits for dec_ready before it offers a beat stalls here
-@@ -403,6 +492,7 @@
+@@ -395,6 +489,18 @@
+ 
+     // decoded transfer at the coming edge
+     dec_transfer = dec_valid === 1'b1 && dec_ready;
++    ready_run = dec_ready ? ready_run + 1 : 0;
++    if (dec_transfer && dec_status !== 1'b1) last_data_cycle = cycle;
++
++    // With the sink ready since before the frame's first data beat, the output FIFO holds no
++    // backlog, and the status beat follows the frame's last data beat by StatusGap cycles: the two
++    // that the corrected-bit count takes and one more.
++    if (dec_transfer && dec_status === 1'b1 && dec_data[0] !== 1'b1 && ready_run > GapReadyRun) begin
++      gaps_checked++;
++      if (cycle - last_data_cycle != StatusGap)
++        fail($sformatf("status beat %0d cycles after the last data beat, expected %0d", cycle - last_data_cycle,
++                       StatusGap));
++    end
+     if (dec_transfer) begin
+       if (expected_index >= expected_count) begin
+         fail($sformatf("unexpected beat %0d: %s", expected_index, describe(seen)));
+@@ -403,6 +509,7 @@
          if (seen !== expected)
            fail($sformatf("beat %0d: expected %s, seen %s", expected_index, describe(expected), describe(seen)));
        end
@@ -184,7 +215,7 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
        if (dec_status === 1'b1 && dec_data[0] !== 1'b1) begin
          finished_frames++;
          ready_quiet = 0;
-@@ -475,6 +565,7 @@
+@@ -475,6 +582,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("cases=%s", cases)) cases = test;
@@ -192,10 +223,13 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888888;
      random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
-@@ -510,6 +601,11 @@
+@@ -510,6 +618,14 @@
      finished_frames = 0;
      ready_quiet = 0;
      status_total = 0;
++    last_data_cycle = 0;
++    ready_run = 0;
++    gaps_checked = 0;
 +    frame_beat = 0;
 +    long_count = 0;
 +    long_state = LongOff;
@@ -204,6 +238,15 @@ diff -ruN a/tb/cacao_fec_tb.sv b/tb/cacao_fec_tb.sv
      for (int i = 0; i < 4; i++) tx_history[i] = '0;
      load_segment(0);
      $display("test %s, cases %s, seed %0d, period %f ns", test, cases, seed, period_ns);
+@@ -524,7 +640,7 @@
+ 
+     if (measure) report_throughput();
+     if (errors == 0) begin
+-      $display("%0d cycles, %0d frames", cycle, status_total);
++      $display("%0d cycles, %0d frames, %0d status gaps checked", cycle, status_total, gaps_checked);
+       $display("BENCH PASS");
+     end else begin
+       $display("BENCH FAIL %s: %0d errors", test, errors);
 diff -ruN a/tests/unit/count_tb.sv b/tests/unit/count_tb.sv
 --- a/tests/unit/count_tb.sv
 +++ b/tests/unit/count_tb.sv
