@@ -18,7 +18,7 @@ export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
 
-.PHONY: picture-final signoff signoff-eco1 signoff-run signoff-run-eco1 bench-eco1 all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
+.PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
 flow: place
 synth: $(NETLIST)
@@ -41,8 +41,6 @@ SETTINGS := flow/$(DESIGN)/config.mk tools/tools.mk
 FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl hold_report.tcl)
 FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
 
-# the release's stages; a make call on the ECO's folder (ECO=1) takes its layout as built
-ifeq ($(ECO),)
 $(BUILD)/stamps/synth: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SETTINGS))
 $(NETLIST): $(BUILD)/stamps/synth
@@ -79,8 +77,6 @@ $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_SOURCES))
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
-
-endif
 
 PYTHON_EXE ?= python3
 
@@ -128,7 +124,6 @@ view-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN
 		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
 	done; exit $$failed
 
-ifeq ($(ECO),)
 # the placed netlist against the RTL
 $(BUILD)/stamps/equiv: $(BUILD)/place.odb FORCE
 	$(call content_stamp,$(BUILD)/place.proof.v $(RTL_FILES) tools/equiv.sh)
@@ -136,7 +131,6 @@ $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
 	$(EQUIVALENCE) $(BUILD)/equiv $(BUILD)/place.proof.v $(SYNTH_DIR)/stages > $(BUILD)/logs/equiv.log 2>&1 || (tail -20 $(BUILD)/logs/equiv.log; exit 1)
 	touch $@
 equiv: $(BUILD)/equiv/passed
-endif
 
 # floorplan and scan targets
 LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -205,22 +199,14 @@ unit:
 
 include tests/xprop/xprop.mk
 
-ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest \
-	bench-eco1 model-test-eco1
+ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
 
-# full sign-off of release 1.0 and of ECO 1, with -k so that the own checks run even when the command fails
+# full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=
-ECO1_SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
-signoff-run-eco1: eco1-views
-	signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1)/signoff -j $(THREADS) $(ECO1_SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check \
-		signoff-run-eco1 eco1-own-checks eco1-view-check model-test-eco1 unit-eco1 xprop-eco1
-signoff-eco1:
-	@$(MAKE) --no-print-directory -k signoff-run-eco1 eco1-own-checks own-checks-selftest eco1-view-check \
-		model-test-eco1 unit-eco1 xprop-eco1
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check model-test unit xprop
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png
@@ -246,98 +232,4 @@ review-paths:
 		REVIEW_ODB=$(REVIEW_RUN)/layout/final.odb REVIEW_SPEF=$(REVIEW_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
 		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_TITLE="$$mode $$corner" \
 		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/review_paths.tcl | grep -A8 '^=='; \
-	done
-
-# ECO 1 on release 1.0's routed database: the patches applied to a copy of the sources, the patched RTL
-# synthesized as the release was, its changed cones copied into the release layout
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_COPIED := rtl tb model tests design.json
-ECO1_NETLIST := $(ECO1)/synth/$(DESIGN).v
-
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-gds
-eco1-src: $(ECO1_SRC)/design.json
-eco1-synth: $(ECO1_NETLIST)
-eco1-patch: $(ECO1)/patch.tcl
-eco1: $(ECO1)/final.odb
-eco1-gds: $(ECO1)/final.gds
-
-ifeq ($(ECO),)
-$(ECO1)/stamps/src: FORCE
-	$(call content_stamp,$(ECO1_PATCHES) eco/relocate.py $(shell find $(ECO1_COPIED) -type f | sort))
-$(ECO1_SRC)/design.json: $(ECO1)/stamps/src
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	python3 eco/relocate.py $(ECO1_SRC) > $(ECO1_SRC)/design.relocated.json
-	mv $(ECO1_SRC)/design.relocated.json $@
-
-$(ECO1)/stamps/synth: $(ECO1_SRC)/design.json FORCE
-	$(call content_stamp,$(addprefix $(ECO1_SRC)/,$(RTL_FILES)) $(SDC_FUNC) tools/synth.tcl $(SETTINGS))
-$(ECO1_NETLIST): $(ECO1)/stamps/synth
-	@mkdir -p $(ECO1)/logs
-	SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" $(SYNTHESIZE) > $(ECO1)/logs/synth.log 2>&1 \
-		|| (tail -20 $(ECO1)/logs/synth.log; exit 1)
-
-# the registers that the patch adds or changes must be the planned ones
-$(ECO1)/patch.tcl: $(ECO1_NETLIST) $(NETLIST) flow/lib/eco_cones.py flow/lib/scan_chains.py eco/registers.txt
-	python3 flow/lib/eco_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) --prefix eco1_ \
-		--planned eco/registers.txt --tcl $@ --summary $(ECO1)/patch.json
-
-$(ECO1)/stamps/eco1: $(ECO1)/patch.tcl $(BUILD)/final.odb FORCE
-	$(call content_stamp,$(ECO1)/patch.tcl $(BUILD)/final.def $(BUILD)/scan_chains.txt $(BUILD)/slice_sites.txt $(SDC_FUNC) $(FLOW_LIB)/placement.tcl $(FLOW_BLOCK)/eco1.tcl $(FLOW_LIB)/eco_patch.tcl $(FLOW_SOURCES))
-$(ECO1)/final.odb: $(ECO1)/stamps/eco1
-	@mkdir -p $(ECO1)/logs
-	FLOW_DIR=$(ECO1) ECO_START=$(BUILD)/final.odb ECO_PATCH=$(ECO1)/patch.tcl ECO_CHAINS_IN=$(BUILD)/scan_chains.txt \
-		ECO_SITES_IN=$(BUILD)/slice_sites.txt ECO_PREFIX=eco1_ \
-		$(LAYOUT) -log $(ECO1)/logs/eco1.log $(FLOW_BLOCK)/eco1.tcl > /dev/null || (tail -20 $(ECO1)/logs/eco1.log; exit 1)
-
-$(ECO1)/final.gds: $(ECO1)/final.odb $(FLOW_LIB)/gds.py
-	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(KLAYOUT_TECH) $@ $(ECO1)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS) > $(ECO1)/logs/gds.log 2>&1 || (tail -20 $(ECO1)/logs/gds.log; exit 1)
-endif
-
-# views and own checks of the ECO's layout, by the release's rules on the ECO's folder; the abstract must
-# equal the release's
-ECO1_MAKE = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO1)
-.PHONY: eco1-views eco1-own-checks eco1-view-check picture-eco1 eco1-paths
-eco1-views: $(ECO1)/final.gds
-	$(ECO1_MAKE) views
-eco1-own-checks: $(ECO1)/final.gds
-	$(ECO1_MAKE) own-checks
-eco1-view-check: eco1-views views
-	$(ECO1_MAKE) view-check
-	cmp $(VIEWS)/$(DESIGN).lef $(ECO1)/views/$(DESIGN).lef && echo "the ECO's abstract equals the release's"
-
-# the ECO's copy: lock, design and bench for CI
-bench-eco1: $(ECO1_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1)/bench -j $(THREADS)
-
-# four-state simulation and unit tests of the ECO's copy
-.PHONY: xprop-eco1 unit-eco1 model-test-eco1
-xprop-eco1: $(ECO1_SRC)/design.json
-	@$(MAKE) --no-print-directory RTL_FILES="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" XPROP_DIR=$(ECO1)/xprop xprop
-unit-eco1: $(ECO1_SRC)/design.json
-	$(ECO1_SRC)/tests/unit/run.sh $(ECO1)/unit
-model-test-eco1: $(ECO1_SRC)/design.json
-	cd $(ECO1_SRC) && python3 -m unittest discover -s model/tests -t .
-
-# a picture of the ECO's layout with its new cells marked
-ECO1_PICTURE ?= runs/$(DESIGN)_eco1.png
-picture-eco1: $(ECO1)/final.odb
-	PICTURE_DEF=$(ECO1)/final.def PICTURE_PNG=$(ECO1)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(ECO1)/logs/picture.log 2>&1
-	python3 $(FLOW_LIB)/picture_marks.py $(ECO1)/final.def $(ECO1)/reports/eco1.changes.rpt \
-		$$(identify -format '%w %h' $(ECO1)/final.png) 0.25 $(ECO1)/marks.mvg
-	convert $(ECO1)/final.png -draw "$$(cat $(ECO1)/marks.mvg)" -resize 70% -colors 32 $(ECO1_PICTURE)
-
-# the worst paths into the ECO's registers on a sign-off run's layout and parasitics, into D in the
-# functional mode and into the scan input in shift
-ECO1_RUN ?= $(ECO1)/signoff
-eco1-paths:
-	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
-		mode=$${mode_corner%/*}; corner=$${mode_corner#*/}; \
-		libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(ECO1_RUN)/timing/$$mode_corner/sta.tcl | tr -d '"'); \
-		REVIEW_ODB=$(ECO1_RUN)/layout/final.odb REVIEW_SPEF=$(ECO1_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
-		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_MODE=$$mode REVIEW_CORNER=$$corner \
-		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/eco_paths.tcl | grep -E '^(func|shift) '; \
 	done

@@ -184,7 +184,7 @@ and what now covers each:
        data beat or a count at the head.
      - bench run ``test=backpressure,cases=config``, which holds
        ``dec_ready`` low for 2,000 cycles at three frame ends and failed on a
-       copy with the reviewed delay; planted fault ``eco1_count_token_early``
+       copy with the reviewed delay; planted fault ``count_token_early``
    * - E2
      - New flops take the clock of the nearest neighbour. ``group_count``
        beside the lanes would take a lane's gated clock and miss beats that
@@ -260,7 +260,7 @@ and what now covers each:
      - moderate
      - A unit test forces the lanes' ``diff`` flops to reach 8,192, 8,448
        and 16,384.
-     - ``make unit-eco1``, test ``count``
+     - ``make unit``, test ``count``
    * - E12
      - The plan contradicted itself on resets and on the clear against the
        add.

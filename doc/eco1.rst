@@ -121,7 +121,7 @@ removed                     16          ``status_word[63:48]``, which the status
 ==========================  ==========  ==========================================================
 
 Every other register keeps its name and its next-state function. The list is
-kept in the ECO's register list (``eco/registers.txt``), and the ECO stage stops
+kept in the ECO's register list (``eco/registers.txt`` at release 1.1's commit), and the ECO stage stopped
 if the synthesized netlist adds, changes or drops any other register.
 
 The ECO stage
@@ -222,3 +222,17 @@ order, outline, placement and the clock tree, with each removed cell and each
 added flop excepted, and the layers M8 and M9. The ten planted faults of
 release 1.0 are planted in the release RTL and patched again into the ECO's
 copy, and three more plant faults of the count.
+
+After release 1.1
+-----------------
+
+Release 2.0 is laid out again from the sources, so the ECO's patches were
+folded into them: the RTL, the model, the bench, the expected beats and the
+unit test now hold the count, and the ECO's patches, stage script and
+sign-off configuration left the main line. Release 1.1 is built from its own
+commit (README, Releases). The stage's generic parts stay in ``flow/lib`` for a
+later functional ECO on release 2.0: the copy of changed cones by register
+name (``eco_cones.py``), the database patch (``eco_patch.tcl``), the paths
+into new registers (``eco_paths.tcl``) and the picture marks
+(``picture_marks.py``). Such an ECO needs a stage script and a sign-off
+configuration of its own.

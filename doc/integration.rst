@@ -283,13 +283,11 @@ mean clock arrival              307.3 ps at SS, 172.1 ps at FF (307.4 and 172.2)
 power on the workload           89.5 mW (89.2 mW)
 ==============================  ==================================================
 
-The ECO's views are built by ``make eco1-views`` into ``build/eco1/views``,
-with the same names as release 1.0's, and read back by
-``make eco1-view-check``. A top that was balanced to release 1.0's models
+Release 1.1's views were built by ``make eco1-views`` at its commit, with the
+same names as release 1.0's. A top that was balanced to release 1.0's models
 needs no new clock tree work for the 0.1 ps change of arrival, but must take
 the new models and GDS, since the internal paths and the layout changed.
-The reference model of release 1.1 is the patched copy's, ``make eco1-src``
-writes it to ``build/eco1/src/model``.
+From release 2.0 the reference model in ``model/`` gives the count itself.
 
 What was not checked
 --------------------

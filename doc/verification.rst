@@ -474,19 +474,19 @@ as before.
 Release 1.1 (ECO 1)
 -------------------
 
-ECO 1 is verified on the patched copy that ``make eco1-src`` writes to
-``build/eco1/src``: the release sources with the patches of the ECO, whose
-RTL, model, bench and expected beats are patches (*Cacao-FEC ECO 1:
-corrected-bit count*). The ECO's sign-off configuration runs the same twelve
-runs on that copy. Only these changed:
+ECO 1 added the corrected-bit count (*Cacao-FEC ECO 1: corrected-bit
+count*). It was first made and signed off as patches applied to a copy of
+the release 1.0 sources. From release 2.0 the RTL, model, bench, expected
+beats and the case generator hold the count themselves, and the bench and its
+beat files are release 1.1's as they stand in the specification's locked
+files. What the count brought to the verification:
 
 * The bench reads its cases from the folder that ``+cases_dir`` names, and
   prints ``corrected`` with the other status fields. It checks every status
   bit, the count included, against the model's beat files.
-* The expected beats were written again by the patched model
-  (``eco/cases.sh``, which also checks that two runs of the generator agree
-  and that no input beat changed). Eight files changed. The largest count in
-  the cases is 291.
+* The expected beats were written again by the model with the count
+  (``tests/gen_cases.py``). Eight output files changed and no input file.
+  The largest count in the cases is 291.
 * ``+test=backpressure +cases=config`` holds ``dec_ready`` low for 2,000
   cycles at three frame ends. At the first two the sink hands the FIFO back
   one entry at a time until ``llr_ready`` shows that the frame's last read
@@ -503,8 +503,8 @@ runs on that copy. Only these changed:
   seven runs failed. This check was added after release 1.1's release run.
 * The model's unit tests check the count on frames with 0, 1, 37 and 128
   channel errors that the decoder corrects, a zero magnitude by its sign,
-  and the marker beat (``make model-test-eco1``, 49 tests).
-* An own unit test, ``count`` in ``make unit-eco1``, forces the lanes'
+  and the marker beat (``make model-test``, 49 tests).
+* An own unit test, ``count`` in ``make unit``, forces the lanes'
   ``diff`` flops for whole frames, since decoding corrects at most two bits
   in a component decode and never reaches the count's upper bits. It reads
   0, 256, 8,448 (33 lanes), 16,384 twice, 8,192, a pattern that changes
@@ -514,14 +514,13 @@ runs on that copy. Only these changed:
 In signoff-10 the twelve runs passed in 380 s with the bench's build, and
 took 3.3 s of simulation, the backpressure run 9,873 cycles where release 1.0
 took 6,141. The gate-level check passed on the ECO's synthesized and final
-netlists (24 of 24), and the four-state simulation passes on the copy
-(``make xprop-eco1``). Coverage was 100% of lines and 99.4% of branches. The
+netlists (24 of 24), and the four-state simulation passed on the copy. Coverage was 100% of lines and 99.4% of branches. The
 default mutant draw caught 28 of 30 and 18 of 20, and its four survivors are
 release 1.0's, listed above. No mutant of the count survived.
 
-The ten planted faults of release 1.0 are planted in the release RTL and
-patched again into the copy, and three faults of the count are planted in
-the copy. All thirteen were caught in signoff-10:
+The ten planted faults of release 1.0 and three faults of the count were all
+caught in signoff-10, on the patched copy. They now apply to the sources
+themselves, and the count's faults lost the ``eco1_`` of their names:
 
 .. list-table::
    :header-rows: 1
@@ -534,13 +533,13 @@ the copy. All thirteen were caught in signoff-10:
      - as in release 1.0
      - ``status_not_reset`` the four-state simulation, the other nine a bench
        run, each the run that signoff-10's fault report names
-   * - ``eco1_count_lane_left_out``
+   * - ``count_lane_left_out``
      - lane 0 of the first group is left out of the count
      - ``+test=workload``, frame 0's status beat (159 for 162)
-   * - ``eco1_count_not_cleared``
+   * - ``count_not_cleared``
      - the count is not cleared at the status beat
      - ``+test=workload``, frame 1's status beat (332 for 170)
-   * - ``eco1_count_token_early``
+   * - ``count_token_early``
      - each beat's sum is added under the token of the stage before
      - ``+test=workload``, frame 0's status beat (185 for 162)
 

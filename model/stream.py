@@ -61,7 +61,12 @@ def read_config(data):
     return iterations, weights
 
 
-def status_word(default_cfg, iterations, dropped, rows_ok, cols_ok, frame):
+def corrected_bits(llrs, out_bits):
+    return sum(bit != llr[0] for llr_row, bit_row in zip(llrs, out_bits) for llr, bit in zip(llr_row, bit_row))
+
+
+# corrected is sent from release 1.1 on, and release 1.0 sends 0 in its bits
+def status_word(default_cfg, iterations, dropped, rows_ok, cols_ok, frame, corrected):
     return (
         (int(default_cfg) << 1)
         | (iterations << 2)
@@ -69,6 +74,7 @@ def status_word(default_cfg, iterations, dropped, rows_ok, cols_ok, frame):
         | (rows_ok << 16)
         | (cols_ok << 24)
         | ((frame & 0xFFFF) << 32)
+        | (corrected << 48)
     )
 
 
@@ -81,6 +87,7 @@ def status_fields(word):
         "rows_ok": (word >> 16) & 0xFF,
         "cols_ok": (word >> 24) & 0xFF,
         "frame": (word >> 32) & 0xFFFF,
+        "corrected": (word >> 48) & 0x7FFF,
     }
 
 
@@ -113,9 +120,11 @@ def stream_model(beats):
         # a frame ends only at llr_last
         if count == FRAME_BEATS:
             iterations, weights, default_cfg = frame_config
-            out_bits, rows_ok, cols_ok = decode_frame(llrs_from_beats(words), iterations, weights)
+            llrs = llrs_from_beats(words)
+            out_bits, rows_ok, cols_ok = decode_frame(llrs, iterations, weights)
             output.extend(output_beats(out_bits))
-            status = status_word(default_cfg, iterations, frame_dropped, rows_ok, cols_ok, frame_number)
+            corrected = corrected_bits(llrs, out_bits)
+            status = status_word(default_cfg, iterations, frame_dropped, rows_ok, cols_ok, frame_number, corrected)
             output.append((1, status))
             frame_number += 1
             dropped = 0

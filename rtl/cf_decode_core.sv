@@ -67,6 +67,7 @@ module cf_decode_core
   logic        write_copy;
   logic [3:0]  credits;
   logic        status_pending;
+  logic [2:1]  status_wait;
   logic [63:0] status_word;
   logic [7:0]  rows_ok;
   logic [7:0]  cols_ok;
@@ -158,14 +159,17 @@ module cf_decode_core
     end
   end
 
-  // credits and status beat
+  // credits and status beat, which waits two cycles so that the corrected-bit count
+  // includes the last data beat
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       credits <= 4'(OUT_DEPTH);
+      status_wait <= '0;
       status_pending <= 1'b0;
     end else begin
       credits <= credits - 4'(out_fire || status_fire) + 4'(out_credit);
-      if (last_out) begin
+      status_wait <= {status_wait[1], last_out};
+      if (status_wait[2]) begin
         status_pending <= 1'b1;
       end else if (status_fire) begin
         status_pending <= 1'b0;
@@ -401,6 +405,7 @@ module cf_decode_core
 
   // lanes and their chains
   logic [LANES-1:0]                    hard_bits;
+  logic [LANES-1:0]                    changed_bits;
   logic [LANES-1:0][SYNDROME_BITS-1:0] chain_syndrome;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][ENTRY_BITS-1:0]    chain_entry;
@@ -450,6 +455,7 @@ module cf_decode_core
       .entry_in        (entry_in),
       .entry_out       (chain_entry[k]),
       .hard_bit        (hard_bits[k]),
+      .changed_bit     (changed_bits[k]),
       .accumulator_new (accumulator_new)
     );
 
@@ -525,6 +531,46 @@ module cf_decode_core
     end
   end
 
+  // corrected-bit count, by lane group and then over the beat
+  logic [GROUPS-1:0][3:0] group_count;
+  logic [6:0]             groups_total;
+  logic [6:0]             beat_count;
+  logic [2:1]             count_token;
+  logic [14:0]            corrected;
+
+  function automatic logic [3:0] ones(input logic [GROUP_LANES-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int lane = 0; lane < GROUP_LANES; lane++) begin
+      total = total + 4'(bits[lane]);
+    end
+    return total;
+  endfunction
+
+  always_comb begin
+    groups_total = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      groups_total = groups_total + 7'(group_count[group]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_count[group] <= ones(changed_bits[group * GROUP_LANES +: GROUP_LANES]);
+    end
+    beat_count <= groups_total;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      count_token <= '0;
+      corrected <= '0;
+    end else begin
+      count_token <= {count_token[1], out_token[AGE_HEAD]};
+      corrected <= (status_token[AGE_HEAD] ? 15'd0 : corrected) + (count_token[2] ? 15'(beat_count) : 15'd0);
+    end
+  end
+
   // output beats
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
@@ -537,7 +583,16 @@ module cf_decode_core
   end
 
   always_ff @(posedge clk) begin
-    out_data <= status_token[AGE_HEAD] ? status_word : hard_bits;
+    out_data <= status_token[AGE_HEAD] ? {1'b0, corrected, status_word[47:0]} : hard_bits;
+  end
+
+  // the status beat never meets a data beat or a count at the head, and no read issues while it waits
+  always_ff @(posedge clk) begin
+    if (rst_int_n === 1'b1) begin
+      assert (!(status_token[AGE_HEAD] === 1'b1 && out_token[AGE_HEAD] === 1'b1));
+      assert (!(status_token[AGE_HEAD] === 1'b1 && count_token[2] === 1'b1));
+      assert (!(out_fire === 1'b1 && status_wait !== 2'b00));
+    end
   end
 
 endmodule

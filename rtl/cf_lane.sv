@@ -40,6 +40,7 @@ module cf_lane
   output logic [ENTRY_BITS-1:0]    entry_out,
 
   output logic                     hard_bit,
+  output logic                     changed_bit,
   output logic [2:0]               accumulator_new
 );
 
@@ -121,6 +122,15 @@ module cf_lane
   end
 
   assign hard_bit = delay_x[0];
+
+  // output bit against the channel decision, for the corrected-bit count
+  logic diff;
+
+  always_ff @(posedge delay_clk) begin
+    diff <= output_bit ^ l1_sign;
+  end
+
+  assign changed_bit = diff;
 
   // row vote
   logic [6:0] column;

@@ -135,3 +135,20 @@ fails = "bench"
 name = "drop_count_at_status"
 patch = "tests/faults/drop_count_at_status.patch"
 fails = "bench"
+
+# faults of the corrected-bit count (release 1.1)
+
+[[fault]]
+name = "count_lane_left_out"
+patch = "tests/faults/count_lane_left_out.patch"
+fails = "bench"
+
+[[fault]]
+name = "count_not_cleared"
+patch = "tests/faults/count_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name = "count_token_early"
+patch = "tests/faults/count_token_early.patch"
+fails = "bench"

@@ -42,7 +42,3 @@ DIE_AREA := 0 0 236.736 147.960
 CORE_AREA := 2.160 1.350 234.576 146.610
 export DIE_AREA CORE_AREA HOLD_CELLS
 
-# ECO 1: the lane strips as the slice script derives them from the macro columns
-LANE_ARRAY_Y := 10.80
-LANE_STRIP_HEIGHT := 1.9725
-export LANE_ARRAY_Y LANE_STRIP_HEIGHT

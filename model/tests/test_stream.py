@@ -1,6 +1,19 @@
+import random
 import unittest
 
-from model import MARKER_BEAT, channel_llrs, config_word, decode_frame, llr_beats, status_fields, stream_model
+from model import (
+    MARKER_BEAT,
+    MINUS_ZERO,
+    channel_llrs,
+    clean_llrs,
+    config_word,
+    decode_frame,
+    flip_bits,
+    llr_beats,
+    status_fields,
+    stream_model,
+)
+from model.stream import status_word
 from model.tests.test_decoder import random_frame
 
 FRAME = random_frame(7)
@@ -66,6 +79,9 @@ class StreamTest(unittest.TestCase):
 
         beats, rows_ok, cols_ok = expected_data(4, [4, 4, 4, 4])
         self.assertEqual(output[1:257], beats)
+        out_bits, _, _ = decode_frame(LLRS, 4, [4, 4, 4, 4])
+        corrected = sum(bit != sign for bits, llrs in zip(out_bits, LLRS) for bit, (sign, _) in zip(bits, llrs))
+        self.assertGreater(corrected, 0)
         status, word = output[257]
         self.assertEqual(status, 1)
         self.assertEqual(
@@ -78,9 +94,10 @@ class StreamTest(unittest.TestCase):
                 "rows_ok": rows_ok,
                 "cols_ok": cols_ok,
                 "frame": 0,
+                "corrected": corrected,
             },
         )
-        self.assertEqual(word, 0b10 | 4 << 2 | rows_ok << 16 | cols_ok << 24)
+        self.assertEqual(word, 0b10 | 4 << 2 | rows_ok << 16 | cols_ok << 24 | corrected << 48)
 
     def test_short_and_long_frames_dropped(self):
         short = data_beats(WORDS[:10])
@@ -140,3 +157,46 @@ class StreamTest(unittest.TestCase):
         fields = status_fields(frames[0][-1][1])
         self.assertEqual((fields["iterations"], fields["default_cfg"], fields["dropped"]), (1, 0, 1))
         self.assertEqual(frames[0][:-1], expected_data(1, [2, 0, 0, 0])[0])
+
+
+class CorrectedCountTest(unittest.TestCase):
+    def frame_status(self, llrs):
+        output = stream_model(data_beats(llr_beats(llrs)))
+        self.assertEqual(len(output), 258)
+        self.assertEqual(output[0], MARKER_BEAT)
+        return output, status_fields(output[-1][1])
+
+    def test_clean_frame(self):
+        _, fields = self.frame_status(clean_llrs(FRAME, 2))
+        self.assertEqual(fields["corrected"], 0)
+
+    def test_flips_in_distinct_rows_and_columns(self):
+        generator = random.Random(12)
+        clean_output, _ = self.frame_status(clean_llrs(FRAME, 2))
+        for count in (1, 37, 128):
+            with self.subTest(count=count):
+                positions = list(zip(generator.sample(range(128), count), generator.sample(range(128), count)))
+                output, fields = self.frame_status(flip_bits(clean_llrs(FRAME, 2), positions))
+                self.assertEqual(output[:-1], clean_output[:-1])
+                self.assertEqual((fields["corrected"], fields["rows_ok"], fields["cols_ok"]), (count, 128, 128))
+                self.assertEqual(output[-1][1] >> 63, 0)
+
+    def test_zero_magnitude_takes_the_sign(self):
+        generator = random.Random(13)
+        wrong = list(zip(generator.sample(range(128), 40), generator.sample(range(128), 40)))
+        right = generator.sample([(row, column) for row in range(128) for column in range(128)], 200)
+        llrs = clean_llrs(FRAME, 2)
+        for row, column in right:
+            llrs[row][column] = (FRAME[row][column], 0)
+        for row, column in wrong:
+            llrs[row][column] = (FRAME[row][column] ^ 1, 0)
+        self.assertIn(MINUS_ZERO, [llrs[row][column] for row, column in wrong])
+        self.assertIn(MINUS_ZERO, [llrs[row][column] for row, column in right])
+        _, fields = self.frame_status(llrs)
+        self.assertEqual(fields["corrected"], 40)
+
+    def test_field_bits(self):
+        self.assertEqual(status_word(0, 0, 0, 0, 0, 0, 16384), 1 << 62)
+        self.assertEqual(status_fields(1 << 63 | 0x7FFF << 48)["corrected"], 0x7FFF)
+        self.assertEqual(status_fields(MARKER_BEAT[1])["corrected"], 0)
+        self.assertEqual(MARKER_BEAT[1], 1)

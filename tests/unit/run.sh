@@ -32,7 +32,7 @@ run() {
     if ! "$out/$name/${name}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
         status=1
     fi
-    grep -E '^(solver|lane|engine|mismatch|beat|extra)' "$out/$name/$log.log" || true
+    grep -E '^(solver|lane|engine|count|mismatch|beat|extra)' "$out/$name/$log.log" || true
 }
 
 if build solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"; then
@@ -50,7 +50,8 @@ python3 "$unit/engine_frames.py" "$vectors"
 files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 sources=""
 for file in $files; do
-    sources="$sources $root/$file"
+    # a patched copy's design.json counts its paths from the project root
+    sources="$sources $root/rtl/${file##*rtl/}"
 done
 
 # shellcheck disable=SC2086
@@ -62,6 +63,12 @@ if build engine $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/faker
         run engine "reset_$cycle" +in="$vectors/reset_in.hex" +out="$vectors/reset_out.hex" \
             +reset_at="$cycle" +resume=256
     done
+fi
+
+# shellcheck disable=SC2086
+if build count $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
+        "$unit/ICGx1_ASAP7_75t_R.sv"; then
+    run count run
 fi
 
 exit $status

@@ -19,7 +19,7 @@ in red.
 ![ECO 1 layout](runs/cacao_fec_eco1.png)
 
 The sign-off command gives SIGNOFF PASS with `--release` on each release's
-configuration (`signoff/cacao_fec.toml` for release 1.0,
+configuration at its commit (`signoff/cacao_fec.toml` for release 1.0,
 `signoff/cacao_fec_eco1.toml` for release 1.1), with nothing pending, and the
 project's own checks and the view checks pass. `runs/` keeps the table of layout runs, a
 record of each run that decided something and excerpts of the sign-off
@@ -71,26 +71,31 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | 1.0 | 169b687 (tag `v1.0`) | signoff-09, `--release`: SIGNOFF PASS, 30 passed | the RTL frozen at 4ad5715, the flow that builds route-08 on its fixed outline, the sign-off configuration with its ten planted faults, the reference model in `model/`, the documents, and the views that `make views` builds: GDS, abstract LEF, Liberty at SS and FF, final netlist, SPEF, the SDC of both modes and the scan chain description |
 | 1.1 | 7e4f19d (tag `v1.1`) | signoff-12, `--release` on `signoff/cacao_fec_eco1.toml`: SIGNOFF PASS, 31 passed | release 1.0 with ECO 1 on its routed database: the corrected-bit count in the status beat (patches in `eco/`), the ECO stage that builds eco1-01, the ECO's sign-off configuration with thirteen planted faults, and the views that `make eco1-views` builds, of which the abstract LEF is release 1.0's unchanged |
 
-Each release is built again from its commit with `make signoff` (1.1 also
-with `make signoff-eco1`). Nothing is open: no item is pending. What was not
-checked is listed in the run records signoff-08, signoff-09, views-01, eco1-01
-and signoff-12, in *Cacao-FEC integration notes* and in the verification
-plan's section on release 1.1.
+Each release is built again from its own commit, in a clean checkout with
+`build/` empty: `make signoff` for release 1.0, and `make signoff-eco1` for
+release 1.1, which builds release 1.0's layout first and then ECO 1 on it
+(`make eco1 eco1-gds` alone gives eco1-01's final DEF, sha256 f36691fb...).
+Their sign-off runs compare the project with the specification's locked
+files, which now hold release 1.1's testbench and beat files: at 1.1's commit
+these are the files that its patches give, and at 1.0's commit the lock
+check reports the bench and the beat files as changed. What was not checked
+is listed in the run records signoff-08, signoff-09, views-01, eco1-01 and
+signoff-12, in *Cacao-FEC integration notes* and in the verification plan's
+section on release 1.1.
+
+The main line now builds release 1.1's function from its own sources: ECO 1's
+patches were folded into the RTL, model, bench and expected beats.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan and own-check self-tests, and ECO 1's lock, design and bench checks and model tests |
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan and own-check self-tests |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
 | `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
-| `make signoff` | every stage from a clean checkout, release 1.0's and ECO 1's sign-off runs, the project's own checks and the view checks of both, and the ECO copy's model, unit and four-state tests; `SIGNOFF_FLAGS` and `ECO1_SIGNOFF_FLAGS` pass `--release` or `--record` to each |
-| `make signoff-eco1` | ECO 1's part of `make signoff` alone, with the stages that it needs; `ECO1_SIGNOFF_FLAGS=--release` for release 1.1 |
-| `make eco1` | ECO 1 on release 1.0's routed database: the patches of `eco/` applied to a copy, its synthesis and the ECO stage, in `build/eco1` |
-| `make eco1-views`, `make eco1-view-check` | the ECO's views in `build/eco1/views`, and their check, which also holds its abstract equal to release 1.0's |
-| `make eco1-paths` | the worst paths into the ECO's registers on its sign-off run |
+| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks, the view check, and the model, unit and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
 | `make own-checks` | the checks that the sign-off command does not make |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
@@ -113,8 +118,7 @@ generated file.
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout scripts: a small library and the block's stage scripts |
 | `checks/` | the project's own checks |
-| `signoff/` | the sign-off configurations of release 1.0 and ECO 1, and the specification's limits |
-| `eco/` | ECO 1's patches of the RTL, model, bench and expected beats, their list of changed registers, and the generator of the expected beats |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | the specification, the interface, the floorplan, the verification plan, the design review and the integration notes |
 | `runs/` | the table of layout runs, a record of each run that decided something, and sign-off excerpts |
 | `tools/` | the tool-specific make include, synthesis script and notes |
