@@ -104,3 +104,8 @@ Records
 
 ``views-01.rst``
     The hand-off views read back against the block.
+
+``rebuild-01.rst``
+    Release 1.1 built again from its commit after ECO 1 was folded into the
+    sources: both final DEFs byte for byte, and the lock check that now
+    fails there.

@@ -75,11 +75,12 @@ Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for release 1.0, and `make signoff-eco1` for
 release 1.1, which builds release 1.0's layout first and then ECO 1 on it
 (`make eco1 eco1-gds` alone gives eco1-01's final DEF, sha256 f36691fb...).
-Their sign-off runs compare the project with the specification's locked
-files, which now hold release 1.1's testbench and beat files: at 1.1's commit
-these are the files that its patches give, and at 1.0's commit the lock
-check reports the bench and the beat files as changed. What was not checked
-is listed in the run records signoff-08, signoff-09, views-01, eco1-01 and
+Their sign-off runs now meet the specification's locked files of release
+1.1, whose bench and beat files are the ones that ECO 1's patches give. At
+both old commits the files at those paths are release 1.0's, so the lock
+check fails there (run record rebuild-01). Both layouts were rebuilt byte
+for byte at 7e4f19d, and the other checks were not run again. What was not
+checked is listed in the run records signoff-08, signoff-09, views-01, eco1-01 and
 signoff-12, in *Cacao-FEC integration notes* and in the verification plan's
 section on release 1.1.
 
