@@ -233,3 +233,51 @@ review-paths:
 		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_TITLE="$$mode $$corner" \
 		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/review_paths.tcl | grep -A8 '^=='; \
 	done
+
+# clock arrival by tree level on a sign-off run, one corner per session
+# the router cannot read the run's database, so it takes the run's DEF instead
+CLOCK_RUN ?= $(BUILD)/signoff
+CLOCK_MAX_MEAN_PS ?= 240
+CLOCK_MAX_SPREAD_PS ?= 25
+CLOCK_REPORTS := $(BUILD)/reports
+CLOCK_LEVELS = REVIEW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(CLOCK_RUN)/timing/func/$$corner/sta.tcl | tr -d '"')" \
+	REVIEW_LEFS="$(LEFS)" REVIEW_DEF=$(CLOCK_RUN)/layout/final.def REVIEW_SPEF=$(CLOCK_RUN)/parasitics/$$corner.spef \
+	REVIEW_SDC=$(SDC_FUNC) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CLOCK_REPORTS)/$$stem.rpt \
+	$(LAYOUT) -log $(BUILD)/logs/$$stem.log $(FLOW_LIB)/clock_levels.tcl > /dev/null
+.PHONY: clock-levels check-clock check-clock-selftest
+
+clock-levels:
+	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
+	@failed=0; for corner in SS FF; do \
+		stem=clock_levels_$$corner; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
+		CLOCK_MAX_MEAN_PS= CLOCK_MAX_SPREAD_PS= CLOCK_SELFTEST= $(CLOCK_LEVELS) || failed=1; \
+		if [ -f $(CLOCK_REPORTS)/$$stem.rpt ]; then cat $(CLOCK_REPORTS)/$$stem.rpt; else tail -20 $(BUILD)/logs/$$stem.log; failed=1; fi; \
+		echo; \
+	done; exit $$failed
+
+check-clock:
+	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
+	@corner=SS; stem=clock_check_SS; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
+	CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) CLOCK_SELFTEST= $(CLOCK_LEVELS); status=$$?; \
+	grep -s '^CLOCK\|^register clock pins:' $(CLOCK_REPORTS)/$$stem.rpt || tail -20 $(BUILD)/logs/$$stem.log; \
+	[ $$status -eq 0 ] && grep -qs '^CLOCK PASS' $(CLOCK_REPORTS)/$$stem.rpt
+
+# two delay cells ahead of one register must break the spread limit
+check-clock-selftest:
+	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
+	@corner=SS; stem=clock_selftest_SS; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
+	if CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) CLOCK_SELFTEST=1 $(CLOCK_LEVELS); then \
+		echo "the clock check passed a tree with a delay chain ahead of one register"; exit 1; fi; \
+	if ! grep -qs '^CLOCK FAIL spread' $(CLOCK_REPORTS)/$$stem.rpt; then \
+		echo "the clock check did not fail on the spread"; tail -20 $(BUILD)/logs/$$stem.log; exit 1; fi; \
+	grep '^self-test\|^CLOCK' $(CLOCK_REPORTS)/$$stem.rpt; \
+	echo "the clock check rejects a delay chain ahead of one register as expected"
+
+# power by class, register group, macro and clock gate of a sign-off run
+POWER_RUN ?= $(BUILD)/signoff
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/reports
+	python3 $(FLOW_LIB)/power_breakdown.py $(POWER_RUN) > $(BUILD)/reports/power_breakdown.tmp
+	mv $(BUILD)/reports/power_breakdown.tmp $(BUILD)/reports/power_breakdown.rpt
+	@cat $(BUILD)/reports/power_breakdown.rpt

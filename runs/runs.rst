@@ -109,3 +109,7 @@ Records
     Release 1.1 built again from its commit after ECO 1 was folded into the
     sources: both final DEFs byte for byte, and the lock check that now
     fails there.
+
+``power-01.rst``
+    Release 1.1's power by class, register group and macro, and its clock
+    arrival by tree level at SS and FF, before release 2.0.
