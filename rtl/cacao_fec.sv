@@ -165,6 +165,7 @@ module cacao_fec (
     .OUT_DEPTH (12)
   ) u_output (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_int_n  (rst_output_n),
     .out_valid  (out_valid),
     .out_data   (out_data),

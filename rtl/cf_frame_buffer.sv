@@ -11,13 +11,31 @@ module cf_frame_buffer (
 
   logic       chip_enable;
   logic [7:0] address;
+  logic       mag_clk;
+  logic       sign_clk;
 
   // chip enables stay low in scan shift
   assign chip_enable = (wr_en | rd_en) & ~scan_en;
   assign address = wr_en ? wr_addr : rd_addr;
 
+  // the macros draw power on every clock edge, so their clocks run only in access cycles
+  // one gate per macro, placed at its clock pin
+  cf_clock_gate u_mag_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (mag_clk)
+  );
+
+  cf_clock_gate u_sign_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (sign_clk)
+  );
+
   fakeram_256x128 u_mag (
-    .clk     (clk),
+    .clk     (mag_clk),
     .ce_in   (chip_enable),
     .we_in   (wr_en),
     .addr_in (address),
@@ -26,7 +44,7 @@ module cf_frame_buffer (
   );
 
   fakeram_256x64 u_sign (
-    .clk     (clk),
+    .clk     (sign_clk),
     .ce_in   (chip_enable),
     .we_in   (wr_en),
     .addr_in (address),

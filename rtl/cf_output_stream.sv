@@ -2,6 +2,7 @@ module cf_output_stream #(
   parameter int OUT_DEPTH = 12
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_int_n,
 
   input  logic        out_valid,
@@ -18,7 +19,7 @@ module cf_output_stream #(
 
   localparam int INDEX_BITS = $clog2(OUT_DEPTH);
 
-  logic [64:0]           entries [OUT_DEPTH];
+  logic [OUT_DEPTH-1:0][64:0] entries;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   fill;
@@ -31,11 +32,24 @@ module cf_output_stream #(
   assign advance = ~dec_valid | dec_ready;
   assign pop = advance & ~marker_pending & (fill != '0);
 
-  // fifo storage
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      entries[write_index] <= {out_status, out_data};
+  // fifo storage, each entry clocked only when it is written
+  logic [OUT_DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_entry
+    cf_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (out_valid && write_index == INDEX_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    logic [64:0] entry_q;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q <= {out_status, out_data};
     end
+
+    assign entries[entry] = entry_q;
   end
 
   always_comb begin
