@@ -124,6 +124,21 @@ view-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN
 		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
 	done; exit $$failed
 
+# the abstract must stay release 1.0's, byte for byte: the sha256 of the LEF that make views built at 169b687
+ABSTRACT_SHA256 := d1c2c77a0228dbdec671c2ed4ecd5533e3b42bed86b02fe547fc1d96e9752e4f
+.PHONY: check-abstract check-abstract-selftest
+check-abstract: $(VIEWS)/$(DESIGN).lef
+	@echo "$(ABSTRACT_SHA256)  $<" | sha256sum --check --quiet && echo "the abstract equals release 1.0's"
+
+# one pin moved by one grid step must fail
+check-abstract-selftest: $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(BUILD)/abstract_selftest
+	@sed '0,/RECT  0 73.968 0.5 73.992/s//RECT  0 73.970 0.5 73.994/' $< > $(BUILD)/abstract_selftest/$(DESIGN).lef
+	@if cmp -s $< $(BUILD)/abstract_selftest/$(DESIGN).lef; then echo "the bad copy equals the abstract"; exit 1; fi
+	@if echo "$(ABSTRACT_SHA256)  $(BUILD)/abstract_selftest/$(DESIGN).lef" | sha256sum --check --quiet 2>/dev/null; then \
+		echo "the abstract check passed a moved pin"; exit 1; fi
+	@echo "the abstract check rejects a moved pin as expected"
+
 # the placed netlist against the RTL
 $(BUILD)/stamps/equiv: $(BUILD)/place.odb FORCE
 	$(call content_stamp,$(BUILD)/place.proof.v $(RTL_FILES) tools/equiv.sh)
@@ -206,7 +221,8 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check model-test unit xprop
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
+		check-clock check-clock-selftest hold-classes power-breakdown clock-levels model-test unit xprop
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png
@@ -272,6 +288,11 @@ check-clock-selftest:
 		echo "the clock check did not fail on the spread"; tail -20 $(BUILD)/logs/$$stem.log; exit 1; fi; \
 	grep '^self-test\|^CLOCK' $(CLOCK_REPORTS)/$$stem.rpt; \
 	echo "the clock check rejects a delay chain ahead of one register as expected"
+
+# hold repair by class at each stage that repairs hold
+.PHONY: hold-classes
+hold-classes: $(BUILD)/final.odb
+	python3 $(FLOW_LIB)/hold_classes.py $(BUILD)/reports clock groute eco
 
 # power by class, register group, macro and clock gate of a sign-off run
 POWER_RUN ?= $(BUILD)/signoff

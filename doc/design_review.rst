@@ -280,3 +280,104 @@ and what now covers each:
      - The plan as built, its sign-off section and the ECO's run record
        cover them.
      - the ECO's sign-off run and run record
+
+Release 2.0 plan review
+-----------------------
+
+The plan of *Cacao-FEC release 2.0: power and clock* was reviewed once before
+the change, by a reviewer who had only the requirements, the change request
+and the plan, and who worked concrete cases through it: a frame across the
+64-cycle gap, a reset in mid-pass, back-pressure at the output, scan shift and
+capture, the first macro access after a gate opens, and the timing budgets of
+the clock plan at both corners. The gap, the reset for the macros,
+back-pressure, scan and the first access worked through without a fault. The
+findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A macro gate fed two levels above the registers sees the edge about
+       60 ps before the registers that launch its enable, so the enable has
+       less than the whole cycle.
+     - moderate
+     - Measured, no change needed: on the trial layout the worst setup slack
+       at a macro gate's enable was +165 ps at SS, and +306 ps at a macro's
+       ``ce_in``.
+     - sign-off timing, which checks every gate's enable at SS; run record
+       release2-01
+   * - P2
+     - Hold binds at FF, where the shorter tree cuts the derate term by about
+       6 ps, not 12, and an earlier macro clock by fewer picoseconds covers
+       less of the macros' 50 ps hold.
+     - moderate
+     - The hold cells are counted by class at every stage from the trial
+       layouts, and the run record gives how early the macros are clocked at
+       SS and at FF beside release 1.1's.
+     - ``make hold-classes``; run record release2-01
+   * - P3
+     - SLVT clock cells raise the SLVT share, which the change request lists
+       among the figures to keep.
+     - moderate
+     - Kept: the clock cells stay SLVT, since LVT cells gave a mean of 228 ps
+       and a spread of 39 ps in a trial. The share rises from 0.29% to about
+       2.4%, within the specification's 35%, and the extra leakage is in the
+       power figure.
+     - ``make check-slvt``; sign-off power
+   * - P4
+     - With the FIFO full and a reset in mid-pass, the entry gates stay
+       closed, so an entry bit with a reset would keep its old value.
+     - moderate
+     - No entry bit has a reset, in release 1.1 or now. The head's status
+       flag leaves only under ``pop``, which needs a non-zero fill, so an
+       unknown entry never reaches a control output. The four-state
+       simulation passes on the gated RTL.
+     - ``make xprop``; bench runs ``test=reset_output`` and
+       ``test=backpressure``
+   * - P5
+     - The power table did not add up: 1.2 mW of the macros (leakage and
+       switching) had no row.
+     - minor
+     - The plan as built gives the row.
+     - run record release2-01
+   * - P6
+     - The expected clock figures came from a trial at a 25 ps skew limit,
+       whose spread was 27 ps.
+     - minor
+     - Trials at the 15 ps limit are in the run record, with their SS and
+       FF figures.
+     - run record release2-01
+   * - P7
+     - The set over which the spread is measured was not defined; the
+       macro pins are clocked early on purpose.
+     - minor
+     - The clock check measures the registers' clock pins only, gated ones
+       included, and reports the macros apart.
+     - ``make check-clock``
+   * - P8
+     - The hold baseline of 1,961 differs from the change request's 915.
+     - minor
+     - Both counting rules are reported, by class and by stage.
+     - run record release2-01
+   * - P9
+     - With the macro's output held between accesses, a mutant that reads it
+       a cycle late after a pass's last read sees the right word, where the
+       unknown word of release 1.1 exposed it.
+     - minor
+     - The mutants and the two new planted faults ran on the gated RTL before
+       layout: the same four survivors as release 1.1, both faults caught.
+       The weakness is listed in the verification plan.
+     - sign-off mutants and faults
+   * - P10
+     - The plan left out buffer sizes and spacing, the trunk, the split of
+       the 312 ps, the FIFO's report line, the FIFO gates' size and which
+       macros get gates.
+     - minor
+     - The plan as built gives them.
+     - *Cacao-FEC release 2.0: power and clock*

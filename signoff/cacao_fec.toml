@@ -152,3 +152,25 @@ fails = "bench"
 name = "count_token_early"
 patch = "tests/faults/count_token_early.patch"
 fails = "bench"
+
+# faults of the clock gates of release 2.0
+
+[[fault]]
+name = "macro_gate_late"
+patch = "tests/faults/macro_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "output_entry_gate_closed"
+patch = "tests/faults/output_entry_gate_closed.patch"
+fails = "bench"
+
+# release 2.0's own targets (Cacao-FEC release 2.0, Targets); the spread of the register clock arrival
+# is the project's clock check, since the command gives the mean but not the spread
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.240

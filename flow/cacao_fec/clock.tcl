@@ -9,21 +9,49 @@ open_stage place
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# macro clock pins off the net until the tree is built
-set macro_clock_pins {}
+# each macro's clock gate beside its clock pin, and off the net until the tree is built
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend macro_clock_pins $pin
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set macro_pin [$inst findITerm clk]
+    set gate [[[$macro_pin getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/clk is driven by [$gate getName], not by a clock gate"
+    }
+    lassign [$macro_pin getAvgXY] found x y
+    set macro [$inst getBBox]
+    set outward [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? 4 : -4}]
+    $gate setLocation [expr {$x + $outward * $dbu}] $y
+    $gate setPlacementStatus PLACED
+    set gate_pin [$gate findITerm CLK]
+    lappend macro_gate_pins $gate_pin
+    $gate_pin disconnect
 }
+detailed_placement
+
+# clock gates sized for their loads, so that no buffer level is needed below them
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set size [expr {$loads > 24 ? "ICGx4" : "ICGx2"}]
+    $inst swapMaster [[ord::get_db] findMaster ${size}_$::env(CLOCK_VT)]
+}
+detailed_placement
 
 # root buffer at the core center
 set core [$block getCoreArea]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set root [insert_buffer -net clk -buffer_cell BUFx24_ASAP7_75t_R -buffer_name clk_root -net_name clk_core \
+set root [insert_buffer -net clk -buffer_cell BUFx24_$::env(CLOCK_VT) -buffer_name clk_root -net_name clk_core \
     -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]]
 set root [$block findInst [get_full_name $root]]
 detailed_placement
@@ -32,17 +60,17 @@ set core_net [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSigna
 puts "clock root [$root getName] drives [$core_net getName]"
 
 # one tree below the root, gated branches included
-set max_skew 25
+set max_skew 15
 set max_slew 45
 clock_tree_synthesis \
-    -root_buf BUFx24_ASAP7_75t_R \
-    -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-    -apply_ndr half {*}[tree_limits $max_skew $max_slew]
+    -root_buf BUFx24_$::env(CLOCK_VT) \
+    -buf_list [lmap size {BUFx8 BUFx12f BUFx16f} {expr {"${size}_$::env(CLOCK_VT)"}}] \
+    -sink_clustering_size 40 -apply_ndr half {*}[tree_limits $max_skew $max_slew]
 
-# macros one buffer level above the register leaves
-set hung [hang_on_tree [$core_net getName] $macro_clock_pins]
+# macro clock gates three buffer levels above the register leaves, so that the macros are clocked early
+set hung [hang_on_tree [$core_net getName] $macro_gate_pins 3]
 foreach {pin parent} $hung {
-    puts "[[$pin getInst] getName]/clk beside $parent"
+    puts "[[$pin getInst] getName]/CLK beside $parent"
 }
 
 # chains again, by clock leaf
@@ -56,7 +84,7 @@ read_constraints $::env(SDC_FUNC)
 free_scan_enable
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 25
 hold_before_repair clock 5
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 5

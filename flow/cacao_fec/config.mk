@@ -29,6 +29,9 @@ EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 # cells that neither synthesis nor repair may use
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
 
+# clock buffers and gates, in the fastest flavor
+CLOCK_VT := ASAP7_75t_SL
+
 # delay cells, freed for hold repair alone
 HOLD_CELLS := HB*xp67_ASAP7_75t_*
 
@@ -40,5 +43,5 @@ SCAN_CHAINS := 16
 # outline, fixed at the RTL freeze (floorplan chapter)
 DIE_AREA := 0 0 236.736 147.960
 CORE_AREA := 2.160 1.350 234.576 146.610
-export DIE_AREA CORE_AREA HOLD_CELLS
+export DIE_AREA CORE_AREA HOLD_CELLS CLOCK_VT
 

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 free_scan_enable
 hold_before_repair eco 2
 unset_dont_use $::env(HOLD_CELLS)

@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
+source $::env(FLOW_LIB)/hold_report.tcl
 
 open_stage clock -tree
 set block [ord::get_db_block]
@@ -17,8 +18,12 @@ read_constraints $::env(SDC_FUNC)
 free_scan_enable
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
+hold_before_repair groute 5
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin 5
+set_dont_use $::env(HOLD_CELLS)
+hold_after_repair groute
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/groute.congestion.rpt

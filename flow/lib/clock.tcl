@@ -35,8 +35,8 @@ proc input_of {inst} {
     lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0
 }
 
-# each pin gets its own copy of the buffer above its nearest leaf, one level above the registers
-proc hang_on_tree {root_name pins} {
+# each pin gets its own copy of a buffer above its nearest leaf, levels above the registers
+proc hang_on_tree {root_name pins {levels 1}} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set leaves [tree_leaves $root_name]
@@ -47,11 +47,19 @@ proc hang_on_tree {root_name pins} {
             continue
         }
         set leaf [$driver getInst]
-        set parent [[[input_of $leaf] getNet] getFirstOutput]
-        if {$parent eq "NULL" || ![regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+        set parent $leaf
+        for {set level 0} {$level < $levels} {incr level} {
+            set above [[[input_of $parent] getNet] getFirstOutput]
+            if {$above eq "NULL" || ![regexp {^BUF} [[[$above getInst] getMaster] getName]]} {
+                set parent {}
+                break
+            }
+            set parent [$above getInst]
+        }
+        if {$parent eq ""} {
             continue
         }
-        lappend parents [list [$leaf getLocation] [$parent getInst]]
+        lappend parents [list [$leaf getLocation] $parent]
     }
     if {![llength $parents]} {
         error "the tree below $root_name has no buffers above its leaves"
