@@ -54,7 +54,7 @@ def trace(port, source, cells, drivers, aliases):
             net = connections.get("D")
         elif master.startswith(("BUF", "HB")):
             net = connections.get("A")
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINV")):
             inversions += 1
             net = connections.get("A")
         else:
