@@ -74,7 +74,7 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 
 # last repairs on the routed layout
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_SOURCES))
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 
@@ -235,6 +235,14 @@ FINAL_PICTURE ?= runs/$(DESIGN)_final.png
 picture-final: $(BUILD)/final.odb
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 	convert $(BUILD)/final.png -resize 70% -colors 32 $(FINAL_PICTURE)
+
+# the clock tree over a picture of the final layout, colored by level
+CLOCK_PICTURE ?= runs/$(DESIGN)_clock.png
+.PHONY: picture-clock
+picture-clock: $(BUILD)/final.odb
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/clock.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_clock.log 2>&1
+	python3 $(FLOW_LIB)/clock_picture.py $(BUILD)/final.def $$(identify -format '%w %h' $(BUILD)/clock.png) 0.25 $(BUILD)/clock.mvg
+	convert $(BUILD)/clock.png -fill black -colorize 60 -draw "$$(cat $(BUILD)/clock.mvg)" -resize 70% -colors 32 $(CLOCK_PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD)

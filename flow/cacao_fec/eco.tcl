@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/hold_report.tcl
+source $::env(FLOW_LIB)/clock_trim.tcl
 
 open_stage route -tree
 set block [ord::get_db_block]
@@ -20,6 +21,9 @@ foreach inst [$block getInsts] {
 # last repairs
 remove_fillers
 global_route -start_incremental
+
+# leaf buffers resized against the extracted arrivals, to narrow the registers' spread
+trim_clock_leaves 18.0 120
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 free_scan_enable
