@@ -320,7 +320,7 @@ findings and what covers each:
      - The hold cells are counted by class at every stage from the trial
        layouts, and the run record gives how early the macros are clocked at
        SS and at FF beside release 1.1's.
-     - ``make hold-classes``; run record release2-01
+     - ``make hold-classes``; run record signoff-14
    * - P3
      - SLVT clock cells raise the SLVT share, which the change request lists
        among the figures to keep.
@@ -350,8 +350,9 @@ findings and what covers each:
      - The expected clock figures came from a trial at a 25 ps skew limit,
        whose spread was 27 ps.
      - minor
-     - Trials at the 15 ps limit are in the run record, with their SS and
-       FF figures.
+     - Trials at the 15 ps limit are in the run record, with the mean and
+       spread at SS and hold at FF, and the release's figures at both
+       corners in signoff-14.
      - run record release2-01
    * - P7
      - The set over which the spread is measured was not defined; the
@@ -364,7 +365,7 @@ findings and what covers each:
      - The hold baseline of 1,961 differs from the change request's 915.
      - minor
      - Both counting rules are reported, by class and by stage.
-     - run record release2-01
+     - run record signoff-14
    * - P9
      - With the macro's output held between accesses, a mutant that reads it
        a cycle late after a pass's last read sees the right word, where the

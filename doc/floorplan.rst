@@ -214,14 +214,18 @@ Clock
 -----
 
 ``clk`` enters at the middle of the west edge and is the only clock. Up to
-the placed stage the clock is ideal. The clock stage (``clock.tcl``) places a
-``BUFx24`` root at the center of the core, fed from the pin, and builds the
-register tree below it from ``BUFx8``, ``BUFx12f`` and ``BUFx16f`` with a
-skew limit of 25 ps and a slew aim of 45 ps at the registers. The tree is
+the placed stage the clock is ideal. The clock stage (``clock.tcl``) first
+sizes every clock gate for its loads (``ICGx4`` above 24 registers, ``ICGx2``
+below), places a ``BUFx24`` root at the center of the core, fed from the pin,
+and builds the register tree below it from ``BUFx8``, ``BUFx12f`` and
+``BUFx16f``, in sink clusters of up to 40 registers, with a skew limit of
+15 ps and a slew aim of 45 ps at the registers. Every clock buffer and gate is
+SLVT (``CLOCK_VT``), since the insertion delay is spent in cells. The tree is
 built from the clock's source, so the branches behind the clock gates of the
-lanes are balanced against the free ones. Clock wires run on M4 to M7, and
-the timer estimates them with the resistance of M5, about a third of the
-platform's value for clock wires.
+lanes and of the output FIFO are balanced against the free ones. Clock wires
+run on M4 to M7. The router estimates them at the mean resistance of those
+layers (14.1 ohm/um), about a third of what the routed clock nets extract at
+with their vias.
 
 The registers at the ports must lie within 44 ps (5% of the period) of the
 mean arrival at the registers, the budget against which the port delays
@@ -230,17 +234,19 @@ as built, so that the port delays count from the register nearest that
 mean at each corner.
 
 The frame buffer macros need 50 ps of hold at their inputs, which leaves no
-margin for a flop beside the pin. Their clock pins are taken off the net
-before the tree is built. Afterwards each macro gets a copy of the buffer
-that feeds the leaf buffer nearest its pin, on that buffer's input, so it is
-clocked one buffer level above the registers (about 15 ps early at the fast
-corner). Joining the pins straight to the net above the leaves was tried
-first. It loaded those nets with 25 fF a pin and made about 300 registers
-near the macros 80 ps late.
+margin for a flop beside the pin. Each macro's clock comes through its own
+clock gate, which the clock stage places beside the macro's clock pin and
+takes off the net before the tree is built. Afterwards each gate gets a copy
+of the buffer three levels above the leaf buffer nearest it, on that buffer's
+input, so that with the gate's own delay into the 25 fF pin the macro is
+clocked at or before the register mean. Release 1.1's macros, without gates,
+hung one level above the registers. Joining the pins straight to the net
+above the leaves was tried first for release 1.0. It loaded those nets with
+25 fF a pin and made about 300 registers near the macros 80 ps late.
 
 Once the tree stands, the scan chains are stitched again by clock leaf (see
 Scan). Timing repair then follows at the slow and fast corners together.
-Setup is repaired to 10 ps and hold to 5 ps, with ``scan_en`` freed from its
+Setup is repaired to 25 ps and hold to 5 ps, with ``scan_en`` freed from its
 case analysis, so that the shift paths get hold repair too and ``scan_en``
 gets a buffer tree from the repair of slew and fanout (about 660 leaf nets of
 up to 42 scan flops with the present RTL).
@@ -250,10 +256,12 @@ are barred from synthesis and every other repair. Most hold endpoints below
 the margin are inputs: the port budgets allow a minimum delay of 0 from the
 mean arrival, so every input path needs the flop's hold time, the hold
 uncertainty and the early and late derates on the whole clock insertion
-(about 34 ps at SS) as delay inside the block. A delay cell gives that with a
-third of the cells that buffers need. The stage reports its hold endpoints
-before repair and the cells that the repair added (``reports/clock.hold_*``),
-and ``flow/lib/hold_classes.py`` sorts both by class (run record hold-01).
+(about 23 ps at SS with release 2.0's tree) as delay inside the block. A
+delay cell gives that with a third of the cells that buffers need. The clock,
+global route and ECO stages repair hold, each with the delay cells freed, and
+each reports its hold endpoints before repair and the cells that the repair
+added (``reports/STAGE.hold_*``). ``make hold-classes`` sorts both by class
+(``flow/lib/hold_classes.py``, run record hold-01).
 
 Routing
 -------

@@ -289,6 +289,46 @@ needs no new clock tree work for the 0.1 ps change of arrival, but must take
 the new models and GDS, since the internal paths and the layout changed.
 From release 2.0 the reference model in ``model/`` gives the count itself.
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function laid out again for less power
+(*Cacao-FEC release 2.0: power and clock*). Its figures come from layout run
+route-10, as built by the sign-off run signoff-14, and from the views that
+``make views`` built in that run, all of which passed the view check. The
+release 1.0 figures of the models come from ``make views`` at release 1.1's
+commit, whose route-08 layout is release 1.0's. For the top level:
+
+==============================  ==================================================
+item                            release 2.0 against release 1.0 and 1.1
+==============================  ==================================================
+abstract (LEF)                  unchanged: ``make check-abstract`` holds its
+                                sha256 to release 1.0's
+outline, pins, grid, macros     unchanged
+function at the ports           release 1.1's, with no change of any port in any
+                                cycle
+clock insertion in the models   187.7 to 228.0 ps at SS and 129.2 to 163.6 ps at
+(at a slew of 0 at ``clk``)     FF, against 259.0 to 310.3 ps and 150.7 to
+                                179.4 ps
+mean clock arrival at the       234.5 ps at SS and 160.1 ps at FF (signoff-14),
+registers                       against 311.6 and 175.6 ps
+ports' hold windows             the largest hold requirement at an input, after
+                                the edge at ``clk``, is 161.8 ps at SS
+                                (``llr_data[59]``) and 131.5 ps at FF
+                                (``llr_data[131]``), against 265.0 and 162.3 ps
+power on the workload           79.3 mW (estimate, TT), against 89.5 mW
+layout, models, netlist, SPEF   delivered again
+scan description                delivered again, 16 chains
+==============================  ==================================================
+
+A top that was balanced to release 1.0's or 1.1's models must balance again:
+its registers at the block's ports must now be clocked about 77 ps earlier at
+SS and 16 ps earlier at FF, relative to the edge at the block's ``clk`` pin,
+to keep the port budgets, which count from the block's mean arrival. The
+shorter insertion also narrows every input's hold window by about 100 ps at
+SS and 30 ps at FF, which the top gains as hold margin on its paths into the
+block.
+
 What was not checked
 --------------------
 

@@ -111,7 +111,11 @@ word, so the project's own models (the macros' models, under ``tb/sram``)
 write plainly. They keep the kit's read rule: the read data becomes unknown at
 every clock edge with the chip enable low, so a read word must be captured in
 the cycle after the read. The wrapper holds both chip enables low while
-``scan_en`` is high. The macros' Liberty is a single typical view, so their
+``scan_en`` is high. From release 2.0 it also gates each macro's clock with
+the chip enable (test enable ``scan_en``), since the macros' views charge
+energy on every clock edge. A gated macro sees no edge between accesses and
+keeps its last read word, which no register reads after the cycle that
+follows the read. The macros' Liberty is a single typical view, so their
 timing carries a 10% derate and every figure that rests on it is an estimate.
 
 Decoding
@@ -288,7 +292,8 @@ Column syndromes leave the lanes on shift chains between neighboring lanes,
 second chain. Results leave a solver in the order in which syndromes entered
 it, so the decision chain is fed from the far end: after 32 shifts every entry
 lies in its own column's lane. Clock gates stop the delay line, the syndrome
-bank and the decision store while they hold.
+bank and the decision store while they hold. The output FIFO clocks each of
+its entries only in the cycle that writes it (from release 2.0).
 
 Solvers
 ~~~~~~~
@@ -382,6 +387,12 @@ and 3 mW for each 256x64 macro to the power that the macros' own views give,
 and the views give 3.17 mW for each macro on the workload, 25.4 mW for the
 eight. The budget had taken the 32 mW as the macros' whole power. Both SRAM
 figures rest on typical-only views and are estimates.
+
+Release 2.0 gates each macro's clock with its chip enable and each output
+FIFO entry's with its write. The sign-off run signoff-14 measured 79.3 mW on
+the same workload: 10.4 mW in the clock tree and gates, 14.5 mW sequential,
+7.3 mW combinational, and 47.1 mW in the macros, whose views now give
+15.1 mW for the eight (*Cacao-FEC release 2.0: power and clock*).
 
 RTL freeze
 ----------

@@ -4,9 +4,11 @@ Cacao-FEC release 2.0: power and clock
 Release 2.0 has release 1.1's function behind release 1.0's abstract (outline,
 pins and pin order), laid out again for less power and a shorter clock. The
 chip carries 44 instances of the block, so each milliwatt saved here is 44 at
-the chip. This chapter is the plan. Its starting figures come from run record
+the chip. This chapter is the plan as built. Its starting figures come from run record
 power-01, which reads release 1.1's layout as a sign-off run saw it, and its
-expected figures from trial layouts of the changes.
+expected figures from trial layouts of the changes (run record release2-01).
+The plan was reviewed once before the change (*Cacao-FEC design review*,
+section Release 2.0 plan review), and the findings' fixes are written in.
 
 Targets
 -------
@@ -63,7 +65,10 @@ edges.
   registered read and write enables through an OR and an AND with
   ``scan_en``, the same logic that drives the macro's ``ce_in``. The gate's
   latch closes at the rising edge, so the enable has the whole cycle less the
-  gate's setup, as the macro's own enable does.
+  gate's setup. The gate sees the edge earlier than the registers that
+  launch the enable, since it is fed high in the tree (see Clock structure),
+  so the budget is the period less that lead. On the trial layouts the worst
+  setup slack at a macro gate's enable was +165 ps at SS.
 * First access after a gate opens. The enable of cycle t opens the gate for
   the edge that ends cycle t, which is the edge at which the macro samples the
   access. The access therefore lands as in release 1.1, and the read data
@@ -83,7 +88,10 @@ Output FIFO entry gates
 Each of the 12 entries of the output FIFO gets a gate whose enable is
 ``out_valid`` and the entry's write index, the condition under which the
 entry loads today. The enable comes from two registers through a 4-bit
-compare and an AND. In shift ``scan_en`` opens every gate. Expected saving:
+compare and an AND. In shift ``scan_en`` opens every gate. The entries are
+plain registers, one group of 65 behind each gate, which the clock stage
+makes an ICGx4. The group is ``u_output.entries`` in power-01 (780 bits,
+0.998 mW, clock on in every cycle, 0.0067 changes per bit and cycle). Expected saving:
 about 0.9 mW of the 1.0 mW, since each entry's clock runs in one cycle of
 twelve at full output rate and in fewer at the workload's rate.
 
@@ -113,20 +121,28 @@ balanced for the far ends of each column. The changes:
   stage makes each gate an ICGx4 above 24 loads and an ICGx2 below, before the
   tree is built, so that the tree builder needs at most one level below a
   gate. The gates' function does not change.
+* Buffers. The tree is built from SLVT ``BUFx8``, ``BUFx12f`` and
+  ``BUFx16f`` below a ``BUFx24`` root at the core's center, in sink clusters
+  of up to 40 registers. The tree builder buffers the pin's net with a
+  ``BUFx24`` about 23 um inside the west edge, so the trunk is that buffer and
+  about 100 um of wire to the root, 74 ps from the pin at SS where release
+  1.1 took 100 ps. Spacing is the tree builder's own.
 * Skew. The tree builder's skew limit falls from 25 to 15 ps, to leave room
-  for routing within the 25 ps spread.
-* Macros one level early. The macro gates are taken off the net before the
-  tree is built and, once it stands, each is fed by its own copy of a buffer
-  two levels above the register leaves, so that the gate's own delay (about
-  30 ps at SS) brings the macro's clock pin to about one level before the
-  registers, as in release 1.1.
+  for routing within the 25 ps spread. It made no difference in the trials
+  (see As built).
+* Macros early. The macro gates are taken off the net before the tree is
+  built and, once it stands, each is fed by its own copy of a buffer three
+  levels above the register leaves. The gate's own delay into the macro's
+  25 fF pin (about 60 ps at SS) then brings the macro's clock pin to or
+  before the register mean. With one level, as for release 1.1's pins, a
+  trial left them up to 42 ps late, and with two up to 10 ps late.
 * Layers and wire. Clock wires stay on M4 to M7 with the half non-default
-  rule on the upper levels, and the buffer spacing is the tree builder's own.
+  rule on the upper levels.
 
-Trial layouts of these changes gave a mean arrival of 200 ps at SS with a
+The first trial of these changes gave a mean arrival of 200 ps at SS with a
 spread of 27 ps at a skew limit of 25 ps, against 312 and 21 ps, and about
-two thirds of release 1.1's clock buffers. The expected figures are a mean
-near 200 ps at SS and 115 ps at FF, a spread within 25 ps, and a clock
+two thirds of release 1.1's clock buffers. The expected figures were a mean
+near 200 ps at SS and 135 ps at FF, a spread within 25 ps, and a clock
 network of about 7 mW.
 
 Hold repair
@@ -139,9 +155,14 @@ counts all three stages by class. Most hold endpoints are input ports,
 whose minimum budget of 0 from the mean arrival leaves the flop's hold time,
 the hold uncertainty and the early and late derates on the whole insertion
 delay to the block. The shorter tree cuts that last part by about a third
-(from about 34 ps to 22 ps at SS), so the port class should need fewer and
-shorter delay cells. The macro inputs keep their 50 ps of hold, which the
-early macro clock covers in part. Expected: about 1,500 cells.
+(from about 31 ps to 22 ps at SS, but only from 18 to 14 ps at FF, where hold
+binds), so the port class should need somewhat fewer and shorter delay cells.
+Hold repair at global routing may now use the delay cells, as the clock and
+ECO stages did. The macro inputs keep their 50 ps of hold, which the macros'
+clock at the register mean covers less than release 1.1's pins 13 to 23 ps
+early did, so that class may grow. Expected, from the trials: about 1,700
+cells counted over all three stages, and about 800 counted as release 1.1's
+915 were, at the clock and ECO stages only.
 
 Expected figures
 ----------------
@@ -151,11 +172,12 @@ item                                    release 1.1     release 2.0
 ======================================  ==============  ==============
 macros, clock edges                     24.2 mW         14.1 mW
 macros, fixed by the limits             32.0 mW         32.0 mW
+macros, leakage and pins                1.1 mW          1.1 mW
 clock network and gates                 9.0 mW          about 7 mW
 registers                               15.4 mW         about 14.5 mW
 combinational and hold cells            7.7 mW          about 7.5 mW
 block                                   89.5 mW         about 76 mW
-mean clock arrival, SS / FF             312 / 176 ps    about 200 / 115 ps
+mean clock arrival, SS / FF             312 / 176 ps    about 220 / 145 ps
 ======================================  ==============  ==============
 
 Verification
@@ -168,3 +190,44 @@ gate of the output FIFO's last entry held closed (``output_entry_gate_closed``).
 The sign-off command proves the final netlist equal to the RTL with the gates
 in both, and runs the bench on the netlist. The scan shift simulation runs
 through every chain with the gates' test enable high.
+
+As built
+--------
+
+Sign-off run signoff-14 recorded release 2.0 on layout run route-10:
+
+======================================  ==============  ==============  ==============
+item                                    release 1.1     expected        release 2.0
+======================================  ==============  ==============  ==============
+macros, clock edges                     24.2 mW         14.1 mW         14.0 mW
+macros, fixed by the limits             32.0 mW         32.0 mW         32.0 mW
+macros, leakage and pins                1.1 mW          1.1 mW          1.1 mW
+clock network and gates                 9.0 mW          about 7 mW      10.4 mW
+registers                               15.4 mW         about 14.5 mW   14.5 mW
+combinational and hold cells            7.7 mW          about 7.5 mW    7.3 mW
+block                                   89.5 mW         about 76 mW     79.3 mW
+mean clock arrival, SS / FF             312 / 176 ps    220 / 145 ps    234.5 / 160.1 ps
+register arrival spread, SS             20.7 ps         within 25 ps    19.7 ps
+hold cells, all stages                  1,961           about 1,700     1,763
+======================================  ==============  ==============  ==============
+
+The macros and the output FIFO saved what the plan expected. The clock
+network did not: the tree builder put more buffers below the lanes' delay
+gates to balance them against the free branches, 6.5 to a gate where release
+1.1 had 5, and the larger gates draw more, so the clock network rose by
+1.4 mW. The mean arrival came out 15 ps above the expected figure, since the
+sink clusters of 40 that the final stage uses gave the best setup and hold
+among the trials but a later tree (run record release2-01).
+
+The tree builder balances the tree on its own wire estimate, which is a
+third of the clock nets' extracted resistance, and after routing the
+registers spread over 27.9 to 32.1 ps at SS in the trials. The ECO stage
+therefore trims the tree on the extracted layout (``flow/lib/clock_trim.tcl``):
+one step at a time it tries the flavors and sizes next to those of the leaf
+buffer above the earliest or the latest register and of the two clock cells
+above it, and keeps the change that brings the registers closest to an 18 ps
+window around their mean. On route-10 it changed 44 cells, most of them
+early leaves made LVT in the same footprint, and the spread fell to 19.7 ps.
+
+The SLVT share rose from 0.29% to 3.50% of the cells, within the
+specification's 35% (review finding P3).

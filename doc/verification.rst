@@ -550,3 +550,41 @@ What ECO 1's verification leaves out:
   state confirmed it once.
 * Only the unit test reaches counts over 291, and the sign-off command's
   mutants and coverage do not count it.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.1's function, bench and beat files, and adds
+clock gates to the frame buffer macros and to the output FIFO's entries
+(*Cacao-FEC release 2.0: power and clock*). The gates change no output in any
+cycle, so the twelve bench runs and the expected beats stand unchanged. What
+the gates add to the verification:
+
+* Two planted faults, one for each kind of gate. ``macro_gate_late`` opens
+  the macros' gates a cycle after the access, so that the first access after
+  an idle cycle is lost. ``output_entry_gate_closed`` never opens the gate of
+  the FIFO's last entry, so that every twelfth beat leaves with the data of
+  twelve beats before. Each must fail a bench run in the sign-off run.
+* The sign-off command proves the final netlist equal to the RTL, gates
+  included, and runs the bench on the synthesized and the final netlists.
+* The four-state simulation passes on the gated RTL. No entry of the FIFO has
+  a reset, as in release 1.1, and the head's status flag leaves only with a
+  non-zero fill.
+* The scan shift simulation shifts through all 16 chains of the final
+  netlist, with the gates' test enable held high by ``scan_en``.
+
+With the gates, the default mutant draw caught 28 of 30 and 18 of 20 with
+release 1.1's four survivors. The mutants' prover could not model the first
+version of the gated FIFO, whose entries Yosys read as a memory with a write
+port per gate. The entries are now plain registers, one group per gate.
+
+What release 2.0's verification leaves out:
+
+* A macro now keeps its last read word while its clock is gated, where the
+  model of release 1.1 made the word unknown after every idle edge. A fault
+  that reads the word a cycle late after a pass's last read would therefore
+  see the right word, where release 1.1's bench would have seen an unknown
+  one. No mutant of the default draw is of that kind, and no test was added
+  for it.
+* The enable of each gate is timed by the sign-off command at SS and FF in
+  both modes; no simulation with cell delays checks the gates' latches.

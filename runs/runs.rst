@@ -7,11 +7,15 @@ mode, with ideal clocks up to the placed stage and on extracted wires from
 route-03 on. Overflow is that of global routing in real tracks, with the
 gcell edges over the reserved capacity in brackets. DRC counts the router's
 markers. The picture ``cacao_fec_place.png`` is made by ``make picture``
-from the placed DEF of place-03, and ``cacao_fec_final.png`` by
-``make picture-final`` from the final DEF of route-08. ``cacao_fec_eco1.png``
-is made by ``make picture-eco1`` from the final DEF of eco1-01, with the ECO's
+from the placed DEF of place-03. ``cacao_fec_eco1.png``
+is made by ``make picture-eco1`` at release 1.1's commit from the final DEF of eco1-01, with the ECO's
 cells marked. eco1-01 is ECO 1's stage on route-08, whose global routing was
-incremental and reported no overflow figure.
+incremental and reported no overflow figure. route-09 is the first layout of
+release 2.0, built by the clean checkout of signoff-13, and route-10 is
+release 2.0's, route-09 with the ECO stage's clock trim, built by the clean
+checkout of signoff-14. ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are
+made by ``make picture-final`` and ``make picture-clock`` from route-10's final
+DEF. The clock trials that led to it are listed in ``release2-01.rst``.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -29,6 +33,8 @@ route-06 (29149f7)     ECO, GDS    +101.8    0         +8.4      0 (1)       0  
 route-07 (29149f7)     ECO, GDS    +114.1    0         +8.5      0 (4)       0      16,198 (48.0%)
 route-08 (cb59ba9)     ECO, GDS    +56.8     0         +8.4      0 (12)      0      16,012 (47.4%)
 eco1-01 (7510450)      ECO 1, GDS  +53.9     0         +8.4      not read    0      16,109 (47.7%)
+route-09 (ac67ecf)     ECO, GDS    +115.2    0         +10.7     0 (52)      0      15,925 (47%)
+route-10 (bf7b6f8)     ECO, GDS    +118.8    0         +10.7     0 (52)      0      15,925 (47%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -113,3 +119,16 @@ Records
 ``power-01.rst``
     Release 1.1's power by class, register group and macro, and its clock
     arrival by tree level at SS and FF, before release 2.0.
+
+``release2-01.rst``
+    The clock trials of release 2.0: the tree's flavor, the gates' sizes, the
+    macros' level, the skew limit, the sink clusters and the gates' places,
+    with the mean, spread, slack and hold cells of each.
+
+``signoff-13.rst``
+    The first sign-off run of release 2.0, on route-09: the pass-through
+    check's clock inverters and the clock spread that the trim answered.
+
+``signoff-14.rst``
+    Release 2.0's recorded sign-off run on route-10: power by class, clock
+    arrival by level, worst paths and hold cells by class.

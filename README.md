@@ -11,58 +11,65 @@ SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is the final layout of run route-08, listed in *Layout runs* in `runs/`.
-Release 1.1 adds a corrected-bit count to the status beat by an ECO on that
-layout. Below is its final layout, run eco1-01, with the ECO's 690 new cells
-in red.
+The picture is release 2.0's final layout, run route-10, listed in *Layout
+runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`).
+Release 2.0 has release 1.1's function, with clock gates on the frame buffer
+macros and the output FIFO and a shorter clock tree, behind release 1.0's
+abstract.
 
-![ECO 1 layout](runs/cacao_fec_eco1.png)
-
-The sign-off command gives SIGNOFF PASS with `--release` on each release's
-configuration at its commit (`signoff/cacao_fec.toml` for release 1.0,
-`signoff/cacao_fec_eco1.toml` for release 1.1), with nothing pending, and the
-project's own checks and the view checks pass. `runs/` keeps the table of layout runs, a
-record of each run that decided something and excerpts of the sign-off
-reports.
+The sign-off command gives SIGNOFF PASS for release 2.0 on
+`signoff/cacao_fec.toml` (run signoff-14, recorded in `runs/signoff.csv`),
+with nothing pending, and the project's own checks, the clock check, the
+abstract check and the view check pass. Releases 1.0 and 1.1 gave SIGNOFF PASS
+with `--release` at their own commits. `runs/` keeps the table of layout
+runs, a record of each run that decided something and excerpts of the
+sign-off reports.
 
 ## Targets and results
 
 Release 1.0's figures are from its release run signoff-09 on the layout of run
-route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit 169b687.
-Release 1.1's are from run signoff-11 on the layout of run eco1-01, ECO 1 on
-route-08, built from a clean checkout of commit 6659a40 and recorded in
-`runs/signoff.csv` (*Cacao-FEC ECO 1: corrected-bit count* in `doc/`). The
-release run signoff-12 found the same layouts and figures. A row that names
-another source says so.
-Figures that rest on the SRAM macros' typical-only views are estimates.
+route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit
+169b687. Release 1.1's are from run signoff-11 on the layout of run eco1-01,
+ECO 1 on route-08. Release 2.0's are from run signoff-14 on the layout of run
+route-10, built from a clean checkout of commit bf7b6f8 and recorded in
+`runs/signoff.csv` (*Cacao-FEC release 2.0: power and clock* in `doc/`). A
+row that names another source says so. Figures that rest on the SRAM
+macros' typical-only views are estimates.
 
-| target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) |
-|---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +61.3 ps | +61.5 ps |
-| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.9 ps (SS) | +8.4 ps (FF), +21.8 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.20 ns, hold +8.4 ps | setup +5.19 ns, hold +8.4 ps |
-| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
-| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s | 9.84 Gb/s |
-| placed cells | about 51,000 (ceiling 102,000) | 45,682 | 46,307 |
-| SLVT share | at most 35% | 0.22% (own check) | 0.29% (own check) |
-| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged |
-| utilization (cells, taps, macros over core) | 48% | 47.43% | 47.71% |
-| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) | 1.600, unchanged |
-| static IR drop per rail | at most 3% | 2.79% (estimate) | 2.79% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (frozen) |
-| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
-| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held, with the 64 new lane flops (own check) |
-| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
-| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% |
-| planted faults | each caught | 10 of 10 | 13 of 13 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
-| antennas | clean | not judged: the kit has no antenna rules | not judged |
-| power on the workload | no limit | 89.2 mW (estimate, TT): 31.8 mW logic, 57.4 mW macros | 89.5 mW (estimate, TT): 32.1 mW logic, 57.4 mW macros |
-| hold repair cells | no limit | 883 (3,011 on route-07, run record hold-01) | 915, 32 of them added by the ECO |
-| ECO: cells moved | 0 | | 0 |
-| ECO: cells added | at most 791, from the cone | | 690 (65 removed, none resized) |
-| ECO: nets rerouted | at most 1,989, from the cone | | 1,471 |
+| target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) | release 2.0 (signoff-14) |
+|---|---|---|---|---|
+| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +61.3 ps | +61.5 ps | +123.0 ps |
+| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.9 ps (SS) | +8.4 ps (FF), +21.8 ps (SS) | +9.8 ps (FF), +29.1 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.20 ns, hold +8.4 ps | setup +5.19 ns, hold +8.4 ps | setup +5.30 ns, hold +9.8 ps |
+| power on the workload (TT) | at most 85.0 mW from release 2.0 | 89.2 mW (estimate) | 89.5 mW (estimate) | 79.3 mW (estimate) |
+| power: clock, registers, logic, macros | | 9.0, 15.2, 7.6, 57.4 mW | 9.0, 15.4, 7.7, 57.4 mW | 10.4, 14.5, 7.3, 47.1 mW |
+| mean clock arrival at the registers | at most 240 ps at SS from release 2.0 | 311.9 ps SS, 175.8 ps FF (signoff-08) | 311.6 ps SS, 175.6 ps FF | 234.5 ps SS, 160.1 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS from release 2.0 | not measured | 20.7 ps SS, 17.2 ps FF (power-01) | 19.7 ps SS, 21.8 ps FF (own check) |
+| hold repair cells, all stages | no limit | not counted at global routing | 1,961 in the netlist (power-01); 915 at the clock and ECO stages | 1,763: 800 clock, 913 global route, 50 ECO (by class in signoff-14) |
+| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) | 1,460 (bench workload) |
+| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s | 9.84 Gb/s | 9.84 Gb/s |
+| placed cells | about 51,000 (ceiling 102,000) | 45,682 | 46,307 | 45,334 |
+| SLVT share | at most 35% | 0.22% (own check) | 0.29% (own check) | 3.50% (own check) |
+| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged | 35,027 um2, unchanged |
+| abstract (LEF) | release 1.0's | | equal | equal, byte for byte (own check) |
+| utilization (cells, taps, macros over core) | 48% | 47.43% | 47.71% | 47.17% |
+| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) | 1.600, unchanged | 1.600, unchanged |
+| static IR drop per rail | at most 3% | 2.79% (estimate) | 2.79% (estimate) | 2.10% (estimate) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (frozen) | held (own check) |
+| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) | two (own check and bench) |
+| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held, with the 64 new lane flops (own check) | held (own check) |
+| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
+| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% | 93% and 90% |
+| planted faults | each caught | 10 of 10 | 13 of 13 | 15 of 15 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
+| antennas | clean | not judged: the kit has no antenna rules | not judged | not judged |
+| ECO: cells moved, added, nets rerouted | 0, at most 791, at most 1,989 | | 0, 690 (65 removed), 1,471 | |
+
+Release 1.0 and 1.1 counted hold cells at the clock and ECO stages only (883
+and 915), which missed about a thousand buffers that the repair at global
+routing added. Release 2.0 counts every stage and lets each use the delay
+cells.
 
 ## Releases
 
@@ -72,20 +79,20 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | 1.1 | 7e4f19d (tag `v1.1`) | signoff-12, `--release` on `signoff/cacao_fec_eco1.toml`: SIGNOFF PASS, 31 passed | release 1.0 with ECO 1 on its routed database: the corrected-bit count in the status beat (patches in `eco/`), the ECO stage that builds eco1-01, the ECO's sign-off configuration with thirteen planted faults, and the views that `make eco1-views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for release 1.0, and `make signoff-eco1` for
-release 1.1, which builds release 1.0's layout first and then ECO 1 on it
-(`make eco1 eco1-gds` alone gives eco1-01's final DEF, sha256 f36691fb...).
-Their sign-off runs now meet the specification's locked files of release
-1.1, whose bench and beat files are the ones that ECO 1's patches give. At
-both old commits the files at those paths are release 1.0's, so the lock
-check fails there (run record rebuild-01). Both layouts were rebuilt byte
-for byte at 7e4f19d, and the other checks were not run again. What was not
-checked is listed in the run records signoff-08, signoff-09, views-01, eco1-01 and
-signoff-12, in *Cacao-FEC integration notes* and in the verification plan's
-section on release 1.1.
+`build/` empty: `make signoff` for releases 1.0 and 2.0, and
+`make signoff-eco1` for release 1.1, which builds release 1.0's layout first
+and then ECO 1 on it (`make eco1 eco1-gds` alone gives eco1-01's final DEF,
+sha256 f36691fb...). The sign-off runs of 1.0 and 1.1 now meet the
+specification's locked files of release 1.1, whose bench and beat files are
+the ones that ECO 1's patches give. At both old commits the files at those
+paths are release 1.0's, so the lock check fails there (run record
+rebuild-01). Both layouts were rebuilt byte for byte at 7e4f19d, and the other
+checks were not run again. From release 2.0 the sources hold the count
+themselves and the bench is the locked one.
 
-The main line now builds release 1.1's function from its own sources: ECO 1's
-patches were folded into the RTL, model, bench and expected beats.
+What was not checked is listed in the run records signoff-08, signoff-09,
+views-01, eco1-01, signoff-12 and signoff-14, in *Cacao-FEC integration
+notes* and in the verification plan's sections on releases 1.1 and 2.0.
 
 ## Using it
 
@@ -96,8 +103,12 @@ patches were folded into the RTL, model, bench and expected beats.
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
 | `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
-| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks, the view check, and the model, unit and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
+| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks with their self-tests, the view, abstract and clock checks, the power, hold and clock reports, and the model, unit and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
 | `make own-checks` | the checks that the sign-off command does not make |
+| `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
+| `make check-abstract` | the abstract LEF against release 1.0's sha256 |
+| `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
+| `make picture-final`, `make picture-clock` | the pictures of the final layout and of its clock tree in `runs/` |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
 | `python3 -m unittest discover model/tests` | the reference model's unit tests |
