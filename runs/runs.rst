@@ -132,3 +132,6 @@ Records
 ``signoff-14.rst``
     Release 2.0's recorded sign-off run on route-10: power by class, clock
     arrival by level, worst paths and hold cells by class.
+
+``signoff-15.rst``
+    The release run for 2.0 on route-10, from a clean checkout.

@@ -18,10 +18,11 @@ macros and the output FIFO and a shorter clock tree, behind release 1.0's
 abstract.
 
 The sign-off command gives SIGNOFF PASS for release 2.0 on
-`signoff/cacao_fec.toml` (run signoff-14, recorded in `runs/signoff.csv`),
-with nothing pending, and the project's own checks, the clock check, the
-abstract check and the view check pass. Releases 1.0 and 1.1 gave SIGNOFF PASS
-with `--release` at their own commits. `runs/` keeps the table of layout
+`signoff/cacao_fec.toml` with `--release` (run signoff-15, against the
+figures that signoff-14 recorded in `runs/signoff.csv`), with nothing
+pending, and the project's own checks, the clock check, the abstract check
+and the view check pass. Releases 1.0 and 1.1 gave SIGNOFF PASS with
+`--release` at their own commits. `runs/` keeps the table of layout
 runs, a record of each run that decided something and excerpts of the
 sign-off reports.
 
@@ -32,8 +33,9 @@ route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit
 169b687. Release 1.1's are from run signoff-11 on the layout of run eco1-01,
 ECO 1 on route-08. Release 2.0's are from run signoff-14 on the layout of run
 route-10, built from a clean checkout of commit bf7b6f8 and recorded in
-`runs/signoff.csv` (*Cacao-FEC release 2.0: power and clock* in `doc/`). A
-row that names another source says so. Figures that rest on the SRAM
+`runs/signoff.csv` (*Cacao-FEC release 2.0: power and clock* in `doc/`); the
+release run signoff-15 found the same layout and figures. A row that names
+another source says so. Figures that rest on the SRAM
 macros' typical-only views are estimates.
 
 | target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) | release 2.0 (signoff-14) |
@@ -77,6 +79,7 @@ cells.
 |---|---|---|---|
 | 1.0 | 169b687 (tag `v1.0`) | signoff-09, `--release`: SIGNOFF PASS, 30 passed | the RTL frozen at 4ad5715, the flow that builds route-08 on its fixed outline, the sign-off configuration with its ten planted faults, the reference model in `model/`, the documents, and the views that `make views` builds: GDS, abstract LEF, Liberty at SS and FF, final netlist, SPEF, the SDC of both modes and the scan chain description |
 | 1.1 | 7e4f19d (tag `v1.1`) | signoff-12, `--release` on `signoff/cacao_fec_eco1.toml`: SIGNOFF PASS, 31 passed | release 1.0 with ECO 1 on its routed database: the corrected-bit count in the status beat (patches in `eco/`), the ECO stage that builds eco1-01, the ECO's sign-off configuration with thirteen planted faults, and the views that `make eco1-views` builds, of which the abstract LEF is release 1.0's unchanged |
+| 2.0 | eafdbd7 (tag `v2.0`) | signoff-15, `--release`: SIGNOFF PASS, 30 passed | release 1.1's function from its own sources, with clock gates on the eight frame buffer macros and the twelve output FIFO entries, the SLVT clock tree with sized gates and the leaf trim that builds route-10, the sign-off configuration with fifteen planted faults and release 2.0's goals, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for releases 1.0 and 2.0, and
@@ -91,7 +94,7 @@ checks were not run again. From release 2.0 the sources hold the count
 themselves and the bench is the locked one.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
-views-01, eco1-01, signoff-12 and signoff-14, in *Cacao-FEC integration
+views-01, eco1-01, signoff-12, signoff-14 and signoff-15, in *Cacao-FEC integration
 notes* and in the verification plan's sections on releases 1.1 and 2.0.
 
 ## Using it
