@@ -459,3 +459,8 @@ The classes that stay, and why:
 What was not checked: glitch power (the activity has no cell delays), and
 SRAM figures beyond their typical view, which are estimates. The DRC deck ran
 on 72 of the die's 360 windows.
+
+A weakness that the power script found: 16 ``BUFx2`` cells, which drove the
+``scan_out`` ports from tie cells before the chains were stitched, stay in
+the layout with no load, with their three tie cells. They draw no power and
+have been there since release 1.0; the scan stitch does not remove them.
