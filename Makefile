@@ -310,3 +310,29 @@ power-breakdown:
 	python3 $(FLOW_LIB)/power_breakdown.py $(POWER_RUN) > $(BUILD)/reports/power_breakdown.tmp
 	mv $(BUILD)/reports/power_breakdown.tmp $(BUILD)/reports/power_breakdown.rpt
 	@cat $(BUILD)/reports/power_breakdown.rpt
+
+# slack by path class on a sign-off run's layout and parasitics, one corner per session
+# OpenROAD runs it, since the router neither reads the run's database nor times the output ports from
+# their reference pin as sign-off does (tools notes)
+TIMING_RUN ?= $(BUILD)/signoff
+TIMING_CASES ?= func/SS/max func/SS/min func/FF/max func/FF/min shift/SS/max shift/SS/min shift/FF/max shift/FF/min
+TIMING_REPORTS := $(BUILD)/reports/timing_classes
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(TIMING_REPORTS) $(BUILD)/logs
+	@for case in $(TIMING_CASES); do \
+		mode=$${case%%/*}; rest=$${case#*/}; corner=$${rest%/*}; kind=$${rest#*/}; stem=$${mode}_$${corner}_$${kind}; \
+		rm -rf $(TIMING_REPORTS)/$$stem $(TIMING_REPORTS)/$$stem.rpt; \
+		REVIEW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(TIMING_RUN)/timing/$$mode/$$corner/sta.tcl | tr -d '"')" \
+		REVIEW_ODB=$(TIMING_RUN)/layout/final.odb REVIEW_SPEF=$(TIMING_RUN)/parasitics/$$corner.spef \
+		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc TIMING_KIND=$$kind TIMING_OUT=$(TIMING_REPORTS)/$$stem \
+		openroad -no_splash -no_init -threads 2 -exit $(FLOW_LIB)/timing_classes.tcl > $(BUILD)/logs/timing_$$stem.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	for case in $(TIMING_CASES); do \
+		mode=$${case%%/*}; rest=$${case#*/}; corner=$${rest%/*}; kind=$${rest#*/}; stem=$${mode}_$${corner}_$${kind}; \
+		echo "== $$mode $$corner $$kind"; \
+		python3 $(FLOW_LIB)/timing_classes.py $(TIMING_REPORTS)/$$stem constraints/$(DESIGN)_$$mode.sdc \
+			> $(TIMING_REPORTS)/$$stem.rpt || { tail -5 $(BUILD)/logs/timing_$$stem.log; failed=1; }; \
+		cat $(TIMING_REPORTS)/$$stem.rpt; \
+	done; exit $$failed
