@@ -16,7 +16,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC_FUNC)
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift
+OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift unloaded
 
 .PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
@@ -173,6 +173,8 @@ check-pass-through: $(BUILD)/final.odb
 	python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
 check-pins-layers: $(BUILD)/final.odb
 	python3 checks/pins_layers_check.py $(BUILD)/final.def
+check-unloaded: $(BUILD)/final.odb
+	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS)
 check-scan-shift: $(BUILD)/final.odb
 	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
 		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
@@ -186,6 +188,7 @@ SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
 SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slice-sites/bad_sites.txt $(CASES)/slice-sites/bad.def
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
 SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
+SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS)
 SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
 	--work $(BUILD)/scan_shift_selftest --simulator "$(SIMULATE)" --models $(CELL_MODELS)
 check-%-selftest:

@@ -69,28 +69,45 @@ proc stitch_scan_chains {count in_prefix out_prefix order_file} {
             set previous [$output getNet]
         }
 
+        # the buffer and tie cell that synthesis put on the port go once nothing else uses them
         set port [$block findBTerm "$out_prefix\[$chain\]"]
         set old [$port getNet]
-        foreach iterm [$old getITerms] {
-            set driver [$iterm getInst]
-            $iterm disconnect
-            set used 0
-            foreach pin [$driver getITerms] {
-                if {[$pin getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} {
-                    incr used
-                }
-            }
-            if {!$used} {
-                odb::dbInst_destroy $driver
-            }
-        }
         $port disconnect
-        odb::dbNet_destroy $old
+        remove_unloaded_drivers [$old getName]
         $port connect $previous
         $previous rename "$out_prefix\[$chain\]"
     }
     close $order
     return $total
+}
+
+# nets left without loads go, and their buffer, inverter or tie drivers with them, back through the fan-in
+proc remove_unloaded_drivers {name} {
+    set block [ord::get_db_block]
+    set pending [list $name]
+    while {[llength $pending]} {
+        set next {}
+        foreach name [lsort -unique $pending] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                continue
+            }
+            if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^(BUF|INV|TIE)} [[[$driver getInst] getMaster] getName]]} {
+                foreach iterm [[$driver getInst] getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend next [[$iterm getNet] getName]
+                    }
+                }
+                odb::dbInst_destroy [$driver getInst]
+            }
+            odb::dbNet_destroy $net
+        }
+        set pending $next
+    }
 }
 
 proc buffer_input {inst} {

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Fails on every cell of a DEF of which no output drives a load, an instance input or a block port. Fill, tap
+and decap cells are left out; a cell with some unused outputs passes when one output is loaded."""
+
+import argparse
+import sys
+
+from floorplan_check import read_def
+
+PHYSICAL_ONLY = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
+
+
+def read_lef_pins(paths):
+    """Class and signal pin directions of every macro."""
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                masters[macro] = {"class": "", "pins": {}}
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[macro]["class"] = " ".join(words[1:])
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[macro]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+            elif words[0] == "DIRECTION" and pin:
+                masters[macro]["pins"][pin]["direction"] = words[1]
+            elif words[0] == "USE" and pin:
+                masters[macro]["pins"][pin]["use"] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+    masters = read_lef_pins(args.lef)
+    design = read_def(args.def_file)
+
+    faults = []
+    unknown = {master for master, *_ in design["components"].values() if master not in masters}
+    for master in sorted(unknown):
+        faults.append(f"{master} is in no LEF")
+
+    # loaded outputs
+    strangers = set()
+    loaded = set()
+    for net, (terminals, _) in design["nets"].items():
+        drivers = []
+        has_load = False
+        for inst, pin in terminals:
+            if inst == "PIN":
+                has_load = True
+                continue
+            if inst not in design["components"]:
+                strangers.add(inst)
+                continue
+            master = design["components"][inst][0]
+            if master in unknown:
+                continue
+            direction = masters[master]["pins"].get(pin, {}).get("direction")
+            if direction == "INPUT":
+                has_load = True
+            elif direction == "OUTPUT":
+                drivers.append(inst)
+            elif direction is None:
+                faults.append(f"net {net} reaches {inst}/{pin}, which {master} does not have")
+        if has_load:
+            loaded.update(drivers)
+    if strangers:
+        faults.append(f"nets reach {len(strangers)} instances that are no placed component, such as {min(strangers)}")
+
+    checked = 0
+    unloaded = []
+    for name, (master, *_) in sorted(design["components"].items()):
+        if master in unknown or masters[master]["class"].startswith(PHYSICAL_ONLY):
+            continue
+        checked += 1
+        if name not in loaded:
+            unloaded.append((name, master))
+    if not checked:
+        faults.append("no cells checked")
+
+    print(f"cells checked: {checked}")
+    print(f"unloaded cells: {len(unloaded)}")
+    for name, master in unloaded:
+        print(f"FAIL {name} ({master}) drives no load")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    failed = bool(unloaded or faults)
+    print("unloaded check:", "FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
