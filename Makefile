@@ -277,7 +277,7 @@ clock-levels:
 	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
 	@failed=0; for corner in SS FF; do \
 		stem=clock_levels_$$corner; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
-		CLOCK_MAX_MEAN_PS= CLOCK_MAX_SPREAD_PS= CLOCK_SELFTEST= $(CLOCK_LEVELS) || failed=1; \
+		CLOCK_MAX_MEAN_PS= CLOCK_MAX_SPREAD_PS= $(CLOCK_LEVELS) || failed=1; \
 		if [ -f $(CLOCK_REPORTS)/$$stem.rpt ]; then cat $(CLOCK_REPORTS)/$$stem.rpt; else tail -20 $(BUILD)/logs/$$stem.log; failed=1; fi; \
 		echo; \
 	done; exit $$failed
@@ -285,19 +285,23 @@ clock-levels:
 check-clock:
 	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
 	@corner=SS; stem=clock_check_SS; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
-	CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) CLOCK_SELFTEST= $(CLOCK_LEVELS); status=$$?; \
+	CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) $(CLOCK_LEVELS); status=$$?; \
 	grep -s '^CLOCK\|^register clock pins:' $(CLOCK_REPORTS)/$$stem.rpt || tail -20 $(BUILD)/logs/$$stem.log; \
 	[ $$status -eq 0 ] && grep -qs '^CLOCK PASS' $(CLOCK_REPORTS)/$$stem.rpt
 
-# two delay cells ahead of one register must break the spread limit
+# a small committed layout, in which two delay cells stand ahead of one register, must break the spread limit
+CLOCK_CASE := $(CASES)/clock
 check-clock-selftest:
 	@mkdir -p $(CLOCK_REPORTS) $(BUILD)/logs
-	@corner=SS; stem=clock_selftest_SS; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
-	if CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) CLOCK_SELFTEST=1 $(CLOCK_LEVELS); then \
+	@stem=clock_selftest_SS; rm -f $(CLOCK_REPORTS)/$$stem.rpt; \
+	if REVIEW_LIBS="$(SLOW_LIBS)" REVIEW_LEFS="$(LEFS)" REVIEW_DEF=$(CLOCK_CASE)/bad.def REVIEW_SPEF=$(CLOCK_CASE)/bad.spef \
+		REVIEW_SDC=$(CLOCK_CASE)/bad.sdc CLOCK_CORNER=SS CLOCK_REPORT=$(CLOCK_REPORTS)/$$stem.rpt \
+		CLOCK_MAX_MEAN_PS=$(CLOCK_MAX_MEAN_PS) CLOCK_MAX_SPREAD_PS=$(CLOCK_MAX_SPREAD_PS) \
+		$(LAYOUT) -log $(BUILD)/logs/$$stem.log $(FLOW_LIB)/clock_levels.tcl > /dev/null; then \
 		echo "the clock check passed a tree with a delay chain ahead of one register"; exit 1; fi; \
-	if ! grep -qs '^CLOCK FAIL spread' $(CLOCK_REPORTS)/$$stem.rpt; then \
-		echo "the clock check did not fail on the spread"; tail -20 $(BUILD)/logs/$$stem.log; exit 1; fi; \
-	grep '^self-test\|^CLOCK' $(CLOCK_REPORTS)/$$stem.rpt; \
+	while read -r line; do grep -qF "$$line" $(CLOCK_REPORTS)/$$stem.rpt || { \
+		echo "clock: missing '$$line'"; tail -20 $(BUILD)/logs/$$stem.log; exit 1; }; done < $(CLOCK_CASE)/bad.expected; \
+	grep '^levels above\|^CLOCK' $(CLOCK_REPORTS)/$$stem.rpt; \
 	echo "the clock check rejects a delay chain ahead of one register as expected"
 
 # hold repair by class at each stage that repairs hold

@@ -101,29 +101,6 @@ set port_name [get_full_name $port]
 say "clock [get_full_name $clock] from port $port_name at $::env(CLOCK_CORNER)"
 say "arrival of the rising edge in ps, midway between the early and late derated times"
 
-# self-test: a chain of delay cells ahead of the latest register, which the spread limit must catch
-if {[info exists ::env(CLOCK_SELFTEST)] && $::env(CLOCK_SELFTEST) eq "1"} {
-    set latest ""
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-            continue
-        }
-        set time [arrival $pin rise]
-        if {$latest eq "" || $time > $latest_time} {
-            set latest $pin
-            set latest_time $time
-        }
-    }
-    if {$latest eq ""} {
-        fail "the self-test found no register"
-    }
-    foreach index {0 1} {
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $latest \
-            -buffer_name clock_selftest_$index -net_name clock_selftest_net_$index
-    }
-    say [format "self-test: two HB4xp67_ASAP7_75t_R ahead of %s, which had %.1f ps" [get_full_name $latest] $latest_time]
-}
-
 # register and macro clock pins that the walk must reach
 set expected {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
