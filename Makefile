@@ -214,10 +214,13 @@ model-test:
 	python3 -m unittest discover -s model/tests -t .
 unit:
 	tests/unit/run.sh $(BUILD)/unit
+.PHONY: unit-selftest
+unit-selftest:
+	tests/unit/selftest.sh $(BUILD)/unit-selftest
 
 include tests/xprop/xprop.mk
 
-ci: bench model-test xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest
+ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest check-clock-selftest
 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=
@@ -225,7 +228,7 @@ signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
-		check-clock check-clock-selftest hold-classes power-breakdown clock-levels model-test unit xprop
+		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest xprop
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png

@@ -11,13 +11,15 @@ rtl=$root/rtl
 unit=$root/tests/unit
 status=0
 
+# a folder named bench_variant builds that bench with other sources
 build() {
     name=$1
+    bench=${name%%_*}
     shift
     rm -rf "$out/$name"
     mkdir -p "$out/$name"
     if ! verilator --binary --timing -j "$jobs" -Wno-fatal --Mdir "$out/$name" \
-            --top-module "${name}_tb" -o "${name}_tb" "$@" "$unit/${name}_tb.sv" \
+            --top-module "${bench}_tb" -o "${bench}_tb" "$@" "$unit/${bench}_tb.sv" \
             > "$out/$name/build.log" 2>&1; then
         echo "$name: build failed, see $out/$name/build.log"
         status=1
@@ -28,11 +30,13 @@ build() {
 run() {
     name=$1
     log=$2
+    bench=${name%%_*}
     shift 2
-    if ! "$out/$name/${name}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
+    if ! "$out/$name/${bench}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
         status=1
     fi
-    grep -E '^(solver|lane|engine|count|mismatch|beat|extra)' "$out/$name/$log.log" || true
+    grep -E '^(solver|lane|engine|count|mismatch|beat|extra)' "$out/$name/$log.log" \
+        | sed "s/^$bench:/$name:/" || true
 }
 
 if build solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"; then
@@ -61,6 +65,21 @@ if build engine $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/faker
     run engine stalls +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex" +stall=50
     for cycle in 300 700 1000; do
         run engine "reset_$cycle" +in="$vectors/reset_in.hex" +out="$vectors/reset_out.hex" \
+            +reset_at="$cycle" +resume=256
+    done
+fi
+
+# The macro models of this build give a read word only in the cycle after the read and
+# random data in every other cycle, where the real macros hold their last word. A register
+# that takes a macro's output in any other cycle then breaks the frames.
+poison=$unit/poison_sram
+# shellcheck disable=SC2086
+if build engine_poison $sources "$poison/fakeram_256x128.sv" "$poison/fakeram_256x64.sv" \
+        "$unit/ICGx1_ASAP7_75t_R.sv"; then
+    run engine_poison stream +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex"
+    run engine_poison stalls +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex" +stall=50
+    for cycle in 300 700 1000; do
+        run engine_poison "reset_$cycle" +in="$vectors/reset_in.hex" +out="$vectors/reset_out.hex" \
             +reset_at="$cycle" +resume=256
     done
 fi
