@@ -15,7 +15,7 @@
     "rtl/cacao_fec.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.888888, "target_ns": 0.888888}],
+  "clocks": [{"port": "clk", "period_ns": 0.800, "target_ns": 0.800}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "cacao_fec_tb",

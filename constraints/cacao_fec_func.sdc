@@ -1,6 +1,6 @@
 # times in ps, loads in fF
 
-create_clock -name clk -period 888.888 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

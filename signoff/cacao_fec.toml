@@ -165,11 +165,35 @@ name = "output_entry_gate_closed"
 patch = "tests/faults/output_entry_gate_closed.patch"
 fails = "bench"
 
-# release 2.0's own targets (Cacao-FEC release 2.0, Targets); the spread of the register clock arrival
-# is the project's clock check, since the command gives the mean but not the spread
+# release 3.0's targets (Cacao-FEC release 3.0: the 1.25 GHz speed grade, Targets); the spread of the
+# register clock arrival is the project's clock check, since the command gives the mean but not the spread
+[[goal]]
+figure = "period_clk_ns"
+max = 0.800
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "bench_max_frame_cycles"
+max = 1536
+
 [[goal]]
 figure = "power_mw"
-max = 85.0
+max = 87.0
 
 [[goal]]
 figure = "clock_arrival_clk_func_SS_ns"
