@@ -103,22 +103,23 @@ proc trim_clock_leaves {target steps} {
     lassign [arrival_range $leaves] low mean high
     puts [format "clock leaves: %.1f to %.1f ps, spread %.1f ps" $low $high [expr {$high - $low}]]
     for {set step 0} {$step < $steps && $high - $low > $target} {incr step} {
-        set late [expr {$high - $mean > $mean - $low}]
         set choice {}
         dict for {name arrivals} $leaves {
-            if {[dict exists $tried $name,$late]} {
-                continue
-            }
             set arrivals [lsort -real $arrivals]
-            set key [expr {$late ? [lindex $arrivals end] : -[lindex $arrivals 0]}]
-            if {![llength $choice] || $key > [lindex $choice 1]} {
-                set choice [list $name $key]
+            foreach side {1 0} {
+                if {[dict exists $tried $name,$side]} {
+                    continue
+                }
+                set key [expr {$side ? [lindex $arrivals end] - $mean : $mean - [lindex $arrivals 0]}]
+                if {![llength $choice] || $key > [lindex $choice 1]} {
+                    set choice [list $name $key $side]
+                }
             }
         }
         if {![llength $choice]} {
             break
         }
-        set name [lindex $choice 0]
+        lassign $choice name key late
         dict set tried $name,$late 1
         set best {}
         foreach inst [clock_cells_above [$block findInst $name] 3] {
