@@ -373,8 +373,11 @@ findings and what covers each:
      - minor
      - The mutants and the two new planted faults ran on the gated RTL before
        layout: the same four survivors as release 1.1, both faults caught.
-       The weakness is listed in the verification plan.
-     - sign-off mutants and faults
+       The weakness is listed in the verification plan. From release 3.0
+       the engine's unit test runs against macro models that poison their
+       output outside the cycle after a read, and ``make unit-selftest``
+       shows it failing on a planted late read.
+     - sign-off mutants and faults; ``make unit``, ``make unit-selftest``
    * - P10
      - The plan left out buffer sizes and spacing, the trunk, the split of
        the 312 ps, the FIFO's report line, the FIFO gates' size and which
@@ -382,3 +385,113 @@ findings and what covers each:
      - minor
      - The plan as built gives them.
      - *Cacao-FEC release 2.0: power and clock*
+
+Release 3.0 plan review
+-----------------------
+
+The plan of *Cacao-FEC release 3.0: the 1.25 GHz speed grade* was reviewed
+once before the change, by a reviewer who had only the requirements, the
+change request and the plan, and who worked concrete cases through it: a
+frame across the 64-cycle gap, a frame of four iterations and the output
+pass, a port path at each edge against its budget, hold at FF after the new
+layout, scan shift and capture, and the static drop at the higher current.
+The frame count (1,460 cycles, 1.168 us, 10.93 Gb/s, and 10.39 Gb/s at the
+1,536-cycle bound), the setup arithmetic (123.0 - 88.9 = +34.1 ps), the port
+windows, the power arithmetic and the SLVT and clock margins worked through
+without a fault. The findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The plan gave only some classes of the measurement: the
+       pass-through's middle segment, the macros, the syndrome gathering,
+       the flip masks, the decision store and the count had no figure, and
+       neither the histogram, the split of the period nor FF by mode was
+       given.
+     - serious
+     - The plan gives every class at SS and FF in both modes from the
+       measurement, which also holds the histogram, the split and the worst
+       path of each class in full.
+     - run record timing-01; ``make timing-classes``
+   * - R2
+     - The gap's 45 cycles were given as a total, without the steps and
+       the margin of each.
+     - moderate
+     - The plan lists each step with its cycle and its worst setup slack at
+       0.800 ns. Frame cycles are measured by the sign-off bench, with a
+       goal of at most 1,536.
+     - run record timing-01 (``flow/lib/gap_stages.py``); goal
+       ``bench_max_frame_cycles``
+   * - R3
+     - Expected slack was not given class by class, and the input ports
+       gained 29.7 ps under an action of "none".
+     - moderate
+     - The plan gives each class of the trial with its worst path, and
+       names the gain on the ports: synthesis and repair at the new period
+       sized the port buffers and chose shorter hold delay cells.
+     - run record release3-01
+   * - R4
+     - The reference arrival that the port budgets count from was not
+       stated, nor the output ports of the trial.
+     - moderate
+     - The plan states the reference arrival at each corner and gives every
+       port class, inputs and outputs, at SS and FF. The 400 ps budget of
+       ``rst_n`` is the specification's limit for the other functional
+       ports.
+     - run records timing-01 and release3-01
+   * - R5
+     - Hold at FF after the new synthesis, placement, tree and trim was
+       asserted from release 2.0's layout.
+     - serious
+     - Hold repair runs after the trim in the ECO stage. Hold cells are
+       counted by class at each stage and the worst hold at FF is given per
+       mode for the release layout.
+     - sign-off run record of release 3.0; ``make hold-classes``
+   * - R6
+     - The power estimate rested on the macros' 32.0 mW being fixed, and the
+       trial's figure below the estimate was not explained.
+     - moderate
+     - The 32.0 mW is the specification's fixed power per macro, which does
+       not scale with the clock; the views' power on the clock pin does. The
+       split by class is given beside release 2.0's, and the SRAM figures are
+       marked as estimates.
+     - ``make power-breakdown`` in the sign-off run record
+   * - R7
+     - The drop given for the trial did not rise with the current.
+     - moderate
+     - The plan gave the VDD rail. The drop is reported per rail: VSS rose
+       from 2.10 to 2.18% and VDD from 2.01 to 2.09% at 79.3 and 83.0 mW,
+       with each instance's power at 0.800 ns.
+     - sign-off ``ir`` item; run record release3-01
+   * - R8
+     - The clock arrival and spread at FF were not given.
+     - minor
+     - Given at SS and FF by ``make clock-levels``.
+     - sign-off run record of release 3.0
+   * - R9
+     - The shift simulation, hold in mode ``shift`` at FF and the scan
+       outputs after the buffers' removal were not planned.
+     - minor
+     - Planned: the shift simulation of the 16 chains (own check), hold of
+       mode ``shift`` at FF (sign-off), and the scan outputs in the timing
+       classes of both modes.
+     - ``check-scan-shift``; sign-off ``slack``; ``make timing-classes``
+   * - R10
+     - Views, integration notes, the abstract comparison, equivalence and
+       the note on rebuilding release 2.0 were not in the plan.
+     - minor
+     - The plan has a section on sign-off, views and the release.
+     - ``make views``, ``make view-check``, ``make check-abstract``, sign-off
+       ``equiv``
+   * - R11
+     - The plan cited its review before the review existed.
+     - minor
+     - The citation stands now that this section holds the findings.
+     - this section

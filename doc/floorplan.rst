@@ -399,6 +399,8 @@ Target                    Requirement
 ``check-pins-layers``     every port on its edge, signal pins and wires on M1 to
                           M7, supply pins on M8 or M9, supply wires only on the M1
                           and M2 rails and the M8 and M9 straps
+``check-unloaded``        every cell other than fill, tap and decap drives an
+                          instance input or a port from at least one output
 ``check-scan-shift``      a shift of random data through all 16 chains of the final
                           netlist in the simulator, each chain as long as
                           ``scan_chains.txt`` from the stitch after the tree

@@ -113,9 +113,10 @@ y = 73.98 um. The supply pins are listed under Power below.
 Clock
 -----
 
-``clk`` is the only clock. It runs at 1.125 GHz (888.888 ps) in mode
-``func`` and at 100 MHz in mode ``shift``, and enters a tree whose root
-buffer stands at the center of the core. The models give its insertion delay
+``clk`` is the only clock. It runs at 1.25 GHz (800 ps) in mode ``func``
+from release 3.0 (1.125 GHz, 888.888 ps, up to release 2.0) and at 100 MHz
+in mode ``shift``, and enters a tree whose root buffer stands at the center
+of the core. The models give its insertion delay
 as a range over the block's clock sinks, taken at the slew that reached
 ``clk`` in the check:
 
@@ -328,6 +329,53 @@ to keep the port budgets, which count from the block's mean arrival. The
 shorter insertion also narrows every input's hold window by about 100 ps at
 SS and 30 ps at FF, which the top gains as hold margin on its paths into the
 block.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's function at the 1.25 GHz speed grade
+(*Cacao-FEC release 3.0: the 1.25 GHz speed grade*). Its figures come from
+layout run route-13, as built by the sign-off run signoff-16, and from the
+views that ``make views`` built in that run at 0.800 ns, all of which passed
+the view check. For the top level:
+
+==============================  ==================================================
+item                            release 3.0 against release 2.0
+==============================  ==================================================
+clock                           800 ps in mode ``func`` (888.888 ps); mode
+                                ``shift`` stays 10 ns
+abstract (LEF)                  unchanged: ``make check-abstract`` holds its
+                                sha256 to release 1.0's
+outline, pins, grid, macros     unchanged
+function at the ports           release 2.0's, cycle for cycle
+clock insertion in the models   184.2 to 223.5 ps at SS and 126.8 to 158.4 ps at
+(at a slew of 0 at ``clk``)     FF, against 187.7 to 228.0 ps and 129.2 to
+                                163.6 ps
+mean clock arrival at the       231.0 ps at SS and 154.4 ps at FF (signoff-16),
+registers                       against 234.5 and 160.1 ps
+ports' hold windows             the largest hold requirement at an input, after
+                                the edge at ``clk`` and over the models' slew
+                                tables, is 180.9 ps at SS and 129.6 ps at FF
+                                (``llr_data[110]`` at both), against 161.8 and
+                                131.5 ps
+ports' setup windows            the largest setup requirement at an input is
+                                86.8 ps at SS and 34.5 ps at FF
+                                (``dec_ready``), against 111.8 and 36.5 ps
+power on the workload           82.9 mW at 1.25 GHz (estimate, TT), against
+                                79.3 mW at 1.125 GHz
+layout, models, netlist, SPEF   delivered again
+scan description                delivered again, 16 chains
+==============================  ==================================================
+
+The port budgets in ps do not change, and they count from the block's mean
+arrival, which is 3.5 ps earlier at SS and 5.7 ps earlier at FF than release
+2.0's: a top balanced to release 2.0's models keeps its port paths within
+those few ps, but must take the new models, netlist, SPEF and GDS, since
+every internal path and the layout changed, and run its own timing at the
+new period. The hold requirement of ``llr_data[110]`` at SS rose by 19 ps
+over release 2.0's largest, so the top's hold margin into that input shrinks
+by as much. The 16 unloaded buffers that stood beside the scan outputs
+since release 1.0 are gone, and no port's driver changed with them.
 
 What was not checked
 --------------------

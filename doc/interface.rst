@@ -12,7 +12,7 @@ Ports
 ======================  =====  ======  ==================================================
 port                    dir    edge    function
 ======================  =====  ======  ==================================================
-``clk``                 in     west    the clock, 1.125 GHz in ``func``, 100 MHz in ``shift``
+``clk``                 in     west    the clock, 1.25 GHz in ``func``, 100 MHz in ``shift``
 ``rst_n``               in     west    synchronous reset, active low
 ``llr_valid``           in     west    the LLR stream's beat is valid
 ``llr_ready``           out    west    the block accepts a beat

@@ -3,7 +3,7 @@ Cacao-FEC specification
 
 Cacao-FEC is an iterative soft-aided decoder for 128 x 128-bit product-code
 frames, built as one flat ASAP7 hard macro, level and top module ``cacao_fec``.
-It runs from one clock ``clk`` at 1.125 GHz and holds its frames in eight SRAM
+It runs from one clock ``clk`` at 1.25 GHz (1.125 GHz up to release 2.0) and holds its frames in eight SRAM
 macros. Channel LLRs arrive on a 192-bit valid/ready stream from the west,
 decoded rows leave on a 64-bit valid/ready stream to the east, and a 257-bit
 transmit bus crosses the block from north to south through exactly two flop
@@ -238,9 +238,9 @@ the results return in 271 to 302, and every decision entry is in its lane at
 
 A frame with N iterations takes ``N * (256 + G) + 256`` cycles. The next
 frame's first read follows the output pass's last read directly, so a frame
-at N = 4 takes 4 x 301 + 256 = 1,460 cycles, against the limit of 1,536. At 1.125 GHz the
-limit is 12,769 payload bits per 1.365 us, 9.35 Gb/s, and 1,460 cycles give
-9.84 Gb/s. Input needs 256 beats a frame, so
+at N = 4 takes 4 x 301 + 256 = 1,460 cycles, against the limit of 1,536. At 1.25 GHz the
+limit is 12,769 payload bits per 1.229 us, 10.39 Gb/s, and 1,460 cycles give
+10.93 Gb/s (9.84 Gb/s at release 2.0's 1.125 GHz). Input needs 256 beats a frame, so
 it never limits throughput. The next frame's first pass starts right after the
 output pass's last read.
 
@@ -337,7 +337,7 @@ assertion in the wrapper checks.
 Clocks, resets and modes
 ------------------------
 
-``clk`` is the only clock. Mode ``func`` runs it at 0.888888 ns with
+``clk`` is the only clock. Mode ``func`` runs it at 0.800 ns with
 ``scan_en`` held at 0. Mode ``shift`` runs it at 10 ns and times ``scan_en``
 as an input with its 4 ns budget, because its transition at the end of a
 shift must reach every scan flop, clock gate and SRAM enable within the cycle.

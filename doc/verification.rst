@@ -107,7 +107,7 @@ Runs
 
 A run is named by its plusargs. ``+test`` selects the traffic and ``+cases``
 the beat files, which default to the test's own name. The sign-off command
-adds ``+period_ns=0.888888`` to each.
+adds ``+period_ns`` from the limits to each, 0.800 from release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -588,3 +588,33 @@ What release 2.0's verification leaves out:
   for it.
 * The enable of each gate is timed by the sign-off command at SS and FF in
   both modes; no simulation with cell delays checks the gates' latches.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's RTL at 0.800 ns, so the bench, the beat files,
+the planted faults and the mutant draw stand unchanged, and no structure is
+added that would need a fault of its own. What it adds to the verification:
+
+* The engine's unit test also runs every frame, the stall run and the three
+  reset runs against macro models in ``tests/unit/poison_sram`` that drive a
+  new random word at every edge of the free-running clock but the one after
+  a read. A register that takes a macro's word in any other cycle then gets
+  a random word and a frame mismatches against the model. ``make
+  unit-selftest`` applies ``tests/unit/faults/late_read.patch``, in which the
+  read registers take the output pass's last word a cycle after its read,
+  and needs the poisoned runs to fail (18 of 2,314 beats in the stream run)
+  and the holding runs to pass, which they do, as the bench does. This
+  closes the gap that release 2.0 left (design review P9).
+* ``check-unloaded`` fails on any cell other than fill, tap and decap that
+  drives no instance input or port, and its self-test reads a committed DEF
+  with an orphan buffer behind a tie cell.
+* The clock check's self-test reads a committed six-register layout in
+  ``tests/cases/clock``, with two delay cells ahead of one register, and
+  must report the spread over its limit.
+
+The poisoned models reach the wrapper's free-running clock by an upward
+name (``cf_frame_buffer.clk``), since their own clock port is gated, so they
+serve only inside ``cf_frame_buffer``. The bench of the sign-off command
+still runs with the holding models, so a late read is caught by the unit
+test only.

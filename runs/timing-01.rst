@@ -5,8 +5,8 @@ timing-01 times release 2.0's routed layout (route-10, final DEF sha256
 3127dd46...) at the 1.25 GHz speed grade before any change for release 3.0.
 It reads the layout and parasitics of release 2.0's release run signoff-15
 (the run's ``layout/final.odb`` and ``parasitics/SS.spef`` and ``FF.spef``,
-from a clean checkout of eafdbd7) with the constraints of commit a855861,
-in which mode ``func`` has a period of 800 ps and every other constraint is
+from a clean checkout of eafdbd7) with release 3.0's constraints, in which
+mode ``func`` has a period of 800 ps and every other constraint is
 release 2.0's. ``make timing-classes TIMING_RUN=...`` runs
 ``flow/lib/timing_classes.tcl`` once for each mode, corner and check, each
 in a session of its own, with the run's Liberty list. It takes the worst path
