@@ -13,9 +13,17 @@ cells marked. eco1-01 is ECO 1's stage on route-08, whose global routing was
 incremental and reported no overflow figure. route-09 is the first layout of
 release 2.0, built by the clean checkout of signoff-13, and route-10 is
 release 2.0's, route-09 with the ECO stage's clock trim, built by the clean
-checkout of signoff-14. ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are
-made by ``make picture-final`` and ``make picture-clock`` from route-10's final
-DEF. The clock trials that led to it are listed in ``release2-01.rst``.
+checkout of signoff-14. The clock trials that led to it are listed in
+``release2-01.rst``.
+route-11 to route-13 are the trials of release 3.0 at 0.800 ns, listed with
+their sign-off timing in ``release3-01.rst``; the figures here are the flow's
+own at the ECO stage. route-11 and route-12 were built in the same folder, so
+their congestion and area were not read before the next build, and their
+sources were not kept as commits: each differs from route-13's by the steps
+that ``release3-01.rst`` lists. route-13 is
+release 3.0's layout, built again byte for byte by the clean checkout of
+signoff-16. ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are made by
+``make picture-final`` and ``make picture-clock`` from route-13's final DEF.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -35,6 +43,9 @@ route-08 (cb59ba9)     ECO, GDS    +56.8     0         +8.4      0 (12)      0  
 eco1-01 (7510450)      ECO 1, GDS  +53.9     0         +8.4      not read    0      16,109 (47.7%)
 route-09 (ac67ecf)     ECO, GDS    +115.2    0         +10.7     0 (52)      0      15,925 (47%)
 route-10 (bf7b6f8)     ECO, GDS    +118.8    0         +10.7     0 (52)      0      15,925 (47%)
+route-11 (--)          ECO, GDS    +65.0     0         +11.7     not read    --     not read
+route-12 (--)          ECO, GDS    +47.5     0         +11.6     not read    --     not read
+route-13 (1863106)     ECO, GDS    +44.8     0         +11.6     0 (1)       0      15,884 (47%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -135,3 +146,20 @@ Records
 
 ``signoff-15.rst``
     The release run for 2.0 on route-10, from a clean checkout.
+
+``timing-01.rst``
+    Release 2.0's layout timed at 0.800 ns by path class, with the steps of
+    the gap and the slack histogram, before any change for release 3.0.
+
+``release3-01.rst``
+    The trial layouts of release 3.0, and the leaf trim that takes either
+    side of the mean.
+
+``signoff-16.rst``
+    Release 3.0's recorded sign-off run on route-13: timing by class before
+    and after, worst paths, power by class, clock arrival by level and hold
+    cells by class.
+
+``releases-1-2.rst``
+    The README's table of figures of releases 1.0 to 2.0, moved there
+    unchanged at release 3.0.

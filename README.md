@@ -6,72 +6,66 @@ frames whose rows and columns are extended BCH(128,113) codewords. It takes
 column decoding with accumulated votes, and sends the decoded rows on a
 64-bit stream with a status beat for each frame. A 257-bit transmit bus
 crosses the block in exactly two flop stages. The block is one flat ASAP7
-hard macro, `cacao_fec`, clocked at 1.125 GHz, with 64 bit lanes and eight
+hard macro, `cacao_fec`, clocked at 1.25 GHz, with 64 bit lanes and eight
 SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is release 2.0's final layout, run route-10, listed in *Layout
+The picture is release 3.0's final layout, run route-13, listed in *Layout
 runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`).
-Release 2.0 has release 1.1's function, with clock gates on the frame buffer
-macros and the output FIFO and a shorter clock tree, behind release 1.0's
-abstract.
+Release 3.0 is release 2.0's function at the 1.25 GHz speed grade, behind
+release 1.0's abstract, so that 40 instances carry the chip's 400G line where
+44 were needed at 1.125 GHz.
 
-The sign-off command gives SIGNOFF PASS for release 2.0 on
-`signoff/cacao_fec.toml` with `--release` (run signoff-15, against the
-figures that signoff-14 recorded in `runs/signoff.csv`), with nothing
-pending, and the project's own checks, the clock check, the abstract check
-and the view check pass. Releases 1.0 and 1.1 gave SIGNOFF PASS with
-`--release` at their own commits. `runs/` keeps the table of layout
-runs, a record of each run that decided something and excerpts of the
-sign-off reports.
+The sign-off command gives SIGNOFF PASS for release 3.0 on
+`signoff/cacao_fec.toml` with `--record` (run signoff-16, which wrote its
+figures to `runs/signoff.csv`), with nothing pending, and the project's own
+checks, the clock check, the abstract check and the view check pass.
+Releases 1.0, 1.1 and 2.0 gave SIGNOFF PASS with `--release` at their own
+commits. `runs/` keeps the table of layout runs, a record of each run that
+decided something and excerpts of the sign-off reports.
 
 ## Targets and results
 
-Release 1.0's figures are from its release run signoff-09 on the layout of run
-route-08 (RTL frozen at 4ad5715), built from a clean checkout of commit
-169b687. Release 1.1's are from run signoff-11 on the layout of run eco1-01,
-ECO 1 on route-08. Release 2.0's are from run signoff-14 on the layout of run
-route-10, built from a clean checkout of commit bf7b6f8 and recorded in
-`runs/signoff.csv` (*Cacao-FEC release 2.0: power and clock* in `doc/`); the
-release run signoff-15 found the same layout and figures. A row that names
-another source says so. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+Release 3.0's figures are from run signoff-16 on the layout of run route-13,
+built from a clean checkout of commit 45cca0c and recorded in
+`runs/signoff.csv` (*Cacao-FEC release 3.0: the 1.25 GHz speed grade* in
+`doc/`). Release 2.0's are from run signoff-14 on route-10 at 1.125 GHz; its
+figures at 0.800 ns are in run record timing-01, and the figures of releases
+1.0 to 2.0 are in run record releases-1-2. A row that names another source
+says so. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
-| target | limit | release 1.0 (signoff-09) | release 1.1 (signoff-11) | release 2.0 (signoff-14) |
-|---|---|---|---|---|
-| clock, setup at SS (0.63 V, 100 C) | 1.125 GHz, slack >= 0 | +61.3 ps | +61.5 ps | +123.0 ps |
-| hold, at FF | slack >= 0 | +8.4 ps (FF), +21.9 ps (SS) | +8.4 ps (FF), +21.8 ps (SS) | +9.8 ps (FF), +29.1 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.20 ns, hold +8.4 ps | setup +5.19 ns, hold +8.4 ps | setup +5.30 ns, hold +9.8 ps |
-| power on the workload (TT) | at most 85.0 mW from release 2.0 | 89.2 mW (estimate) | 89.5 mW (estimate) | 79.3 mW (estimate) |
-| power: clock, registers, logic, macros | | 9.0, 15.2, 7.6, 57.4 mW | 9.0, 15.4, 7.7, 57.4 mW | 10.4, 14.5, 7.3, 47.1 mW |
-| mean clock arrival at the registers | at most 240 ps at SS from release 2.0 | 311.9 ps SS, 175.8 ps FF (signoff-08) | 311.6 ps SS, 175.6 ps FF | 234.5 ps SS, 160.1 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS from release 2.0 | not measured | 20.7 ps SS, 17.2 ps FF (power-01) | 19.7 ps SS, 21.8 ps FF (own check) |
-| hold repair cells, all stages | no limit | not counted at global routing | 1,961 in the netlist (power-01); 915 at the clock and ECO stages | 1,763: 800 clock, 913 global route, 50 ECO (by class in signoff-14) |
-| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) | 1,460 (bench workload) |
-| payload throughput at 1.125 GHz | about 9.3 Gb/s | 9.84 Gb/s | 9.84 Gb/s | 9.84 Gb/s |
-| placed cells | about 51,000 (ceiling 102,000) | 45,682 | 46,307 | 45,334 |
-| SLVT share | at most 35% | 0.22% (own check) | 0.29% (own check) | 3.50% (own check) |
-| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged | 35,027 um2, unchanged |
-| abstract (LEF) | release 1.0's | | equal | equal, byte for byte (own check) |
-| utilization (cells, taps, macros over core) | 48% | 47.43% | 47.71% | 47.17% |
-| outline aspect | 1.6 | 1.600 (core 232.4 x 145.3 um) | 1.600, unchanged | 1.600, unchanged |
-| static IR drop per rail | at most 3% | 2.79% (estimate) | 2.79% (estimate) | 2.10% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (frozen) | held (own check) |
-| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) | two (own check and bench) |
-| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held, with the 64 new lane flops (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 717 or 718 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
-| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% | 93% and 90% |
-| planted faults | each caught | 10 of 10 | 13 of 13 | 15 of 15 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
-| antennas | clean | not judged: the kit has no antenna rules | not judged | not judged |
-| ECO: cells moved, added, nets rerouted | 0, at most 791, at most 1,989 | | 0, 690 (65 removed), 1,471 | |
-
-Release 1.0 and 1.1 counted hold cells at the clock and ECO stages only (883
-and 915), which missed about a thousand buffers that the repair at global
-routing added. Release 2.0 counts every stage and lets each use the delay
-cells.
+| target | limit | release 2.0 (signoff-14) | release 3.0 (signoff-16) |
+|---|---|---|---|
+| clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.125 GHz | 1.25 GHz (0.800 ns) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +123.0 ps | +46.1 ps |
+| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +11.4 ps (FF), +28.6 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.30 ns, hold +9.8 ps | setup +5.30 ns, hold +11.4 ps |
+| power on the workload (TT) | at most 87.0 mW from release 3.0 (85.0 in 2.0) | 79.3 mW (estimate) | 82.9 mW (estimate) |
+| power: clock, registers, logic, macros | | 10.4, 14.5, 7.3, 47.1 mW | 10.2, 15.9, 8.1, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 234.5 ps SS, 160.1 ps FF | 231.0 ps SS, 154.4 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 19.7 ps SS, 21.8 ps FF (own check) | 17.5 ps SS, 22.7 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | 1,763: 800 clock, 913 global route, 50 ECO | 1,359: 728 clock, 626 global route, 5 ECO (by class in signoff-16) |
+| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
+| payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 9.84 Gb/s at 1.125 GHz | 10.93 Gb/s at 1.25 GHz |
+| placed cells | about 51,000 (ceiling 102,000) | 45,334 | 45,066 |
+| unloaded cells | none | 16 (found in 2.0) | 0 (own check) |
+| SLVT share | at most 35% | 3.50% (own check) | 4.01% (own check) |
+| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged |
+| abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) |
+| utilization (cells, taps, macros over core) | 48% | 47.17% | 47.05% |
+| outline aspect | 1.6 | 1.600 | 1.600, unchanged |
+| static IR drop per rail | at most 3% | 2.10% (estimate) | 2.18% (estimate) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check) |
+| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
+| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) |
+| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
+| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% |
+| planted faults | each caught | 15 of 15 | 15 of 15 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
+| antennas | clean | not judged: the kit has no antenna rules | not judged |
 
 ## Releases
 
@@ -82,7 +76,7 @@ cells.
 | 2.0 | eafdbd7 (tag `v2.0`) | signoff-15, `--release`: SIGNOFF PASS, 30 passed | release 1.1's function from its own sources, with clock gates on the eight frame buffer macros and the twelve output FIFO entries, the SLVT clock tree with sized gates and the leaf trim that builds route-10, the sign-off configuration with fifteen planted faults and release 2.0's goals, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0 and 2.0, and
+`build/` empty: `make signoff` for releases 1.0, 2.0 and 3.0, and
 `make signoff-eco1` for release 1.1, which builds release 1.0's layout first
 and then ECO 1 on it (`make eco1 eco1-gds` alone gives eco1-01's final DEF,
 sha256 f36691fb...). The sign-off runs of 1.0 and 1.1 now meet the
@@ -91,17 +85,23 @@ the ones that ECO 1's patches give. At both old commits the files at those
 paths are release 1.0's, so the lock check fails there (run record
 rebuild-01). Both layouts were rebuilt byte for byte at 7e4f19d, and the other
 checks were not run again. From release 2.0 the sources hold the count
-themselves and the bench is the locked one.
+themselves and the bench is the locked one. The specification's locked
+limits now give the functional clock 0.800 ns, so at release 2.0's commit
+the lock check fails on `signoff/cacao_fec.limits.toml`, which still says
+0.888888 ns (seen with `signoff run ... --only lock` at eafdbd7). `make
+signoff` there still builds release 2.0's layout and runs every other check;
+that full rebuild was not run again for release 3.0.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
-views-01, eco1-01, signoff-12, signoff-14 and signoff-15, in *Cacao-FEC integration
-notes* and in the verification plan's sections on releases 1.1 and 2.0.
+views-01, eco1-01, signoff-12, signoff-14, signoff-15 and signoff-16, in
+*Cacao-FEC integration notes* and in the verification plan's sections on
+releases 1.1, 2.0 and 3.0.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan and own-check self-tests |
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, clock-check and unit-test self-tests |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
@@ -110,10 +110,12 @@ notes* and in the verification plan's sections on releases 1.1 and 2.0.
 | `make own-checks` | the checks that the sign-off command does not make |
 | `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
 | `make check-abstract` | the abstract LEF against release 1.0's sha256 |
+| `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
 | `make picture-final`, `make picture-clock` | the pictures of the final layout and of its clock tree in `runs/` |
 | `make xprop` | the four-state simulation of the control outputs after reset |
-| `make unit` | the engine's unit tests (solver, lane, whole frames against the model) |
+| `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read) |
+| `make unit-selftest` | a late read planted in a copy of the RTL, which the poisoned runs must catch |
 | `python3 -m unittest discover model/tests` | the reference model's unit tests |
 
 The project needs the machine's sign-off command `signoff`, the ASAP7 kit and
