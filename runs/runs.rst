@@ -160,6 +160,9 @@ Records
     and after, worst paths, power by class, clock arrival by level and hold
     cells by class.
 
+``signoff-17.rst``
+    The release run for 3.0 on route-13, from a clean checkout.
+
 ``releases-1-2.rst``
     The README's table of figures of releases 1.0 to 2.0, moved there
     unchanged at release 3.0.

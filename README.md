@@ -18,12 +18,13 @@ release 1.0's abstract, so that 40 instances carry the chip's 400G line where
 44 were needed at 1.125 GHz.
 
 The sign-off command gives SIGNOFF PASS for release 3.0 on
-`signoff/cacao_fec.toml` with `--record` (run signoff-16, which wrote its
-figures to `runs/signoff.csv`), with nothing pending, and the project's own
-checks, the clock check, the abstract check and the view check pass.
-Releases 1.0, 1.1 and 2.0 gave SIGNOFF PASS with `--release` at their own
-commits. `runs/` keeps the table of layout runs, a record of each run that
-decided something and excerpts of the sign-off reports.
+`signoff/cacao_fec.toml` with `--release` (run signoff-17, against the
+figures that signoff-16 recorded in `runs/signoff.csv`), with nothing
+pending, and the project's own checks, the clock check, the abstract check
+and the view check pass. Releases 1.0, 1.1 and 2.0 gave SIGNOFF PASS with
+`--release` at their own commits. `runs/` keeps the table of layout runs, a
+record of each run that decided something and excerpts of the sign-off
+reports.
 
 ## Targets and results
 
@@ -74,6 +75,7 @@ estimates.
 | 1.0 | 169b687 (tag `v1.0`) | signoff-09, `--release`: SIGNOFF PASS, 30 passed | the RTL frozen at 4ad5715, the flow that builds route-08 on its fixed outline, the sign-off configuration with its ten planted faults, the reference model in `model/`, the documents, and the views that `make views` builds: GDS, abstract LEF, Liberty at SS and FF, final netlist, SPEF, the SDC of both modes and the scan chain description |
 | 1.1 | 7e4f19d (tag `v1.1`) | signoff-12, `--release` on `signoff/cacao_fec_eco1.toml`: SIGNOFF PASS, 31 passed | release 1.0 with ECO 1 on its routed database: the corrected-bit count in the status beat (patches in `eco/`), the ECO stage that builds eco1-01, the ECO's sign-off configuration with thirteen planted faults, and the views that `make eco1-views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 2.0 | eafdbd7 (tag `v2.0`) | signoff-15, `--release`: SIGNOFF PASS, 30 passed | release 1.1's function from its own sources, with clock gates on the eight frame buffer macros and the twelve output FIFO entries, the SLVT clock tree with sized gates and the leaf trim that builds route-10, the sign-off configuration with fifteen planted faults and release 2.0's goals, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
+| 3.0 | 19264fc (tag `v3.0`) | signoff-17, `--release`: SIGNOFF PASS, 30 passed | release 2.0's function and RTL at the 1.25 GHz speed grade: mode `func` at 0.800 ns, the scan stitching that leaves no unloaded cell, the leaf trim that takes either side of the mean and builds route-13, the sign-off configuration with release 3.0's goals and fifteen planted faults, the unit test with poisoning macro models, and the views that `make views` builds at 0.800 ns, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for releases 1.0, 2.0 and 3.0, and
@@ -93,7 +95,8 @@ signoff` there still builds release 2.0's layout and runs every other check;
 that full rebuild was not run again for release 3.0.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
-views-01, eco1-01, signoff-12, signoff-14, signoff-15 and signoff-16, in
+views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16 and
+signoff-17, in
 *Cacao-FEC integration notes* and in the verification plan's sections on
 releases 1.1, 2.0 and 3.0.
 
