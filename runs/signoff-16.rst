@@ -306,3 +306,16 @@ As for release 2.0: the SRAM figures are estimates from typical-only views,
 there is one extraction corner, the sign-off DRC ran on 72 of the die's 360
 windows, the kit has no antenna rules, and the macros have no layout. The
 power leaves out glitches.
+
+Weaknesses of the layout and flow, found by reading the reports and scripts:
+
+* The worst setup path, a pass-through input at +46.1 ps, came 14 ps under
+  the plan's +60 ps: the hold delay cells on the port take part of its
+  181 ps of cells at SS.
+* The leaf trim works on late arrivals at SS on the flow's extraction; the
+  FF spread (22.7 ps) is not trimmed.
+* The flow's stages load both corners and read one extraction
+  (``read_spef`` without ``-corner``), so the repair at FF works on the same
+  parasitics as at SS, where the sign-off command extracts each corner. The
+  flow's final hold at FF (+11.6 ps) came within 0.2 ps of sign-off's on
+  this layout; paths were not compared one by one.
