@@ -495,3 +495,146 @@ without a fault. The findings and what covers each:
      - minor
      - The citation stands now that this section holds the findings.
      - this section
+
+Release 3.1 plan review
+-----------------------
+
+The plan of *Cacao-FEC release 3.1: spare cells for metal-only fixes* was
+reviewed once before the flow changed, by a reviewer who had only the
+requirements, the change request and the plan, and who worked concrete
+cases through it: ECO 1's change mapped onto the pool by kind and place, a
+fix in the status beat's logic near the east edge, a fix in one lane, a
+spare flop brought onto the clock tree in metal, scan shift and capture
+with the spares out of the chains, equivalence and structure with the pool,
+and utilization, static drop and leakage with the pool. The pool's totals by
+kind, its area (248.6 um2 in the reviewed version), the tie counts, the
+chain lengths and the wire delays worked through without a fault. The
+findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ECO 1's central part did not fit within reach of the spine: 62 full
+       adders against 60 in the spine and output FIFO clusters, and XOR2,
+       AND2, inverters, NOR2 and buffers short there too.
+     - serious
+     - Six full adders a central cluster, two more output clusters at the
+       output FIFO and the port drivers, and the fit tabulated by kind
+       within reach, counting the lane columns beside the spine.
+     - the plan's section ECO 1 on the pool; the pool check
+   * - S2
+     - The fit was argued from totals and per strip, not within a reach,
+       which was undefined; the position of ``delay_x[0]`` was not given, and
+       a lane cluster had one XOR2 where lanes need two.
+     - serious
+     - Reach defined as 40 um from a delay budget with the weakest spare;
+       ``delay_x[0]`` at x = 101.8 um with the three lane columns within
+       reach; two XOR2 a lane cluster.
+     - the plan; the ECO stage's reach and its stop
+   * - S3
+     - The hold of a used spare flop was said to be that of any register on
+       its leaf, while hold depends on the new path, and the ECO stage had no
+       timing or hold repair.
+     - serious
+     - The stage times the result at SS and FF and mends hold misses on new
+       paths with spare BUFx2 as delays, stopping if a miss remains.
+     - the ECO stage's trial (run record eco2-01)
+   * - S4
+     - A used spare flop off the chains breaks full scan.
+     - serious
+     - The stage stitches each used spare flop into the nearest chain hop
+       in metal (SI, SE and the next flop's SI).
+     - the ECO stage; run record eco2-01 says what the trial exercised
+   * - S5
+     - A status field of 16 flops and an adder exceeded the output clusters.
+     - moderate
+     - Three clusters at the output FIFO and the spine clusters within reach
+       of the status registers; the fit is given by unit.
+     - the plan's section Fixes by unit
+   * - S6
+     - A fix near the east edge had no budget against the output ports'
+       slack.
+     - moderate
+     - Two clusters among the decoded stream's port drivers; a port-side fix
+       is judged by the stage's timing against the port budget.
+     - the plan; the ECO stage's timing
+   * - S7
+     - Wire delay was estimated with a BUFx2, not the weakest spare, and
+       for register distances, not the longest new net.
+     - moderate
+     - Delays given with a NAND2x1 at SS and for the longest new wire of
+       ECO 1 on the pool.
+     - the plan's section ECO 1 on the pool
+   * - S8
+     - The net the spare flops join, release 3.0's arrival, spread and power,
+       and the FF figures were not stated.
+     - moderate
+     - ``clk``, the ungated root, is named; release 3.0's figures are given,
+       and the release run measures mean and spread at SS and FF.
+     - ``make check-clock``, ``make clock-levels`` in the run record
+   * - S9
+     - Leakage, the pool's flavor, the SLVT share and the static drop with
+       the pool were not given.
+     - moderate
+     - RVT pool; SLVT share and drop estimated in the plan, leakage and drop
+       measured.
+     - ``make power-breakdown``; sign-off ``ir``; ``check-slvt``
+   * - S10
+     - The continuous-integration flow was taken to stop before the pool is
+       inserted.
+     - moderate
+     - The pool is placed in the place stage, which the continuous-integration
+       flow runs with the equivalence proof and the early sign-off run.
+     - ``make ci``
+   * - S11
+     - The check table asserted the sign-off command's treatment of the pool
+       without its notes on spares.
+     - moderate
+     - The notes are cited, and the release run shows each check's result.
+     - sign-off run record of release 3.1
+   * - S12
+     - The spare flops had no dont-touch, so a repair could resize or remove
+       them.
+     - moderate
+     - The flops become dont-touch once the tree is built.
+     - the pool check on the final layout
+   * - S13
+     - Logic that an ECO replaces and leaves in place would fail the
+       unloaded check.
+     - moderate
+     - Replaced cells keep their inputs on their old nets and are listed by
+       name from the patch for the ECO's unloaded check.
+     - run record eco2-01
+   * - S14
+     - The column of ECO 1's kinds did not sum to 530, and the place of the
+       hold and slew cells was not given.
+     - minor
+     - The kinds are listed in full; eco1-01 records the hold and slew cells'
+       count only, which the plan says.
+     - the plan's section Basis
+   * - S15
+     - The distance table left out 5 registers.
+     - minor
+     - The reset pipeline's row is added.
+     - the plan's distance table
+   * - S16
+     - The trial's run record, the lock copy and the meaning of "no fill
+       removed" were not in the plan.
+     - minor
+     - Added: the run record's contents, the lock's new file, filler cells
+       kept and metal fill redone.
+     - run record eco2-01; ``signoff lock``
+   * - S17
+     - The plan did not list the tools notes, route-11 and route-12, the
+       integration notes, the view check, the clean-checkout runs, the
+       README tables and the time of continuous integration.
+     - minor
+     - A section on findings and one on sign-off and the release list them.
+     - the release's run records and README
