@@ -38,7 +38,7 @@ define content_stamp
 endef
 
 SETTINGS := flow/$(DESIGN)/config.mk tools/tools.mk
-FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl hold_report.tcl)
+FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl spares.tcl hold_report.tcl)
 FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
 
 $(BUILD)/stamps/synth: FORCE

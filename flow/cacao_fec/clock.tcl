@@ -3,6 +3,7 @@ source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/clock.tcl
 source $::env(FLOW_LIB)/scan.tcl
 source $::env(FLOW_LIB)/hold_report.tcl
+source $::env(FLOW_LIB)/spares.tcl
 source $::env(LAYOUT_HOOKS)
 
 open_stage place
@@ -75,6 +76,7 @@ foreach {pin parent} $hung {
 
 # chains again, by clock leaf
 puts "scan flops restitched: [restitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
+puts "spare flops kept from repair: [protect_spare_pool 1]"
 global_connect
 detailed_placement
 

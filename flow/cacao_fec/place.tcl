@@ -1,6 +1,8 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/placement.tcl
+source $::env(FLOW_LIB)/spares.tcl
 
 open_stage floorplan
 set block [ord::get_db_block]
@@ -10,6 +12,15 @@ global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -p
 
 # scan chains by location
 puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains_place.txt]"
+
+# spare pool, off the chains and on the tree
+set lane_mix {SDFHx1 1 INVx1 2 XOR2x2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1 BUFx2 1}
+set central_mix {SDFHx1 5 FAx1 6 XOR2x2 6 INVx1 4 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 4 AO22x1 2 BUFx2 3}
+set spare_mixes [dict create lane $lane_mix spine $central_mix control $central_mix output $central_mix]
+lassign [insert_spare_pool [spare_cluster_sites 64 10 4 5] $spare_mixes clk] pool worst
+puts [format "spare cells %s, largest shift from the slot %.2f um" $pool $worst]
+global_connect
+puts "spare cells kept from repair: [protect_spare_pool]"
 
 # port buffers, scan_en by hand because case analysis holds it
 estimate_parasitics -placement

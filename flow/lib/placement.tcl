@@ -3,7 +3,7 @@ namespace eval scripted {
     variable taken {}
 }
 
-proc scripted::load_rows {} {
+proc scripted::load_rows {{which placed}} {
     variable rows
     variable taken
     set rows {}
@@ -14,7 +14,8 @@ proc scripted::load_rows {} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
     }
     foreach inst [$block getInsts] {
-        if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        if {[$inst isPlaced] && ![[$inst getMaster] isBlock]
+                && ($which eq "placed" || [$inst getPlacementStatus] in {FIRM LOCKED})} {
             take $inst
         }
     }

@@ -154,7 +154,7 @@ proc restitch_scan_chains {count in_prefix out_prefix order_file} {
     set flops {}
     set old_nets {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set input [$inst findITerm SI]
