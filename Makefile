@@ -16,7 +16,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC_FUNC)
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift unloaded
+OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift unloaded spare-pool
 
 .PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
@@ -159,7 +159,8 @@ check-floorplan-selftest:
 	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan/bad_outline.expected
 	@echo "floorplan check rejects tests/cases/floorplan/bad_outline.def as expected"
 
-# own checks of the routed layout
+# own checks of the routed layout; the spare pool's cells may drive no load
+SPARE_MASTERS := $(addsuffix _ASAP7_75t_R,SDFHx1 FAx1 XOR2x2 INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO22x1 BUFx2)
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv
 
@@ -174,7 +175,9 @@ check-pass-through: $(BUILD)/final.odb
 check-pins-layers: $(BUILD)/final.odb
 	python3 checks/pins_layers_check.py $(BUILD)/final.def
 check-unloaded: $(BUILD)/final.odb
-	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS)
+	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS)
+check-spare-pool: $(BUILD)/final.odb
+	python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS)
 check-scan-shift: $(BUILD)/final.odb
 	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
 		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
@@ -188,7 +191,10 @@ SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
 SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slice-sites/bad_sites.txt $(CASES)/slice-sites/bad.def
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
 SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
-SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS)
+SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS) \
+	--listed spare_ --listed-masters $(SPARE_MASTERS)
+SELFTEST_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(CASES)/spare-pool/bad.def $(CASES)/spare-pool/bad_chains.txt \
+	--lef $(LEFS) --clusters lane=1 spine=1 control=0 output=0
 SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
 	--work $(BUILD)/scan_shift_selftest --simulator "$(SIMULATE)" --models $(CELL_MODELS)
 check-%-selftest:

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails on every cell of a DEF of which no output drives a load, an instance input or a block port. Fill, tap
-and decap cells are left out; a cell with some unused outputs passes when one output is loaded."""
+and decap cells are left out; a cell with some unused outputs passes when one output is loaded. A listed class
+(the spare pool) may stay unloaded, by name prefix and master, and is counted apart."""
 
 import argparse
 import sys
@@ -45,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--listed", help="name prefix of the cells that may stay unloaded")
+    parser.add_argument("--listed-masters", nargs="+", default=[], help="the only masters of the listed class")
     args = parser.parse_args()
     masters = read_lef_pins(args.lef)
     design = read_def(args.def_file)
@@ -84,16 +87,23 @@ def main():
 
     checked = 0
     unloaded = []
+    listed = []
     for name, (master, *_) in sorted(design["components"].items()):
         if master in unknown or masters[master]["class"].startswith(PHYSICAL_ONLY):
             continue
         checked += 1
-        if name not in loaded:
+        if name in loaded:
+            continue
+        if args.listed and name.startswith(args.listed) and master in args.listed_masters:
+            listed.append(name)
+        else:
             unloaded.append((name, master))
     if not checked:
         faults.append("no cells checked")
 
     print(f"cells checked: {checked}")
+    if args.listed:
+        print(f"listed unloaded cells ({args.listed}*): {len(listed)}")
     print(f"unloaded cells: {len(unloaded)}")
     for name, master in unloaded:
         print(f"FAIL {name} ({master}) drives no load")
