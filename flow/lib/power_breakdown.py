@@ -14,6 +14,7 @@ from pathlib import Path
 REPOSITORY = Path(__file__).resolve().parents[2]
 SUM_TOLERANCE_MW = 0.1
 HOLD_NAME = re.compile(r"hold\d+$")
+SPARE_PREFIX = "spare_"
 HOLD_CELL = re.compile(r"HB\d")
 PHYSICAL_CELL = re.compile(r"(FILLER|TAPCELL|DECAP)")
 
@@ -468,8 +469,13 @@ def report(run, limits_path):
         placed.update(members)
     add("clock gates (ICG)", gates)
     placed.update(gates)
-    add("registers", registers)
+    spare_flops = [name for name in registers if name.startswith(SPARE_PREFIX)]
+    add("registers", [name for name in registers if not name.startswith(SPARE_PREFIX)])
+    add("spare flops", spare_flops)
     placed.update(registers)
+    spare_gates = [name for name in instances if name not in placed and name.startswith(SPARE_PREFIX)]
+    add("spare gates and ties", spare_gates)
+    placed.update(spare_gates)
     hold_named = [name for name in instances if name not in placed and HOLD_NAME.match(name)]
     hold_typed = [name for name in instances if name not in placed and not HOLD_NAME.match(name) and HOLD_CELL.match(instances[name][0])]
     add("hold cells", hold_named + hold_typed)
@@ -516,8 +522,8 @@ def report(run, limits_path):
     clock_w = sum(value for label, value in class_power.items() if label.startswith("clock"))
     out.append(f"The classes sum to {total_w * 1e3:.3f} mW, {difference_mw:+.4f} mW from power_mw. "
                f"The clock network (levels and gates) takes {clock_w * 1e3:.3f} mW against clock_power_mw {figures['clock_power_mw']:.3f}, "
-               f"the registers {class_power['registers'] * 1e3:.3f} mW against sequential_power_mw {figures['sequential_power_mw']:.3f}, "
-               f"and combinational logic with hold cells {(class_power['combinational logic'] + class_power['hold cells']) * 1e3:.3f} mW "
+               f"the registers and spare flops {(class_power['registers'] + class_power['spare flops']) * 1e3:.3f} mW against sequential_power_mw {figures['sequential_power_mw']:.3f}, "
+               f"and combinational logic with hold cells and spare gates {(class_power['combinational logic'] + class_power['hold cells'] + class_power['spare gates and ties']) * 1e3:.3f} mW "
                f"against combinational_power_mw {figures['combinational_power_mw']:.3f}.")
     out.append("")
     out.append(f"macro_power_mw ({figures['macro_power_mw']:.3f}) is the {len(macros)} macro rows of instances.tsv ({view_macro_w * 1e3:.3f}) "
