@@ -176,8 +176,14 @@ check-pins-layers: $(BUILD)/final.odb
 	python3 checks/pins_layers_check.py $(BUILD)/final.def
 check-unloaded: $(BUILD)/final.odb
 	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS)
+SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS)
 check-spare-pool: $(BUILD)/final.odb
-	python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS)
+	$(SPARE_POOL_CHECK)
+
+# the pool check on the layout as built, which a planted fault changes without a rebuild
+.PHONY: check-spare-pool-built
+check-spare-pool-built:
+	$(SPARE_POOL_CHECK)
 check-scan-shift: $(BUILD)/final.odb
 	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
 		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)

@@ -165,6 +165,14 @@ name = "output_entry_gate_closed"
 patch = "tests/faults/output_entry_gate_closed.patch"
 fails = "bench"
 
+# the spare pool of release 3.1: a tie cut in the final layout
+[[fault]]
+name = "spare_tie_cut"
+build = "python3 tests/faults/spare_tie_cut.py build/flow/final.def"
+needs = ["build/flow/final.def", "build/flow/scan_chains.txt"]
+command = "make -s check-spare-pool-built"
+says = "spare_lane17e_xor2x2_0/B floats"
+
 # release 3.0's targets (Cacao-FEC release 3.0: the 1.25 GHz speed grade, Targets); the spread of the
 # register clock arrival is the project's clock check, since the command gives the mean but not the spread
 [[goal]]
