@@ -180,6 +180,11 @@ SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD
 check-spare-pool: $(BUILD)/final.odb
 	$(SPARE_POOL_CHECK)
 
+# the pool as placed, before the tree
+.PHONY: check-spare-pool-placed
+check-spare-pool-placed: $(BUILD)/place.odb
+	python3 checks/spare_pool_check.py $(BUILD)/place.def $(BUILD)/scan_chains_place.txt --lef $(LEFS) --clock-nets clk
+
 # the pool check on the layout as built, which a planted fault changes without a rebuild
 .PHONY: check-spare-pool-built
 check-spare-pool-built:
@@ -232,7 +237,7 @@ unit-selftest:
 
 include tests/xprop/xprop.mk
 
-ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest own-checks-selftest check-clock-selftest
+ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("chains", help="scan chain order: one 'chain instance' line per flop")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--clock-nets", nargs="*", default=[], help="nets taken as clock nets, such as clk before the tree")
     parser.add_argument("--clusters", nargs="*", default=[],
                         help="REGION=COUNT, to judge a cut of the layout against fewer clusters than the plan's")
     args = parser.parse_args()
@@ -55,7 +56,7 @@ def main():
 
     masters = read_lef_pins(args.lef)
     design = read_def(args.def_file)
-    clocks = clock_nets(args.def_file)
+    clocks = clock_nets(args.def_file) | set(args.clock_nets)
     faults = []
 
     # spares by cluster
