@@ -82,9 +82,9 @@ detailed_placement
 
 # repair on the built tree, scan_en free
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-free_scan_enable
 estimate_parasitics -placement
+read_constraints $::env(SDC_FUNC) -outputs_from_edge
+free_scan_enable
 repair_design
 repair_timing -setup -setup_margin 25
 hold_before_repair clock 5

@@ -14,7 +14,7 @@ global_route -congestion_report_file $reports/groute.congestion.rpt -verbose
 
 # repair on the routed estimate
 estimate_parasitics -global_routing
-read_constraints $::env(SDC_FUNC)
+read_constraints $::env(SDC_FUNC) -outputs_from_edge
 free_scan_enable
 global_route -start_incremental
 repair_design

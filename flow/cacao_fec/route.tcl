@@ -19,6 +19,6 @@ check_placement
 # save before extraction, which drops the router's patches
 save_stage route
 extract_wires route
-read_constraints $::env(SDC_FUNC)
+read_constraints $::env(SDC_FUNC) -outputs_from_edge
 check_constrained route
 report_stage_timing route

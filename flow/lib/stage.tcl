@@ -12,8 +12,52 @@ proc read_platform {} {
     }
 }
 
+# Sign-off takes an output's reference register at its late arrival for setup and its early one for
+# hold, where the router times it as a capture clock, up to 24 ps tighter at SS. Repairs therefore see
+# such a delay restated from the clock edge by that arrival (the slow corner's late, the fast corner's early).
+proc output_delay_from_edge {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+        return [::flow::set_output_delay {*}$args]
+    }
+    set pin [lindex $args $at+1]
+    set args [lreplace $args $at $at+1]
+    set sides {}
+    foreach side {max min} {
+        set index [lsearch -exact $args -$side]
+        if {$index >= 0} {
+            lappend sides $side
+            set args [lreplace $args $index $index]
+        }
+    }
+    if {![llength $sides]} {
+        set sides {max min}
+    }
+    set delay_at -1
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word eq "-clock"} {
+            incr index
+        } elseif {[string is double -strict $word]} {
+            set delay_at $index
+            break
+        }
+    }
+    if {$delay_at < 0} {
+        error "set_output_delay $args: no delay"
+    }
+    foreach side $sides {
+        set arrival [get_property $pin arrival_${side}_rise]
+        if {![string is double -strict $arrival]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set words [lreplace $args $delay_at $delay_at [expr {[lindex $args $delay_at] - $arrival}]]
+        ::flow::set_output_delay -$side {*}$words
+    }
+}
+
 # a query that matches nothing stops the stage
-proc read_constraints {sdc} {
+proc read_constraints {sdc {outputs ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename $query ::flow::$query
@@ -25,10 +69,18 @@ proc read_constraints {sdc} {
             return $found
         }]
     }
+    if {$outputs eq "-outputs_from_edge"} {
+        rename ::set_output_delay ::flow::set_output_delay
+        interp alias {} ::set_output_delay {} output_delay_from_edge
+    }
     set failed [catch {read_sdc $sdc} message]
     foreach query $queries {
         rename ::$query {}
         rename ::flow::$query ::$query
+    }
+    if {$outputs eq "-outputs_from_edge"} {
+        interp alias {} ::set_output_delay {}
+        rename ::flow::set_output_delay ::set_output_delay
     }
     if {$failed} {
         error "$sdc: $message"
@@ -40,7 +92,7 @@ proc open_stage {name {tree ""}} {
     set ::clock_tree_built [expr {$tree eq "-tree"}]
     read_platform
     read_db $::env(FLOW_DIR)/$name.odb
-    read_constraints $::env(SDC_FUNC)
+    read_constraints $::env(SDC_FUNC) -outputs_from_edge
     source $::env(FLOW_BLOCK)/setup.tcl
 }
 
