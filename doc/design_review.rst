@@ -562,8 +562,8 @@ findings and what covers each:
      - A fix near the east edge had no budget against the output ports'
        slack.
      - moderate
-     - Two clusters among the decoded stream's port drivers; a port-side fix
-       is judged by the stage's timing against the port budget.
+     - Two clusters in the east channel at the decoded stream's pins; a
+       port-side fix is judged by the stage's timing against the port budget.
      - the plan; the ECO stage's timing
    * - S7
      - Wire delay was estimated with a BUFx2, not the weakest spare, and

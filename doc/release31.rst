@@ -111,8 +111,8 @@ The column syndrome bank, the flip masks and the decision store are fields
 of the lane (``cf_lane``), so their fixes take spares in the lane strips.
 The status and count registers stand east of the spine (x = 90 to 150 um),
 between the spine clusters and the output FIFO's clusters. Only the decoded
-stream's port drivers stand near the east edge, and two clusters stand
-among them for a fix between the output registers and the pins.
+stream's port buffers stand near the east edge, and two clusters stand in
+the east channel for a fix between the output registers and the pins.
 
 The pool
 --------
@@ -224,8 +224,10 @@ after global placement and scan stitching:
 * control: four clusters at the centers of the ingress registers
   (``u_ingress.*``) grouped by k-means;
 * output path: three clusters at the centers of the output FIFO's registers
-  (``u_output.*``) grouped by k-means, and two at the centers of the decoded
-  stream's port drivers, grouped the same way.
+  (``u_output.*``) grouped by k-means, and two in the channel between the
+  east macro columns, at the centers in y of the decoded stream's output
+  pins, grouped the same way. The port drivers do not exist yet when the pool
+  is placed, so the pins stand for them.
 
 Each cell of a cluster goes to the free site nearest the cluster's center,
 where only fixed cells (taps, macros, the slices' scripted sites, the

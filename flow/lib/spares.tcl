@@ -108,26 +108,34 @@ proc spare_cluster_sites {lanes spine_clusters control_clusters output_clusters}
         incr index
     }
 
-    # output FIFO and status beat, and the decoded stream's port drivers at the east edge
+    # output FIFO and status beat
     set index 0
     foreach point [group_centroids [register_points {u_output.*}] [expr {$output_clusters - 2}]] {
         lappend sites [list output output$index {*}$point]
         incr index
     }
-    set drivers {}
-    foreach bterm [$block getBTerms] {
-        if {[string match dec_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
-            set driver [[$bterm getNet] getFirstOutput]
-            if {$driver ne "NULL"} {
-                lassign [[$driver getInst] getLocation] x y
-                lappend drivers [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-            }
+
+    # the decoded stream's pins, at the channel between the east macro columns
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend columns [list [$box xMin] [$box xMax]]
         }
     }
-    if {![llength $drivers]} {
-        error "the decoded stream's outputs have no drivers"
+    set columns [lsort -integer -unique -index 0 $columns]
+    set channel_x [expr {double([lindex $columns end-1 1] + [lindex $columns end 0]) / 2 / $dbu}]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[string match dec_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend pins [list $channel_x [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+        }
     }
-    foreach point [group_centroids $drivers 2] {
+    if {![llength $pins]} {
+        error "the decoded stream has no output pins"
+    }
+    foreach point [group_centroids $pins 2] {
         lappend sites [list output output$index {*}$point]
         incr index
     }
