@@ -267,6 +267,16 @@ picture-clock: $(BUILD)/final.odb
 	python3 $(FLOW_LIB)/clock_picture.py $(BUILD)/final.def $$(identify -format '%w %h' $(BUILD)/clock.png) 0.25 $(BUILD)/clock.mvg
 	convert $(BUILD)/clock.png -fill black -colorize 60 -draw "$$(cat $(BUILD)/clock.mvg)" -resize 70% -colors 32 $(CLOCK_PICTURE)
 
+# the spare pool marked on a picture of the final layout
+SPARES_PICTURE ?= runs/$(DESIGN)_spares.png
+.PHONY: picture-spares
+picture-spares: $(BUILD)/final.odb
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/spares.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_spares.log 2>&1
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^ *- \(spare_[^ ]*\) .*/added \1/p' $(BUILD)/final.def > $(BUILD)/spares.txt
+	python3 $(FLOW_LIB)/picture_marks.py $(BUILD)/final.def $(BUILD)/spares.txt \
+		$$(identify -format '%w %h' $(BUILD)/spares.png) 0.25 $(BUILD)/spares.mvg
+	convert $(BUILD)/spares.png -fill black -colorize 50 -draw "$$(cat $(BUILD)/spares.mvg)" -resize 70% -colors 32 $(SPARES_PICTURE)
+
 clean-flow:
 	rm -rf $(BUILD)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Draw commands that mark the cells an ECO added on a picture of the whole die, which the picture script
-renders at a fixed scale and centers on the die."""
+"""Draw commands that mark the listed cells (an ECO's, or the spare pool) on a picture of the whole die, which the
+picture script renders at a fixed scale and centers on the die."""
 
 import re
 import sys
@@ -23,11 +23,11 @@ def main(def_path, changes_path, width, height, resolution, out_path):
             py = bottom - int(y) / units / resolution
             marks.append(f"rectangle {px - 2:.1f},{py - 3:.1f} {px + 3:.1f},{py + 2:.1f}")
     if len(marks) != len(added):
-        sys.exit(f"found {len(marks)} of the {len(added)} added cells in {def_path}")
+        sys.exit(f"found {len(marks)} of the {len(added)} listed cells in {def_path}")
     with open(out_path, "w") as out:
         out.write("fill red\nstroke red\n")
         out.write("\n".join(marks) + "\n")
-    print(f"marked {len(marks)} added cells")
+    print(f"marked {len(marks)} cells")
     return 0
 
 
