@@ -618,3 +618,35 @@ name (``cf_frame_buffer.clk``), since their own clock port is gated, so they
 serve only inside ``cf_frame_buffer``. The bench of the sign-off command
 still runs with the holding models, so a late read is caught by the unit
 test only.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's RTL with a pool of spare cells in the layout,
+so the bench, the beat files, the mutant draw and the fifteen RTL faults
+stand unchanged. What it adds to the verification:
+
+* ``check-spare-pool`` holds the placed pool to the plan of release 3.1:
+  every cluster's mix by region, every spare input on a tie of its own
+  cluster, no spare output loaded, no spare in the scan chain file, every
+  spare fixed within 5 um of its cluster's center, and every spare flop on a
+  clock net. Its self-test reads two clusters cut from a routed layout
+  (``tests/cases/spare-pool``, written by ``make_bad.py``) with eight planted
+  faults, and must report each. ``check-spare-pool-placed`` runs the same
+  check on the placed layout in every continuous-integration run, with
+  ``clk`` taken as the clock net before the tree.
+* ``check-unloaded`` lets a cell stay unloaded only if it is named
+  ``spare_*`` and is of a pool kind, counts those apart, and fails any other.
+  Its bad input adds a listed spare, which passes, and a ``spare_`` cell of
+  another kind, which fails.
+* The sixteenth planted fault (``spare_tie_cut``) cuts one spare input from
+  its tie in the final layout, and the pool check on the layout as built
+  must report the floating input.
+* The metal-only ECO stage's mapping is run on a committed patch that the
+  pool cannot hold and must stop with its message (``make
+  eco2-overflow-test``).
+
+A spare's pins are tied or open, so the chains cannot test them, and the
+fault coverage of the chains does not count them. A spare's function is
+tested only when an ECO uses it: by that ECO's equivalence proof and its
+sign-off run.
