@@ -12,12 +12,12 @@ from floorplan_check import read_def
 from unloaded_check import read_lef_pins
 
 SUFFIX = "_ASAP7_75t_R"
-LANE_MIX = {"SDFHx1": 1, "INVx1": 2, "XOR2x2": 2, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1, "AO22x1": 1,
-            "BUFx2": 1}
-CENTRAL_MIX = {"SDFHx1": 5, "FAx1": 6, "XOR2x2": 6, "INVx1": 4, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 2, "OR2x2": 4,
-               "AO22x1": 2, "BUFx2": 3}
+LANE_MIX = {"SDFHx1": 1, "FAx1": 1, "INVx1": 3, "XOR2x2": 2, "NAND2x1": 1, "NOR2x1": 1, "AND2x2": 1, "OR2x2": 1,
+            "AO22x1": 1, "BUFx2": 1}
+CENTRAL_MIX = {"SDFHx1": 5, "FAx1": 5, "XOR2x2": 5, "INVx1": 3, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 2, "OR2x2": 3,
+               "AO22x1": 2, "BUFx2": 2}
 PLAN = {"lane": (128, LANE_MIX), "spine": (10, CENTRAL_MIX), "control": (4, CENTRAL_MIX), "output": (5, CENTRAL_MIX)}
-INPUTS_PER_TIE = 24
+INPUTS_PER_TIE = 32
 CLUSTER_RADIUS_UM = 5.0
 CLUSTER = re.compile(r"^spare_((lane)\d+[we]|(spine|control|output)\d+)_(\w+?)_(\d+)$")
 

@@ -207,7 +207,7 @@ proc insert_spare_pool {sites mixes clock_net} {
             }
         }
 
-        # one tie cell for every 24 inputs
+        # one tie cell for every 32 inputs
         set inputs {}
         foreach inst $cells {
             foreach iterm [$inst getITerms] {
@@ -217,11 +217,11 @@ proc insert_spare_pool {sites mixes clock_net} {
             }
         }
         set ties {}
-        for {set first 0} {$first < [llength $inputs]} {incr first 24} {
+        for {set first 0} {$first < [llength $inputs]} {incr first 32} {
             set tie [odb::dbInst_create $block [spare_master TIELOx1] spare_${cluster}_tie_[llength $ties]]
             set net [odb::dbNet_create $block spare_${cluster}_low_[llength $ties]]
             [$tie findITerm L] connect $net
-            foreach iterm [lrange $inputs $first [expr {$first + 23}]] {
+            foreach iterm [lrange $inputs $first [expr {$first + 31}]] {
                 $iterm connect $net
             }
             lappend ties $tie
