@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Fails on every cell of a DEF of which no output drives a load, an instance input or a block port. Fill, tap
 and decap cells are left out; a cell with some unused outputs passes when one output is loaded. A listed class
-(the spare pool) may stay unloaded, by name prefix and master, and is counted apart."""
+(the spare pool) may stay unloaded, by name prefix and master, and is counted apart, as are the cells named in a
+listed file (gates that an ECO released)."""
 
 import argparse
 import sys
@@ -48,11 +49,17 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--listed", help="name prefix of the cells that may stay unloaded")
     parser.add_argument("--listed-masters", nargs="+", default=[], help="the only masters of the listed class")
+    parser.add_argument("--listed-file", help="names of released cells that may stay unloaded, one a line")
     args = parser.parse_args()
     masters = read_lef_pins(args.lef)
     design = read_def(args.def_file)
 
     faults = []
+    released_names = set()
+    if args.listed_file:
+        released_names = {line.strip().replace("\\", "") for line in open(args.listed_file) if line.strip()}
+        for name in sorted(released_names - set(design["components"])):
+            faults.append(f"released cell {name} is not in the DEF")
     unknown = {master for master, *_ in design["components"].values() if master not in masters}
     for master in sorted(unknown):
         faults.append(f"{master} is in no LEF")
@@ -88,6 +95,7 @@ def main():
     checked = 0
     unloaded = []
     listed = []
+    released = []
     for name, (master, *_) in sorted(design["components"].items()):
         if master in unknown or masters[master]["class"].startswith(PHYSICAL_ONLY):
             continue
@@ -96,14 +104,20 @@ def main():
             continue
         if args.listed and name.startswith(args.listed) and master in args.listed_masters:
             listed.append(name)
+        elif name in released_names:
+            released.append(name)
         else:
             unloaded.append((name, master))
     if not checked:
         faults.append("no cells checked")
+    for name in sorted(released_names & loaded):
+        faults.append(f"released cell {name} still drives a load")
 
     print(f"cells checked: {checked}")
     if args.listed:
         print(f"listed unloaded cells ({args.listed}*): {len(listed)}")
+    if args.listed_file:
+        print(f"released unloaded cells ({args.listed_file}): {len(released)} of {len(released_names)}")
     print(f"unloaded cells: {len(unloaded)}")
     for name, master in unloaded:
         print(f"FAIL {name} ({master}) drives no load")
