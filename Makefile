@@ -236,6 +236,7 @@ unit-selftest:
 	tests/unit/selftest.sh $(BUILD)/unit-selftest
 
 include tests/xprop/xprop.mk
+include $(FLOW_BLOCK)/eco2.mk
 
 ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
 

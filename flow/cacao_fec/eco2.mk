@@ -1,0 +1,57 @@
+# metal-only ECO on the spare pool, in a scratch folder beside the release build
+ECO2_PATCH ?= eco2/trial
+ECO2_DIR ?= build/eco2
+ECO2_OVERFLOW := eco2/overflow
+
+# Largest distance from a gate's target to its spare. At SS an x1 pool cell drives about 6.5 kohm, so 40 um
+# of wire (32 ohm/um, 0.173 fF/um, 6.9 fF) add 45 ps at its output and 4 ps of wire RC, about 6% of the period.
+ECO2_REACH_UM := 40
+
+ECO2_PATCH_FILE = $(firstword $(wildcard $(ECO2_PATCH)/patch.tcl $(ECO2_PATCH)/patch.json))
+ECO2_MAP = python3 $(FLOW_LIB)/eco_spares.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	--reach $(ECO2_REACH_UM)
+ECO2_SOURCES := $(FLOW_LIB)/eco_spares.py $(FLOW_BLOCK)/eco2.mk
+
+.PHONY: eco2 eco2-overflow-test eco2-scan-shift eco2-unloaded
+eco2: $(ECO2_DIR)/final.gds
+
+$(ECO2_DIR)/stamps/map: FORCE
+	$(if $(ECO2_PATCH_FILE),,$(error no patch.tcl or patch.json in $(ECO2_PATCH)))
+	$(call content_stamp,$(ECO2_PATCH_FILE) $(BUILD)/final.def $(BUILD)/scan_chains.txt $(ECO2_SOURCES))
+$(ECO2_DIR)/assign.tcl: $(ECO2_DIR)/stamps/map
+	@mkdir -p $(ECO2_DIR)/logs
+	$(ECO2_MAP) --patch $(ECO2_PATCH_FILE) --tcl $@.new --summary $(ECO2_DIR)/spares.json \
+		--chains $(BUILD)/scan_chains.txt --chains-out $(ECO2_DIR)/scan_chains.txt
+	mv $@.new $@
+
+$(ECO2_DIR)/stamps/eco2: $(ECO2_DIR)/assign.tcl FORCE
+	$(call content_stamp,$(ECO2_DIR)/assign.tcl $(BUILD)/final.def $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BLOCK)/eco2.tcl $(FLOW_SOURCES))
+$(ECO2_DIR)/final.odb: $(ECO2_DIR)/stamps/eco2
+	ECO2_START=$(BUILD)/final.odb ECO2_ASSIGN=$(ECO2_DIR)/assign.tcl ECO2_REACH_UM=$(ECO2_REACH_UM) FLOW_DIR=$(ECO2_DIR) \
+		$(LAYOUT) -log $(ECO2_DIR)/logs/eco2.log $(FLOW_BLOCK)/eco2.tcl > /dev/null || (tail -20 $(ECO2_DIR)/logs/eco2.log; exit 1)
+	@grep '^cells \|^spares used\|^gates released\|^nets rerouted\|^hold buffers\|^eco2 \|^eco2_before \|^final ' $(ECO2_DIR)/logs/eco2.log
+
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.odb $(FLOW_LIB)/gds.py
+	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(KLAYOUT_TECH) $@ $(ECO2_DIR)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS) \
+		> $(ECO2_DIR)/logs/gds.log 2>&1 || (tail -20 $(ECO2_DIR)/logs/gds.log; exit 1)
+
+# the pool cannot hold this patch: the mapping must stop (status 2) with every line of the expected file
+eco2-overflow-test:
+	@mkdir -p $(ECO2_DIR)/overflow
+	@status=0; $(ECO2_MAP) --patch $(ECO2_OVERFLOW)/patch.tcl --tcl $(ECO2_DIR)/overflow/assign.tcl \
+		--summary $(ECO2_DIR)/overflow/spares.json > $(ECO2_DIR)/overflow/map.log 2>&1 || status=$$?; \
+	cat $(ECO2_DIR)/overflow/map.log; \
+	if [ $$status -ne 2 ]; then echo "the mapping ended with status $$status on the overflow patch, not 2"; exit 1; fi; \
+	while read -r line; do grep -qF "$$line" $(ECO2_DIR)/overflow/map.log || { echo "eco2 overflow: missing '$$line'"; exit 1; }; \
+	done < $(ECO2_OVERFLOW)/expected
+	@echo "the mapping stops on the overflow patch as expected"
+
+# the chains of the ECO netlist, used spare flops stitched in
+eco2-scan-shift: $(ECO2_DIR)/final.odb
+	python3 checks/scan_shift_check.py $(ECO2_DIR)/final.v $(ECO2_DIR)/scan_chains.txt --work $(ECO2_DIR)/scan_shift \
+		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
+
+# the pool and the gates that the ECO released may drive no load
+eco2-unloaded: $(ECO2_DIR)/final.odb
+	python3 checks/unloaded_check.py $(ECO2_DIR)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS) \
+		--listed-file $(ECO2_DIR)/released.txt
