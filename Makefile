@@ -203,7 +203,7 @@ SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slic
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
 SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
 SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS) \
-	--listed spare_ --listed-masters $(SPARE_MASTERS)
+	--listed spare_ --listed-masters $(SPARE_MASTERS) --listed-file $(CASES)/unloaded/released.txt
 SELFTEST_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(CASES)/spare-pool/bad.def $(CASES)/spare-pool/bad_chains.txt \
 	--lef $(LEFS) --clusters lane=1 spine=1 control=0 output=0
 SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
