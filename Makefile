@@ -246,7 +246,8 @@ signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
-		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest xprop
+		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest xprop \
+		eco2-overflow-test
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png

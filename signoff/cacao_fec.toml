@@ -173,8 +173,9 @@ needs = ["build/flow/final.def", "build/flow/scan_chains.txt"]
 command = "make -s check-spare-pool-built"
 says = "spare_lane17e_xor2x2_0/B floats"
 
-# release 3.0's targets (Cacao-FEC release 3.0: the 1.25 GHz speed grade, Targets); the spread of the
-# register clock arrival is the project's clock check, since the command gives the mean but not the spread
+# release 3.0's targets, which release 3.1 keeps (Cacao-FEC release 3.0: the 1.25 GHz speed grade, Targets);
+# the spread of the register clock arrival is the project's clock check, since the command gives the mean but
+# not the spread
 [[goal]]
 figure = "period_clk_ns"
 max = 0.800
