@@ -345,6 +345,8 @@ def unit_of(name):
         return "u_core solvers"
     if name.startswith("u_core.u_row_syndrome."):
         return "u_core row syndrome"
+    if name.startswith(SPARE_PREFIX):
+        return "spare pool"
     for prefix in ("u_core", "u_ingress", "u_output", "u_tx", "u_reset", "u_llr_buf", "u_acc_buf"):
         if name.startswith(prefix):
             return prefix if prefix != "u_core" else "u_core control"
@@ -575,9 +577,12 @@ def report(run, limits_path):
     for name in registers:
         cell, pins = instances[name]
         outputs = [pin for pin in views[cell]["outputs"] if pins.get(pin) is not None]
-        if not outputs:
+        if outputs:
+            rate = max(toggles(f"{name}.{pin}")[0] for pin in outputs) / cycles_per_second
+        elif name.startswith(SPARE_PREFIX):
+            rate = 0.0
+        else:
             raise Failure(f"register {name} drives no net")
-        rate = max(toggles(f"{name}.{pin}")[0] for pin in outputs) / cycles_per_second
         groups[(unit_of(name), pattern(name))].append((name, sum(power[name][1:]), enabled(leaves[name]), rate, leaves[name]))
 
     group_rows = []
