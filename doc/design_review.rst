@@ -525,10 +525,11 @@ findings and what covers each:
        adders against 60 in the spine and output FIFO clusters, and XOR2,
        AND2, inverters, NOR2 and buffers short there too.
      - serious
-     - Six full adders a central cluster, two more output clusters at the
-       output FIFO and the port drivers, and the fit tabulated by kind
-       within reach, counting the lane columns beside the spine.
-     - the plan's section ECO 1 on the pool; the pool check
+     - Two more output clusters, and a full adder and a third inverter in
+       every lane cluster after a first mapping of ECO 1 stopped for want of
+       inverters and a full adder west of the spine. The ECO stage's mapping
+       of ECO 1's cones onto the release layout takes all 781 within reach.
+     - the plan's section ECO 1 on the pool; run record release31-01
    * - S2
      - The fit was argued from totals and per strip, not within a reach,
        which was undefined; the position of ``delay_x[0]`` was not given, and
@@ -536,8 +537,9 @@ findings and what covers each:
      - serious
      - Reach defined as 40 um from a delay budget with the weakest spare;
        ``delay_x[0]`` at x = 101.8 um with the three lane columns within
-       reach; two XOR2 a lane cluster.
-     - the plan; the ECO stage's reach and its stop
+       reach; two XOR2 a lane cluster; the fit is taken from the mapping
+       itself, not from totals.
+     - the plan; run record release31-01; ``make eco2-overflow-test``
    * - S3
      - The hold of a used spare flop was said to be that of any register on
        its leaf, while hold depends on the new path, and the ECO stage had no
@@ -545,13 +547,15 @@ findings and what covers each:
      - serious
      - The stage times the result at SS and FF and mends hold misses on new
        paths with spare BUFx2 as delays, stopping if a miss remains.
-     - the ECO stage's trial (run record eco2-01)
+     - ``eco2/holdtest``, a short path into a spare flop (run record
+       eco2-01)
    * - S4
      - A used spare flop off the chains breaks full scan.
      - serious
      - The stage stitches each used spare flop into the nearest chain hop
        in metal (SI, SE and the next flop's SI).
-     - the ECO stage; run record eco2-01 says what the trial exercised
+     - ``eco2/holdtest`` with ``make eco2-scan-shift`` (run record
+       eco2-01)
    * - S5
      - A status field of 16 flops and an adder exceeded the output clusters.
      - moderate
@@ -609,8 +613,9 @@ findings and what covers each:
      - Logic that an ECO replaces and leaves in place would fail the
        unloaded check.
      - moderate
-     - Replaced cells keep their inputs on their old nets and are listed by
-       name from the patch for the ECO's unloaded check.
+     - Replaced cells have their inputs moved to a spare tie and are listed
+       by name for the ECO's unloaded check (``--listed-file``), whose bad
+       input also lists a loaded and a missing cell.
      - run record eco2-01
    * - S14
      - The column of ECO 1's kinds did not sum to 530, and the place of the

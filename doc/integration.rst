@@ -2,8 +2,8 @@ Cacao-FEC integration notes
 ===========================
 
 ``cacao_fec`` is delivered as a flat hard macro for the chip's top level,
-which places 44 instances behind its 400G line. Each instance is a rectangle
-of 236.736 x 147.960 um with one clock, one synchronous reset, the LLR stream
+which places 40 instances behind its 400G line (44 up to release 2.0). Each
+instance is a rectangle of 236.736 x 147.960 um with one clock, one synchronous reset, the LLR stream
 entering on the west edge, the decoded stream leaving on the east edge and
 the transmit bus crossing from north to south. The behavior at the ports is
 specified in *Cacao-FEC interface*, and the outline, pins, grid and clock tree
@@ -237,6 +237,42 @@ On the bench's sustained workload, at TT, the block draws 89.2 mW
 (signoff-08), of which 57.4 mW is in the macros, 9.0 mW in the clock tree and
 1.0 mW leakage. The 44 instances draw about 3.9 W at that rate.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 3.1 the netlist and the GDS carry a pool of 2,438 spare cells
+in 147 clusters (*Cacao-FEC release 3.1: spare cells for metal-only fixes*),
+all named ``spare_*``: 223 SDFHx1 flops on the clock tree, 2,030 gates of ten
+kinds and 185 tie cells, every input tied low and every output open. Ports,
+pins, pin order, the outline, the timing windows and the abstract LEF do not
+change, so a top built on release 3.0's views takes release 3.1's without a
+change. The spare flops are on no scan chain, and the scan description lists
+the same 16 chains. The top's flat timing and power see the pool as cells
+with constant inputs, and its leakage is in the block's power.
+
+A fix after tape-out is made by the metal-only ECO stage on release 3.1's
+final database:
+
+#. Change the RTL, synthesize it with every cell but the pool's kinds
+   don't-use, and take the changed registers' fan-in cones from that netlist
+   as the patch (the cone extraction of ``flow/lib/eco_cones.py``), or write a
+   small patch by hand in the same form.
+#. ``make eco2 ECO2_PATCH=DIR`` maps each new gate and flop onto the nearest
+   free spare of its kind within 40 um, reconnects the spares and the moved
+   loads, stitches each used spare flop into the nearest chain hop, leaves
+   replaced gates in place with their inputs tied and their outputs open,
+   reroutes only the touched nets, times both modes at SS and FF, and mends a
+   hold miss on a touched path with a spare buffer. It stops with a message
+   when a kind has no free spare within reach or a miss remains.
+#. ``make eco2-scan-shift`` and ``make eco2-unloaded`` (with the same
+   ``ECO2_PATCH``) shift the new chains in simulation and check that only the
+   pool and the released gates drive no load. A chain that takes a spare flop
+   is one flop longer, and the scan description must be written again from
+   ``build/eco2/scan_chains.txt``.
+#. ``signoff/cacao_fec_eco2.toml`` signs the ECO off, its ``[frozen]`` section
+   holding the base layers, pins, pin order and outline to release 3.1's
+   final database.
+
 Reference model
 ---------------
 
@@ -376,6 +412,44 @@ new period. The hold requirement of ``llr_data[110]`` at SS rose by 19 ps
 over release 2.0's largest, so the top's hold margin into that input shrinks
 by as much. The 16 unloaded buffers that stood beside the scan outputs
 since release 1.0 are gone, and no port's driver changed with them.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0's function with a pool of spare cells in its base
+layers (*Cacao-FEC release 3.1: spare cells for metal-only fixes*, and the
+section on spare cells above). Its figures come from layout run route-17, as
+built by the sign-off run signoff-18, and from the views that ``make views``
+built in that run, all of which passed the view check (models within 1.6 ps
+at SS and 0.7 ps at FF of the flat block, over 811 timed ports). For the top
+level:
+
+==============================  ==================================================
+item                            release 3.1 against release 3.0
+==============================  ==================================================
+clock                           unchanged: 800 ps in mode ``func``, 10 ns in
+                                mode ``shift``
+abstract (LEF)                  unchanged: ``make check-abstract`` holds its
+                                sha256 to release 1.0's
+outline, pins, grid, macros     unchanged
+function at the ports           release 3.0's, cycle for cycle
+netlist and GDS                 carry 2,438 spare cells named ``spare_*``, inputs
+                                tied, outputs open
+clock insertion in the models   193.0 to 230.5 ps at SS and 130.9 to 160.9 ps at
+(at the views' slew at clk)     FF
+mean clock arrival at the       226.4 ps at SS and 152.0 ps at FF (signoff-18),
+registers                       against 231.0 and 154.4 ps
+power on the workload           83.7 mW at 1.25 GHz (estimate, TT), against
+                                82.9 mW; the spare flops' clock takes 0.34 mW
+layout, models, netlist, SPEF   delivered again
+scan description                delivered again, the same 16 chains of 724 or
+                                725 flops; no spare is on a chain
+==============================  ==================================================
+
+The port budgets count from the mean arrival, which is 4.6 ps earlier at SS
+and 2.4 ps earlier at FF than release 3.0's, so a top balanced to release
+3.0's models keeps its port paths within those few ps, but must take the new
+models, netlist, SPEF and GDS, since the layout changed.
 
 What was not checked
 --------------------

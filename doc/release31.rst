@@ -118,35 +118,35 @@ The pool
 --------
 
 The pool holds clusters of two fixed mixes, all in RVT, the flavor of the
-block's flops. A lane cluster holds a lane's share of ECO 1 (one flop, two
-XOR2 and two inverters, and one of each other kind), and there are two in
-each lane strip. A central cluster holds 5 flops, 6 full adders and 25 other
-gates, for counts, adders and syndrome terms.
+block's flops. A lane cluster holds a lane's share of ECO 1 with room (one
+flop, a full adder, two XOR2, three inverters and one of each other kind),
+and there are two in each lane strip. A central cluster holds 5 flops, 5
+full adders and 21 other gates, for counts, adders and syndrome terms.
 
 =========  ============  ===============  ============  ==============
 kind       lane cluster  central cluster  cells         area (um2)
 =========  ============  ===============  ============  ==============
 SDFHx1     1             5                223           81.28
-FAx1                     6                114           23.27
-XOR2x2     2             6                370           59.34
-INVx1      2             4                332           14.52
+FAx1       1             5                223           45.52
+XOR2x2     2             5                351           56.29
+INVx1      3             3                441           19.29
 NAND2x1    1             2                166           14.52
 NOR2x1     1             2                166           14.52
 AND2x2     1             2                166           14.52
-OR2x2      1             4                204           17.85
+OR2x2      1             3                185           16.18
 AO22x1     1             2                166           21.78
-BUFx2      1             3                185           13.49
-TIELOx1    1             4                204           8.92
+BUFx2      1             2                166           12.10
+TIELOx1    1             3                185           8.09
 =========  ============  ===============  ============  ==============
 
 There are 128 lane clusters and 19 central clusters: 10 on the spine, 4 at
-the control and 5 on the output path. The pool has 2,296 cells and
-284.0 um2, 3.8% of release 3.0's cell area without the macros (7,457 um2).
-The core (33,761 um2) at release 3.0's 47.05% gains 0.84 points, to
-47.89%, under the 48% target, and the outline does not change.
+the control and 5 on the output path. The pool has 2,438 cells and
+304.1 um2, 4.1% of release 3.0's cell area without the macros (7,457 um2).
+The core (33,761 um2) at release 3.0's 47.05% gains 0.90 points, to 47.95%,
+under the 48% target, and the outline does not change.
 
 The pool is RVT, so the SLVT share can only fall (4.01% of 45,066 cells is
-1,807 SLVT cells, 3.8% of 47,362). Its leakage is that of 2,296 RVT cells
+1,807 SLVT cells, 3.8% of 47,504). Its leakage is that of 2,438 RVT cells
 with constant inputs, about 5% of the cells, and is given in the power
 split. Its dynamic power is the spare flops' clock (below). The static drop
 follows the power, which rises by about 0.6% of 82.9 mW, so the drop stays
@@ -156,60 +156,51 @@ ECO 1 on the pool
 ~~~~~~~~~~~~~~~~~
 
 A spare is within reach of a gate when it lies within 40 um (Manhattan) of
-the gate's target point, the centroid of the pins that it connects (the
-ECO stage, below). With the platform's wire estimate (32 ohm and 0.173 fF
-per um) and the weakest spare, NAND2x1 at SS (6.4 kOhm of drive), 40 um of
-wire adds 7.4 fF and about 52 ps, 6.5% of the 800 ps period. A BUFx2
-(3.2 kOhm) drives the same wire in about 28 ps.
+the gate's target point, the centroid of the pins that it connects. With
+the platform's wire estimate (32 ohm and 0.173 fF per um) and the weakest
+spare, an x1 gate at SS (about 6.4 kOhm of drive), 40 um of wire adds
+7.4 fF and about 52 ps, 6.5% of the 800 ps period. A BUFx2 (3.2 kOhm)
+drives the same wire in about 28 ps.
 
 The lane part's flops go beside ``delay_x[0]`` at x = 101.8 um. Lane
 clusters stand at 0.125, 0.375, 0.625 and 0.875 of the lane array's width
 (x = 70.6, 102.0, 133.4 and 164.9 um), odd lanes at the second and fourth,
-even lanes at the first and third. The three columns within 31.6 um of
-x = 101.8 hold 96 clusters, so within reach of the lane part stand:
+even lanes at the first and third, so three columns of 96 clusters stand
+within 31.6 um of ``delay_x[0]``, and the lane part's 64 flops, 69 XOR2 and
+113 inverters face 96 flops, 192 XOR2 and 288 inverters there. The central
+part stands near the spine (x = 117.7 um), with the 10 spine clusters, the
+3 clusters at the output FIFO (x = 128 to 137 um) and the lane columns at
+0.375 and 0.625, 15.7 um from the spine, within reach.
 
-==========  =============  ========  ============================
-kind        lane part      spares    within reach
-==========  =============  ========  ============================
-SDFHx1      64             96        every lane's own strip has one
-XOR2x2      69             192       at most 2 a lane, 2 a cluster
-INVx1       113            192       up to 4 a lane from the strip
-                                     and its neighbors, 2 um apart
-NOR2x1      39             96
-OR2x2       37             96
-AND2x2      21             96
-AO22x1      18             96
-NAND2x1     4              96
-==========  =============  ========  ============================
+The ECO stage's mapping settles the fit. Run on ECO 1's cones in the pool's
+kinds against release 3.1's layout (run record release31-01), it maps all
+781 gates and flops within 40 um:
 
-The central part stands near the spine (x = 117.7 um). Within reach are the
-10 spine clusters, the 3 clusters at the output FIFO (x = 128 to 137 um)
-and the lane clusters of the 0.375 and 0.625 columns, 15.7 um from the
-spine. At worst the lane part takes all its 64 flops and 301 gates from
-these two columns, which leaves:
+==========  =====  ==========================
+kind        used   of the pool
+==========  =====  ==========================
+SDFHx1      122    223
+XOR2x2      156    351
+INVx1       167    441
+OR2x2       88     185
+NOR2x1      67     166
+FAx1        62     223
+AND2x2      52     166
+AO22x1      37     166
+NAND2x1     22     166
+BUFx2       8      166
+==========  =====  ==========================
 
-==========  =============  =================  ==========================
-kind        central part   spine and FIFO     lane columns, left by the
-                           (13 clusters)      lane part at worst
-==========  =============  =================  ==========================
-SDFHx1      58             65                 0
-FAx1        62             78
-XOR2x2      87             78                 59
-INVx1       54             52                 15
-OR2x2       51             52                 27
-AND2x2      31             26                 43
-NOR2x1      28             26                 25
-AO22x1      19             26                 46
-NAND2x1     18             26                 60
-BUFx2       46             39                 64
-==========  =============  =================  ==========================
-
-A change of ECO 1's kind and size therefore fits the pool in metal only,
-every kind within reach. Its longest new wires run from a lane's ``diff``
-flop to its group's count on the spine, at most 16 um across and 8 um up or
-down (about 24 um, 31 ps with a NAND2x1 driver). Full adders are only in
-the central clusters: an adder at the control or in a lane is built from
-XOR2, AND2 and OR2, or takes a full adder within reach.
+By cluster group it takes 571 spares in lane clusters, 139 on the spine, 44
+at the control and 27 on the output path. The spares stand 11.8 um from
+their targets on average and 39.9 um at most. The longest new connection
+runs between two spares, from a lane 60 flop to a full adder of lane 35
+that counts a group (79.5 um, about 107 ps at SS). The 38 hold and slew
+buffers that ECO 1's layout needed are not in the cones; the pool's 158
+buffers left after the mapping, with the stage's hold repair, are for
+those. A change of ECO 1's kind and size therefore fits the pool in metal
+only. Full adders in every lane cluster also let an adder in a lane (an
+accumulator or vote fix) take a full adder within its strip.
 
 Placement
 ~~~~~~~~~
@@ -344,18 +335,19 @@ The metal-only ECO stage
 
 The stage takes a patch, the changed registers' fan-in cones from a netlist
 synthesized again with the library limited to the pool's kinds, and maps
-each new gate and flop onto the nearest free spare of its kind: flops
-first, then gates in order from the leaves, each aimed at the centroid of
-the pins that it connects that are already placed. A spare is within reach
-within 40 um (above). The stage stops with a message naming the gate, its
+each new gate and flop onto the nearest free spare of its kind, in order
+from the leaves, each aimed at the centroid of the pins that it connects
+that are already placed. When every spare of a kind within reach is taken,
+a gate that holds one moves to another spare within its own reach if that
+frees one. A spare is within reach within 40 um (above). The stage stops with a message naming the gate, its
 kind, its target and the nearest free spare of its kind when no spare of
 that kind is within reach.
 
 The stage then moves each used spare's inputs from its tie to the patch's
 nets, connects its output, and moves the changed registers' inputs, or the
 moved loads, onto the new nets. Replaced logic stays in place with its
-inputs on their old nets and its output open, and is listed by name from
-the patch for the ECO's unloaded check. Every cell of the start database
+inputs moved to the nearest spare tie and its output open, and is listed by
+name for the ECO's unloaded check. Every cell of the start database
 stays where it is, none is added or resized, and filler cells stay; metal
 fill, where a flow adds it, is redone. The stage reroutes only the touched
 nets (incremental global routing, the old wires of each touched net removed,
