@@ -23,7 +23,15 @@ sources were not kept as commits: each differs from route-13's by the steps
 that ``release3-01.rst`` lists. route-13 is
 release 3.0's layout, built again byte for byte by the clean checkout of
 signoff-16. ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are made by
-``make picture-final`` and ``make picture-clock`` from route-13's final DEF.
+``make picture-final`` and ``make picture-clock`` from route-13's final DEF
+for release 3.0.
+route-14 to route-17 are the trials of release 3.1 with the spare pool, each
+built from a clean checkout of the commit named, and listed with their
+sign-off timing in ``release31-01.rst``. route-17 is release 3.1's layout,
+built again byte for byte by the clean checkout of signoff-18.
+``cacao_fec_spares.png`` is made by ``make picture-spares`` from route-17's
+final DEF, and ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are now
+made from it too.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -46,6 +54,10 @@ route-10 (bf7b6f8)     ECO, GDS    +118.8    0         +10.7     0 (52)      0  
 route-11 (--)          ECO, GDS    +65.0     0         +11.7     not read    --     not read
 route-12 (--)          ECO, GDS    +47.5     0         +11.6     not read    --     not read
 route-13 (1863106)     ECO, GDS    +44.8     0         +11.6     0 (1)       0      15,884 (47%)
+route-14 (d9a7232)     ECO, GDS    +27.3     0         +8.8      0 (1)       0      16,176 (47.91%)
+route-15 (50f222d)     ECO, GDS    +33.9     0         +8.7      0 (2)       0      16,179 (47.92%)
+route-16 (c7c8c76)     ECO, GDS    +40.4     0         +10.7     0 (2)       0      16,169 (47.89%)
+route-17 (dddca3f)     ECO, GDS    +39.4     0         +10.3     0 (1)       0      16,193 (47.96%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -166,3 +178,16 @@ Records
 ``releases-1-2.rst``
     The README's table of figures of releases 1.0 to 2.0, moved there
     unchanged at release 3.0.
+
+``release31-01.rst``
+    The trial layouts of release 3.1 with the spare pool, the output budgets
+    read as sign-off times them, and ECO 1 mapped onto each pool.
+
+``signoff-18.rst``
+    Release 3.1's recorded sign-off run on route-17: the pool as placed,
+    worst paths, power by class with the pool's share, clock arrival and
+    hold cells by class.
+
+``eco2-01.rst``
+    The metal-only ECO stage tried on route-17, with the sign-off command's
+    frozen, equivalence, slack, routing, DRC and LVS items on the trial.
