@@ -11,60 +11,65 @@ SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is release 3.0's final layout, run route-13, listed in *Layout
-runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`).
-Release 3.0 is release 2.0's function at the 1.25 GHz speed grade, behind
-release 1.0's abstract, so that 40 instances carry the chip's 400G line where
-44 were needed at 1.125 GHz.
+The picture is release 3.1's final layout, run route-17, listed in *Layout
+runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`)
+and one with the spare cells marked (`cacao_fec_spares.png`). Release 3.1 is
+release 3.0's function, RTL, constraints, clock and abstract with a pool of
+2,438 spare cells in its base layers, so that a fix after tape-out can be
+made in metal only, and a metal-only ECO stage that maps a patch onto the
+pool (`make eco2`). Release 3.0 is release 2.0's function at the 1.25 GHz
+speed grade, behind release 1.0's abstract, so that 40 instances carry the
+chip's 400G line where 44 were needed at 1.125 GHz.
 
-The sign-off command gives SIGNOFF PASS for release 3.0 on
-`signoff/cacao_fec.toml` with `--release` (run signoff-17, against the
-figures that signoff-16 recorded in `runs/signoff.csv`), with nothing
+The sign-off command gives SIGNOFF PASS for release 3.1 on
+`signoff/cacao_fec.toml` with `--release` (run signoff-19, against the
+figures that signoff-18 recorded in `runs/signoff.csv`), with nothing
 pending, and the project's own checks, the clock check, the abstract check
-and the view check pass. Releases 1.0, 1.1 and 2.0 gave SIGNOFF PASS with
-`--release` at their own commits. `runs/` keeps the table of layout runs, a
-record of each run that decided something and excerpts of the sign-off
-reports.
+and the view check pass. Releases 1.0, 1.1, 2.0 and 3.0 gave SIGNOFF PASS
+with `--release` at their own commits. `runs/` keeps the table of layout
+runs, a record of each run that decided something and excerpts of the
+sign-off reports.
 
 ## Targets and results
 
-Release 3.0's figures are from run signoff-16 on the layout of run route-13,
-built from a clean checkout of commit 45cca0c and recorded in
-`runs/signoff.csv` (*Cacao-FEC release 3.0: the 1.25 GHz speed grade* in
-`doc/`). Release 2.0's are from run signoff-14 on route-10 at 1.125 GHz; its
-figures at 0.800 ns are in run record timing-01, and the figures of releases
-1.0 to 2.0 are in run record releases-1-2. A row that names another source
-says so. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+Release 3.1's figures are from run signoff-18 on the layout of run route-17,
+built from a clean checkout of commit dddca3f and recorded in
+`runs/signoff.csv` (*Cacao-FEC release 3.1: spare cells for metal-only
+fixes* in `doc/`). Release 3.0's are from run signoff-16 on route-13. The
+figures of releases 1.0 to 2.0 are in run record releases-1-2. A row that
+names another source says so. Figures that rest on the SRAM macros'
+typical-only views are estimates.
 
-| target | limit | release 2.0 (signoff-14) | release 3.0 (signoff-16) |
+| target | limit | release 3.0 (signoff-16) | release 3.1 (signoff-18) |
 |---|---|---|---|
-| clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.125 GHz | 1.25 GHz (0.800 ns) |
-| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +123.0 ps | +46.1 ps |
-| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +11.4 ps (FF), +28.6 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.30 ns, hold +9.8 ps | setup +5.30 ns, hold +11.4 ps |
-| power on the workload (TT) | at most 87.0 mW from release 3.0 (85.0 in 2.0) | 79.3 mW (estimate) | 82.9 mW (estimate) |
-| power: clock, registers, logic, macros | | 10.4, 14.5, 7.3, 47.1 mW | 10.2, 15.9, 8.1, 48.6 mW |
-| mean clock arrival at the registers | at most 240 ps at SS | 234.5 ps SS, 160.1 ps FF | 231.0 ps SS, 154.4 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS | 19.7 ps SS, 21.8 ps FF (own check) | 17.5 ps SS, 22.7 ps FF (own check) |
-| hold repair cells, all stages | each class that grows explained | 1,763: 800 clock, 913 global route, 50 ECO | 1,359: 728 clock, 626 global route, 5 ECO (by class in signoff-16) |
+| clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +46.1 ps | +39.3 ps |
+| hold at FF, mode `func` | slack >= 0 | +11.4 ps (FF), +28.6 ps (SS) | +10.1 ps (FF), +29.1 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.30 ns, hold +11.4 ps | setup +5.31 ns, hold +10.1 ps |
+| power on the workload (TT) | at most 87.0 mW | 82.9 mW (estimate) | 83.7 mW (estimate) |
+| power: clock, registers, logic, macros | | 10.2, 15.9, 8.1, 48.6 mW | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 231.0 ps SS, 154.4 ps FF | 226.4 ps SS, 152.0 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 17.5 ps SS, 22.7 ps FF (own check) | 19.5 ps SS, 20.0 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | 1,359: 728 clock, 626 global route, 5 ECO | 1,330: 954 clock, 333 global route, 43 ECO (by class in signoff-18) |
 | frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
-| payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 9.84 Gb/s at 1.125 GHz | 10.93 Gb/s at 1.25 GHz |
-| placed cells | about 51,000 (ceiling 102,000) | 45,334 | 45,066 |
-| unloaded cells | none | 16 (found in 2.0) | 0 (own check) |
-| SLVT share | at most 35% | 3.50% (own check) | 4.01% (own check) |
+| payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
+| spare cells | the plan of release 3.1 | none | 2,438 in 147 clusters, 223 flops (own check) |
+| ECO 1 on the spares | held in metal only | not possible | 781 of 781 gates and flops within 40 um (run record release31-01) |
+| placed cells | about 51,000 (ceiling 102,000) | 45,066 | 47,284 |
+| unloaded cells | none outside the pool | 0 (own check) | 0, and 2,253 spares listed (own check) |
+| SLVT share | at most 35% | 4.01% (own check) | 3.87% (own check) |
 | die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged |
 | abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) |
-| utilization (cells, taps, macros over core) | 48% | 47.17% | 47.05% |
-| outline aspect | 1.6 | 1.600 | 1.600, unchanged |
-| static IR drop per rail | at most 3% | 2.10% (estimate) | 2.18% (estimate) |
+| utilization (cells, taps, macros over core) | 48% | 47.05% | 47.96% |
+| outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged |
+| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) |
 | signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check) |
 | pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
 | slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation |
+| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation; spares off the chains |
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
 | mutants | 85% all, 70% control | 93% and 90% | 93% and 90% |
-| planted faults | each caught | 15 of 15 | 15 of 15 |
+| planted faults | each caught | 15 of 15 | 16 of 16 |
 | DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
 | antennas | clean | not judged: the kit has no antenna rules | not judged |
 
@@ -78,7 +83,7 @@ estimates.
 | 3.0 | 19264fc (tag `v3.0`) | signoff-17, `--release`: SIGNOFF PASS, 30 passed | release 2.0's function and RTL at the 1.25 GHz speed grade: mode `func` at 0.800 ns, the scan stitching that leaves no unloaded cell, the leaf trim that takes either side of the mean and builds route-13, the sign-off configuration with release 3.0's goals and fifteen planted faults, the unit test with poisoning macro models, and the views that `make views` builds at 0.800 ns, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0, 2.0 and 3.0, and
+`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0 and 3.1, and
 `make signoff-eco1` for release 1.1, which builds release 1.0's layout first
 and then ECO 1 on it (`make eco1 eco1-gds` alone gives eco1-01's final DEF,
 sha256 f36691fb...). The sign-off runs of 1.0 and 1.1 now meet the
@@ -92,11 +97,15 @@ limits now give the functional clock 0.800 ns, so at release 2.0's commit
 the lock check fails on `signoff/cacao_fec.limits.toml`, which still says
 0.888888 ns (seen with `signoff run ... --only lock` at eafdbd7). `make
 signoff` there still builds release 2.0's layout and runs every other check;
-that full rebuild was not run again for release 3.0.
+that full rebuild was not run again for release 3.0. The locked files now
+also hold `signoff/cacao_fec_eco2.limits.toml`, which release 3.0's commit
+lacks; its layout was built again byte for byte at 9223ff9 for release 3.1's
+comparisons (route-13, with the same hold cells by stage), and its sign-off
+run was not repeated.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
-views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16 and
-signoff-17, in
+views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16,
+signoff-17, release31-01, signoff-18, eco2-01 and signoff-19, in
 *Cacao-FEC integration notes* and in the verification plan's sections on
 releases 1.1, 2.0 and 3.0.
 
@@ -110,12 +119,15 @@ releases 1.1, 2.0 and 3.0.
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
 | `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
 | `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks with their self-tests, the view, abstract and clock checks, the power, hold and clock reports, and the model, unit and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
-| `make own-checks` | the checks that the sign-off command does not make |
+| `make own-checks` | the checks that the sign-off command does not make, the spare pool check among them |
+| `make check-spare-pool` | the placed pool against the plan of release 3.1: clusters and their mix by region, ties, open outputs, no spare on a chain, every spare fixed and every spare flop on the clock tree (`check-spare-pool-placed` on the placed design) |
 | `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
 | `make check-abstract` | the abstract LEF against release 1.0's sha256 |
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
-| `make picture-final`, `make picture-clock` | the pictures of the final layout and of its clock tree in `runs/` |
+| `make picture-final`, `make picture-clock`, `make picture-spares` | the pictures of the final layout, of its clock tree and of the spare pool in `runs/` |
+| `make eco2 ECO2_PATCH=DIR` | the metal-only ECO stage on the release layout, in `build/eco2`: the patch in `DIR` mapped onto the spare pool, the touched nets rerouted, both modes timed (see *Spare cells and metal-only ECOs* in the integration notes) |
+| `make eco2-overflow-test`, `make eco2-scan-shift`, `make eco2-unloaded` | the stage's stop on a patch that the pool cannot hold, the shift of the ECO's chains, and the unloaded check with the pool and the released gates listed |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read) |
 | `make unit-selftest` | a late read planted in a copy of the RTL, which the poisoned runs must catch |
@@ -134,6 +146,7 @@ generated file.
 | `rtl/` | the SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking testbench and the project's models of the two SRAM macros |
 | `model/` | the bit-exact reference model in Python, with its unit tests |
+| `eco2/` | the patches of the metal-only ECO stage: the trial, the hold and scan test, and the patch that the pool cannot hold |
 | `tests/` | the generator of the bench's beat files (`gen_cases.py`), the beat files and the bad inputs of the own checks in `tests/cases/`, the engine's unit tests and the four-state simulation |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout scripts: a small library and the block's stage scripts |
