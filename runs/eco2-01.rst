@@ -91,7 +91,11 @@ Not tried
   patched RTL's synthesis.
 * The stage's hold repair on route-17: the holdtest path met hold. The repair
   and its two-round stop were seen to work on route-15's layout while the
-  stage was written, before it was committed.
+  stage was written, before it was committed: there the copy's scan input
+  missed hold by 3.8 ps at FF until a spare BUFx2 1.1 um away made it
+  +9.9 ps. A spare flop's leaf can be clocked later than a neighbor
+  register's by up to the spread (20.0 ps at FF in route-17), so a short
+  path into a used spare flop is a hold risk that the stage must judge.
 * DRC of the touched area: whether one of the deck's 72 windows covers it
   (x = 60 to 71 um, y = 17 to 29 um) was not read from this run. In a run of
   the stage while it was written, on route-15, none did, and the deck on a

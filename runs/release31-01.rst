@@ -74,10 +74,14 @@ ECO 1's cones, synthesized again on the pool's kinds (659 gates, 122 flops,
 17 changed registers), were mapped onto each pool by the ECO stage's mapping
 (``flow/lib/eco_spares.py`` with a reach of 40 um), without layout:
 
-* route-16's pool: stopped at ``eco1_gate_280`` (an inverter at 58.1,
-  119.5 um). With the stops skipped, 759 of 781 mapped; 21 inverters along
-  x = 58 to 61 um, at the lane array's west edge, and one full adder at
-  71.3, 125.1 um had none within reach.
+* route-15's pool, the mix of route-14 to route-16, with the mapping as it
+  stood before it was committed: stopped at ``eco1_gate_280`` (an inverter
+  at 58.1, 119.5 um). With the stops skipped, 759 of 781 mapped; 21
+  inverters along x = 58 to 61 um, at the lane array's west edge, and one
+  full adder at 71.3, 125.1 um had none within reach. Trial placements of
+  candidate mixes from the working tree, not kept, showed that a lane
+  cluster without its NAND2 or its AO22 also stopped, which is why the lane
+  cluster gained a full adder and an inverter and kept every other kind.
 * route-17's pool: all 781 within reach, 571 in lane clusters, 139 on the
   spine, 44 at the control and 27 on the output path; the spares stand
   11.8 um from their targets on average and 39.9 um at most, and the
