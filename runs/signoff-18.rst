@@ -2,8 +2,8 @@ signoff-18: release 3.1's figures, recorded
 ===========================================
 
 signoff-18 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
-clone of commit dddca3f with an empty build folder, in about 55 minutes
-beside other runs. The flow built route-17 (final DEF sha256
+clone of commit dddca3f with an empty build folder, in 50 minutes beside
+other runs, and make ended with status 2 on the two failures below. The flow built route-17 (final DEF sha256
 53d8defebfc5598a...), the same bytes as the trial build of that commit, and
 the sign-off command wrote its figures to ``runs/signoff.csv``::
 
@@ -29,8 +29,9 @@ the pool and no entry for it, as the sign-off command's notes on spares say.
 The pool check, the unloaded check (2,253 spares listed, no other cell
 unloaded), the scan shift through all 16 chains, the view check, the
 abstract check (equal to release 1.0's), the clock check and every other own
-check and self-test passed, but for two, both fixed in the commits that
-followed and run again by the release run signoff-19:
+check and self-test passed, as did the model, unit, unit self-test and
+four-state tests and the ECO stage's overflow test, but for two, both fixed
+in the commits that followed and run again by the release run signoff-19:
 
 * the pool check's self-test: its bad input had been cut from a trial layout
   with an earlier mix, so the expected message about the missing XOR2 of
