@@ -22,8 +22,9 @@ start layout (in JSON, the same words as a list). eco_moved lists start loads th
 new one. Gate masters must be pool cells (KIND_ASAP7_75t_R); every flop maps onto an SDFHx1 spare, whose
 clock stays on its tree leaf, so CLOCK and eco_clock_siblings are not read. With --chains, each spare flop
 joins the scan chain hop A->B (B's SI on A's QN net) nearest to it: SI on A's QN net, SE on A's scan enable
-net, and B's SI on the spare's QN net. eco_removed registers stay as placed. A start gate whose every load leaves it is released: its inputs move
-to the nearest spare tie net and its output is left open, and so on up its cone.
+net, and B's SI on the spare's QN net. eco_removed registers stay as placed. A start gate whose every load
+leaves it is released: its inputs move to the nearest spare tie net and its output is left open, and so on up
+its cone.
 """
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
