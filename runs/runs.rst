@@ -191,3 +191,6 @@ Records
 ``eco2-01.rst``
     The metal-only ECO stage tried on route-17, with the sign-off command's
     frozen, equivalence, slack, routing, DRC and LVS items on the trial.
+
+``signoff-19.rst``
+    The release run for 3.1 on route-17, from a clean checkout.
