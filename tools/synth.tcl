@@ -12,7 +12,13 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-set_dont_use $::env(DONT_USE)
+# SYNTH_ONLY_CELLS limits the mapping to the cells that it names (an ECO's spare pool), every other one barred
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+    set_dont_use *
+    unset_dont_use $::env(SYNTH_ONLY_CELLS)
+} else {
+    set_dont_use $::env(DONT_USE)
+}
 
 # registers keep their names and value so that scan, placement and the proof find them
 set_register_policy keep
