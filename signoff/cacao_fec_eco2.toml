@@ -1,10 +1,11 @@
 include = ["signoff/cacao_fec_eco2.limits.toml"]
 name = "cacao_fec_eco2"
-design = "design.json"
+design = "build/eco2/src/design.json"
 
-# the trial changes no function, so the release's own netlist is the reference
+# ECO 2 (the converged iteration in the status beat) on release 3.1's routed database, in metal only. The
+# equivalence reference is the patched RTL synthesized on the pool's kinds, from which the ECO's cones come.
 [files]
-synth = "build/flow/synth/cacao_fec.v"
+synth = "build/eco2/synth/cacao_fec.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
@@ -28,7 +29,7 @@ model = ["tb/sram/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+reason = "scan flops replace the plain flops after the floorplan, the chains are stitched after global placement, and the ECO stitches its spare flops into them in metal"
 
 # The level above feeds every M9 strap through its bumps every 40 um along the strap. VDD straps stand every
 # 10 um from x = 6.16 um and VSS straps 5 um east of them, over the full core height.
@@ -84,7 +85,163 @@ sources.VSS = [
     ["M9", 231.16, 14.0], ["M9", 231.16, 54.0], ["M9", 231.16, 94.0], ["M9", 231.16, 134.0],
 ]
 
-# the change is made in metal only, on the routed release database
+# the change is made in metal only, on release 3.1's routed database
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+
+# release 3.1's planted faults that apply to this level: the RTL faults, planted in the release sources, which
+# make patches again into the ECO's copy, and the pool's tie cut in the ECO's layout
+[[fault]]
+name = "syndrome_first_row_accumulates"
+patch = "tests/faults/syndrome_first_row_accumulates.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "locator_over_128_rows"
+patch = "tests/faults/locator_over_128_rows.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "decision_chain_near_end"
+patch = "tests/faults/decision_chain_near_end.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "output_pass_row_decision"
+patch = "tests/faults/output_pass_row_decision.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "frame_by_beat_count"
+patch = "tests/faults/frame_by_beat_count.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "pass_through_reset"
+patch = "tests/faults/pass_through_reset.patch"
+build = "make eco2-src"
+fails = "bench"
+
+
+# the two-state bench starts every register at 0, so the four-state simulation catches this one
+
+[[fault]]
+name = "status_not_reset"
+patch = "tests/faults/status_not_reset.patch"
+build = "make eco2-src"
+command = "make xprop-eco2"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "config_not_reset"
+patch = "tests/faults/config_not_reset.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "no_reset_marker"
+patch = "tests/faults/no_reset_marker.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "drop_count_at_status"
+patch = "tests/faults/drop_count_at_status.patch"
+build = "make eco2-src"
+fails = "bench"
+
+
+# faults of the corrected-bit count (release 1.1)
+
+[[fault]]
+name = "count_lane_left_out"
+patch = "tests/faults/count_lane_left_out.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "count_not_cleared"
+patch = "tests/faults/count_not_cleared.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "count_token_early"
+patch = "tests/faults/count_token_early.patch"
+build = "make eco2-src"
+fails = "bench"
+
+
+# faults of the clock gates of release 2.0
+
+[[fault]]
+name = "macro_gate_late"
+patch = "tests/faults/macro_gate_late.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "output_entry_gate_closed"
+patch = "tests/faults/output_entry_gate_closed.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "spare_tie_cut"
+build = "python3 tests/faults/spare_tie_cut.py build/eco2/final.def"
+needs = ["build/eco2/final.def", "build/eco2/scan_chains.txt", "build/eco2/spares_used.txt"]
+command = "make -s check-eco2-spare-pool-built"
+says = "spare_lane17e_xor2x2_0/B floats"
+
+# faults of ECO 2: the field, planted in the ECO's copy, and a base-layer cell moved in the ECO's layout
+[[fault]]
+name = "eco2_converged_rows_only"
+patch = "tests/faults/eco2_converged_rows_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco2_cell_moved"
+build = "python3 tests/faults/eco2_cell_moved.py build/eco2/final.def"
+needs = ["build/eco2/final.def"]
+fails = "frozen"
+
+# release 3.1's targets, which ECO 2 keeps on its layout (Cacao-FEC ECO 2: the converged iteration, targets);
+# the spread of the register clock arrival is the project's clock check, since the command gives the mean but
+# not the spread
+[[goal]]
+figure = "period_clk_ns"
+max = 0.800
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "bench_max_frame_cycles"
+max = 1536
+
+[[goal]]
+figure = "power_mw"
+max = 87.0
+
+[[goal]]
+figure = "clock_arrival_clk_func_SS_ns"
+max = 0.240

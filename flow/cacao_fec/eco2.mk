@@ -1,5 +1,7 @@
-# metal-only ECO on the spare pool, in a scratch folder beside the release build
-ECO2_PATCH ?= eco2/trial
+# metal-only ECO on the spare pool, in a folder beside the release build. ECO2_PATCH is a folder that holds
+# either a layout patch (patch.tcl or patch.json) or a functional change: patches of the sources and the
+# registers that they add and change (registers.txt), from which the patch is synthesized.
+ECO2_PATCH ?= eco2/converged
 ECO2_DIR ?= build/eco2
 ECO2_OVERFLOW := eco2/overflow
 
@@ -7,13 +9,47 @@ ECO2_OVERFLOW := eco2/overflow
 # of wire (32 ohm/um, 0.173 fF/um, 6.9 fF) add 45 ps at its output and 4 ps of wire RC, about 6% of the period.
 ECO2_REACH_UM := 40
 
-ECO2_PATCH_FILE = $(firstword $(wildcard $(ECO2_PATCH)/patch.tcl $(ECO2_PATCH)/patch.json))
+ECO2_CHANGE = $(wildcard $(ECO2_PATCH)/registers.txt)
+ECO2_PATCH_FILE = $(if $(ECO2_CHANGE),$(ECO2_DIR)/patch.tcl,$(firstword $(wildcard $(ECO2_PATCH)/patch.tcl $(ECO2_PATCH)/patch.json)))
 ECO2_MAP = python3 $(FLOW_LIB)/eco_spares.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	--reach $(ECO2_REACH_UM)
 ECO2_SOURCES := $(FLOW_LIB)/eco_spares.py $(FLOW_BLOCK)/eco2.mk
 
-.PHONY: eco2 eco2-overflow-test eco2-scan-shift eco2-unloaded
+.PHONY: eco2 eco2-overflow-test eco2-scan-shift eco2-unloaded eco2-src eco2-synth eco2-patch
 eco2: $(ECO2_DIR)/final.gds
+
+# A functional change: the source patches applied to a copy of the release's sources, the patched RTL
+# synthesized with the library limited to the pool's kinds, and the cones of its new and changed registers
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_SRC_PATCHES = $(sort $(wildcard $(ECO2_PATCH)/*.patch))
+ECO2_COPIED := rtl tb model tests design.json
+ECO2_NETLIST := $(ECO2_DIR)/synth/$(DESIGN).v
+POOL_CELLS := $(SPARE_MASTERS) DFFHQNx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2_NETLIST)
+eco2-patch: $(ECO2_DIR)/patch.tcl
+
+$(ECO2_DIR)/stamps/src: FORCE
+	$(if $(ECO2_CHANGE),,$(error $(ECO2_PATCH) holds no registers.txt, so it is no functional change))
+	$(call content_stamp,$(ECO2_SRC_PATCHES) eco2/relocate.py $(shell find $(ECO2_COPIED) -type f | sort))
+$(ECO2_SRC)/design.json: $(ECO2_DIR)/stamps/src
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(ECO2_COPIED) $(ECO2_SRC)/
+	for patch in $(ECO2_SRC_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	python3 eco2/relocate.py $(ECO2_SRC) > $(ECO2_SRC)/design.relocated.json
+	mv $(ECO2_SRC)/design.relocated.json $@
+
+$(ECO2_DIR)/stamps/synth: $(ECO2_SRC)/design.json FORCE
+	$(call content_stamp,$(addprefix $(ECO2_SRC)/,$(RTL_FILES)) $(SDC_FUNC) tools/synth.tcl $(SETTINGS) $(FLOW_BLOCK)/eco2.mk)
+$(ECO2_NETLIST): $(ECO2_DIR)/stamps/synth
+	@mkdir -p $(ECO2_DIR)/logs
+	SYNTH_DIR=$(ECO2_DIR)/synth SYNTH_ONLY_CELLS="$(POOL_CELLS)" RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" \
+		$(SYNTHESIZE) > $(ECO2_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO2_DIR)/logs/synth.log; exit 1)
+
+# the registers that the patch adds or changes must be the planned ones
+$(ECO2_DIR)/patch.tcl: $(ECO2_NETLIST) $(NETLIST) $(FLOW_LIB)/eco_cones.py $(FLOW_LIB)/scan_chains.py $(ECO2_PATCH)/registers.txt
+	python3 $(FLOW_LIB)/eco_cones.py --old $(NETLIST) --new $(ECO2_NETLIST) --prefix eco2_ \
+		--planned $(ECO2_PATCH)/registers.txt --tcl $@ --summary $(ECO2_DIR)/patch.json
 
 $(ECO2_DIR)/stamps/map: FORCE
 	$(if $(ECO2_PATCH_FILE),,$(error no patch.tcl or patch.json in $(ECO2_PATCH)))
@@ -55,3 +91,14 @@ eco2-scan-shift: $(ECO2_DIR)/final.odb
 eco2-unloaded: $(ECO2_DIR)/final.odb
 	python3 checks/unloaded_check.py $(ECO2_DIR)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS) \
 		--listed-file $(ECO2_DIR)/released.txt
+
+# the patched copy's bench, unit tests and four-state simulation
+.PHONY: bench-eco2 model-test-eco2 unit-eco2 xprop-eco2
+bench-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(ECO2_DIR)/bench -j $(THREADS)
+model-test-eco2: $(ECO2_SRC)/design.json
+	cd $(ECO2_SRC) && python3 -m unittest discover -s model/tests -t .
+unit-eco2: $(ECO2_SRC)/design.json
+	$(ECO2_SRC)/tests/unit/run.sh $(ECO2_DIR)/unit
+xprop-eco2: $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" XPROP_DIR=$(ECO2_DIR)/xprop xprop
