@@ -155,6 +155,35 @@ Back-pressure is free: ``dec_ready`` may be low for any number of cycles at any
 beat, and no beat is lost, repeated or changed. Decoding goes on while the
 output FIFO has room, and the output pass waits for room.
 
+Converged iteration (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 3.2 (release 3.1 with ECO 2) the status beat carries
+``converged`` in bits ``[7:5]``, which release 3.1 and earlier send as 0:
+
+====================  ===============  ===============================================
+bits                  field            meaning
+====================  ===============  ===============================================
+``[7:5]``             ``converged``    the first iteration, 1 to N, in which all 128
+                                       row solves and all 128 column solves returned
+                                       decoded with no error position; 0 if none did
+====================  ===============  ===============================================
+
+A solve returns decoded with no error position when its syndrome is zero, so
+a frame that the channel left as a product codeword reports 1, and a frame
+that still needs a correction in every one of its N iterations reports 0. An
+iteration counts only when both its rows and its columns were all clean. The
+field is at most the frame's ``iterations`` field, and it is 0 on the marker
+beat. It waits with the status beat under back-pressure, and a frame cut off
+by a reset sends no status beat. No other bit or beat changes.
+
+A sink reads the field as the decoder's margin. A frame that converged at
+iteration i < N was decoded with N - i iterations to spare, while 0 means
+that the frame left the decoder with some row or column still in correction,
+so its data beats may hold errors even where ``rows_ok`` and ``cols_ok`` are
+128. A monitor that takes the mean or the largest value over many frames sees
+the link degrade before frames fail.
+
 Transmit pass-through
 ---------------------
 

@@ -204,6 +204,16 @@ is therefore sent two cycles later than in release 1.0, and a reset clears the
 count with the rest of the frame. The gathering and its placement are
 described in *Cacao-FEC ECO 1: corrected-bit count*.
 
+From release 3.2 it also reports ``converged``, the first iteration i from 1
+to N in which every row solve of the row pass and every column solve of the
+column decode returned decoded with no error position (a zero syndrome), and
+0 when no iteration did. The engine keeps a flag for the row results of the
+current row pass and one for the column entries of the current column decode,
+and when a column decode ends with both flags set and no earlier iteration
+recorded, it records the decode's iteration. A new frame clears the record. The
+registers, their cones on the spare pool and the metal-only change that adds
+them are described in *Cacao-FEC ECO 2: the converged iteration*.
+
 Schedule and throughput
 -----------------------
 
