@@ -41,6 +41,8 @@ SETTINGS := flow/$(DESIGN)/config.mk tools/tools.mk
 FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl spares.tcl hold_report.tcl)
 FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
 
+# the release's stages; a make call on an ECO's folder (ECO=1) takes its layout as built
+ifeq ($(ECO),)
 $(BUILD)/stamps/synth: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SETTINGS))
 $(NETLIST): $(BUILD)/stamps/synth
@@ -77,14 +79,17 @@ $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
 	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_SOURCES))
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+endif
 
 PYTHON_EXE ?= python3
 
 # GDS with the kit's cell layouts
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+ifeq ($(ECO),)
 $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_LIB)/gds.py
 	$(PYTHON_EXE) $(FLOW_LIB)/gds.py $(KLAYOUT_TECH) $@ $(BUILD)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) -- $(CELL_GDS) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; exit 1)
+endif
 
 # hand-off views
 VIEWS := $(BUILD)/views
@@ -174,9 +179,12 @@ check-pass-through: $(BUILD)/final.odb
 	python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
 check-pins-layers: $(BUILD)/final.odb
 	python3 checks/pins_layers_check.py $(BUILD)/final.def
+# on an ECO's folder the spares that it used must drive loads, and the cells that it released may not
+ECO_USED = $(if $(ECO),--used $(BUILD)/spares_used.txt)
 check-unloaded: $(BUILD)/final.odb
-	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS)
-SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS)
+	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS) \
+		$(ECO_USED) $(if $(ECO),--listed-file $(BUILD)/released.txt)
+SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS) $(ECO_USED)
 check-spare-pool: $(BUILD)/final.odb
 	$(SPARE_POOL_CHECK)
 
@@ -203,9 +211,9 @@ SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slic
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
 SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
 SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS) \
-	--listed spare_ --listed-masters $(SPARE_MASTERS) --listed-file $(CASES)/unloaded/released.txt
+	--listed spare_ --listed-masters $(SPARE_MASTERS) --listed-file $(CASES)/unloaded/released.txt --used $(CASES)/unloaded/used.txt
 SELFTEST_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(CASES)/spare-pool/bad.def $(CASES)/spare-pool/bad_chains.txt \
-	--lef $(LEFS) --clusters lane=1 spine=1 control=0 output=0
+	--lef $(LEFS) --clusters lane=1 spine=1 control=0 output=0 --used $(CASES)/spare-pool/used.txt
 SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
 	--work $(BUILD)/scan_shift_selftest --simulator "$(SIMULATE)" --models $(CELL_MODELS)
 check-%-selftest:
@@ -236,9 +244,12 @@ unit-selftest:
 	tests/unit/selftest.sh $(BUILD)/unit-selftest
 
 include tests/xprop/xprop.mk
+ifeq ($(ECO),)
 include $(FLOW_BLOCK)/eco2.mk
+endif
 
-ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
+ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest \
+	bench-eco2 model-test-eco2
 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("chains", help="scan chain order: one 'chain instance' line per flop")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clock-nets", nargs="*", default=[], help="nets taken as clock nets, such as clk before the tree")
+    parser.add_argument("--used", help="spares that an ECO took into use, one a line: their pins may leave the ties")
     parser.add_argument("--clusters", nargs="*", default=[],
                         help="REGION=COUNT, to judge a cut of the layout against fewer clusters than the plan's")
     args = parser.parse_args()
@@ -58,6 +59,9 @@ def main():
     design = read_def(args.def_file)
     clocks = clock_nets(args.def_file) | set(args.clock_nets)
     faults = []
+    used = set()
+    if args.used:
+        used = {line.strip().replace("\\", "") for line in open(args.used) if line.strip()}
 
     # spares by cluster
     spares = {name: entry for name, entry in design["components"].items() if name.startswith("spare_")}
@@ -103,7 +107,11 @@ def main():
                 master = design["components"][inst][0]
                 if masters.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
                     drivers[net] = (inst, pin)
+    for name in sorted(used - set(spares)):
+        faults.append(f"used spare {name} is not in the DEF")
     for name, (master, x, y, orient, status) in sorted(spares.items()):
+        if status != "FIXED":
+            faults.append(f"{name} is {status}, not fixed")
         if master not in masters:
             faults.append(f"{name}: {master} is in no LEF")
             continue
@@ -112,6 +120,8 @@ def main():
             if info["use"] in ("POWER", "GROUND"):
                 continue
             net = net_of.get((name, pin))
+            if name in used and pin != "CLK":
+                continue
             if info["direction"] == "INPUT" and pin == "CLK":
                 if net is None or net not in clocks:
                     faults.append(f"{name}/CLK is on no clock net")
@@ -125,8 +135,6 @@ def main():
                 loads = [t for t in terminals_of[net] if t != (name, pin)]
                 if loads and not master.startswith("TIELO"):
                     faults.append(f"{name}/{pin} drives {len(loads)} loads, such as {loads[0][0]}/{loads[0][1]}")
-        if status != "FIXED":
-            faults.append(f"{name} is {status}, not fixed")
 
     # compact clusters
     for cluster, names in sorted(clusters.items()):
@@ -143,10 +151,12 @@ def main():
     if not on_chains:
         faults.append(f"{args.chains} lists no flop")
     for name in on_chains:
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             faults.append(f"{name} is on scan chain")
 
     print(f"spare cells: {len(spares)} in {len(clusters)} clusters")
+    if args.used:
+        print(f"taken into use by the ECO: {len(used)}")
     for region in plan:
         counts = ", ".join(f"{kind.removesuffix(SUFFIX)} {number}" for kind, number in sorted(kinds_by_region[region].items()))
         print(f"  {region}: {counts or 'none'}")

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--listed", help="name prefix of the cells that may stay unloaded")
     parser.add_argument("--listed-masters", nargs="+", default=[], help="the only masters of the listed class")
     parser.add_argument("--listed-file", help="names of released cells that may stay unloaded, one a line")
+    parser.add_argument("--used", help="names of listed-class cells that an ECO took into use, which must drive a load")
     args = parser.parse_args()
     masters = read_lef_pins(args.lef)
     design = read_def(args.def_file)
@@ -60,6 +61,11 @@ def main():
         released_names = {line.strip().replace("\\", "") for line in open(args.listed_file) if line.strip()}
         for name in sorted(released_names - set(design["components"])):
             faults.append(f"released cell {name} is not in the DEF")
+    used_names = set()
+    if args.used:
+        used_names = {line.strip().replace("\\", "") for line in open(args.used) if line.strip()}
+        for name in sorted(used_names - set(design["components"])):
+            faults.append(f"used cell {name} is not in the DEF")
     unknown = {master for master, *_ in design["components"].values() if master not in masters}
     for master in sorted(unknown):
         faults.append(f"{master} is in no LEF")
@@ -102,7 +108,7 @@ def main():
         checked += 1
         if name in loaded:
             continue
-        if args.listed and name.startswith(args.listed) and master in args.listed_masters:
+        if args.listed and name.startswith(args.listed) and master in args.listed_masters and name not in used_names:
             listed.append(name)
         elif name in released_names:
             released.append(name)
@@ -116,6 +122,8 @@ def main():
     print(f"cells checked: {checked}")
     if args.listed:
         print(f"listed unloaded cells ({args.listed}*): {len(listed)}")
+    if args.used:
+        print(f"used cells of the listed class ({args.used}): {len(used_names)}")
     if args.listed_file:
         print(f"released unloaded cells ({args.listed_file}): {len(released)} of {len(released_names)}")
     print(f"unloaded cells: {len(unloaded)}")

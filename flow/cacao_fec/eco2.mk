@@ -51,7 +51,7 @@ $(ECO2_DIR)/patch.tcl: $(ECO2_NETLIST) $(NETLIST) $(FLOW_LIB)/eco_cones.py $(FLO
 	python3 $(FLOW_LIB)/eco_cones.py --old $(NETLIST) --new $(ECO2_NETLIST) --prefix eco2_ \
 		--planned $(ECO2_PATCH)/registers.txt --tcl $@ --summary $(ECO2_DIR)/patch.json
 
-$(ECO2_DIR)/stamps/map: FORCE
+$(ECO2_DIR)/stamps/map: $(BUILD)/final.odb $(ECO2_PATCH_FILE) FORCE
 	$(if $(ECO2_PATCH_FILE),,$(error no patch.tcl or patch.json in $(ECO2_PATCH)))
 	$(call content_stamp,$(ECO2_PATCH_FILE) $(BUILD)/final.def $(BUILD)/scan_chains.txt $(ECO2_SOURCES))
 $(ECO2_DIR)/assign.tcl: $(ECO2_DIR)/stamps/map
@@ -94,11 +94,58 @@ eco2-unloaded: $(ECO2_DIR)/final.odb
 
 # the patched copy's bench, unit tests and four-state simulation
 .PHONY: bench-eco2 model-test-eco2 unit-eco2 xprop-eco2
+BENCH_ECO2_CHECKS ?= lock,design,bench
 bench-eco2: $(ECO2_SRC)/design.json
-	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(ECO2_DIR)/bench -j $(THREADS)
+	signoff run signoff/$(DESIGN)_eco2.toml --only $(BENCH_ECO2_CHECKS) --out $(ECO2_DIR)/bench -j $(THREADS)
 model-test-eco2: $(ECO2_SRC)/design.json
 	cd $(ECO2_SRC) && python3 -m unittest discover -s model/tests -t .
 unit-eco2: $(ECO2_SRC)/design.json
 	$(ECO2_SRC)/tests/unit/run.sh $(ECO2_DIR)/unit
 xprop-eco2: $(ECO2_SRC)/design.json
 	@$(MAKE) --no-print-directory RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" XPROP_DIR=$(ECO2_DIR)/xprop xprop
+
+# views, own checks and sign-off of the ECO's layout: the release's rules on the ECO's folder, whose layout
+# make takes as built
+ECO2_MAKE = $(MAKE) --no-print-directory ECO=1 BUILD=$(ECO2_DIR)
+.PHONY: eco2-views eco2-view-check eco2-own-checks check-eco2-spare-pool-built signoff-run-eco2 signoff-eco2 \
+	eco2-clock eco2-reports picture-eco2
+$(ECO2_DIR)/slice_sites.txt: $(ECO2_DIR)/final.odb
+	cp $(BUILD)/slice_sites.txt $@
+eco2-views: $(ECO2_DIR)/final.gds
+	$(ECO2_MAKE) views
+eco2-view-check: eco2-views
+	$(ECO2_MAKE) view-check check-abstract
+eco2-own-checks: $(ECO2_DIR)/final.gds $(ECO2_DIR)/slice_sites.txt
+	$(ECO2_MAKE) -k own-checks
+
+# the pool check on the ECO's layout as built, which a planted fault changes without a rebuild
+check-eco2-spare-pool-built:
+	$(ECO2_MAKE) check-spare-pool-built
+
+SIGNOFF_ECO2_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff-run-eco2: eco2-views
+	signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO2_DIR)/signoff -j $(THREADS) $(SIGNOFF_ECO2_FLAGS)
+
+# the clock, power and timing reports of the ECO's sign-off run
+eco2-clock:
+	$(ECO2_MAKE) check-clock clock-levels
+eco2-reports:
+	$(ECO2_MAKE) -k power-breakdown timing-classes
+
+# release 3.1's layout from committed files, the ECO on it, and the sign-off command on that configuration,
+# with -k so that the own checks run even when the command fails
+signoff-eco2:
+	@$(MAKE) --no-print-directory -k signoff-run-eco2 eco2-own-checks own-checks-selftest eco2-view-check \
+		check-masks check-masks-selftest eco2-clock check-clock-selftest eco2-reports model-test-eco2 unit-eco2 \
+		xprop-eco2 eco2-overflow-test
+
+# the change's area of the ECO's layout, with the used spares marked
+ECO2_PICTURE ?= runs/$(DESIGN)_eco2.png
+picture-eco2: $(ECO2_DIR)/final.odb
+	PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE_PNG=$(ECO2_DIR)/final.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(ECO2_DIR)/logs/picture.log 2>&1
+	sed 's/^/added /' $(ECO2_DIR)/spares_used.txt > $(ECO2_DIR)/marks.txt
+	python3 $(FLOW_LIB)/picture_marks.py $(ECO2_DIR)/final.def $(ECO2_DIR)/marks.txt \
+		$$(identify -format '%w %h' $(ECO2_DIR)/final.png) 0.1 $(ECO2_DIR)/marks.mvg $(ECO2_DIR)/marks.crop
+	convert $(ECO2_DIR)/final.png -fill black -colorize 40 -draw "$$(cat $(ECO2_DIR)/marks.mvg)" \
+		-crop $$(cat $(ECO2_DIR)/marks.crop) +repage -colors 64 $(ECO2_PICTURE)

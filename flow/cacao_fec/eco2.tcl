@@ -448,8 +448,18 @@ puts "cells added: $added"
 puts "cells removed: $removed"
 puts "cells resized: $resized"
 puts "spares used: [expr {[llength $eco2_cells] + [llength $hold_buffers]}]"
+set channel [open $::env(FLOW_DIR)/spares_used.txt w]
+foreach name [lsort -unique [concat [lmap cell $eco2_cells {lindex $cell 0}] $hold_buffers]] {
+    puts $channel $name
+}
+close $channel
 puts "gates released: [llength $eco2_released]"
 puts "nets rerouted: $rerouted"
+set channel [open $::env(FLOW_DIR)/nets_rerouted.txt w]
+foreach name [lsort $touched] {
+    puts $channel $name
+}
+close $channel
 if {$moved || $added || $removed || $resized} {
     save_stage eco2_failed
     error "the base layers changed: $moved moved, $added added, $removed removed, $resized resized"

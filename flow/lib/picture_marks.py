@@ -6,7 +6,7 @@ import re
 import sys
 
 
-def main(def_path, changes_path, width, height, resolution, out_path):
+def main(def_path, changes_path, width, height, resolution, out_path, crop_path=None):
     width, height, resolution = int(width), int(height), float(resolution)
     added = {line.split()[1] for line in open(changes_path) if line.startswith("added ")}
     text = open(def_path).read()
@@ -28,6 +28,16 @@ def main(def_path, changes_path, width, height, resolution, out_path):
         out.write("fill red\nstroke red\n")
         out.write("\n".join(marks) + "\n")
     print(f"marked {len(marks)} cells")
+
+    # the marks' bounding box with a margin, as an ImageMagick geometry
+    if crop_path:
+        xs = [float(value) for mark in marks for value in re.findall(r"(-?[\d.]+),", mark)]
+        ys = [float(value) for mark in marks for value in re.findall(r",(-?[\d.]+)", mark)]
+        margin = 10 / resolution
+        x0, y0 = max(0, min(xs) - margin), max(0, min(ys) - margin)
+        x1, y1 = min(width, max(xs) + margin), min(height, max(ys) + margin)
+        with open(crop_path, "w") as out:
+            out.write(f"{x1 - x0:.0f}x{y1 - y0:.0f}+{x0:.0f}+{y0:.0f}\n")
     return 0
 
 
