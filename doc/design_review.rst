@@ -643,3 +643,154 @@ findings and what covers each:
      - minor
      - A section on findings and one on sign-off and the release list them.
      - the release's run records and README
+
+ECO 2 plan review
+-----------------
+
+The plan of *Cacao-FEC ECO 2: the converged iteration* was reviewed once
+before the ECO was run, by a reviewer who had only the requirements, the
+change request, the plan, the source patches with the patched RTL and model,
+the cones and the mapping. The reviewer worked the field at each edge
+against the model, traced the RTL's cycles, evaluated the cone netlist
+against the patched RTL's next-state equations over 300,000 random vectors
+(no mismatch), and checked the mapping's figures, the clean-solve rule
+against the model, the status beat's wait and the FIFO, the marker and the
+reset. The RTL, the cones and the mapping's counts worked through without a
+fault. The findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The touched area for DRC was a hand-drawn box, x = 97 to 131 um and
+       y = 30 to 94 um, which left out 27 of the 105 used spares (they span
+       x = 70.2 to 133.5 um and y = 21.2 to 129.5 um) and the wires to
+       release registers.
+     - serious
+     - The touched area comes from the routed ECO database: every wire of
+       every rerouted net and every used spare (``flow/lib/drc_windows.py``
+       on the run's window files).
+     - the ECO's run record, DRC windows
+   * - E2
+     - The hold estimate left out the ten new scan connections, which have
+       no cell, and argued from two cells per path.
+     - serious
+     - The plan gives each hop's skew at FF from signoff-19's database (at
+       most +3.2 ps) against the release's own hops, and names the free
+       BUFx2 near each hop cluster. The ECO stage times hold at FF in both
+       modes on every touched net and mends a miss with a spare buffer.
+     - the ECO stage's hold rounds; the sign-off run's hold at FF, mode
+       ``shift``
+   * - E3
+     - The sink guidance read 0 as the worst and said the mean sees the
+       link degrade. In the model, frames that decode right can report 0
+       (a repeated correction), so the mean of the field falls as noise
+       rises.
+     - serious
+     - The interface says that 0 means no clean iteration, ranks below N,
+       and may come with right data; a monitor counts frames at 0 or takes
+       0 as N + 1. The plan's table gains the repeated-correction case.
+     - the interface, section Converged iteration; the bench cases
+   * - E4
+     - The patched model's unit test of the status fields failed, and no
+       model test covered the field.
+     - minor
+     - The patch set updates the test and adds model tests at each edge.
+     - ``make model-test-eco2``
+   * - E5
+     - The cones' depth was given as 2 to 9 cells; the ``converged`` cones
+       are 11 deep, and the path with the most new wire has 10 cells and
+       187 um.
+     - minor
+     - The plan gives both and budgets the worst path against 775 ps.
+     - the ECO stage's setup check on touched paths; the sign-off run
+   * - E6
+     - The added load on the 47 release nets that the cones read was not
+       addressed, ``group_entry_enable[0]`` among them.
+     - minor
+     - Those nets count as touched, so they are rerouted and every path
+       through them is timed.
+     - the ECO stage's timing of touched nets
+   * - E7
+     - The clusters used were described as odd lanes' west clusters only,
+       and the count of the others was off by one.
+     - minor
+     - Corrected, with the span of the used spares.
+     - the plan's section Spares
+   * - E8
+     - The kind substitution (DFFHQNx1 in the cones, SDFHx1 spares), the
+       scan constraint of the proof and the names of the used spare flops
+       were not stated.
+     - minor
+     - Stated: the proof runs in functional mode with ``scan_en`` at 0 and
+       matches the renamed registers by function.
+     - the sign-off run's equiv and rtl items
+   * - E9
+     - The released gates have constant outputs, against a claim of no new
+       constant output, and ``moved_loads`` of 0 was unexplained.
+     - minor
+     - Both explained; the released gates are listed by name for the
+       unloaded check.
+     - ``make eco2-own-checks``; the sign-off run's structure item
+   * - E10
+     - Chain lengths were not given per chain, and the inversion that each
+       added SDFHx1 brings was not mentioned.
+     - minor
+     - Per-chain lengths and the parity change of chains 5, 7 and 10 are
+       given; the chain file carries the order.
+     - the scan check on the ECO's netlist
+   * - E11
+     - The hold figures used a 20 ps spread where the leaves span 14.8 ps,
+       left out the 8 ps uncertainty, and gave no list of short paths.
+     - minor
+     - Corrected, with the 22 two-cell pairs named by group.
+     - the plan's section Hold at FF
+   * - E12
+     - The three-cycle wait and the output FIFO were not argued.
+     - minor
+     - The plan gives the argument; the back-pressure runs of the new
+       cases hold the status beat.
+     - the bench's back-pressure and stall runs on the new cases
+   * - E13
+     - The planted faults that apply were not listed, and ECO 2's patch
+       might not apply over a faulted copy.
+     - minor
+     - The plan lists them; a patch that fails to apply is a build failure
+       in the fault run, not a catch.
+     - the sign-off run's faults item
+   * - E14
+     - The mapping ran on route-17 and the hold estimate on signoff-19.
+     - note
+     - Both are release 3.1's final database (route-17's DEF, signed off by
+       signoff-19), which the frozen item takes as its start.
+     - the frozen item
+   * - E15
+     - Two spares 23.9 um apart both joined chain 8 at 2.97 um from lane 35
+       flops.
+     - note
+     - Checked on the layout: lane 35's strip spans the array, and its
+       delay flops stand at x = 104.4 and 128.3 um, next to each spare.
+     - none needed
+   * - E16
+     - The 73 ps figure is a placement estimate.
+     - note
+     - The run record gives the routed figures.
+     - the ECO's run record
+   * - E17
+     - The first row update of the next pass comes nine cycles after the
+       decode ends, not eight, and the RTL comment's 47 cycles should be 48.
+     - note
+     - Both reworded.
+     - the plan; the RTL patch
+   * - E18
+     - The mask check should compare drawing layers only.
+     - note
+     - The mask check compares the drawing layers and names pin and label
+       layers apart.
+     - ``make check-masks``

@@ -170,19 +170,19 @@ bits                  field            meaning
 ====================  ===============  ===============================================
 
 A solve returns decoded with no error position when its syndrome is zero, so
-a frame that the channel left as a product codeword reports 1, and a frame
-that still needs a correction in every one of its N iterations reports 0. An
-iteration counts only when both its rows and its columns were all clean. The
-field is at most the frame's ``iterations`` field, and it is 0 on the marker
-beat. It waits with the status beat under back-pressure, and a frame cut off
-by a reset sends no status beat. No other bit or beat changes.
+a frame that the channel left as a product codeword reports 1. An iteration
+counts only when both its rows and its columns were all clean. The field is
+at most the frame's ``iterations`` field, and it is 0 on the marker beat. It
+waits with the status beat under back-pressure, and a frame cut off by a reset
+sends no status beat. No other bit or beat changes.
 
-A sink reads the field as the decoder's margin. A frame that converged at
-iteration i < N was decoded with N - i iterations to spare, while 0 means
-that the frame left the decoder with some row or column still in correction,
-so its data beats may hold errors even where ``rows_ok`` and ``cols_ok`` are
-128. A monitor that takes the mean or the largest value over many frames sees
-the link degrade before frames fail.
+0 means that no iteration was clean, which ranks below N, not that the frame
+failed: a correction can repeat in every iteration while the data beats are
+right, as with one channel error at magnitude 3 under weight 4, which the
+accumulator never overturns and the column decode corrects each time. A sink
+that monitors margin takes 0 as worse than N (for example as N + 1 in a mean)
+or counts the frames at 0, and watches the share of frames that converge
+late or not at all grow as the link degrades.
 
 Transmit pass-through
 ---------------------
