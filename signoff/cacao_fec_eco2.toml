@@ -150,10 +150,11 @@ patch = "tests/faults/no_reset_marker.patch"
 build = "make eco2-src"
 fails = "bench"
 
+# this one edits the status word's line that ECO 2's patch also changes, so its copy is planted in the ECO's
+# patched sources
 [[fault]]
 name = "drop_count_at_status"
-patch = "tests/faults/drop_count_at_status.patch"
-build = "make eco2-src"
+patch = "tests/faults/eco2_drop_count_at_status.patch"
 fails = "bench"
 
 
