@@ -179,11 +179,12 @@ check-pass-through: $(BUILD)/final.odb
 	python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
 check-pins-layers: $(BUILD)/final.odb
 	python3 checks/pins_layers_check.py $(BUILD)/final.def
-# on an ECO's folder the spares that it used must drive loads, and the cells that it released may not
+# On an ECO's folder the spares that it used must drive loads, and the cells that it released may not. A tie
+# whose spares the ECO took all has no load left, so ties join the listed class there.
 ECO_USED = $(if $(ECO),--used $(BUILD)/spares_used.txt)
 check-unloaded: $(BUILD)/final.odb
-	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ --listed-masters $(SPARE_MASTERS) \
-		$(ECO_USED) $(if $(ECO),--listed-file $(BUILD)/released.txt)
+	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ \
+		--listed-masters $(SPARE_MASTERS) $(if $(ECO),TIELOx1_ASAP7_75t_R) $(ECO_USED) $(if $(ECO),--listed-file $(BUILD)/released.txt)
 SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS) $(ECO_USED)
 check-spare-pool: $(BUILD)/final.odb
 	$(SPARE_POOL_CHECK)

@@ -142,10 +142,10 @@ signoff-eco2:
 # the change's area of the ECO's layout, with the used spares marked
 ECO2_PICTURE ?= runs/$(DESIGN)_eco2.png
 picture-eco2: $(ECO2_DIR)/final.odb
-	PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE_PNG=$(ECO2_DIR)/final.png PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(ECO2_DIR)/final.def PICTURE_PNG=$(ECO2_DIR)/final.png PICTURE_RESOLUTION=0.1 PICTURE_CELLS_ONLY=1 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(ECO2_DIR)/logs/picture.log 2>&1
 	sed 's/^/added /' $(ECO2_DIR)/spares_used.txt > $(ECO2_DIR)/marks.txt
 	python3 $(FLOW_LIB)/picture_marks.py $(ECO2_DIR)/final.def $(ECO2_DIR)/marks.txt \
 		$$(identify -format '%w %h' $(ECO2_DIR)/final.png) 0.1 $(ECO2_DIR)/marks.mvg $(ECO2_DIR)/marks.crop
-	convert $(ECO2_DIR)/final.png -fill black -colorize 40 -draw "$$(cat $(ECO2_DIR)/marks.mvg)" \
+	convert $(ECO2_DIR)/final.png -fill black -colorize 30 -draw "$$(cat $(ECO2_DIR)/marks.mvg)" \
 		-crop $$(cat $(ECO2_DIR)/marks.crop) +repage -colors 64 $(ECO2_PICTURE)
