@@ -225,7 +225,7 @@ check-%-selftest:
 	@echo "the $* check rejects its bad input as expected"
 
 own-checks: $(addprefix check-,$(OWN_CHECKS))
-own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outline))
+own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outline masks))
 
 # early sign-off of the placed design
 early: $(BUILD)/place.odb

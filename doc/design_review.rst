@@ -791,6 +791,7 @@ fault. The findings and what covers each:
    * - E18
      - The mask check should compare drawing layers only.
      - note
-     - The mask check compares the drawing layers and names pin and label
-       layers apart.
+     - The mask check prints each layer's purpose (drawing, pin, label), and
+       a pin or label layer counts with its metal's mask, so no layer
+       without a mask of its own is listed as one.
      - ``make check-masks``

@@ -149,3 +149,12 @@ picture-eco2: $(ECO2_DIR)/final.odb
 		$$(identify -format '%w %h' $(ECO2_DIR)/final.png) 0.1 $(ECO2_DIR)/marks.mvg $(ECO2_DIR)/marks.crop
 	convert $(ECO2_DIR)/final.png -fill black -colorize 30 -draw "$$(cat $(ECO2_DIR)/marks.mvg)" \
 		-crop $$(cat $(ECO2_DIR)/marks.crop) +repage -colors 64 $(ECO2_PICTURE)
+
+# masks of the ECO against the release's, of which only the signal metals and their vias may change
+MASK_LAYERS := --layers $(PLATFORM_DIR)/KLayout/asap7.lyp $(KLAYOUT_TECH)
+.PHONY: check-masks
+check-masks: $(BUILD)/final.gds $(ECO2_DIR)/final.gds
+	@mkdir -p $(ECO2_DIR)/reports
+	@$(PYTHON_EXE) checks/mask_diff.py $(BUILD)/final.gds $(ECO2_DIR)/final.gds $(MASK_LAYERS) > $(ECO2_DIR)/reports/masks.rpt; \
+	status=$$?; cat $(ECO2_DIR)/reports/masks.rpt; exit $$status
+SELFTEST_COMMAND_masks = $(PYTHON_EXE) checks/mask_diff.py $(CASES)/masks/start.gds $(CASES)/masks/bad.gds $(MASK_LAYERS)
