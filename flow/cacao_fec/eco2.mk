@@ -132,12 +132,28 @@ eco2-clock:
 eco2-reports:
 	$(ECO2_MAKE) -k power-breakdown timing-classes
 
+# the worst paths into the ECO's new and changed registers and into the flops after its chain hops, on its
+# sign-off run's layout and parasitics: into D in mode func, into SI in mode shift
+ECO2_RUN ?= $(ECO2_DIR)/signoff
+.PHONY: eco2-paths
+eco2-paths:
+	@python3 $(FLOW_LIB)/eco_path_groups.py $(ECO2_DIR)/spares.json $(ECO2_PATCH_FILE) $(ECO2_DIR)/path_groups.txt
+	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
+		mode=$${mode_corner%/*}; corner=$${mode_corner#*/}; \
+		libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(ECO2_RUN)/timing/$$mode_corner/sta.tcl | tr -d '"'); \
+		REVIEW_ODB=$(ECO2_RUN)/layout/final.odb REVIEW_SPEF=$(ECO2_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
+		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_MODE=$$mode REVIEW_CORNER=$$corner \
+		REVIEW_GROUPS=$(ECO2_DIR)/path_groups.txt \
+		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/eco_paths.tcl > $(ECO2_DIR)/logs/paths.log 2>&1; \
+		status=$$?; grep '^func\|^shift\|rror' $(ECO2_DIR)/logs/paths.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
 # release 3.1's layout from committed files, the ECO on it, and the sign-off command on that configuration,
 # with -k so that the own checks run even when the command fails
 signoff-eco2:
 	@$(MAKE) --no-print-directory -k signoff-run-eco2 eco2-own-checks own-checks-selftest eco2-view-check \
 		check-masks check-masks-selftest eco2-clock check-clock-selftest eco2-reports model-test-eco2 unit-eco2 \
-		xprop-eco2 eco2-overflow-test
+		xprop-eco2 eco2-overflow-test eco2-paths
 
 # the change's area of the ECO's layout, with the used spares marked
 ECO2_PICTURE ?= runs/$(DESIGN)_eco2.png

@@ -17,21 +17,20 @@ proc worst {kind pins} {
     list [format "%+.1f" [expr {[$path slack] * 1e12}]] $start [get_full_name [$path pin]]
 }
 
-# the registers of the count, by their data pins
-set groups {
-    "difference bits"     {u_core.g_lane*.u_lane.diff*}
-    "group counts"        {u_core.group_count*}
-    "beat count"          {u_core.beat_count*}
-    "count and tokens"    {u_core.corrected* u_core.count_token*}
-    "status field"        {u_core.out_data*}
-    "status wait"         {u_core.status_wait* u_core.status_pending*}
+# register groups, a line each: a label, then instance patterns
+set groups {}
+set channel [open $::env(REVIEW_GROUPS)]
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+    }
+    lassign [split $line |] label patterns
+    lappend groups [string trim $label] $patterns
 }
+close $channel
 set pin_name [expr {$::env(REVIEW_MODE) eq "shift" ? "SI" : "D"}]
 foreach {label patterns} $groups {
     set pins [get_pins -quiet [lmap pattern $patterns {string cat $pattern "/$pin_name"}]]
-    if {$label eq "status field"} {
-        set pins [lmap pin $pins {expr {[regexp {out_data\\?\[(\d+)} [get_full_name $pin] -> bit] && $bit >= 48 ? $pin : [continue]}}]
-    }
     if {![llength $pins]} {
         error "no pins for $label"
     }
