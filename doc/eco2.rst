@@ -326,3 +326,12 @@ used spares listed, and adds two of its own: the converged test reads the row
 solves only, which the bench must catch on a frame whose rows are all clean
 while a column is not, and one base-layer cell moves by a site, which the
 frozen item must catch.
+
+As built
+--------
+
+The ECO was built as planned (run record eco2-02): the stage took the 105
+spares of the mapping, moved, added, removed and resized no cell, rerouted
+211 nets and needed no hold buffer, and the mask check found M2 to M7 and V1
+to V6 changed, and M1, which the plan expected to change, unchanged. Its sign-off run
+is signoff-20.

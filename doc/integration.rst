@@ -251,27 +251,32 @@ the same 16 chains. The top's flat timing and power see the pool as cells
 with constant inputs, and its leakage is in the block's power.
 
 A fix after tape-out is made by the metal-only ECO stage on release 3.1's
-final database:
+final database. ECO 2 (release 3.2) was made this way:
 
-#. Change the RTL, synthesize it with every cell but the pool's kinds
-   don't-use, and take the changed registers' fan-in cones from that netlist
-   as the patch (the cone extraction of ``flow/lib/eco_cones.py``), or write a
-   small patch by hand in the same form.
-#. ``make eco2 ECO2_PATCH=DIR`` maps each new gate and flop onto the nearest
-   free spare of its kind within 40 um, reconnects the spares and the moved
-   loads, stitches each used spare flop into the nearest chain hop, leaves
-   replaced gates in place with their inputs tied and their outputs open,
-   reroutes only the touched nets, times both modes at SS and FF, and mends a
-   hold miss on a touched path with a spare buffer. It stops with a message
-   when a kind has no free spare within reach or a miss remains.
-#. ``make eco2-scan-shift`` and ``make eco2-unloaded`` (with the same
-   ``ECO2_PATCH``) shift the new chains in simulation and check that only the
-   pool and the released gates drive no load. A chain that takes a spare flop
-   is one flop longer, and the scan description must be written again from
-   ``build/eco2/scan_chains.txt``.
-#. ``signoff/cacao_fec_eco2.toml`` signs the ECO off, its ``[frozen]`` section
-   holding the base layers, pins, pin order and outline to release 3.1's
-   final database.
+#. Write the change as patches of the sources and list the registers that
+   they add and change, in a folder such as ``eco2/converged``.
+   ``make eco2-src`` applies the patches to a copy of the sources,
+   ``make eco2-synth`` synthesizes the copy with every cell but the pool's
+   kinds barred, and ``make eco2-patch`` takes the fan-in cones of the new and
+   changed registers from that netlist as the patch and stops if the
+   registers differ from the list. A small patch can also be written by hand
+   in the same form (``ECO2_PATCH=DIR`` with a ``patch.tcl``).
+#. ``make eco2`` maps each new gate and flop onto the nearest free spare of
+   its kind within 40 um, reconnects the spares and the changed registers,
+   stitches each used spare flop into the nearest chain hop, leaves replaced
+   gates in place with their inputs tied and their outputs open, reroutes
+   only the touched nets, times both modes at SS and FF, and mends a hold
+   miss on a touched path with a spare buffer. It stops with a message when
+   a kind has no free spare within reach or a miss remains.
+#. ``make eco2-own-checks`` runs the own checks on the ECO's layout, the scan
+   check on the new chains among them, and ``make check-masks`` lists the
+   masks that differ from release 3.1's. A chain that takes a spare flop is
+   one flop longer and changes the parity of its inversions, and
+   ``make eco2-views`` writes the scan description again.
+#. ``make signoff-eco2`` builds release 3.1's layout, the ECO and its views,
+   and runs ``signoff/cacao_fec_eco2.toml``, whose ``[frozen]`` section holds
+   the base layers, pins, pin order and outline to release 3.1's final
+   database, with the own checks after it.
 
 Reference model
 ---------------
@@ -450,6 +455,49 @@ The port budgets count from the mean arrival, which is 4.6 ps earlier at SS
 and 2.4 ps earlier at FF than release 3.0's, so a top balanced to release
 3.0's models keeps its port paths within those few ps, but must take the new
 models, netlist, SPEF and GDS, since the layout changed.
+
+Release 3.2 (ECO 2)
+-------------------
+
+Release 3.2 is release 3.1 with ECO 2, a metal-only change on release 3.1's
+routed database that adds the converged iteration to the status beat
+(*Cacao-FEC ECO 2: the converged iteration*, and *Cacao-FEC interface*,
+section Converged iteration). Its figures come from run signoff-20 on the
+layout of eco2-02, and from the views that ``make eco2-views`` built in that
+run, which passed the view check. For the top level:
+
+==============================  ==================================================
+item                            release 3.2 against release 3.1
+==============================  ==================================================
+function at the ports           release 3.1's, cycle for cycle, but status bits
+                                ``[7:5]``, which carry ``converged`` in place of 0
+ports, pins, outline, abstract  unchanged: the abstract LEF equals release 1.0's
+timing windows at the ports     the budgets count from the mean clock arrival,
+                                226.8 ps at SS and 152.3 ps at FF against 226.4
+                                and 152.0 ps, so they move by under 0.4 ps
+masks                           M2 to M7 and V1 to V6 change (12 masks); M1, M8,
+                                M9, V7, V8 and every base layer are release 3.1's
+netlist, GDS, SPEF, models      delivered again; 105 spares are now in use and 9
+                                gates are released (inputs tied, outputs open)
+scan description                delivered again: chains 5 and 10 of 725 flops,
+                                chains 7 and 8 of 726, the others unchanged; chains
+                                5, 7 and 10 change the parity of their inversions
+power on the workload           83.74 mW (estimate, TT), against 83.72 mW
+==============================  ==================================================
+
+A top built on release 3.1 takes the new views without planning again, since
+pins, timing windows and the abstract do not change. A wafer of release 3.1
+takes the 12 new masks. Test programs must take the new scan description,
+since four chains changed their length and three their inversion.
+
+A sink that reads the field takes 0 as "no clean iteration within N", which
+ranks below N and does not mean that the frame's data are wrong: a correction
+can repeat in every iteration while the output is right. For a margin
+monitor, count the frames at each value from 1 to N and at 0, or take 0 as
+N + 1 in a mean; the share of frames that converge late or not at all grows
+as the link degrades. Release 3.1 and earlier send 0 in these bits, so a sink
+that serves both must know the release, for example from the top's own
+register map.
 
 What was not checked
 --------------------

@@ -650,3 +650,63 @@ A spare's pins are tied or open, so the chains cannot test them, and the
 fault coverage of the chains does not count them. A spare's function is
 tested only when an ECO uses it: by that ECO's equivalence proof and its
 sign-off run.
+
+Release 3.2 (ECO 2)
+-------------------
+
+Release 3.2 is release 3.1 with ECO 2 (*Cacao-FEC ECO 2: the converged
+iteration*). Its RTL, model, bench and cases are patches in
+``eco2/converged`` that ``make eco2-src`` applies to a copy of release 3.1's
+sources in ``build/eco2/src``, since the locked bench and cases stay release
+3.1's at the head of the repository. The ECO's sign-off configuration names
+that copy, so the bench, coverage, mutants and gate simulation run on ECO 2's
+RTL with ECO 2's cases. What it adds:
+
+* The model gains ``decode_frame_status``, which also returns the converged
+  iteration, and tests of the field (``model/tests/test_converged.py``): a
+  frame without errors for N = 1 to 4, one error at magnitude 1 and 2, a
+  frame that never decodes, a row received as another codeword (rows clean,
+  columns not), errors along a column codeword (columns clean, rows not), a
+  repeated correction, the status word's bits and the marker beat. Four
+  broken copies of the field's rule in the model (rows only, columns only,
+  flips not read, the field one bit off) each fail these tests.
+* ``tests/gen_cases.py`` gains the ``converged`` family: 15 frames behind
+  configuration beats that set N = 1, 2, 3 and 4 in turn, which give every
+  outcome from 0 to 4, each of 1 to 3 both in the last iteration and in an
+  earlier one, a parity-only error at magnitude 0, a row received as another
+  codeword with its six columns on one solver (a frame for each of the four
+  solvers), and a frame that never decodes. ``eco2/converged/cases.sh``
+  writes every case's expected beats with ECO 2's model into
+  ``eco2/converged/cases.patch``, twice, and checks that no input beat and
+  no bit of an expected beat other than a status beat's ``[7:5]`` changed.
+* The bench prints the field, holds up to 4,096 expected beats, and runs the
+  family with back-pressure (``+test=backpressure +cases=converged``, which
+  holds the status beats) and with random stalls on both streams
+  (``+test=stalls +cases=converged +seed=4``). A bench holds twelve runs at
+  most, so these replace the back-pressure run of the configuration cases
+  and the stall run of the workload cases, which still run in their own
+  tests. The reset runs check the marker and the frame after a reset with
+  the regenerated beats.
+* Over all cases the expected status beats give the field 0 (26 times, two
+  of them in frames that a reset cuts off), 1 (3), 2 (4), 3 (2) and 4 (3).
+* Planted faults: the converged test without the column solves, which the
+  two runs of the family catch; release 3.1's fifteen RTL faults planted in
+  the release sources with ECO 2's patches applied over them, the drop-count
+  fault as a copy planted over ECO 2's patch, since both change the status
+  word's line; the pool's tie cut in the ECO's layout; and a base-layer cell
+  moved by a site, which the frozen item catches.
+* The own checks run on the ECO's layout (``make eco2-own-checks``): the
+  unloaded check with the used spares that must drive a load and the
+  released gates listed by name, the pool check with the used spares taken
+  out of its tie and chain rules, and the scan check on the new chains. The
+  mask check (``make check-masks``) compares release 3.2's GDS with release
+  3.1's layer by layer, and its self-test reads a small GDS pair
+  (``tests/cases/masks``, written by ``generate.py``) in which a gate moves
+  inside a cell, which must fail.
+
+Not covered: the reset of ``converged`` is not tested on its own, since the
+frame before every reset in the cases reports 0 and a new frame clears the
+field anyway, and the test of ``valid1`` in the clean rule cannot be told
+apart from the test of ``valid0``, since the solver never sets ``valid1``
+without ``valid0``. The engine's unit tests compare whole status words with
+the model, but all their frames report 0.

@@ -194,3 +194,18 @@ Records
 
 ``signoff-19.rst``
     The release run for 3.1 on route-17, from a clean checkout.
+
+``eco2-02.rst``
+    ECO 2 in metal only on route-17: the spares used by kind and cluster, the
+    released gates, the rerouted nets, the chains, the stage's timing and the
+    timing into the new registers, the DRC windows of the change, the masks
+    and a picture of the change's area.
+
+``signoff-20.rst``
+    ECO 2's recorded sign-off run, from a clean checkout: figures against
+    release 3.1's, the power split, the own checks, the planted faults and
+    the DRC draws.
+
+``release30-figures.rst``
+    The README's table of figures of release 3.0, moved there unchanged at
+    release 3.2.

@@ -29,3 +29,18 @@ cacao_fec_eco1,setup_slack_ns,0.061474
 cacao_fec_eco1,synth_cells,39932
 cacao_fec_eco1,timed_endpoints,61076
 cacao_fec_eco1,wire_length_um,422437
+cacao_fec_eco2,bench_frame_cycles,1460
+cacao_fec_eco2,bench_lanes,64
+cacao_fec_eco2,cell_area_um2,7635.4
+cacao_fec_eco2,core_area_um2,33760.7
+cacao_fec_eco2,die_area_um2,35027.5
+cacao_fec_eco2,excepted_endpoints,0
+cacao_fec_eco2,exceptions,1
+cacao_fec_eco2,frame_cycles_at_64_lanes,1460
+cacao_fec_eco2,hold_slack_ns,0.009841
+cacao_fec_eco2,period_ns,0.8
+cacao_fec_eco2,power_mw,83.7395
+cacao_fec_eco2,setup_slack_ns,0.041216
+cacao_fec_eco2,synth_cells,49730
+cacao_fec_eco2,timed_endpoints,61161
+cacao_fec_eco2,wire_length_um,422218

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Which of the sign-off DRC's windows cover an ECO's touched shapes: the wires of its rerouted nets, sampled
-every micron, and its used spares. A window file keeps every cell near its window whole, so the window is
-taken as the extent of its gate layer, shrunk by half a micron."""
+every micron, and its used spares. A window file keeps the cells near its window whole and adds the nearest
+tap, so the window is taken as the 10 um square around the median of its gate shapes."""
 
 import argparse
 import glob
@@ -11,7 +11,7 @@ import sys
 import klayout.db as db
 
 GATE_LAYER = (7, 0)
-SHRINK_UM = 0.5
+WINDOW_UM = 10.0
 STEP_UM = 1.0
 
 
@@ -24,10 +24,19 @@ def drawn_windows(folder):
         if len(tops) != 1:
             raise SystemExit(f"{path}: {len(tops)} top cells")
         index = layout.find_layer(*GATE_LAYER)
-        box = tops[0].dbbox_per_layer(index) if index is not None else db.DBox()
-        if box.empty():
+        xs, ys = [], []
+        if index is not None:
+            for shape in tops[0].begin_shapes_rec(index):
+                center = shape.shape().dbbox().transformed(shape.dtrans()).center()
+                xs.append(center.x)
+                ys.append(center.y)
+        if not xs:
             raise SystemExit(f"{path}: no shape on layer {GATE_LAYER[0]}/{GATE_LAYER[1]}")
-        found[path.split("/")[-1].removesuffix(".gds")] = box.enlarged(-SHRINK_UM, -SHRINK_UM)
+        xs.sort()
+        ys.sort()
+        x, y = xs[len(xs) // 2], ys[len(ys) // 2]
+        half = WINDOW_UM / 2
+        found[path.split("/")[-1].removesuffix(".gds")] = db.DBox(x - half, y - half, x + half, y + half)
     if not found:
         raise SystemExit(f"{folder}: no window GDS")
     return found

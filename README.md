@@ -12,66 +12,75 @@ SRAM macros.
 ![Routed layout](runs/cacao_fec_final.png)
 
 The picture is release 3.1's final layout, run route-17, listed in *Layout
-runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`)
-and one with the spare cells marked (`cacao_fec_spares.png`). Release 3.1 is
-release 3.0's function, RTL, constraints, clock and abstract with a pool of
-2,438 spare cells in its base layers, so that a fix after tape-out can be
-made in metal only, and a metal-only ECO stage that maps a patch onto the
-pool (`make eco2`). Release 3.0 is release 2.0's function at the 1.25 GHz
-speed grade, behind release 1.0's abstract, so that 40 instances carry the
-chip's 400G line where 44 were needed at 1.125 GHz.
+runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`),
+one with the spare cells marked (`cacao_fec_spares.png`) and one of ECO 2's
+area with the used spares marked (`cacao_fec_eco2.png`, run eco2-02).
+Release 3.2 is release 3.1 with ECO 2, which puts the iteration in which
+decoding converged into status bits [7:5] in metal only: 105 spare cells
+were connected and 12 masks (M2 to M7, V1 to V6) change, while every base
+layer, M1, M8 and M9 stay release 3.1's. Release 3.1 is release 3.0's
+function, RTL, constraints, clock and abstract with a pool of 2,438 spare
+cells in its base layers, and the metal-only ECO stage (`make eco2`).
+Release 3.0 is release 2.0's function at the 1.25 GHz speed grade, behind
+release 1.0's abstract, so that 40 instances carry the chip's 400G line
+where 44 were needed at 1.125 GHz.
 
-The sign-off command gives SIGNOFF PASS for release 3.1 on
-`signoff/cacao_fec.toml` with `--release` (run signoff-19, against the
-figures that signoff-18 recorded in `runs/signoff.csv`), with nothing
-pending, and the project's own checks, the clock check, the abstract check
-and the view check pass. Releases 1.0, 1.1, 2.0 and 3.0 gave SIGNOFF PASS
-with `--release` at their own commits. `runs/` keeps the table of layout
+The sign-off command gives SIGNOFF PASS for release 3.2 on
+`signoff/cacao_fec_eco2.toml` (level `cacao_fec_eco2`), recorded by run
+signoff-20 in `runs/signoff.csv`, and for release 3.1 on
+`signoff/cacao_fec.toml` with `--release` (run signoff-19, against
+signoff-18's figures), with nothing pending, and the project's own checks,
+the mask check, the clock check, the abstract check and the view check pass.
+Releases 1.0, 1.1, 2.0 and 3.0 gave SIGNOFF PASS with `--release` at their
+own commits. `runs/` keeps the table of layout
 runs, a record of each run that decided something and excerpts of the
 sign-off reports.
 
 ## Targets and results
 
-Release 3.1's figures are from run signoff-18 on the layout of run route-17,
-built from a clean checkout of commit dddca3f and recorded in
-`runs/signoff.csv` (*Cacao-FEC release 3.1: spare cells for metal-only
-fixes* in `doc/`). Release 3.0's are from run signoff-16 on route-13. The
-figures of releases 1.0 to 2.0 are in run record releases-1-2. A row that
+Release 3.2's figures are from run signoff-20 on the layout of run eco2-02,
+ECO 2 on route-17, built from a clean checkout of commit 2b538b8 and
+recorded in `runs/signoff.csv` (*Cacao-FEC ECO 2: the converged iteration*
+in `doc/`). Release 3.1's are from run signoff-18 on the layout of run
+route-17, built from a clean checkout of commit dddca3f. The figures of
+release 3.0 are in run record release30-figures, and those of releases 1.0
+to 2.0 in run record releases-1-2. A row that
 names another source says so. Figures that rest on the SRAM macros'
 typical-only views are estimates.
 
-| target | limit | release 3.0 (signoff-16) | release 3.1 (signoff-18) |
-|---|---|---|---|
+| target | limit | release 3.1 (signoff-18) | release 3.2 (signoff-20) |
+| --- | --- | --- | --- |
 | clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
-| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +46.1 ps | +39.3 ps |
-| hold at FF, mode `func` | slack >= 0 | +11.4 ps (FF), +28.6 ps (SS) | +10.1 ps (FF), +29.1 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.30 ns, hold +11.4 ps | setup +5.31 ns, hold +10.1 ps |
-| power on the workload (TT) | at most 87.0 mW | 82.9 mW (estimate) | 83.7 mW (estimate) |
-| power: clock, registers, logic, macros | | 10.2, 15.9, 8.1, 48.6 mW | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW |
-| mean clock arrival at the registers | at most 240 ps at SS | 231.0 ps SS, 154.4 ps FF | 226.4 ps SS, 152.0 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS | 17.5 ps SS, 22.7 ps FF (own check) | 19.5 ps SS, 20.0 ps FF (own check) |
-| hold repair cells, all stages | each class that grows explained | 1,359: 728 clock, 626 global route, 5 ECO | 1,330: 954 clock, 333 global route, 43 ECO (by class in signoff-18) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +39.3 ps | +41.2 ps |
+| hold at FF, mode `func` | slack >= 0 | +10.1 ps (FF), +29.1 ps (SS) | +9.8 ps (FF), +29.1 ps (SS) |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +10.1 ps | setup +5.31 ns, hold +9.8 ps |
+| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.7 mW (estimate) |
+| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 226.4 ps SS, 152.0 ps FF | 226.8 ps SS, 152.3 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 19.5 ps SS, 20.0 ps FF (own check) | 19.6 ps SS, 20.0 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | 1,330: 954 clock, 333 global route, 43 ECO (by class in signoff-18) | release 3.1's 1,330, and none from the pool (eco2-02) |
 | frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
 | payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
-| spare cells | the plan of release 3.1 | none | 2,438 in 147 clusters, 223 flops (own check) |
-| ECO 1 on the spares | held in metal only | not possible | 781 of 781 gates and flops within 40 um (run record release31-01) |
-| placed cells | about 51,000 (ceiling 102,000) | 45,066 | 47,284 |
-| unloaded cells | none outside the pool | 0 (own check) | 0, and 2,253 spares listed (own check) |
-| SLVT share | at most 35% | 4.01% (own check) | 3.87% (own check) |
-| die area | at most 35,100 um2 | 35,027 um2 (236.7 x 148.0 um, fixed) | 35,027 um2, unchanged |
+| spare cells | the plan of release 3.1 | 2,438 in 147 clusters, 223 flops (own check) | 2,333 free after ECO 2 took 105 (own check) |
+| ECO 1 on the spares | held in metal only | 781 of 781 gates and flops within 40 um (run record release31-01) | not mapped again |
+| status bits [7:5], metal only (ECO 2) | base layers, pins and outline unchanged | the bits are 0; the stage tried on a patch that changes no function (eco2-01) | the converged iteration from 105 spares; 0 base-layer changes (frozen); masks M2 to M7 and V1 to V6 (mask check) |
+| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 47,284 |
+| unloaded cells | none outside the pool | 0, and 2,253 spares listed (own check) | 0, and 2,149 spares and 9 released gates listed (own check) |
+| SLVT share | at most 35% | 3.87% (own check) | 3.87% (own check) |
+| die area | at most 35,100 um2 | 35,027 um2, unchanged | 35,027 um2, unchanged |
 | abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) |
-| utilization (cells, taps, macros over core) | 48% | 47.05% | 47.96% |
+| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.96% |
 | outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged |
 | static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (mask check) |
 | pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
 | slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation | 16 chains of 724 or 725 flops, shifted in simulation; spares off the chains |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.4% branches |
-| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% |
-| planted faults | each caught | 15 of 15 | 16 of 16 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows) |
-| antennas | clean | not judged: the kit has no antenna rules | not judged |
+| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation; spares off the chains | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 |
+| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.5% branches (ECO 2's bench) |
+| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% (ECO 2's bench) |
+| planted faults | each caught | 16 of 16 | 18 of 18 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows; two draws checked 61.7% of the change's points) |
+| antennas | clean | not judged | not judged |
 
 ## Releases
 
@@ -84,8 +93,9 @@ typical-only views are estimates.
 | 3.1 | 0f5b398 (tag `v3.1`) | signoff-19, `--release`: SIGNOFF PASS, 30 passed | release 3.0's function, RTL, constraints, clock and abstract with a pool of 2,438 spare cells in 147 clusters in its base layers, the repair stages reading the output budgets as sign-off times them, the pool check and the unloaded check with the pool listed, the sign-off configuration with sixteen planted faults, the metal-only ECO stage (`make eco2`) with its sign-off configuration `signoff/cacao_fec_eco2.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0 and 3.1, and
-`make signoff-eco1` for release 1.1, which builds release 1.0's layout first
+`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0 and 3.1,
+`make signoff-eco2` for release 3.2, which builds release 3.1's layout first
+and then ECO 2 on it, and `make signoff-eco1` for release 1.1, which builds release 1.0's layout first
 and then ECO 1 on it (`make eco1 eco1-gds` alone gives eco1-01's final DEF,
 sha256 f36691fb...). The sign-off runs of 1.0 and 1.1 now meet the
 specification's locked files of release 1.1, whose bench and beat files are
@@ -106,15 +116,15 @@ run was not repeated.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16,
-signoff-17, release31-01, signoff-18, eco2-01 and signoff-19, in
-*Cacao-FEC integration notes* and in the verification plan's sections on
-releases 1.1, 2.0 and 3.0.
+signoff-17, release31-01, signoff-18, eco2-01, signoff-19, eco2-02 and
+signoff-20, in *Cacao-FEC integration notes* and in the verification plan's
+sections on releases 1.1, 2.0, 3.0, 3.1 and 3.2.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, clock-check and unit-test self-tests |
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, mask-check, clock-check and unit-test self-tests, and ECO 2's bench and model tests on the patched copy |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
@@ -127,8 +137,13 @@ releases 1.1, 2.0 and 3.0.
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
 | `make picture-final`, `make picture-clock`, `make picture-spares` | the pictures of the final layout, of its clock tree and of the spare pool in `runs/` |
-| `make eco2 ECO2_PATCH=DIR` | the metal-only ECO stage on the release layout, in `build/eco2`: the patch in `DIR` mapped onto the spare pool, the touched nets rerouted, both modes timed (see *Spare cells and metal-only ECOs* in the integration notes) |
-| `make eco2-overflow-test`, `make eco2-scan-shift`, `make eco2-unloaded` | the stage's stop on a patch that the pool cannot hold, the shift of the ECO's chains, and the unloaded check with the pool and the released gates listed |
+| `make signoff-eco2` | release 3.2: release 3.1's layout, ECO 2 on it, its views and the sign-off run on `signoff/cacao_fec_eco2.toml`, with the own checks, the mask check, the clock check, the reports and the tests of the patched copy; `SIGNOFF_FLAGS` passes `--release` or `--record` |
+| `make eco2` | the metal-only ECO stage on the release layout, in `build/eco2`: by default ECO 2 (`eco2/converged`), whose patched sources `make eco2-src` writes, `make eco2-synth` synthesizes on the pool's kinds and `make eco2-patch` cuts into cones; `ECO2_PATCH=DIR` takes a patch written by hand (see *Spare cells and metal-only ECOs* in the integration notes) |
+| `make eco2-own-checks`, `make eco2-views`, `make eco2-view-check` | the own checks, the views and the view and abstract checks on the ECO's layout |
+| `make check-masks` | the ECO's GDS against the release's, layer by layer: the masks that differ, of which only M1 to M7 and V1 to V6 may |
+| `make bench-eco2`, `make model-test-eco2`, `make unit-eco2`, `make xprop-eco2` | the bench, model tests, unit tests and four-state simulation of ECO 2's patched copy |
+| `make eco2-paths`, `make picture-eco2` | the worst paths into the ECO's new and changed registers on its sign-off run, and the picture of the change's area |
+| `make eco2-overflow-test` | the stage's stop on a patch that the pool cannot hold |
 | `make xprop` | the four-state simulation of the control outputs after reset |
 | `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read) |
 | `make unit-selftest` | a late read planted in a copy of the RTL, which the poisoned runs must catch |
@@ -147,7 +162,7 @@ generated file.
 | `rtl/` | the SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking testbench and the project's models of the two SRAM macros |
 | `model/` | the bit-exact reference model in Python, with its unit tests |
-| `eco2/` | the patches of the metal-only ECO stage: the trial, the hold and scan test, and the patch that the pool cannot hold |
+| `eco2/` | the patches of the metal-only ECO stage: ECO 2's source patches and registers (`converged/`), the trial, the hold and scan test, and the patch that the pool cannot hold |
 | `tests/` | the generator of the bench's beat files (`gen_cases.py`), the beat files and the bad inputs of the own checks in `tests/cases/`, the engine's unit tests and the four-state simulation |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout scripts: a small library and the block's stage scripts |
