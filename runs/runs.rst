@@ -209,3 +209,7 @@ Records
 ``release30-figures.rst``
     The README's table of figures of release 3.0, moved there unchanged at
     release 3.2.
+
+``signoff-21.rst``
+    The release runs at the release 3.2 commit, from clean checkouts:
+    release 3.2 on the ECO's configuration and release 3.1 on the block's.

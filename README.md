@@ -26,10 +26,11 @@ release 1.0's abstract, so that 40 instances carry the chip's 400G line
 where 44 were needed at 1.125 GHz.
 
 The sign-off command gives SIGNOFF PASS for release 3.2 on
-`signoff/cacao_fec_eco2.toml` (level `cacao_fec_eco2`), recorded by run
-signoff-20 in `runs/signoff.csv`, and for release 3.1 on
-`signoff/cacao_fec.toml` with `--release` (run signoff-19, against
-signoff-18's figures), with nothing pending, and the project's own checks,
+`signoff/cacao_fec_eco2.toml` (level `cacao_fec_eco2`) with `--release`
+(run signoff-21, against the figures that signoff-20 recorded in
+`runs/signoff.csv`), and for release 3.1 on `signoff/cacao_fec.toml` with
+`--release` at the same commit (signoff-21, against signoff-18's figures),
+with nothing pending, and the project's own checks,
 the mask check, the clock check, the abstract check and the view check pass.
 Releases 1.0, 1.1, 2.0 and 3.0 gave SIGNOFF PASS with `--release` at their
 own commits. `runs/` keeps the table of layout
@@ -91,6 +92,7 @@ typical-only views are estimates.
 | 2.0 | eafdbd7 (tag `v2.0`) | signoff-15, `--release`: SIGNOFF PASS, 30 passed | release 1.1's function from its own sources, with clock gates on the eight frame buffer macros and the twelve output FIFO entries, the SLVT clock tree with sized gates and the leaf trim that builds route-10, the sign-off configuration with fifteen planted faults and release 2.0's goals, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 3.0 | 19264fc (tag `v3.0`) | signoff-17, `--release`: SIGNOFF PASS, 30 passed | release 2.0's function and RTL at the 1.25 GHz speed grade: mode `func` at 0.800 ns, the scan stitching that leaves no unloaded cell, the leaf trim that takes either side of the mean and builds route-13, the sign-off configuration with release 3.0's goals and fifteen planted faults, the unit test with poisoning macro models, and the views that `make views` builds at 0.800 ns, of which the abstract LEF is release 1.0's unchanged |
 | 3.1 | 0f5b398 (tag `v3.1`) | signoff-19, `--release`: SIGNOFF PASS, 30 passed | release 3.0's function, RTL, constraints, clock and abstract with a pool of 2,438 spare cells in 147 clusters in its base layers, the repair stages reading the output budgets as sign-off times them, the pool check and the unloaded check with the pool listed, the sign-off configuration with sixteen planted faults, the metal-only ECO stage (`make eco2`) with its sign-off configuration `signoff/cacao_fec_eco2.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
+| 3.2 | 311aa41 (tag `v3.2`) | signoff-21, `--release` on `signoff/cacao_fec_eco2.toml`: SIGNOFF PASS, 31 passed; and release 3.1 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 3.1 with ECO 2 on its routed database in metal only: the converged iteration in status bits [7:5] (patches in `eco2/converged`), built from 105 spare cells by `make eco2`, masks M2 to M7 and V1 to V6 changed and every base layer, M1, M8 and M9 unchanged, the ECO's sign-off configuration with eighteen planted faults and a frozen start, the mask check, and the views that `make eco2-views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for releases 1.0, 2.0, 3.0 and 3.1,
@@ -117,7 +119,7 @@ run was not repeated.
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16,
 signoff-17, release31-01, signoff-18, eco2-01, signoff-19, eco2-02 and
-signoff-20, in *Cacao-FEC integration notes* and in the verification plan's
+signoff-20 and signoff-21, in *Cacao-FEC integration notes* and in the verification plan's
 sections on releases 1.1, 2.0, 3.0, 3.1 and 3.2.
 
 ## Using it
