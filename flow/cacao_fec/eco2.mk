@@ -148,12 +148,20 @@ eco2-paths:
 		status=$$?; grep '^func\|^shift\|rror' $(ECO2_DIR)/logs/paths.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
+# which windows of sign-off DRC runs (their drc folders) hold the ECO's touched wires and used spares; more
+# draws come from signoff run signoff/$(DESIGN)_eco2.toml --only drc --seed N --out DIR
+ECO2_DRC_RUNS ?= $(ECO2_RUN)/drc
+.PHONY: eco2-drc-windows
+eco2-drc-windows:
+	$(PYTHON_EXE) $(FLOW_LIB)/drc_windows.py $(ECO2_DIR)/final.def --nets $(ECO2_DIR)/nets_rerouted.txt \
+		--cells $(ECO2_DIR)/spares_used.txt --runs $(ECO2_DRC_RUNS)
+
 # release 3.1's layout from committed files, the ECO on it, and the sign-off command on that configuration,
 # with -k so that the own checks run even when the command fails
 signoff-eco2:
 	@$(MAKE) --no-print-directory -k signoff-run-eco2 eco2-own-checks own-checks-selftest eco2-view-check \
 		check-masks check-masks-selftest eco2-clock check-clock-selftest eco2-reports model-test-eco2 unit-eco2 \
-		xprop-eco2 eco2-overflow-test eco2-paths
+		xprop-eco2 eco2-overflow-test eco2-paths eco2-drc-windows
 
 # the change's area of the ECO's layout, with the used spares marked
 ECO2_PICTURE ?= runs/$(DESIGN)_eco2.png

@@ -30,12 +30,11 @@ The sign-off command gives SIGNOFF PASS for release 3.2 on
 (run signoff-21, against the figures that signoff-20 recorded in
 `runs/signoff.csv`), and for release 3.1 on `signoff/cacao_fec.toml` with
 `--release` at the same commit (signoff-21, against signoff-18's figures),
-with nothing pending, and the project's own checks,
-the mask check, the clock check, the abstract check and the view check pass.
-Releases 1.0, 1.1, 2.0 and 3.0 gave SIGNOFF PASS with `--release` at their
-own commits. `runs/` keeps the table of layout
-runs, a record of each run that decided something and excerpts of the
-sign-off reports.
+with nothing pending, and the project's own checks, the mask check, the
+clock check, the abstract check and the view check pass. Releases 1.0, 1.1,
+2.0, 3.0 and 3.1 gave SIGNOFF PASS with `--release` at their own commits
+(3.1 in run signoff-19). `runs/` keeps the table of layout runs, a record of
+each run that decided something and excerpts of the sign-off reports.
 
 ## Targets and results
 
