@@ -138,7 +138,9 @@ signoff-20         72       18                      5,561 (39.7%)
 The windows of signoff-20 that hold touched points are window6, 8, 10, 11,
 12, 16, 17, 19, 21, 25, 34, 36, 37, 38, 45, 46, 58 and 62; window17
 (x = 98.5 to 108.5 um, y = 79.1 to 89.1 um) holds the most, 1,857 points of
-the control and lane clusters beside the spine. None had a violation.
+the control and lane clusters beside the spine. None had a violation. Nine
+more draws (seeds 2 to 10, signoff-20's section DRC windows) took the
+checked share to 97.3%, with no violation in any.
 
 Masks
 -----
@@ -162,8 +164,8 @@ and M8, M9, V7, V8 and every base layer do not change.
 Not checked
 -----------
 
-* The DRC item of the change ran on the draws of the runs above only: the
-  share of the touched points outside them was not checked by the deck.
+* The DRC deck ran on ten draws of windows, which left 381 of the change's
+  13,998 touched points (2.7%) unchecked.
 * The wire delays of the plan were placement estimates. The routed figures
   above replace them.
 * The stage's hold repair was not exercised, since no touched path missed

@@ -113,7 +113,9 @@ DRC windows
 
 signoff-20's DRC ran on 72 of the 360 windows, 18 of which hold touched
 points of the change, 39.7% of them (eco2-02). Further draws on the same
-layout, ``signoff run signoff/cacao_fec_eco2.toml --only drc --seed N -j 4``:
+layout, ``signoff run signoff/cacao_fec_eco2.toml --only drc --seed N -j 3``
+or ``-j 4`` in the working tree, each on eco2-02's GDS, and ``make
+eco2-drc-windows`` on their drc folders:
 
 ==========  =========  ======================  =====================
 draw        drc        windows with touched    touched points
@@ -121,13 +123,29 @@ draw        drc        windows with touched    touched points
 ==========  =========  ======================  =====================
 signoff-20  PASS       18 of 72                5,561 (39.7%)
 seed 2      PASS       17 of 72                8,643 (61.7%)
+seed 3      PASS       20 of 72                9,846 (70.3%)
+seed 4      PASS       16 of 72                11,040 (78.9%)
+seed 5      PASS       16 of 72                11,445 (81.8%)
+seed 6      PASS       17 of 72                11,508 (82.2%)
+seed 7      PASS       16 of 72                12,999 (92.9%)
+seed 8      PASS       19 of 72                13,213 (94.4%)
+seed 9      PASS       20 of 72                13,574 (97.0%)
+seed 10     PASS       13 of 72                13,617 (97.3%)
 ==========  =========  ======================  =====================
+
+No draw found a violation. The 381 touched points that no draw checked lie
+in the squares of 10 um at x = 120 and y = 70 um (65), x = 110 and y = 60 um
+(58), x = 70 and y = 70 um (49), x = 110 and y = 110 um (36) and in smaller
+groups, on wires of the cones between the spine and the control clusters.
+The windows that hold touched points, for each draw, are in
+``runs/eco2-02-drc-windows.txt``, written by ``make eco2-drc-windows`` on the
+ten drc folders.
 
 Not checked
 -----------
 
-* 38.3% of the change's touched points lie in windows that no draw above
-  checked.
+* 2.7% of the change's touched points (381 of 13,998) lie in windows that
+  none of the ten draws checked.
 * The remaining items of release 3.1's list (signoff-18): the SRAM figures
   are estimates from typical-only views, one extraction model serves both
   corners, the kit has no antenna rules, the macros have no layout, glitch

@@ -79,7 +79,7 @@ typical-only views are estimates.
 | coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.5% branches (ECO 2's bench) |
 | mutants | 85% all, 70% control | 93% and 90% | 93% and 90% (ECO 2's bench) |
 | planted faults | each caught | 16 of 16 | 18 of 18 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows; two draws checked 61.7% of the change's points) |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) |
 | antennas | clean | not judged | not judged |
 
 ## Releases
