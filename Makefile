@@ -249,8 +249,7 @@ ifeq ($(ECO),)
 include $(FLOW_BLOCK)/eco2.mk
 endif
 
-ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest \
-	bench-eco2 model-test-eco2
+ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=

@@ -30,8 +30,8 @@
       "+test=errors",
       "+test=directed",
       "+test=framing",
-      "+test=backpressure +cases=config",
-      "+test=stalls +cases=workload +seed=1",
+      "+test=backpressure +cases=converged",
+      "+test=stalls +cases=converged +seed=4",
       "+test=stalls +cases=errors +seed=2",
       "+test=stalls +cases=framing +seed=3",
       "+test=reset_input",

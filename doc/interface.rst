@@ -121,6 +121,10 @@ bits                  field            meaning
 ``[0]``               ``reset_mark``   1 only on the marker beat after a reset
 ``[1]``               ``default_cfg``  the frame was decoded with the reset configuration
 ``[4:2]``             ``iterations``   the iteration count N used, 1 to 4
+``[7:5]``             ``converged``    the first iteration, 1 to N, in which all 128
+                                       row solves and all 128 column solves returned
+                                       decoded with no error position; 0 if none did.
+                                       From release 3.2 (0 up to release 3.1)
 ``[15:8]``            ``dropped``      frames dropped since the previous accepted frame
                                        (or the reset), saturating at 255
 ``[23:16]``           ``rows_ok``      rows decoded in the row pass of iteration N
@@ -131,7 +135,7 @@ bits                  field            meaning
 ``[62:48]``           ``corrected``    decoded bits of the frame that differ from the
                                        channel hard decision, 0 to 16,384, from
                                        release 1.1 (0 in release 1.0)
-``[7:5]``, ``[63]``   zero
+``[63]``              zero
 ====================  ===============  ===============================================
 
 ``corrected`` counts the positions (r, c) of the frame's 256 data beats at which
@@ -155,26 +159,17 @@ Back-pressure is free: ``dec_ready`` may be low for any number of cycles at any
 beat, and no beat is lost, repeated or changed. Decoding goes on while the
 output FIFO has room, and the output pass waits for room.
 
-Converged iteration (ECO 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-From release 3.2 (release 3.1 with ECO 2) the status beat carries
-``converged`` in bits ``[7:5]``, which release 3.1 and earlier send as 0:
-
-====================  ===============  ===============================================
-bits                  field            meaning
-====================  ===============  ===============================================
-``[7:5]``             ``converged``    the first iteration, 1 to N, in which all 128
-                                       row solves and all 128 column solves returned
-                                       decoded with no error position; 0 if none did
-====================  ===============  ===============================================
+Converged iteration
+~~~~~~~~~~~~~~~~~~~
 
 A solve returns decoded with no error position when its syndrome is zero, so
 a frame that the channel left as a product codeword reports 1. An iteration
 counts only when both its rows and its columns were all clean. The field is
 at most the frame's ``iterations`` field, and it is 0 on the marker beat. It
 waits with the status beat under back-pressure, and a frame cut off by a reset
-sends no status beat. No other bit or beat changes.
+sends no status beat. Release 3.2 added the field to release 3.1 in metal
+only (*Cacao-FEC ECO 2: the converged iteration*); from release 4.0 the sources
+hold it and the block is laid out from them.
 
 0 means that no iteration was clean, which ranks below N, not that the frame
 failed: a correction can repeat in every iteration while the data beats are

@@ -210,9 +210,11 @@ column decode returned decoded with no error position (a zero syndrome), and
 0 when no iteration did. The engine keeps a flag for the row results of the
 current row pass and one for the column entries of the current column decode,
 and when a column decode ends with both flags set and no earlier iteration
-recorded, it records the decode's iteration. A new frame clears the record. The
-registers, their cones on the spare pool and the metal-only change that adds
-them are described in *Cacao-FEC ECO 2: the converged iteration*.
+recorded, it records the decode's iteration. A new frame clears the record, and
+so does a reset. Release 3.2 added these registers to release 3.1 in metal
+only, from spare cells (*Cacao-FEC ECO 2: the converged iteration*); from
+release 4.0 they are part of the RTL, the reference model and the bench, and
+the block is laid out from them (section Release 4.0).
 
 Schedule and throughput
 -----------------------

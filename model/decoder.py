@@ -31,6 +31,28 @@ def _check_configuration(iterations, weights):
 
 
 def decode_frame(llrs, iterations, weights):
+    out_bits, rows_ok, cols_ok, _ = _decode(llrs, iterations, weights)
+    return out_bits, rows_ok, cols_ok
+
+
+def decode_frame_status(llrs, iterations, weights):
+    """The decoded bits, the row and column counts of the last iteration, and the converged iteration:
+    the first, from 1, in which every row solve and every column solve returned decoded with no error
+    position, or 0."""
+    out_bits, rows_ok, cols_ok, clean = _decode(llrs, iterations, weights)
+    return out_bits, rows_ok, cols_ok, converged_iteration(clean)
+
+
+def clean_iterations(llrs, iterations, weights):
+    """For each iteration, whether all of its row solves and all of its column solves were clean."""
+    return _decode(llrs, iterations, weights)[3]
+
+
+def converged_iteration(clean):
+    return next((number for number, (rows, columns) in enumerate(clean, 1) if rows and columns), 0)
+
+
+def _decode(llrs, iterations, weights):
     _check_configuration(iterations, weights)
     codes = [[llr_code(llr) for llr in row] for row in llrs]
     if len(codes) != LENGTH or any(len(row) != LENGTH for row in codes):
@@ -42,6 +64,7 @@ def decode_frame(llrs, iterations, weights):
     column_flips = [0] * LENGTH
     previous_weight = None
     rows_ok = cols_ok = 0
+    clean = []
 
     for iteration in range(iterations):
         weight = weights[iteration]
@@ -49,6 +72,7 @@ def decode_frame(llrs, iterations, weights):
         hard_previous = HARD[previous_weight] if iteration else None
         column_words = [0] * LENGTH
         rows_ok = 0
+        rows_clean = True
 
         for row in range(LENGTH):
             llr_row = codes[row]
@@ -76,6 +100,7 @@ def decode_frame(llrs, iterations, weights):
             decoded, flips = decode_word(x_word)
             if decoded:
                 rows_ok += 1
+            rows_clean = rows_clean and decoded and flips == 0
             for column in range(LENGTH):
                 a2 = a1_row[column]
                 if decoded:
@@ -91,10 +116,13 @@ def decode_frame(llrs, iterations, weights):
 
         # column decode on y
         cols_ok = 0
+        cols_clean = True
         for column in range(LENGTH):
             column_decoded[column], column_flips[column] = decode_word(column_words[column])
             if column_decoded[column]:
                 cols_ok += 1
+            cols_clean = cols_clean and column_decoded[column] and column_flips[column] == 0
+        clean.append((rows_clean, cols_clean))
         previous_weight = weight
 
     # output pass
@@ -111,4 +139,4 @@ def decode_frame(llrs, iterations, weights):
             out_row.append(bit)
         out_bits.append(out_row)
 
-    return out_bits, rows_ok, cols_ok
+    return out_bits, rows_ok, cols_ok, clean

@@ -1,6 +1,6 @@
 from .bch import LENGTH
 from .channel import llr_code
-from .decoder import decode_frame
+from .decoder import decode_frame_status
 
 LANES = 64
 FRAME_BEATS = 2 * LENGTH
@@ -66,10 +66,11 @@ def corrected_bits(llrs, out_bits):
 
 
 # corrected is sent from release 1.1 on, and release 1.0 sends 0 in its bits
-def status_word(default_cfg, iterations, dropped, rows_ok, cols_ok, frame, corrected):
+def status_word(default_cfg, iterations, dropped, rows_ok, cols_ok, frame, corrected, converged=0):
     return (
         (int(default_cfg) << 1)
         | (iterations << 2)
+        | (converged << 5)
         | (dropped << 8)
         | (rows_ok << 16)
         | (cols_ok << 24)
@@ -83,6 +84,7 @@ def status_fields(word):
         "reset_mark": word & 1,
         "default_cfg": (word >> 1) & 1,
         "iterations": (word >> 2) & 7,
+        "converged": (word >> 5) & 7,
         "dropped": (word >> 8) & 0xFF,
         "rows_ok": (word >> 16) & 0xFF,
         "cols_ok": (word >> 24) & 0xFF,
@@ -121,10 +123,11 @@ def stream_model(beats):
         if count == FRAME_BEATS:
             iterations, weights, default_cfg = frame_config
             llrs = llrs_from_beats(words)
-            out_bits, rows_ok, cols_ok = decode_frame(llrs, iterations, weights)
+            out_bits, rows_ok, cols_ok, converged = decode_frame_status(llrs, iterations, weights)
             output.extend(output_beats(out_bits))
             corrected = corrected_bits(llrs, out_bits)
-            status = status_word(default_cfg, iterations, frame_dropped, rows_ok, cols_ok, frame_number, corrected)
+            status = status_word(default_cfg, iterations, frame_dropped, rows_ok, cols_ok, frame_number, corrected,
+                                 converged)
             output.append((1, status))
             frame_number += 1
             dropped = 0

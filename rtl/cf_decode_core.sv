@@ -177,9 +177,11 @@ module cf_decode_core
     end
   end
 
+  logic [2:0] converged;
+
   always_ff @(posedge clk) begin
     if (last_out) begin
-      status_word <= {16'd0, frame_number, cols_ok, rows_ok, frame_dropped, 3'd0,
+      status_word <= {16'd0, frame_number, cols_ok, rows_ok, frame_dropped, converged,
                       frame_iterations, frame_default, 1'b0};
     end
   end
@@ -528,6 +530,57 @@ module cf_decode_core
       if (column_result) begin
         cols_ok <= cols_ok + 8'(column_decoded);
       end
+    end
+  end
+
+  // iteration in which decoding converged: the first whose 128 row solves and 128 column solves all
+  // returned decoded with no error position, 0 if none did
+  function automatic logic clean_entry(input logic [ENTRY_BITS-1:0] entry);
+    return entry[ENTRY_DECODED] && !entry[ENTRY_VALID1] && !entry[ENTRY_VALID0];
+  endfunction
+
+  logic       rows_clean;
+  logic       cols_clean;
+  logic       columns_clean;
+  logic       column_entry;
+  logic       column_last;
+  logic [2:0] column_iteration;
+
+  // group_entry_enable holds entry_shift a cycle later, when the column entries stand at the
+  // solvers' outputs; the last one comes a cycle after column_running falls
+  assign column_entry = group_entry_enable[0];
+  assign column_last = column_entry && !column_running;
+  assign columns_clean = cols_clean && clean_entry(solver_entry[0]) && clean_entry(solver_entry[1])
+                         && clean_entry(solver_entry[2]) && clean_entry(solver_entry[3]);
+
+  // The last column entry comes 48 cycles after the row pass's last read, two cycles after the
+  // next row pass has taken the next iteration number, while the last iteration's number stays
+  // through the output pass.
+  assign column_iteration = column_final ? iteration : iteration - 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (row_token[AGE_VOTE-2] && token_half[AGE_VOTE-2]) begin
+      rows_clean <= (rows_clean || token_first_row[AGE_VOTE-2]) && clean_entry(solver_entry[0]);
+    end
+    cols_clean <= column_entry ? columns_clean : 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_int_n) begin
+      converged <= '0;
+    end else if (start_frame) begin
+      converged <= '0;
+    end else if (column_last && converged == 3'd0 && rows_clean && columns_clean) begin
+      converged <= column_iteration;
+    end
+  end
+
+  // When a column decode ends, the iteration number is one ahead unless the decode was the last, and
+  // the next row pass, whose reads run without a break, has not yet returned a row.
+  always_ff @(posedge clk) begin
+    if (rst_int_n === 1'b1 && column_last === 1'b1) begin
+      assert (column_final ? phase == OUTPUT_PASS : phase == ROW_PASS && iteration != 3'd1);
+      assert (row_token[AGE_VOTE-2] === 1'b0);
     end
   end
 

@@ -15,6 +15,8 @@ package cf_pkg;
   // decision entry {decoded, valid1, index1, valid0, index0}
   localparam int ENTRY_BITS = 17;
   localparam int ENTRY_DECODED = 16;
+  localparam int ENTRY_VALID1 = 15;
+  localparam int ENTRY_VALID0 = 7;
 
   // pipeline ages after a read
   localparam int SOLVER_LATENCY = 4;

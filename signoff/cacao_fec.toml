@@ -165,6 +165,12 @@ name = "output_entry_gate_closed"
 patch = "tests/faults/output_entry_gate_closed.patch"
 fails = "bench"
 
+# a fault of the converged iteration (release 3.2, in the sources from release 4.0)
+[[fault]]
+name = "converged_rows_only"
+patch = "tests/faults/converged_rows_only.patch"
+fails = "bench"
+
 # the spare pool of release 3.1: a tie cut in the final layout
 [[fault]]
 name = "spare_tie_cut"

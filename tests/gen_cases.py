@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import (  # noqa: E402
     channel_llrs,
+    clean_iterations,
     clean_llrs,
     config_word,
     decode_frame,
@@ -32,6 +33,8 @@ CONFIG_FIELDS = 0xFFFF7
 RESET_WEIGHTS = (4, 4, 4, 4)
 DIRECTED_WEIGHTS = (2, 2, 2, 2)
 CONFLICT_WEIGHTS = (4, 4, 3, 4)
+LATE_WEIGHTS = (4, 4, 4, 3)
+SOLVERS = 4
 
 # noise levels of the seeded channel
 SIGMA_WORKLOAD = 0.44
@@ -425,6 +428,144 @@ def directed():
     return [beats]
 
 
+# converged iteration
+
+
+def clean_pattern(llrs, iterations, weights):
+    """Per iteration, R when every row solve was clean, C when every column solve was, - for neither."""
+    marks = {(True, True): "RC", (True, False): "R", (False, True): "C", (False, False): "-"}
+    return " ".join(marks[clean] for clean in clean_iterations(llrs, iterations, weights))
+
+
+def solver_columns(solver):
+    lanes = LANES // SOLVERS
+    return [LANES * half + lanes * solver + lane for half in range(2) for lane in range(lanes)]
+
+
+def codeword_within(generator, columns):
+    """Positions of a codeword of weight 6 that lies within columns."""
+    while True:
+        indices = generator.sample(columns, 5)
+        decoded, flips = decode_word(sum(1 << index for index in indices))
+        extra = flips.bit_length() - 1
+        if decoded and flips.bit_count() == 1 and extra in columns and extra not in indices:
+            return sorted(indices + [extra])
+
+
+def codeword_row_frame(seed, solver):
+    """One row received as another row codeword, whose six columns all go to one column solver.
+
+    Every row solve is clean in every iteration, while these columns each
+    correct one bit, and the row and column votes cancel on them."""
+    frame = payload_frame(seed)
+    generator = random.Random(seed)
+    row = generator.randrange(LENGTH)
+    columns = codeword_within(generator, solver_columns(solver))
+    llrs = flip_bits(clean_llrs(frame, 2), [(row, column) for column in columns])
+    assert clean_pattern(llrs, 1, RESET_WEIGHTS) == "R"
+    return llrs
+
+
+def single_zero_frame(seed, row, column, iterations, weights):
+    """A single wrong bit at magnitude 0, so the row vote mends it before the column solve."""
+    frame = payload_frame(seed)
+    llrs = flip_bits(set_magnitudes(clean_llrs(frame, 2), [(row, column)], 0), [(row, column)])
+    pattern = clean_pattern(llrs, iterations, weights)
+    assert pattern == " ".join(["C"] + ["RC"] * (iterations - 1)), pattern
+    return llrs
+
+
+def wrong_diagonal(seed, count, magnitude):
+    """Wrong bits at one magnitude, one in each of count rows and columns."""
+    frame = payload_frame(seed)
+    generator = random.Random(seed)
+    positions = list(zip(generator.sample(range(LENGTH), count), generator.sample(range(LENGTH), count)))
+    llrs = flip_bits(clean_llrs(frame, 2), positions)
+    return set_magnitudes(llrs, positions, magnitude)
+
+
+def row_codeword_late_frame(seed):
+    """A row received as another row codeword at magnitude 1, with three more errors at magnitude 0.
+
+    The row fails in the first iteration and the columns correct all nine bits.
+    In the second the column vote mends the three, so the row is a clean
+    codeword again, and its six columns still correct a bit each. A weight of
+    0.75 in the third iteration lets the column vote win over the channel."""
+    frame = payload_frame(seed)
+    generator = random.Random(seed)
+    row = generator.randrange(LENGTH)
+    columns = codeword_within(generator, list(range(LENGTH)))
+    while True:
+        extra = generator.sample([column for column in range(LENGTH) if column not in columns], 3)
+        word = to_word(frame[row]) ^ sum(1 << column for column in columns + extra)
+        if not decode_word(word)[0]:
+            break
+    llrs = clean_llrs(frame, 2)
+    llrs = set_magnitudes(llrs, [(row, column) for column in columns], 1)
+    llrs = set_magnitudes(llrs, [(row, column) for column in extra], 0)
+    llrs = flip_bits(llrs, [(row, column) for column in columns + extra])
+    pattern = clean_pattern(llrs, 3, (4, 4, 3))
+    assert pattern == "- R RC", pattern
+    return llrs
+
+
+def searched_frame(payload, sigma, noise, iterations, weights, pattern):
+    """A channel frame whose noise seed a search of the model found for its pattern."""
+    llrs = channel_llrs(payload_frame(payload), sigma, noise)
+    assert clean_pattern(llrs, iterations, weights) == pattern, clean_pattern(llrs, iterations, weights)
+    return llrs
+
+
+def converged():
+    generator = random.Random(9)
+    beats = []
+
+    # reset configuration, with no channel error and then a channel frame that converges last
+    llrs = clean_llrs(payload_frame(900), 2)
+    assert clean_pattern(llrs, 4, RESET_WEIGHTS) == "RC RC RC RC"
+    beats += data_beats(llrs)
+    beats += data_beats(searched_frame(2, 0.45, 8652, 4, RESET_WEIGHTS, "- - C RC"))
+
+    # one iteration, with no error at mixed magnitudes and then clean rows over each solver's columns
+    beats.append(config_beat(generator, 1, (5, 9, 9, 9)))
+    magnitudes = random.Random(901)
+    llrs = [[(bit, magnitudes.randrange(4)) for bit in row] for row in payload_frame(901)]
+    assert clean_pattern(llrs, 1, (5,)) == "RC"
+    beats += data_beats(llrs)
+    for solver in range(4):
+        beats += data_beats(codeword_row_frame(910 + solver, solver))
+
+    # two iterations, with a parity-only error in row 0 and a channel frame that needs three
+    beats.append(config_beat(generator, 2, (4, 4, 9, 9)))
+    beats += data_beats(single_zero_frame(920, 0, PARITY_INDEX, 2, RESET_WEIGHTS))
+    beats += data_beats(searched_frame(36, 0.42, 5036, 2, RESET_WEIGHTS, "- C"))
+
+    # three iterations, whose second has clean rows and columns that are not
+    beats.append(config_beat(generator, 3, (4, 4, 3, 9)))
+    beats += data_beats(row_codeword_late_frame(930))
+
+    # four iterations, with confident errors that only the lower last weight mends, an error in
+    # row 127, errors mended in the third and heavy noise
+    beats.append(config_beat(generator, 4, LATE_WEIGHTS))
+    llrs = wrong_diagonal(940, 20, 3)
+    assert clean_pattern(llrs, 4, LATE_WEIGHTS) == "- - - RC"
+    beats += data_beats(llrs)
+    beats += data_beats(single_zero_frame(941, LENGTH - 1, 0, 4, LATE_WEIGHTS))
+    llrs = wrong_diagonal(942, 20, 2)
+    assert clean_pattern(llrs, 4, LATE_WEIGHTS) == "- C RC RC"
+    beats += data_beats(llrs)
+    llrs = noisy_llrs(943, SIGMA_HEAVY)
+    assert clean_pattern(llrs, 4, LATE_WEIGHTS) == "- - - -"
+    beats += data_beats(llrs)
+
+    # the confident errors again with three iterations, one short of converging
+    beats.append(config_beat(generator, 3, LATE_WEIGHTS))
+    llrs = wrong_diagonal(940, 20, 3)
+    assert clean_pattern(llrs, 3, LATE_WEIGHTS) == "- - -"
+    beats += data_beats(llrs)
+    return [beats]
+
+
 CASES = {
     "workload": workload,
     "config": config,
@@ -433,6 +574,7 @@ CASES = {
     "reset_input": reset_input,
     "reset_pass": reset_pass,
     "directed": directed,
+    "converged": converged,
 }
 
 
@@ -461,7 +603,7 @@ def summary(name, segment, expected):
             print(
                 f"{name} {segment}: frame {fields['frame']} iterations {fields['iterations']}"
                 f" default {fields['default_cfg']} dropped {fields['dropped']}"
-                f" rows {fields['rows_ok']} cols {fields['cols_ok']}"
+                f" rows {fields['rows_ok']} cols {fields['cols_ok']} converged {fields['converged']}"
             )
 
 

@@ -1,7 +1,7 @@
 # metal-only ECO on the spare pool, in a folder beside the release build. ECO2_PATCH is a folder that holds
 # either a layout patch (patch.tcl or patch.json) or a functional change: patches of the sources and the
 # registers that they add and change (registers.txt), from which the patch is synthesized.
-ECO2_PATCH ?= eco2/converged
+ECO2_PATCH ?= eco2/trial
 ECO2_DIR ?= build/eco2
 ECO2_OVERFLOW := eco2/overflow
 

@@ -1,7 +1,7 @@
 import random
 import unittest
 
-from model import channel_llrs, clean_llrs, decode_frame, encode_payload, flip_bits
+from model import channel_llrs, clean_iterations, clean_llrs, decode_frame, encode_payload, flip_bits
 from model.bch import solve
 from model.channel import llr_code, llr_pair
 from model.decoder import hard, saturate
@@ -18,7 +18,7 @@ def flips_of(decoded, errors):
 
 
 # a second decoder, bit by bit and without tables
-def reference_decode(llrs, iterations, weights):
+def reference_decode(llrs, iterations, weights, clean=None):
     codes = [[llr_code(llr) for llr in row] for row in llrs]
     accumulator = [[0] * 128 for _ in range(128)]
     column_result = [(False, set())] * 128
@@ -27,6 +27,7 @@ def reference_decode(llrs, iterations, weights):
         written = [[0] * 128 for _ in range(128)]
         y = [[0] * 128 for _ in range(128)]
         rows_ok = 0
+        rows_clean = True
         for r in range(128):
             a1_row = []
             x_row = []
@@ -43,6 +44,7 @@ def reference_decode(llrs, iterations, weights):
                 x_row.append(hard(weight, codes[r][c], a1))
             decoded, errors = solve(*horner_syndromes(x_row))
             rows_ok += decoded
+            rows_clean = rows_clean and decoded and not errors
             flips = flips_of(decoded, errors)
             for c in range(128):
                 vote_r = (-1 if x_row[c] ^ (c in flips) else 1) if decoded else 0
@@ -50,11 +52,15 @@ def reference_decode(llrs, iterations, weights):
                 written[r][c] = a2
                 y[r][c] = hard(weight, codes[r][c], a2)
         cols_ok = 0
+        cols_clean = True
         for c in range(128):
             decoded, errors = solve(*horner_syndromes([y[r][c] for r in range(128)]))
             cols_ok += decoded
+            cols_clean = cols_clean and decoded and not errors
             column_result[c] = (decoded, flips_of(decoded, errors))
         accumulator = written
+        if clean is not None:
+            clean.append((rows_clean, cols_clean))
 
     out = []
     for r in range(128):
@@ -107,7 +113,9 @@ class ReferenceTest(unittest.TestCase):
         for sigma, iterations, weights in cases:
             with self.subTest(sigma=sigma, iterations=iterations, weights=weights):
                 llrs = channel_llrs(frame, sigma, seed=iterations)
-                self.assertEqual(decode_frame(llrs, iterations, weights), reference_decode(llrs, iterations, weights))
+                clean = []
+                self.assertEqual(decode_frame(llrs, iterations, weights), reference_decode(llrs, iterations, weights, clean))
+                self.assertEqual(clean_iterations(llrs, iterations, weights), clean)
 
     def test_corrects_moderate_noise(self):
         frame = random_frame(22)

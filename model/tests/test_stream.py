@@ -8,6 +8,7 @@ from model import (
     clean_llrs,
     config_word,
     decode_frame,
+    decode_frame_status,
     flip_bits,
     llr_beats,
     status_fields,
@@ -79,7 +80,7 @@ class StreamTest(unittest.TestCase):
 
         beats, rows_ok, cols_ok = expected_data(4, [4, 4, 4, 4])
         self.assertEqual(output[1:257], beats)
-        out_bits, _, _ = decode_frame(LLRS, 4, [4, 4, 4, 4])
+        out_bits, _, _, converged = decode_frame_status(LLRS, 4, [4, 4, 4, 4])
         corrected = sum(bit != sign for bits, llrs in zip(out_bits, LLRS) for bit, (sign, _) in zip(bits, llrs))
         self.assertGreater(corrected, 0)
         status, word = output[257]
@@ -90,6 +91,7 @@ class StreamTest(unittest.TestCase):
                 "reset_mark": 0,
                 "default_cfg": 1,
                 "iterations": 4,
+                "converged": converged,
                 "dropped": 0,
                 "rows_ok": rows_ok,
                 "cols_ok": cols_ok,
@@ -97,7 +99,7 @@ class StreamTest(unittest.TestCase):
                 "corrected": corrected,
             },
         )
-        self.assertEqual(word, 0b10 | 4 << 2 | rows_ok << 16 | cols_ok << 24 | corrected << 48)
+        self.assertEqual(word, 0b10 | 4 << 2 | converged << 5 | rows_ok << 16 | cols_ok << 24 | corrected << 48)
 
     def test_short_and_long_frames_dropped(self):
         short = data_beats(WORDS[:10])
