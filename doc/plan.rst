@@ -422,3 +422,130 @@ quantizes to 3-bit LLRs, and decodes them as above. The testbench compares
 every output beat with the model's and checks the port rules of *Cacao-FEC
 interface*. The cases of the design review and its tests are listed in
 *Cacao-FEC design review*.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.2's function built from its own sources. Release
+3.2 added the converged iteration to release 3.1 in metal only, from spare
+cells, and kept its RTL, model, bench and cases as patches over release
+3.1's. Release 4.0 folds those patches into the sources and lays the block
+out again from synthesis on, with a fresh spare pool. Its outline, pins,
+timing windows and abstract are release 1.0's, and every mask is new.
+
+What is folded
+~~~~~~~~~~~~~~
+
+===================  ==========================================================
+part                 release 4.0
+===================  ==========================================================
+RTL                  ``cf_decode_core``: ``rows_clean``, ``cols_clean`` and
+                     ``converged[2:0]``, which feed ``status_word[7:5]``
+model                ``decode_frame_status`` and its tests at each edge of the
+                     field
+case generator       the ``converged`` family of 15 frames
+bench and cases      the specification's locked bench and beat files, which are
+                     release 3.2's (the field printed, 4,096 expected beats,
+                     ``converged_0`` added and three expected files changed)
+bench runs           release 3.2's twelve (*Cacao-FEC verification plan*,
+                     section Release 4.0)
+planted faults       release 3.1's sixteen, of which the drop-count fault is
+                     planted over the new status word, and the converged test
+                     without the column solves
+===================  ==========================================================
+
+The patch set leaves the head, and release 3.2's commit keeps it. The field,
+its edges and its reset are given in *Cacao-FEC interface*, section
+Converged iteration, and in this specification under Status of a frame.
+
+What is laid out again
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the release from synthesis on in a clean checkout,
+at 8 threads, with the plans of release 3.1 unchanged:
+
+* the floorplan, macro placement and pin plan of *Cacao-FEC floorplan, pins,
+  power grid and clock*, so that the abstract stays release 1.0's;
+* the power grid on M8 and M9;
+* the clock tree plan of release 3.0 (SLVT tree, sized gates and the leaf
+  trim that takes either side of the mean);
+* the spare pool plan of *Cacao-FEC release 3.1: spare cells for metal-only
+  fixes* (147 clusters, 2,438 cells, placed after global placement);
+* the repair stages, which read the output budgets as sign-off times them.
+
+Every script finds its objects by query: the lanes' registers, the ingress
+and output FIFO registers, the slices and the pass-through by their RTL
+names, and the pins by the pin plan. None names a generated cell or net, so
+the new registers need no edit in the flow. The five new flops are decode
+control registers (``u_core.*``) and are stitched into the chains by
+location, which gives 11,591 chain flops where release 3.1 had 11,586: 16
+chains of 724 or 725 flops.
+
+Figures expected to move
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist changes in one corner of the control, but global placement,
+the tree and routing run again on all of it, so every figure moves by the
+noise of a new placement. The record allows 2% on each main figure; a move
+beyond that is explained from a report of the release run.
+
+====================  =================  ===================================================
+figure                release 3.2        expected in release 4.0
+====================  =================  ===================================================
+placed cells          47,284             about 47,350: five flops and some 40 to 80 gates
+                                         of the full library, where release 3.2 used 100
+                                         spare gates and left 9 released gates in place
+status path           +94.4 ps into      better than in release 3.2, since the cones are
+                      ``converged`` at   synthesized on the full library and placed beside
+                      SS (spares)        the control; the worst new path runs from the
+                                         solver entries through the clean rule and
+                                         ``columns_clean`` into ``converged``, about six
+                                         gates, and must keep 50 ps at SS
+hold cells            1,330              within a few tens of 1,330; the new flops add
+                                         five chain hops and a few short control paths
+power (TT, workload)  83.74 mW           about 83.8 mW: five flops and their clock, and the
+                                         spares' open inputs as before
+mean arrival, spread  226.8, 19.6 ps     within 240 and 25 ps at SS, moved by the tree
+                                         builder's new leaf clusters
+setup, hold           +41.2, +9.8 ps     above 0 in both modes, moved by placement
+====================  =================  ===================================================
+
+ECO stage on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO stage serves the next fix on release 4.0's routed
+database. Its targets, files and folder are named for that use (``make
+metal-eco``, ``eco/``, ``build/metal_eco`` and the level
+``cacao_fec_metal_eco``), its configuration includes the block's limits,
+and its frozen start is release 4.0's final DEF. A patch that names
+generated gates is written at run time by a generator that finds them by
+query in the start netlist, so the trial, the hold test and the overflow
+test run on any release's layout. The release runs them on release 4.0's
+layout with the configuration's frozen, equiv, slack, routing, drc and lvs
+items, as run eco2-01 did on release 3.1. ECO 1's cones are mapped onto the
+new pool by the mapping alone, and the share within reach is recorded
+beside release 3.1's 781 of 781.
+
+Release checks
+~~~~~~~~~~~~~~
+
+* ``make signoff`` with ``--record``, then with ``--release`` from a clean
+  checkout of the release commit, rebuilding the layout byte for byte;
+  SIGNOFF PASS with nothing pending, or the item pending with its best
+  figure and its reason.
+* Equivalence of the final netlist against the folded RTL, the 16 chains
+  shifted in simulation with their lengths, the seventeen planted faults,
+  coverage and mutants on the locked bench.
+* Every target of release 3.2: setup at SS at 0.800 ns and hold at FF in
+  both modes, at most 87.0 mW, mean arrival at most 240 ps and spread at
+  most 25 ps at SS, 1,460 frame cycles, the abstract LEF equal to release
+  1.0's, static drop within 3%, SLVT within 35%, slices within 2 um, the
+  pass-through at two stages, the pool check, no unloaded cell outside the
+  listed pool, hold cells by class, placed cells against about 51,000.
+* DRC on all of the die's 360 windows, or as near as further draws of
+  sign-off's DRC (72 windows a draw) reach, with the windows that remain
+  named.
+* The views, the view check and the abstract check.
+* ``signoff run ... --only lock`` at the commits of releases 3.1 and 3.2,
+  whose bench and beat files are release 3.1's at the locked paths, so the
+  lock check is expected to fail there, as it does at releases 1.0 and 1.1.
