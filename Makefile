@@ -235,6 +235,27 @@ early: $(BUILD)/place.odb
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
+# The bench of the sign-off command holds twelve runs, so these two gave way to the converged family.
+# They run here on the unit tests' simulator, with the bench's testbench, sources and macro models, and
+# the unit tests' model of the clock gate cell, since the simulator cannot read the kit's.
+BENCH_EXTRA := $(BUILD)/bench-extra
+BENCH_EXTRA_JOBS ?= 3
+BENCH_SETTING = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))')
+.PHONY: bench-extra
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA)
+	verilator --binary --timing -j $(BENCH_EXTRA_JOBS) -Wno-fatal --timescale $(call BENCH_SETTING,bench["timescale"]) \
+		--Mdir $(BENCH_EXTRA)/obj --top-module $(call BENCH_SETTING,bench["top"]) -o bench \
+		$(RTL_FILES) tests/unit/ICGx1_ASAP7_75t_R.sv $(call BENCH_SETTING," ".join(bench["files"])) \
+		> $(BENCH_EXTRA)/build.log 2>&1 \
+		|| (tail -20 $(BENCH_EXTRA)/build.log; exit 1)
+	@failed=0; for run in "+test=backpressure +cases=config" "+test=stalls +cases=workload +seed=1"; do \
+		log=$(BENCH_EXTRA)/$$(echo "$$run" | tr -d + | tr ' =' '_-').log; \
+		$(BENCH_EXTRA)/obj/bench $$run +period_ns=0.8 +cases_dir=$(call BENCH_SETTING,bench["data"][0]) > $$log 2>&1; \
+		grep '^test \|^BENCH' $$log; \
+		grep -qx 'BENCH PASS' $$log || { echo "$$run: no BENCH PASS, see $$log"; failed=1; }; \
+	done; exit $$failed
+
 # unit tests of the reference model and of the decode engine
 model-test:
 	python3 -m unittest discover -s model/tests -t .
@@ -249,7 +270,7 @@ ifeq ($(ECO),)
 include $(FLOW_BLOCK)/eco2.mk
 endif
 
-ci: bench model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
+ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=
@@ -257,7 +278,7 @@ signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
-		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest xprop \
+		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest bench-extra xprop \
 		eco2-overflow-test
 
 # a picture of the placed design

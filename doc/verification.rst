@@ -710,3 +710,174 @@ field anyway, and the test of ``valid1`` in the clean rule cannot be told
 apart from the test of ``valid0``, since the solver never sets ``valid1``
 without ``valid0``. The engine's unit tests compare whole status words with
 the model, but all their frames report 0.
+
+Release 4.0
+-----------
+
+Release 4.0 holds release 3.2's function in its own sources. The model, its
+tests and the case generator that release 3.2 kept as patches are the
+head's, and the bench and beat files are the specification's locked ones,
+which ECO 2's patches gave. The RTL files at the head equal, byte for byte,
+release 3.1's RTL with release 3.2's ``rtl.patch`` applied. The patch set
+itself is gone from the head, and release 3.2's commit keeps it.
+
+The bench's twelve runs are the project's choice and are release 3.2's:
+
+===========================================  ==================================================
+run                                          what it covers
+===========================================  ==================================================
+``+test=workload``                           the workload frames at full rate, and the frame
+                                             cycles (1,460) that the throughput goal reads
+``+test=config``                             configuration beats between frames (N, weights)
+``+test=errors``                             error patterns up to and beyond the decoder's
+                                             reach, failed rows and columns
+``+test=directed``                           the design review's directed frames
+``+test=framing``                            source gaps of up to 40 cycles and sink gaps of
+                                             200 to 900 cycles
+``+test=backpressure +cases=converged``      long sink stalls on the converged family, which
+                                             hold the status beat of every value 0 to 4
+``+test=stalls +cases=converged +seed=4``    random gaps on both streams, converged family
+``+test=stalls +cases=errors +seed=2``       random gaps on both streams, error cases
+``+test=stalls +cases=framing +seed=3``      random gaps on both streams, framing cases
+``+test=reset_input``                        a reset as the last input beat is taken
+``+test=reset_pass``                         a reset 440 cycles into decoding
+``+test=reset_output +cases=reset_pass``     a reset after 121 output beats, with the sink
+                                             stalled
+===========================================  ==================================================
+
+No run of the locked bench puts back-pressure on the configuration cases or
+random stalls on the workload cases, which release 3.0's bench did. Both run
+outside it (``make bench-extra``, below). No run of any bench resets the
+block while ``converged`` holds a value, since every frame before a reset in
+the cases reports 0, so the engine's unit test covers that.
+
+The block's sign-off configuration plants release 3.1's sixteen faults, with
+the drop-count fault planted over the new status word, and the converged
+test without the column solves (``converged_rows_only``), which the two runs
+of the converged family catch.
+
+Converged iteration in the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's unit test (``make unit``) compares every beat of the block,
+status words whole, with the reference model's. Six of its runs cover the
+converged iteration. Their beat files are written by
+``tests/unit/engine_frames.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56
+
+   * - run
+     - frames and purpose
+   * - ``converged``
+     - The converged family of ``tests/gen_cases.py``, 15 frames whose field
+       is 0 (7 frames), 1, 2, 3 and 4 (2 frames each). No stall.
+   * - ``converged_stalls``
+     - The same frames with the sink stalled in half of the cycles.
+   * - ``converged_reset_700``, ``converged_reset_1300``
+     - A clean frame under the reset configuration, which converges in
+       iteration 1 of 4. The reset comes at cycle 700 (iteration 2) or 1300
+       (iteration 4), after the engine has recorded 1, which the bench
+       checks (``+reset_converged=1``). Then a frame that never converges
+       (0) and a frame with a parity-only error at magnitude 0 in row 70 (2).
+   * - ``dirty_row``, ``dirty_column``
+     - A clean frame at two iterations, with one solver entry of iteration 1
+       forced to a value that the solver never gives. The field must be 2
+       where the model, which sees no forced entry, gives 1.
+
+Reset of the field
+^^^^^^^^^^^^^^^^^^
+
+The reset of ``converged`` cannot be seen at the ports. The register is
+read only by the status word, at the last read of the output pass, and by
+its own update at the end of a column decode. After a reset the sequencer
+leaves IDLE only by ``start_frame``, which clears the register before either
+can happen. A frame cut off by a reset sends no status beat, and the marker
+beat is a constant of the output stream. The engine's bench therefore reads
+the register itself, and it must be 0 in every cycle from the edge at which
+a reset takes effect until the reset ends. The copy whose register ignores
+the reset passes every beat of the reset runs and fails only this probe.
+
+Forced solver entries
+^^^^^^^^^^^^^^^^^^^^^
+
+The solver sets ``valid1`` only with ``valid0``, since a single error with
+even parity takes the parity position as its second, so no received frame
+tells a clean rule that reads ``valid0`` alone from the correct one. The
+bench forces the entry ``0x18500`` (decoded, ``valid1`` at position 5,
+``valid0`` clear) on one row result of solver 0 in the row pass of
+iteration 1, or on one column entry of solver 1 in the column decode of
+iteration 1. Every LLR of the frame is at magnitude 2 under weight 4, so the
+entry's vote cannot turn a hard bit and the beats stay the model's. Note
+that a forced variable keeps its value after the release until its next
+assignment, so one or two entries take it. A rule that reads ``valid1``
+alone is caught by received frames, because a parity-only correction has
+``valid0`` set and ``valid1`` clear.
+
+Planted copies
+^^^^^^^^^^^^^^
+
+``make unit-selftest`` builds a copy of the sources for each patch in
+``tests/unit/faults`` and runs the engine's bench on it, two copies at a
+time on two threads each. Each copy must fail the runs written for it, and
+the listed runs must pass, which shows the weakness that the new runs close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 16 32
+
+   * - fault
+     - runs that must fail
+     - runs that must pass
+     - observed
+   * - ``late_read``
+     - poisoned ``stream`` and ``stalls``
+     - holding ``stream`` and ``stalls``
+     - 18 of 2,314 beats in each
+   * - ``converged_not_reset``
+     - ``converged_reset_700`` and ``converged_reset_1300``, by the probe
+     - every beat of both
+     - ``converged 1 at cycle 705 after the reset took effect``, 4 cycles
+   * - ``clean_valid0_only``
+     - ``dirty_row`` and ``dirty_column``
+     - ``converged``
+     - the status beat reports 1 for 2
+   * - ``clean_valid1_only``
+     - ``converged``
+     -
+     - 12 of 15 status beats, and one in ``stream``
+   * - ``converged_iteration_ahead``
+     - ``converged`` and ``converged_stalls``
+     - ``stream`` and ``stalls``
+     - 3 of 15 status beats in each
+
+``make unit`` took 98 seconds (95 before these runs), of which the six runs
+take 0.7 seconds of simulation. ``make unit-selftest`` took 117 to 126
+seconds (95 with the late read alone).
+
+Runs given up by the bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench of the sign-off command holds twelve runs, so release 3.2 gave
+the back-pressure run of the configuration cases and the stall run of the
+workload cases to the converged family. ``make bench-extra`` builds the
+bench's testbench, sources and macro models with Verilator, as the unit
+tests are built, and runs the two at 0.8 ns. Each must print ``BENCH
+PASS``. The kit's model of the clock gate cell uses a primitive that
+Verilator cannot read, so the unit tests' model of the cell stands in for
+it. The build and both runs take 31 seconds.
+
+=========================================  ======  ======  ===========
+run                                        cycles  frames  copy with
+                                                           the count
+                                                           not cleared
+=========================================  ======  ======  ===========
+``+test=backpressure +cases=config``       9,873   4       3 errors
+``+test=stalls +cases=workload +seed=1``   9,816   4       3 errors
+=========================================  ======  ======  ===========
+
+In the copy with ``tests/faults/count_not_cleared.patch`` applied, both runs
+print ``BENCH FAIL`` with the status beats of frames 1 to 3, whose
+corrected-bit count runs on from the frame before, and the target exits
+non-zero. This copy was run by hand.

@@ -3,19 +3,24 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
+import gen_cases  # noqa: E402
 from model import (  # noqa: E402
     channel_llrs,
     clean_llrs,
     config_word,
+    decode_frame_status,
     encode_payload,
     flip_bits,
     llr_beats,
     set_magnitudes,
+    status_fields,
     stream_model,
     write_input_file,
     write_output_file,
 )
+from model.bch import PARITY_INDEX  # noqa: E402
 
 
 def payload(generator):
@@ -82,9 +87,58 @@ def reset_case(generator):
     return first + after, [stream_model([])[0]] + stream_model(after)
 
 
+def converged_fields(expected):
+    return [status_fields(data)["converged"] for status, data in expected if status and not data & 1]
+
+
+def converged_case(generator):
+    beats = gen_cases.converged()[0]
+    expected = stream_model(beats)
+    assert sorted(set(converged_fields(expected))) == [0, 1, 2, 3, 4], converged_fields(expected)
+    return beats, expected
+
+
+def converged_reset_case(generator):
+    # The first frame is clean under the reset configuration, so the engine records iteration 1
+    # about 50 cycles into the second row pass, and the reset comes after that. Of the two frames
+    # after the reset, one never converges and the other converges in iteration 2.
+    frame = encode_payload(payload(generator))
+    llrs = clean_llrs(frame, 2)
+    assert decode_frame_status(llrs, 4, (4, 4, 4, 4))[3] == 1
+    first = frame_beats(llrs)
+
+    after = frame_beats(channel_llrs(encode_payload(payload(generator)), 0.8, 14))
+    frame = encode_payload(payload(generator))
+    llrs = flip_bits(set_magnitudes(clean_llrs(frame, 2), [(70, PARITY_INDEX)], 0), [(70, PARITY_INDEX)])
+    after += frame_beats(llrs)
+    expected = [stream_model([])[0]] + stream_model(after)
+    assert converged_fields(expected) == [0, 2], converged_fields(expected)
+    return first + after, expected
+
+
+def dirty_case(generator):
+    # The bench forces one solver entry of iteration 1 to decoded with only valid1 set. The channel
+    # holds every bit at magnitude 2, so that vote cannot turn a hard bit, the beats stay the model's,
+    # and only the converged field moves from 1 to 2.
+    beats = config_beat(2, (4, 4, 4, 4))
+    beats += frame_beats(clean_llrs(encode_payload(payload(generator)), 2))
+    expected = stream_model(beats)
+    assert converged_fields(expected) == [1]
+    expected = [(status, data & ~0xE0 | 2 << 5 if status and not data & 1 else data) for status, data in expected]
+    assert converged_fields(expected) == [2]
+    return beats, expected
+
+
 def main(folder):
     generator = random.Random(20261220)
-    for name, case in (("stream", stream_case), ("reset", reset_case)):
+    cases = (
+        ("stream", stream_case),
+        ("reset", reset_case),
+        ("converged", converged_case),
+        ("converged_reset", converged_reset_case),
+        ("dirty", dirty_case),
+    )
+    for name, case in cases:
         beats, expected = case(generator)
         write_input_file(Path(folder) / f"{name}_in.hex", beats)
         write_output_file(Path(folder) / f"{name}_out.hex", expected)

@@ -105,6 +105,70 @@ module engine_tb;
     end
   end
 
+  // The converged register must read 0 from the edge at which a reset takes effect. A frame's status
+  // word takes the field only after that frame's start_frame has cleared it, so the ports cannot show
+  // a register that ignores the reset, and the bench reads the register itself.
+  int   reset_converged;
+  int   stale_converged;
+  logic reset_taken;
+  logic reset_before;
+  logic [2:0] running_converged;
+  logic [2:0] running_iteration;
+
+  always @(posedge clk) begin
+    reset_taken <= !dut.u_core.rst_int_n;
+  end
+
+  always @(negedge clk) begin
+    if (!reset_taken) begin
+      running_converged = dut.u_core.converged;
+      running_iteration = dut.u_core.iteration;
+    end
+    if (reset_taken && !reset_before && reset_cycle != 0 && cycle > reset_cycle) begin
+      $display("engine: reset in iteration %0d with converged %0d", running_iteration, running_converged);
+      if (reset_converged >= 0 && running_converged != 3'(reset_converged)) begin
+        failed++;
+        $display("converged %0d when the reset came, expected %0d", running_converged, reset_converged);
+      end
+    end
+    reset_before = reset_taken;
+    if (reset_taken && dut.u_core.converged !== 3'd0) begin
+      stale_converged++;
+      if (stale_converged == 1) begin
+        $display("converged %0d at cycle %0d after the reset took effect", dut.u_core.converged, cycle);
+      end
+    end
+  end
+
+  // Solver entries that the solver never gives, decoded with valid1 set and valid0 clear, forced once
+  // in iteration 1 on a row result of solver 0 or a column entry of solver 1. A variable keeps its
+  // forced value after the release until its next assignment, so two entries may take it.
+  localparam logic [16:0] Valid1Only = {1'b1, 1'b1, 7'd5, 1'b0, 7'd0};
+
+  string dirty;
+  int    dirty_count;
+
+  always @(negedge clk) begin
+    if (dirty_count == 1) begin
+      release dut.u_core.g_solver[0].u_solver.entry;
+      release dut.u_core.g_solver[1].u_solver.entry;
+    end
+    if (dirty_count == 0 && dirty == "row" && dut.u_core.iteration == 3'd1 && dut.u_core.slot >= 8'd100
+        && dut.u_core.row_token[cf_pkg::AGE_VOTE - 2]
+        && dut.u_core.token_half[cf_pkg::AGE_VOTE - 2]) begin
+      force dut.u_core.g_solver[0].u_solver.entry = Valid1Only;
+      dirty_count = 1;
+      $display("engine: row result forced to %h at cycle %0d", Valid1Only, cycle);
+    end else if (dirty_count == 0 && dirty == "column" && dut.u_core.column_entry
+                 && dut.u_core.column_iteration == 3'd1) begin
+      force dut.u_core.g_solver[1].u_solver.entry = Valid1Only;
+      dirty_count = 1;
+      $display("engine: column entry forced to %h at cycle %0d", Valid1Only, cycle);
+    end else if (dirty_count == 1) begin
+      dirty_count = 2;
+    end
+  end
+
   // stimulus changes at the falling edge
   initial begin
     string input_file;
@@ -114,6 +178,10 @@ module engine_tb;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("reset_at=%d", reset_cycle)) reset_cycle = 0;
     if (!$value$plusargs("resume=%d", resume_beat)) resume_beat = 0;
+    if (!$value$plusargs("reset_converged=%d", reset_converged)) reset_converged = -1;
+    if (!$value$plusargs("dirty=%s", dirty)) dirty = "";
+    stale_converged = 0;
+    dirty_count = 0;
     for (int i = 0; i < InputDepth; i++) input_beats[i] = '1;
     for (int i = 0; i < OutputDepth; i++) expected_beats[i] = '1;
     $readmemh(input_file, input_beats);
@@ -154,6 +222,14 @@ module engine_tb;
     if (unknown_controls != 0) begin
       failed++;
       $display("%0d cycles with unknown engine control outputs", unknown_controls);
+    end
+    if (stale_converged != 0) begin
+      failed++;
+      $display("stale converged register in %0d cycles of reset", stale_converged);
+    end
+    if (dirty != "" && dirty_count == 0) begin
+      failed++;
+      $display("engine: no %s entry of iteration 1 was forced", dirty);
     end
     if (output_index != expected_count) begin
       failed++;

@@ -7,6 +7,17 @@ out=${1:-$root/build/unit}
 jobs=${UNIT_JOBS:-3}
 mkdir -p "$out"
 
+# benches to run, all by default
+[ $# -gt 0 ] && shift
+groups=${*:-solver lane engine poison count}
+
+wanted() {
+    case " $groups " in
+        *" $1 "*) return 0 ;;
+    esac
+    return 1
+}
+
 rtl=$root/rtl
 unit=$root/tests/unit
 status=0
@@ -35,15 +46,15 @@ run() {
     if ! "$out/$name/${bench}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
         status=1
     fi
-    grep -E '^(solver|lane|engine|count|mismatch|beat|extra)' "$out/$name/$log.log" \
+    grep -E '^(solver|lane|engine|count|mismatch|beat|extra|converged|stale)' "$out/$name/$log.log" \
         | sed "s/^$bench:/$name:/" || true
 }
 
-if build solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"; then
+if wanted solver && build solver "$rtl/cf_pkg.sv" "$rtl/cf_bch_solver.sv"; then
     run solver run
 fi
 
-if build lane "$rtl/cf_pkg.sv" "$rtl/cf_lane.sv" "$rtl/cf_clock_gate.sv" "$unit/ICGx1_ASAP7_75t_R.sv"; then
+if wanted lane && build lane "$rtl/cf_pkg.sv" "$rtl/cf_lane.sv" "$rtl/cf_clock_gate.sv" "$unit/ICGx1_ASAP7_75t_R.sv"; then
     run lane run
 fi
 
@@ -59,13 +70,24 @@ for file in $files; do
 done
 
 # shellcheck disable=SC2086
-if build engine $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
+if wanted engine && build engine $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
         "$unit/ICGx1_ASAP7_75t_R.sv"; then
     run engine stream +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex"
     run engine stalls +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex" +stall=50
     for cycle in 300 700 1000; do
         run engine "reset_$cycle" +in="$vectors/reset_in.hex" +out="$vectors/reset_out.hex" \
             +reset_at="$cycle" +resume=256
+    done
+
+    # the converged family, a reset after the field is set, and entries the solver never gives
+    run engine converged +in="$vectors/converged_in.hex" +out="$vectors/converged_out.hex"
+    run engine converged_stalls +in="$vectors/converged_in.hex" +out="$vectors/converged_out.hex" +stall=50
+    for cycle in 700 1300; do
+        run engine "converged_reset_$cycle" +in="$vectors/converged_reset_in.hex" \
+            +out="$vectors/converged_reset_out.hex" +reset_at="$cycle" +resume=256 +reset_converged=1
+    done
+    for kind in row column; do
+        run engine "dirty_$kind" +in="$vectors/dirty_in.hex" +out="$vectors/dirty_out.hex" +dirty="$kind"
     done
 fi
 
@@ -74,7 +96,7 @@ fi
 # that takes a macro's output in any other cycle then breaks the frames.
 poison=$unit/poison_sram
 # shellcheck disable=SC2086
-if build engine_poison $sources "$poison/fakeram_256x128.sv" "$poison/fakeram_256x64.sv" \
+if wanted poison && build engine_poison $sources "$poison/fakeram_256x128.sv" "$poison/fakeram_256x64.sv" \
         "$unit/ICGx1_ASAP7_75t_R.sv"; then
     run engine_poison stream +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex"
     run engine_poison stalls +in="$vectors/stream_in.hex" +out="$vectors/stream_out.hex" +stall=50
@@ -85,7 +107,7 @@ if build engine_poison $sources "$poison/fakeram_256x128.sv" "$poison/fakeram_25
 fi
 
 # shellcheck disable=SC2086
-if build count $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
+if wanted count && build count $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
         "$unit/ICGx1_ASAP7_75t_R.sv"; then
     run count run
 fi
