@@ -267,7 +267,7 @@ unit-selftest:
 
 include tests/xprop/xprop.mk
 ifeq ($(ECO),)
-include $(FLOW_BLOCK)/eco2.mk
+include $(FLOW_BLOCK)/metal_eco.mk
 endif
 
 ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
@@ -279,7 +279,7 @@ signoff-run: views
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
 		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest bench-extra xprop \
-		eco2-overflow-test
+		metal-eco-overflow-test
 
 # a picture of the placed design
 PICTURE ?= runs/$(DESIGN)_place.png

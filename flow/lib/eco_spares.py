@@ -25,6 +25,10 @@ joins the scan chain hop A->B (B's SI on A's QN net) nearest to it: SI on A's QN
 net, and B's SI on the spare's QN net. eco_removed registers stay as placed. A start gate whose every load
 leaves it is released: its inputs move to the nearest spare tie net and its output is left open, and so on up
 its cone.
+
+The mapping stops at the first gate or flop that has no free spare of its kind within reach. With
+--keep-going it maps the rest, reports every miss and the share that fits, writes no assignments, and still
+ends with status 2.
 """
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -33,6 +37,7 @@ POOL_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_R$")
 SPARE = re.compile(r"^spare_(\w+?)_([a-z0-9]+)_(\d+)$")
 TIE = re.compile(r"^spare_(\w+?)_tie_(\d+)$")
 TIE_NET = re.compile(r"^spare_\w+?_low_\d+$")
+CLUSTER_GROUP = re.compile(r"^([a-z]+)")
 
 # platform wire estimate and the drive of an x1 pool cell at SS (INVx1, NAND2x1, AO22x1 tables)
 WIRE_OHM_PER_UM = 32.3
@@ -256,6 +261,7 @@ def main():
     parser.add_argument("--summary", required=True, help="assignments as JSON")
     parser.add_argument("--chains", help="chain order of the start layout, lines of chain and instance")
     parser.add_argument("--chains-out", help="chain order with the spare flops stitched in")
+    parser.add_argument("--keep-going", action="store_true", help="go on past gates that have no spare within reach")
     args = parser.parse_args()
 
     sys.setrecursionlimit(10000)
@@ -358,6 +364,7 @@ def main():
 
     by_name = {item["name"]: item for item in items}
     placed = {}
+    missed = {}
     load_points = defaultdict(list)
     for change in patch["changed"]:
         for pin, ref in change["pins"].items():
@@ -381,7 +388,7 @@ def main():
         return found
 
     def ready(item):
-        return all(ref[0] != "new" or pin in OUTPUT_PINS or drivers[ref[1]] in placed
+        return all(ref[0] != "new" or pin in OUTPUT_PINS or drivers[ref[1]] in placed or drivers[ref[1]] in missed
                    for pin, ref in item["pins"].items())
 
     pool = {kind: {name: entry[:2] for name, entry in spares.items()} for kind, spares in free.items()}
@@ -426,28 +433,38 @@ def main():
         target = (sum(p[0] for p in found) / len(found), sum(p[1] for p in found) / len(found))
         kind = item["kind"]
         candidates = sorted(free[kind].items(), key=lambda entry: (distance(entry[1], target), entry[0]))
+        spare = claim(kind, target, set()) if candidates else None
+        if spare is not None:
+            take(chosen, spare, target)
+            continue
         if not candidates:
-            fail(f"{chosen} ({kind}): no free {kind} spare is left in the pool, target "
-                 f"({target[0]:.2f}, {target[1]:.2f}) um")
-        spare = claim(kind, target, set())
-        if spare is None:
+            message = (f"{chosen} ({kind}): no free {kind} spare is left in the pool, target "
+                       f"({target[0]:.2f}, {target[1]:.2f}) um")
+        else:
             spare, (x, y, _) = candidates[0]
             held = sum(1 for name, point in pool[kind].items() if distance(point, target) <= args.reach)
-            fail(f"{chosen} ({kind}) has no free spare within {args.reach:g} um of its target "
-                 f"({target[0]:.2f}, {target[1]:.2f}) um; the nearest free {kind} is {spare} at "
-                 f"({x:.2f}, {y:.2f}) um, {distance((x, y), target):.1f} um away, and the {held} within reach "
-                 f"serve gates that have no other {kind} within reach")
-        take(chosen, spare, target)
+            message = (f"{chosen} ({kind}) has no free spare within {args.reach:g} um of its target "
+                       f"({target[0]:.2f}, {target[1]:.2f}) um; the nearest free {kind} is {spare} at "
+                       f"({x:.2f}, {y:.2f}) um, {distance((x, y), target):.1f} um away, and the {held} within reach "
+                       f"serve gates that have no other {kind} within reach")
+        if not args.keep_going:
+            fail(message)
+        print(f"eco_spares: {message}", file=sys.stderr)
+        missed[chosen] = (kind, target)
 
     # new connections, spare pin to the driver or load it joins
     connections = []
     for item in items:
+        if item["name"] in missed:
+            continue
         spare, point, *_ = placed[item["name"]]
         for pin, ref in item["pins"].items():
             if ref[0] == "new" and pin in OUTPUT_PINS:
                 ends = [(p, "load") for p in load_points[ref[1]] if p]
                 ends += [(placed[r][1], placed[r][0]) for r in readers[ref[1]] if r in placed]
             elif ref[0] == "new":
+                if drivers[ref[1]] in missed:
+                    continue
                 ends = [(placed[drivers[ref[1]]][1], placed[drivers[ref[1]]][0])]
             else:
                 end = leaf_point(ref)
@@ -497,7 +514,8 @@ def main():
             words = line.split()
             if len(words) == 2:
                 chains[words[0]].append(words[1])
-        spare_items = {placed[item["name"]][0]: item for item in items if item["kind"] == "sdfhx1"}
+        spare_items = {placed[item["name"]][0]: item for item in items
+                       if item["kind"] == "sdfhx1" and item["name"] in placed}
         scan_out = {}
         scan_enable = {}
         for order in chains.values():
@@ -522,7 +540,7 @@ def main():
             cost, chain, index, first, second = best
             if scan_enable[first] is None:
                 fail(f"{first} has no scan enable net")
-            output = item["pins"].setdefault("QN", ["new", f"eco2_scan_{spare}"])
+            output = item["pins"].setdefault("QN", ["new", f"eco_scan_{spare}"])
             item["pins"]["SI"] = scan_out[first]
             item["pins"]["SE"] = ["net", scan_enable[first]]
             scan_out[spare] = output
@@ -549,8 +567,10 @@ def main():
         return word("net " + word(leaf_net(ref)))
 
     lines = [f"# generated by flow/lib/eco_spares.py from {args.patch}, do not edit"]
-    lines.append("set eco2_cells {")
+    lines.append("set eco_cells {")
     for item in items:
+        if item["name"] in missed:
+            continue
         spare = placed[item["name"]][0]
         pins = []
         for pin, ref in sorted(item["pins"].items()):
@@ -559,36 +579,48 @@ def main():
             pins.append(f"{pin} {stage_ref(ref)}")
         lines.append(f"    {{{spare} {word(item['name'])} {{{' '.join(pins)}}}}}")
     lines.append("}")
-    lines.append("set eco2_changed {")
+    lines.append("set eco_changed {")
     for change in patch["changed"]:
         pins = " ".join(f"{pin} {stage_ref(ref)}" for pin, ref in sorted(change["pins"].items()))
         lines.append(f"    {{{word(change['name'])} {{{pins}}}}}")
     lines.append("}")
-    lines.append("set eco2_moved {")
+    lines.append("set eco_moved {")
     for (instance, pin), net in sorted(moved.items()):
         lines.append(f"    {{{word(instance)} {pin} {net}}}")
     lines.append("}")
-    lines.append("set eco2_stitched {")
+    lines.append("set eco_stitched {")
     for instance, output in stitched:
         lines.append(f"    {{{word(instance)} {{SI {stage_ref(output)}}}}}")
     lines.append("}")
-    lines.append("set eco2_released {")
+    lines.append("set eco_released {")
     for instance, tie in sorted(released.items()):
         lines.append(f"    {{{word(instance)} {tie}}}")
     lines.append("}")
-    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    if missed:
+        Path(args.tcl).unlink(missing_ok=True)
+    else:
+        Path(args.tcl).write_text("\n".join(lines) + "\n")
 
     by_kind = defaultdict(int)
     by_cluster = defaultdict(int)
+    by_group = defaultdict(int)
     for spare, point, cluster, gap, target in placed.values():
         by_kind[SPARE.match(spare).group(2)] += 1
         by_cluster[cluster] += 1
+        by_group[CLUSTER_GROUP.match(cluster).group(1)] += 1
+    wanted = defaultdict(int)
+    for item in items:
+        wanted[item["kind"]] += 1
+    gaps = [entry[3] for entry in placed.values()]
     summary = {
         "patch": args.patch,
         "reach_um": args.reach,
         "spares_used": len(placed),
         "by_kind": dict(sorted(by_kind.items())),
         "by_cluster": dict(sorted(by_cluster.items())),
+        "by_group": dict(sorted(by_group.items())),
+        "missed": {name: {"kind": kind, "target_um": [round(target[0], 3), round(target[1], 3)]}
+                   for name, (kind, target) in missed.items()},
         "assignments": {name: {"spare": spare, "spare_um": [round(point[0], 3), round(point[1], 3)],
                                "target_um": [round(target[0], 3), round(target[1], 3)], "distance_um": round(gap, 2)}
                         for name, (spare, point, cluster, gap, target) in placed.items()},
@@ -603,6 +635,21 @@ def main():
     print(f"{len(placed)} spares used ({', '.join(f'{k} {v}' for k, v in sorted(by_kind.items()))}), "
           f"{len(released)} start gates released, longest new connection {longest[0]:.1f} um "
           f"({wire_delay_ps(longest[0]):.0f} ps at SS)")
+
+    # share within reach
+    flops = sum(1 for item in items if item["kind"] == "sdfhx1")
+    placed_flops = sum(1 for name in placed if by_name[name]["kind"] == "sdfhx1")
+    print(f"within {args.reach:g} um: {len(placed)} of {len(items)} "
+          f"({len(placed) - placed_flops} of {len(items) - flops} gates, {placed_flops} of {flops} flops)")
+    print("  " + ", ".join(f"{kind} {by_kind.get(kind, 0)}/{count}" for kind, count in sorted(wanted.items())))
+    groups = sorted(by_group.items(), key=lambda entry: -entry[1])
+    print("  clusters: " + ", ".join(f"{group} {count}" for group, count in groups))
+    if gaps:
+        print(f"  spare to target: mean {sum(gaps) / len(gaps):.1f} um, largest {max(gaps):.1f} um")
+    if missed:
+        print(f"eco_spares: {len(missed)} of {len(items)} have no free spare within reach, so no assignments "
+              f"were written", file=sys.stderr)
+        return 2
     return 0
 
 

@@ -1,13 +1,15 @@
-include = ["signoff/cacao_fec_eco2.limits.toml"]
-name = "cacao_fec_eco2"
-design = "build/eco2/src/design.json"
+include = ["signoff/cacao_fec.limits.toml"]
+name = "cacao_fec_metal_eco"
+design = "build/metal_eco/src/design.json"
 
-# ECO 2 (the converged iteration in the status beat) on release 3.1's routed database, in metal only. The
-# equivalence reference is the patched RTL synthesized on the pool's kinds, from which the ECO's cones come.
+# The next metal-only ECO on release 4.0's routed database. For a functional change the design is the patched
+# copy of the sources and the equivalence reference is that copy synthesized on the pool's kinds, from which
+# the ECO's cones come. For a layout patch, which changes no function, they are a plain copy of the sources and
+# the release's own synthesized netlist.
 [files]
-synth = "build/eco2/synth/cacao_fec.v"
-def = "build/eco2/final.def"
-gds = "build/eco2/final.gds"
+synth = "build/metal_eco/synth/cacao_fec.v"
+def = "build/metal_eco/final.def"
+gds = "build/metal_eco/final.gds"
 
 [[mode]]
 name = "func"
@@ -85,136 +87,132 @@ sources.VSS = [
     ["M9", 231.16, 14.0], ["M9", 231.16, 54.0], ["M9", 231.16, 94.0], ["M9", 231.16, 134.0],
 ]
 
-# the change is made in metal only, on release 3.1's routed database
+# the change is made in metal only, on release 4.0's routed database
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 
-# release 3.1's planted faults that apply to this level: the RTL faults, planted in the release sources, which
-# make patches again into the ECO's copy, and the pool's tie cut in the ECO's layout
+# The release's planted faults that apply to this level: the RTL faults, planted in the release sources, which
+# make copies into the ECO's sources and patches again, and the pool's tie cut in the ECO's layout. A change
+# whose patch edits a line that a fault also edits needs a copy of that fault for its patched sources.
 [[fault]]
 name = "syndrome_first_row_accumulates"
 patch = "tests/faults/syndrome_first_row_accumulates.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "locator_over_128_rows"
 patch = "tests/faults/locator_over_128_rows.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "decision_chain_near_end"
 patch = "tests/faults/decision_chain_near_end.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "output_pass_row_decision"
 patch = "tests/faults/output_pass_row_decision.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "frame_by_beat_count"
 patch = "tests/faults/frame_by_beat_count.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "pass_through_reset"
 patch = "tests/faults/pass_through_reset.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
-
 # the two-state bench starts every register at 0, so the four-state simulation catches this one
-
 [[fault]]
 name = "status_not_reset"
 patch = "tests/faults/status_not_reset.patch"
-build = "make eco2-src"
-command = "make xprop-eco2"
+build = "make metal-eco-src"
+command = "make metal-eco-xprop"
 says = "XPROP FAIL"
 
 [[fault]]
 name = "config_not_reset"
 patch = "tests/faults/config_not_reset.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "no_reset_marker"
 patch = "tests/faults/no_reset_marker.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
-# this one edits the status word's line that ECO 2's patch also changes, so its copy is planted in the ECO's
-# patched sources
 [[fault]]
 name = "drop_count_at_status"
-patch = "tests/faults/eco2_drop_count_at_status.patch"
+patch = "tests/faults/drop_count_at_status.patch"
+build = "make metal-eco-src"
 fails = "bench"
 
-
 # faults of the corrected-bit count (release 1.1)
-
 [[fault]]
 name = "count_lane_left_out"
 patch = "tests/faults/count_lane_left_out.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "count_not_cleared"
 patch = "tests/faults/count_not_cleared.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "count_token_early"
 patch = "tests/faults/count_token_early.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
-
 # faults of the clock gates of release 2.0
-
 [[fault]]
 name = "macro_gate_late"
 patch = "tests/faults/macro_gate_late.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
 [[fault]]
 name = "output_entry_gate_closed"
 patch = "tests/faults/output_entry_gate_closed.patch"
-build = "make eco2-src"
+build = "make metal-eco-src"
 fails = "bench"
 
+# a fault of the converged iteration (release 3.2, in the sources from release 4.0)
+[[fault]]
+name = "converged_rows_only"
+patch = "tests/faults/converged_rows_only.patch"
+build = "make metal-eco-src"
+fails = "bench"
+
+# the spare pool: a tie cut in the ECO's layout, where the pool check runs with the used spares listed
 [[fault]]
 name = "spare_tie_cut"
-build = "python3 tests/faults/spare_tie_cut.py build/eco2/final.def"
-needs = ["build/eco2/final.def", "build/eco2/scan_chains.txt", "build/eco2/spares_used.txt"]
-command = "make -s check-eco2-spare-pool-built"
+build = "python3 tests/faults/spare_tie_cut.py build/metal_eco/final.def"
+needs = ["build/metal_eco/final.def", "build/metal_eco/scan_chains.txt", "build/metal_eco/spares_used.txt"]
+command = "make -s check-metal-eco-spare-pool-built"
 says = "spare_lane17e_xor2x2_0/B floats"
 
-# faults of ECO 2: the field, planted in the ECO's copy, and a base-layer cell moved in the ECO's layout
+# a base-layer cell moved by a site in the ECO's layout
 [[fault]]
-name = "eco2_converged_rows_only"
-patch = "tests/faults/eco2_converged_rows_only.patch"
-fails = "bench"
-
-[[fault]]
-name = "eco2_cell_moved"
-build = "python3 tests/faults/eco2_cell_moved.py build/eco2/final.def"
-needs = ["build/eco2/final.def"]
+name = "metal_eco_cell_moved"
+build = "python3 tests/faults/metal_eco_cell_moved.py build/metal_eco/final.def"
+needs = ["build/metal_eco/final.def"]
 fails = "frozen"
 
-# release 3.1's targets, which ECO 2 keeps on its layout (Cacao-FEC ECO 2: the converged iteration, targets);
-# the spread of the register clock arrival is the project's clock check, since the command gives the mean but
-# not the spread
+# the release's targets, which the ECO keeps on its layout; the spread of the register clock arrival is the
+# project's clock check, since the command gives the mean but not the spread
 [[goal]]
 figure = "period_clk_ns"
 max = 0.800

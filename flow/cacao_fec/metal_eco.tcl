@@ -1,21 +1,21 @@
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 
-namespace eval eco2 {
+namespace eval metal_eco {
     variable nets {}
     variable touched {}
     variable kept {}
 }
 
 # names with brackets are stored escaped
-proc eco2::escaped {name} {
+proc metal_eco::escaped {name} {
     if {[string first "\\" $name] >= 0} {
         return $name
     }
     string map {\[ \\[ \] \\]} $name
 }
 
-proc eco2::inst {name} {
+proc metal_eco::inst {name} {
     set block [ord::get_db_block]
     set inst [$block findInst [escaped $name]]
     if {$inst eq "NULL"} {
@@ -27,7 +27,7 @@ proc eco2::inst {name} {
     return $inst
 }
 
-proc eco2::touch {net} {
+proc metal_eco::touch {net} {
     variable touched
     if {$net ne "NULL"} {
         dict set touched [$net getName] 1
@@ -35,7 +35,7 @@ proc eco2::touch {net} {
 }
 
 # dont_touch stops every edit of a spare or its tie net, so it is lifted here and set again after the edits
-proc eco2::free_edit {object} {
+proc metal_eco::free_edit {object} {
     variable kept
     if {[$object isDoNotTouch]} {
         $object setDoNotTouch 0
@@ -43,7 +43,7 @@ proc eco2::free_edit {object} {
     }
 }
 
-proc eco2::net_of {reference} {
+proc metal_eco::net_of {reference} {
     variable nets
     set block [ord::get_db_block]
     lassign $reference kind name pin
@@ -81,7 +81,7 @@ proc eco2::net_of {reference} {
     error "unknown reference $reference"
 }
 
-proc eco2::attach {iterm net} {
+proc metal_eco::attach {iterm net} {
     set old [$iterm getNet]
     free_edit [$iterm getInst]
     if {$old ne "NULL"} {
@@ -94,7 +94,7 @@ proc eco2::attach {iterm net} {
     touch $net
 }
 
-proc eco2::pin {inst name} {
+proc metal_eco::pin {inst name} {
     set iterm [$inst findITerm $name]
     if {$iterm eq "NULL"} {
         error "[$inst getName] has no pin $name"
@@ -111,7 +111,7 @@ proc cell_state {} {
 }
 
 # constraints of one mode, outputs from their clock edge as in the repair stages
-proc eco2::mode {name} {
+proc metal_eco::mode {name} {
     if {$name eq "shift"} {
         unset_case_analysis [get_ports scan_en]
         read_constraints $::env(SDC_SHIFT) -outputs_from_edge
@@ -120,7 +120,7 @@ proc eco2::mode {name} {
     }
 }
 
-proc eco2::worst {through delay corner} {
+proc metal_eco::worst {through delay corner} {
     set options [list -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
     if {[llength $through]} {
         lappend options -through $through
@@ -135,18 +135,18 @@ proc eco2::worst {through delay corner} {
     return $worst
 }
 
-proc eco2::format_slack {slack} {
+proc metal_eco::format_slack {slack} {
     expr {$slack eq "none" ? "none" : [format %.1f $slack]}
 }
 
 # worst setup at SS and hold at FF in both modes, of the paths through the given pins or nets
-proc eco2::report_slacks {label through} {
+proc metal_eco::report_slacks {label through} {
     set result {}
     foreach mode {func shift} {
         mode $mode
         set setup [worst $through max slow]
         set hold [worst $through min fast]
-        puts "eco2 $label $mode: setup SS [format_slack $setup] ps, hold FF [format_slack $hold] ps"
+        puts "metal_eco $label $mode: setup SS [format_slack $setup] ps, hold FF [format_slack $hold] ps"
         dict set result $mode [list $setup $hold]
     }
     mode func
@@ -154,7 +154,7 @@ proc eco2::report_slacks {label through} {
 }
 
 # sta objects of the touched nets, tie nets left out
-proc eco2::timed_nets {names} {
+proc metal_eco::timed_nets {names} {
     set block [ord::get_db_block]
     set kept {}
     foreach name $names {
@@ -166,7 +166,7 @@ proc eco2::timed_nets {names} {
 }
 
 # endpoints that miss hold at FF in either mode through the touched nets, with their worst slack
-proc eco2::hold_misses {through} {
+proc metal_eco::hold_misses {through} {
     set misses {}
     if {![llength $through]} {
         return $misses
@@ -189,13 +189,13 @@ proc eco2::hold_misses {through} {
     return $misses
 }
 
-proc eco2::center {inst} {
+proc metal_eco::center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
 # a free spare BUFx2 before the endpoint, on a net of its own
-proc eco2::hold_buffer {endpoint name} {
+proc metal_eco::hold_buffer {endpoint name} {
     set at [string last / $endpoint]
     if {$at < 0} {
         error "hold miss at port $endpoint, which no spare buffer can serve"
@@ -218,8 +218,8 @@ proc eco2::hold_buffer {endpoint name} {
         }
     }
     lassign $best spare gap
-    if {![llength $best] || $gap > $::env(ECO2_REACH_UM)} {
-        error "no free spare BUFx2 within $::env(ECO2_REACH_UM) um of $endpoint"
+    if {![llength $best] || $gap > $::env(METAL_ECO_REACH_UM)} {
+        error "no free spare BUFx2 within $::env(METAL_ECO_REACH_UM) um of $endpoint"
     }
     attach [pin $spare A] [$iterm getNet]
     set net [net_of [list new $name]]
@@ -229,7 +229,7 @@ proc eco2::hold_buffer {endpoint name} {
 }
 
 # dont_touch again on what the edits freed
-proc eco2::keep_again {} {
+proc metal_eco::keep_again {} {
     variable kept
     foreach object $kept {
         $object setDoNotTouch 1
@@ -238,7 +238,7 @@ proc eco2::keep_again {} {
 }
 
 # reroute only the given nets, inside an incremental global route that the caller opened
-proc eco2::route {names reports} {
+proc metal_eco::route {names reports} {
     set block [ord::get_db_block]
     set rerouted 0
     foreach name $names {
@@ -255,14 +255,14 @@ proc eco2::route {names reports} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-        -output_drc $reports/eco2.drc.rpt -verbose 1
-    check_antennas -report_file $reports/eco2.antenna.rpt
+        -output_drc $reports/metal_eco.drc.rpt -verbose 1
+    check_antennas -report_file $reports/metal_eco.antenna.rpt
     return $rerouted
 }
 
 set ::clock_tree_built 1
 read_platform
-read_db $::env(ECO2_START)
+read_db $::env(METAL_ECO_START)
 read_constraints $::env(SDC_FUNC) -outputs_from_edge
 source $::env(FLOW_BLOCK)/setup.tcl
 set block [ord::get_db_block]
@@ -270,114 +270,114 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # start layout on extracted wires
-extract_wires eco2_before
+extract_wires metal_eco_before
 read_constraints $::env(SDC_FUNC) -outputs_from_edge
-report_stage_timing eco2_before
+report_stage_timing metal_eco_before
 set before [cell_state]
-source $::env(ECO2_ASSIGN)
-eco2::report_slacks before {}
+source $::env(METAL_ECO_ASSIGN)
+metal_eco::report_slacks before {}
 set rebuilt {}
-foreach release $eco2_released {
-    foreach iterm [[eco2::inst [lindex $release 0]] getITerms] {
+foreach release $eco_released {
+    foreach iterm [[metal_eco::inst [lindex $release 0]] getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend rebuilt "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
 }
 if {[llength $rebuilt]} {
-    eco2::report_slacks "before through [join $rebuilt { }]" [get_pins $rebuilt]
+    metal_eco::report_slacks "before through [join $rebuilt { }]" [get_pins $rebuilt]
 }
 
 global_route -start_incremental
 
 # spares leave their ties for the patch's nets
 set patch_outputs {}
-foreach cell $eco2_cells {
+foreach cell $eco_cells {
     lassign $cell spare gate pins
-    set inst [eco2::inst $spare]
+    set inst [metal_eco::inst $spare]
     if {![string match spare_* [$inst getName]]} {
         error "$spare is no spare cell"
     }
     foreach {name reference} $pins {
-        set iterm [eco2::pin $inst $name]
-        eco2::attach $iterm [eco2::net_of $reference]
+        set iterm [metal_eco::pin $inst $name]
+        metal_eco::attach $iterm [metal_eco::net_of $reference]
         if {[$iterm isOutputSignal]} {
             lappend patch_outputs "[$inst getName]/$name"
         }
     }
-    puts "eco2 $gate: $spare [[$inst getMaster] getName]"
+    puts "metal_eco $gate: $spare [[$inst getMaster] getName]"
 }
 
 # changed registers, flops after a stitched spare, and moved loads
-foreach change [concat $eco2_changed $eco2_stitched] {
+foreach change [concat $eco_changed $eco_stitched] {
     lassign $change name pins
-    set inst [eco2::inst $name]
+    set inst [metal_eco::inst $name]
     foreach {pin reference} $pins {
-        eco2::attach [eco2::pin $inst $pin] [eco2::net_of $reference]
+        metal_eco::attach [metal_eco::pin $inst $pin] [metal_eco::net_of $reference]
     }
 }
-foreach change $eco2_stitched {
-    puts "eco2 stitched before [lindex $change 0]"
+foreach change $eco_stitched {
+    puts "metal_eco stitched before [lindex $change 0]"
 }
-foreach move $eco2_moved {
+foreach move $eco_moved {
     lassign $move name pin net
-    eco2::attach [eco2::pin [eco2::inst $name] $pin] [eco2::net_of [list new $net]]
+    metal_eco::attach [metal_eco::pin [metal_eco::inst $name] $pin] [metal_eco::net_of [list new $net]]
 }
 
 # replaced gates stay in place, inputs tied low and outputs open
 set released {}
-foreach release $eco2_released {
+foreach release $eco_released {
     lassign $release name tie
-    set inst [eco2::inst $name]
-    set low [eco2::net_of [list net $tie]]
+    set inst [metal_eco::inst $name]
+    set low [metal_eco::net_of [list net $tie]]
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
             continue
         }
         if {[$iterm isInputSignal]} {
-            eco2::attach $iterm $low
+            metal_eco::attach $iterm $low
         } else {
             set old [$iterm getNet]
-            eco2::free_edit $inst
-            eco2::free_edit $old
-            eco2::touch $old
+            metal_eco::free_edit $inst
+            metal_eco::free_edit $old
+            metal_eco::touch $old
             $iterm disconnect
             if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-                dict unset eco2::touched [$old getName]
+                dict unset metal_eco::touched [$old getName]
                 odb::dbNet_destroy $old
             }
         }
     }
     lappend released [string map {\\ {}} [$inst getName]]
-    puts "eco2 released $name, inputs on $tie"
+    puts "metal_eco released $name, inputs on $tie"
 }
 set channel [open $::env(FLOW_DIR)/released.txt w]
 puts -nonewline $channel [join [lmap name $released {string cat $name \n}] {}]
 close $channel
-eco2::keep_again
+metal_eco::keep_again
 
 # every new net has one driver
-foreach {name net} $eco2::nets {
+foreach {name net} $metal_eco::nets {
     set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
     if {[llength $drivers] != 1} {
         error "new net $name has [llength $drivers] drivers"
     }
     if {[llength [$net getITerms]] < 2} {
-        puts "eco2 new net $name has no load"
+        puts "metal_eco new net $name has no load"
     }
 }
 
-set touched [dict keys $eco2::touched]
-set rerouted [eco2::route $touched $reports]
+set touched [dict keys $metal_eco::touched]
+set rerouted [metal_eco::route $touched $reports]
 
 # hold at FF through the touched nets, one spare buffer before each missing endpoint a round
 set hold_buffers {}
 set buffered {}
 for {set round 1} {1} {incr round} {
-    extract_wires eco2_round$round
-    set misses [eco2::hold_misses [eco2::timed_nets $touched]]
+    extract_wires metal_eco_round$round
+    set misses [metal_eco::hold_misses [metal_eco::timed_nets $touched]]
     dict for {endpoint slack} $misses {
-        puts "eco2 hold miss $endpoint: [format %.1f $slack] ps"
+        puts "metal_eco hold miss $endpoint: [format %.1f $slack] ps"
     }
     if {![dict size $misses]} {
         break
@@ -386,29 +386,29 @@ for {set round 1} {1} {incr round} {
         error "[dict size $misses] endpoints still miss hold after two rounds of spare buffers"
     }
     global_route -start_incremental
-    set eco2::touched {}
+    set metal_eco::touched {}
     set index 0
     dict for {endpoint slack} $misses {
-        lassign [eco2::hold_buffer $endpoint eco2_hold_${round}_$index] spare gap
-        puts "eco2 hold buffer $spare before $endpoint, [format %.1f $gap] um away, slack [format %.1f $slack] ps"
+        lassign [metal_eco::hold_buffer $endpoint eco_hold_${round}_$index] spare gap
+        puts "metal_eco hold buffer $spare before $endpoint, [format %.1f $gap] um away, slack [format %.1f $slack] ps"
         lappend hold_buffers $spare
         if {![dict exists $buffered $endpoint]} {
             dict set buffered $endpoint $slack
         }
         incr index
     }
-    eco2::keep_again
-    incr rerouted [eco2::route [dict keys $eco2::touched] $reports]
-    set touched [lsort -unique [concat $touched [dict keys $eco2::touched]]]
+    metal_eco::keep_again
+    incr rerouted [metal_eco::route [dict keys $metal_eco::touched] $reports]
+    set touched [lsort -unique [concat $touched [dict keys $metal_eco::touched]]]
 }
 puts "hold buffers used: [llength $hold_buffers] [join $hold_buffers { }]"
 dict for {endpoint slack} $buffered {
-    puts "eco2 hold at $endpoint was [format %.1f $slack] ps before its buffers"
-    eco2::report_slacks "at $endpoint" [get_pins $endpoint]
+    puts "metal_eco hold at $endpoint was [format %.1f $slack] ps before its buffers"
+    metal_eco::report_slacks "at $endpoint" [get_pins $endpoint]
 }
 
 # no setup miss on the touched paths
-set after_touched [eco2::report_slacks "touched nets" [eco2::timed_nets $touched]]
+set after_touched [metal_eco::report_slacks "touched nets" [metal_eco::timed_nets $touched]]
 dict for {mode slacks} $after_touched {
     set setup [lindex $slacks 0]
     if {$setup ne "none" && $setup < 0} {
@@ -416,9 +416,9 @@ dict for {mode slacks} $after_touched {
     }
 }
 if {[llength $patch_outputs]} {
-    eco2::report_slacks "through [join $patch_outputs { }]" [get_pins $patch_outputs]
+    metal_eco::report_slacks "through [join $patch_outputs { }]" [get_pins $patch_outputs]
 }
-eco2::report_slacks after {}
+metal_eco::report_slacks after {}
 
 global_connect
 check_placement
@@ -447,13 +447,13 @@ puts "cells moved: $moved"
 puts "cells added: $added"
 puts "cells removed: $removed"
 puts "cells resized: $resized"
-puts "spares used: [expr {[llength $eco2_cells] + [llength $hold_buffers]}]"
+puts "spares used: [expr {[llength $eco_cells] + [llength $hold_buffers]}]"
 set channel [open $::env(FLOW_DIR)/spares_used.txt w]
-foreach name [lsort -unique [concat [lmap cell $eco2_cells {lindex $cell 0}] $hold_buffers]] {
+foreach name [lsort -unique [concat [lmap cell $eco_cells {lindex $cell 0}] $hold_buffers]] {
     puts $channel $name
 }
 close $channel
-puts "gates released: [llength $eco2_released]"
+puts "gates released: [llength $eco_released]"
 puts "nets rerouted: $rerouted"
 set channel [open $::env(FLOW_DIR)/nets_rerouted.txt w]
 foreach name [lsort $touched] {
@@ -461,7 +461,7 @@ foreach name [lsort $touched] {
 }
 close $channel
 if {$moved || $added || $removed || $resized} {
-    save_stage eco2_failed
+    save_stage metal_eco_failed
     error "the base layers changed: $moved moved, $added added, $removed removed, $resized resized"
 }
 
@@ -469,7 +469,7 @@ save_stage final
 write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_DIR)/final.v
 
 extract_wires final
-eco2::mode func
+metal_eco::mode func
 check_constrained final
 report_stage_timing final
 
@@ -478,7 +478,7 @@ read_constraints $::env(SDC_FUNC)
 write_sdc $::env(FLOW_DIR)/final.sdc
 
 # worst slack before and after
-foreach stage {eco2_before final} {
+foreach stage {metal_eco_before final} {
     set channel [open $reports/$stage.summary.rpt]
     foreach line [split [read $channel] \n] {
         if {[regexp {^(slow|fast) (setup|hold) } $line]} {
