@@ -217,6 +217,7 @@ SELFTEST_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(CASES)/spare-
 	--lef $(LEFS) --clusters lane=1 spine=1 control=0 output=0 --used $(CASES)/spare-pool/used.txt
 SELFTEST_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(CASES)/scan-shift/bad.v $(CASES)/scan-shift/bad_chains.txt \
 	--work $(BUILD)/scan_shift_selftest --simulator "$(SIMULATE)" --models $(CELL_MODELS)
+SELFTEST_COMMAND_drc-windows = $(PYTHON_EXE) $(FLOW_LIB)/drc_coverage.py $(CASES)/drc-windows/bad
 check-%-selftest:
 	@mkdir -p $(BUILD)/logs
 	@if $(SELFTEST_COMMAND_$*) > $(BUILD)/logs/$*_selftest.log 2>&1; then \
@@ -225,7 +226,7 @@ check-%-selftest:
 	@echo "the $* check rejects its bad input as expected"
 
 own-checks: $(addprefix check-,$(OWN_CHECKS))
-own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outline masks))
+own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outline masks drc-windows))
 
 # early sign-off of the placed design
 early: $(BUILD)/place.odb
@@ -323,6 +324,46 @@ review-paths:
 		REVIEW_ODB=$(REVIEW_RUN)/layout/final.odb REVIEW_SPEF=$(REVIEW_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
 		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_TITLE="$$mode $$corner" \
 		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/review_paths.tcl | grep -A8 '^=='; \
+	done
+
+# DRC of the whole die: sign-off's DRC checks a draw of the die's windows, and --seed draws others. Each draw
+# runs in a folder of its own, since a run empties its folder. The seeds are the release's, chosen by the
+# windows that each draws (flow/lib/drc_screen.sh lists them on the release's GDS).
+DRC_SEEDS ?=
+DRC_JOBS ?= 4
+DRC_DRAWS := $(BUILD)/drc
+DRC_RUNS = $(BUILD)/signoff $(addprefix $(DRC_DRAWS)/seed-,$(DRC_SEEDS))
+.PHONY: drc-draws drc-windows
+drc-draws: $(addsuffix /report.json,$(addprefix $(DRC_DRAWS)/seed-,$(DRC_SEEDS)))
+$(DRC_DRAWS)/seed-%/report.json: $(BUILD)/final.gds
+	@mkdir -p $(DRC_DRAWS)
+	signoff run signoff/$(DESIGN).toml --only drc --seed $* --out $(DRC_DRAWS)/seed-$* -j $(DRC_JOBS) \
+		> $(DRC_DRAWS)/seed-$*.log 2>&1 || (tail -5 $(DRC_DRAWS)/seed-$*.log; exit 1)
+	@tail -1 $(DRC_DRAWS)/seed-$*.log
+drc-windows:
+	$(PYTHON_EXE) $(FLOW_LIB)/drc_coverage.py $(DRC_RUNS) --gds $(BUILD)/final.gds
+
+# the windows that other seeds would draw, from runs stopped before the deck
+SCREEN_SEEDS ?=
+.PHONY: drc-screen
+drc-screen: $(BUILD)/final.gds
+	$(FLOW_LIB)/drc_screen.sh signoff/$(DESIGN).toml $(DRC_DRAWS)/screen $(SCREEN_SEEDS)
+	$(PYTHON_EXE) $(FLOW_LIB)/drc_coverage.py --list $(addprefix $(DRC_DRAWS)/screen/seed-,$(SCREEN_SEEDS))
+
+# the worst paths into the converged iteration's registers and the status bits that carry it, on a sign-off
+# run: into D in mode func, into SI in mode shift; a group without a path fails
+CONVERGED_GROUPS := $(FLOW_BLOCK)/converged_paths.txt
+.PHONY: converged-paths
+converged-paths:
+	@mkdir -p $(BUILD)/logs
+	@for mode_corner in func/SS func/FF shift/SS shift/FF; do \
+		mode=$${mode_corner%/*}; corner=$${mode_corner#*/}; log=$(BUILD)/logs/converged_paths_$${mode}_$$corner.log; \
+		libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(TIMING_RUN)/timing/$$mode_corner/sta.tcl | tr -d '"'); \
+		REVIEW_ODB=$(TIMING_RUN)/layout/final.odb REVIEW_SPEF=$(TIMING_RUN)/parasitics/$$corner.spef REVIEW_LIBS="$$libs" \
+		REVIEW_SDC=constraints/$(DESIGN)_$$mode.sdc REVIEW_MODE=$$mode REVIEW_CORNER=$$corner REVIEW_GROUPS=$(CONVERGED_GROUPS) \
+		openroad -no_splash -no_init -threads $(THREADS) -exit $(FLOW_LIB)/eco_paths.tcl > $$log 2>&1; \
+		status=$$?; grep '^func\|^shift\|rror' $$log; \
+		if [ $$status -ne 0 ] || grep -q 'no path' $$log; then echo "converged-paths: see $$log"; exit 1; fi; \
 	done
 
 # clock arrival by tree level on a sign-off run, one corner per session
