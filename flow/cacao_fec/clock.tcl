@@ -61,12 +61,15 @@ set core_net [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSigna
 puts "clock root [$root getName] drives [$core_net getName]"
 
 # one tree below the root, gated branches included
-set max_skew 15
+# The builder delays every branch to its slowest one to keep its skew limit, so at 15 ps a branch one level
+# deeper put 20 ps on every register. It gets the spread limit, 25 ps, and the leaf trim does the rest.
+# Leaves of 44 sinks keep every register at one depth, and one more behind a clock gate.
+set max_skew 25
 set max_slew 45
 clock_tree_synthesis \
     -root_buf BUFx24_$::env(CLOCK_VT) \
     -buf_list [lmap size {BUFx8 BUFx12f BUFx16f} {expr {"${size}_$::env(CLOCK_VT)"}}] \
-    -sink_clustering_size 40 -apply_ndr half {*}[tree_limits $max_skew $max_slew]
+    -sink_clustering_size 44 -apply_ndr half {*}[tree_limits $max_skew $max_slew]
 
 # macro clock gates three buffer levels above the register leaves, so that the macros are clocked early
 set hung [hang_on_tree [$core_net getName] $macro_gate_pins 3]
