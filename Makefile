@@ -279,7 +279,7 @@ signoff-run: views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
-		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes model-test unit unit-selftest bench-extra xprop \
+		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes converged-paths model-test unit unit-selftest bench-extra xprop \
 		metal-eco-overflow-test
 
 # a picture of the placed design

@@ -795,3 +795,159 @@ fault. The findings and what covers each:
        a pin or label layer counts with its metal's mask, so no layer
        without a mask of its own is listed as one.
      - ``make check-masks``
+
+Release 4.0 plan review
+-----------------------
+
+The plan of release 4.0 (*Cacao-FEC specification*, section Release 4.0)
+was reviewed once, before the release's layout run, by a reviewer who had
+only the requirements, the change request and the chapter. The reviewer
+worked the converged logic's paths at SS and FF, the pool's clusters against
+a new placement, the lock and the record at the commits of releases 3.1 and
+3.2, and the ECO stage's configuration on a new start. The findings and what
+covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The chapter gave no tests for the weaknesses that release 3.2 listed:
+       the field's reset on its own, ``valid1`` told apart from ``valid0``,
+       and the engine's unit test on frames that report 1 to 4. It did not
+       say which run catches the converged fault.
+     - serious
+     - Six runs of the engine's unit test, each seen to fail on its planted
+       copy (*Cacao-FEC verification plan*, section Release 4.0). The
+       converged fault is caught by the two runs of the converged family.
+     - ``make unit``, ``make unit-selftest``; the faults item of the release
+       run
+   * - R2
+     - The verification plan did not say what each bench run covers, nor
+       that no run puts back-pressure on the configuration cases or stalls
+       on the workload.
+     - moderate
+     - The verification plan lists the twelve runs. Both missing runs run
+       outside the locked bench.
+     - ``make bench-extra``, in CI
+   * - R3
+     - The 50 ps target on the status path was not derived and nothing
+       measured it by name.
+     - moderate
+     - The target is dropped, since setup at SS at 0.800 ns is the bar. The
+       worst paths into ``converged``, ``rows_clean``, ``cols_clean`` and
+       status bits [7:5] are reported by RTL name at SS and FF in both
+       modes, and a group without a path fails.
+     - ``make converged-paths`` on the release run
+   * - R4
+     - The leg from ``converged`` through the status word to the output
+       beat was left out.
+     - moderate
+     - The same report covers ``status_word[7:5]`` and ``out_data[7:5]``,
+       and the port paths of ``dec_data`` are in the timing classes.
+     - ``make converged-paths``, ``make timing-classes``
+   * - R5
+     - The hold estimate argued from five new hops, but stitching by
+       location orders every chain anew, and "a few tens" exceeds 2% of
+       1,330.
+     - moderate
+     - The estimate is restated. Hold cells are reported by class and stage
+       against release 3.2, and every class that grows is explained from
+       the reports.
+     - ``make hold-classes``; the layout's run record
+   * - R6
+     - The pool is placed by query on a new placement, so its clusters can
+       move, and nothing compares them with release 3.1's.
+     - moderate
+     - The pool check holds each cluster's count and mix. The run record
+       compares each cluster's center with route-17's.
+     - ``make check-spare-pool``; the layout's run record
+   * - R7
+     - ECO 1's reach had no fixed count, so a smaller set of cones would
+       look complete.
+     - moderate
+     - The mapping goes on past misses (``--keep-going``) and prints the
+       gates and flops mapped of the cones' total by kind, with each miss.
+       The record gives the count beside release 3.1's 781.
+     - ``make metal-eco-eco1-reach``
+   * - R8
+     - The record's 2% compares the release run with the recording run of
+       the same commit, not release 4.0 with release 3.2, and the chapter
+       did not say what the record holds at release 4.0.
+     - moderate
+     - The run record compares release 4.0 with release 3.2 in a table,
+       slacks in ps. The record holds the rows of ``cacao_fec`` from the
+       recording run, committed before the release run, and no longer the
+       rows of ``cacao_fec_eco2``.
+     - the layout's run record; ``runs/signoff.csv``
+   * - R9
+     - The byte-for-byte rebuild and the ECO stage's frozen start were
+       asserted and not checked, so a later flow change could move the start
+       without a failure.
+     - serious
+     - The release's final DEF and GDS hashes are committed, and the ECO
+       stage refuses a start whose DEF differs from them.
+     - ``make check-release-layout``; the release run from a clean checkout
+   * - R10
+     - "Expected to fail" accepts any failure of the lock check at the old
+       commits.
+     - moderate
+     - The run record lists the lock check's lines at both commits; only
+       the bench and beat files may fail there. The lock check passes at the
+       head.
+     - ``signoff run ... --only lock`` at 0f5b398, 311aa41 and the head
+   * - R11
+     - The ECO stage's tests could pass on an empty patch, and the chapter
+       gave no expected results.
+     - serious
+     - The trial's generator stops when it finds no gate, the mapping stops
+       on an empty patch, and the run record gives each test's expected and
+       seen results. The mask check keeps its self-test and the ECO
+       configuration its moved-cell fault. The old ECO 2 configuration and
+       targets are gone.
+     - the ECO stage's run record; ``make check-masks-selftest``
+   * - R12
+     - Nothing showed that the folded function equals release 3.2's.
+     - moderate
+     - The RTL at the head equals, byte for byte, release 3.1's RTL with
+       release 3.2's ``rtl.patch`` applied, and so do the model, generator,
+       bench and cases with their patches.
+     - a diff of the two trees, in the layout's run record
+   * - R13
+     - DRC coverage had no number of draws or rule to stop, and the record,
+       the README row and the listing script's failing input were missing.
+     - moderate
+     - Further draws are chosen from seeds by the windows they draw, until
+       every window with cells is checked or the time runs out, and the
+       windows that remain are named.
+     - ``make drc-windows``, ``make check-drc-windows-selftest``; the DRC run
+       record
+   * - R14
+     - Several items of the change request were missing from the checks
+       (pictures, power split, FF arrival, views, notes, README).
+     - minor
+     - Added to the release checks.
+     - the release's run records and documents
+   * - R15
+     - The placed-cell estimate left out the released gates and the new
+       synthesis.
+     - minor
+     - The estimate is given from the new synthesis in the run record.
+     - the layout's run record
+   * - R16
+     - 4,096 expected beats cannot be a whole number of frames.
+     - minor
+     - It is the size of the bench's expected-beat memory for one beat
+       file, not a frame count, and every beat of a file is compared.
+     - the locked bench
+   * - R17
+     - The chapter called the spares' inputs open.
+     - minor
+     - Wrong word: every spare input is tied low, which the pool check
+       holds.
+     - ``make check-spare-pool``
