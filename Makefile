@@ -129,6 +129,25 @@ view-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN
 		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
 	done; exit $$failed
 
+# the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
+# 4.0, from which every metal-only ECO starts
+RELEASE_DEF_SHA256 := 017445a8c92e669ed358e8f2d53888c4e49721bffe35319986a5e57023a7f07b
+RELEASE_GDS_SHA256 := f05d5d0893c764d208b409290232d2e8fa7c66ea92fd151e5e96fdf34e44fe38
+.PHONY: check-release-layout check-release-layout-selftest
+check-release-layout: $(BUILD)/final.gds
+	@echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum --check --quiet \
+		&& echo "$(RELEASE_GDS_SHA256)  $(BUILD)/final.gds" | sha256sum --check --quiet \
+		&& echo "the layout is release 4.0's"
+
+# a DEF with one strap a unit wider must fail
+check-release-layout-selftest: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/release_selftest
+	@sed '0,/ROUTED M8 1600 /s//ROUTED M8 1601 /' $(BUILD)/final.def > $(BUILD)/release_selftest/final.def
+	@if cmp -s $(BUILD)/final.def $(BUILD)/release_selftest/final.def; then echo "the bad copy equals the DEF"; exit 1; fi
+	@if echo "$(RELEASE_DEF_SHA256)  $(BUILD)/release_selftest/final.def" | sha256sum --check --quiet 2>/dev/null; then \
+		echo "the release layout check passed a changed DEF"; exit 1; fi
+	@echo "the release layout check rejects a changed DEF as expected"
+
 # the abstract must stay release 1.0's, byte for byte: the sha256 of the LEF that make views built at 169b687
 ABSTRACT_SHA256 := d1c2c77a0228dbdec671c2ed4ecd5533e3b42bed86b02fe547fc1d96e9752e4f
 .PHONY: check-abstract check-abstract-selftest

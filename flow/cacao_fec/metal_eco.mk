@@ -67,7 +67,9 @@ $(METAL_ECO_DIR)/patch.tcl: $(METAL_ECO_NETLIST) $(NETLIST) $(FLOW_LIB)/eco_cone
 $(METAL_ECO_GENERATED): $(BUILD)/final.odb $(METAL_ECO_PATCH)/generate.py
 	python3 $(METAL_ECO_PATCH)/generate.py $(BUILD)/final.v $@
 
-$(METAL_ECO_DIR)/stamps/map: $(BUILD)/final.odb $(METAL_ECO_PATCH_FILE) FORCE
+# the stage starts from the release's layout only; METAL_ECO_START_CHECK= takes another
+METAL_ECO_START_CHECK ?= check-release-layout
+$(METAL_ECO_DIR)/stamps/map: $(BUILD)/final.odb $(METAL_ECO_PATCH_FILE) FORCE | $(METAL_ECO_START_CHECK)
 	$(if $(METAL_ECO_PATCH_FILE),,$(error no patch.tcl, patch.json or generate.py in $(METAL_ECO_PATCH)))
 	$(call content_stamp,$(METAL_ECO_PATCH_FILE) $(BUILD)/final.def $(BUILD)/scan_chains.txt $(METAL_ECO_SOURCES))
 $(METAL_ECO_DIR)/assign.tcl: $(METAL_ECO_DIR)/stamps/map

@@ -33,7 +33,10 @@ def main(argv):
         print("cells without layout: " + " ".join(unexpected[:20]), file=sys.stderr)
         return 1
 
-    layout.write(out)
+    # no time stamps, so that one database always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out, save)
     print(f"wrote {out}: top {top.name}, {len(list(layout.each_cell()))} cells, "
           f"{len(empty)} without layout ({' '.join(sorted(empty))})")
     return 0
