@@ -110,7 +110,13 @@ metal-eco-overflow-test:
 	misses=$$(grep -cF "$(METAL_ECO_MISS)" $(METAL_ECO_DIR)/overflow/keep_going.log); \
 	if [ $$status -ne 2 ] || [ $$misses -lt 2 ] || [ -e $(METAL_ECO_DIR)/overflow/assign.tcl ]; then \
 		echo "with --keep-going the mapping ended with status $$status after $$misses misses"; exit 1; fi
-	@echo "the mapping stops on the overflow patch as expected, and goes on past its misses with --keep-going"
+	@printf 'set eco_gates {\n}\n' > $(METAL_ECO_DIR)/overflow/empty.tcl
+	@status=0; $(METAL_ECO_MAP) --patch $(METAL_ECO_DIR)/overflow/empty.tcl --tcl $(METAL_ECO_DIR)/overflow/empty_assign.tcl \
+		--summary $(METAL_ECO_DIR)/overflow/empty.json > $(METAL_ECO_DIR)/overflow/empty.log 2>&1 || status=$$?; \
+	cat $(METAL_ECO_DIR)/overflow/empty.log; \
+	if [ $$status -ne 2 ] || ! grep -q 'holds no gate' $(METAL_ECO_DIR)/overflow/empty.log; then \
+		echo "the mapping took an empty patch (status $$status)"; exit 1; fi
+	@echo "the mapping stops on the overflow patch as expected, goes on past its misses with --keep-going, and refuses an empty patch"
 
 # ECO 1's corrected-bit count mapped onto the release layout's pool, without layout. eco_cones.py finds the
 # added registers as the difference of two netlists: a copy of the RTL without the count, synthesized as the

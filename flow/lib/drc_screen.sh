@@ -1,6 +1,6 @@
 #!/bin/sh
-# lists the windows that sign-off's DRC would draw for each seed: the run is started, and stopped once it
-# has cut its window files and before the deck runs on them
+# lists the windows that sign-off's DRC would draw for each seed (default: the draw without --seed): the run
+# is started, and stopped once it has cut its window files and before the deck runs on them
 set -u
 
 config=$1
@@ -10,7 +10,9 @@ mkdir -p "$out"
 
 for seed in "$@"; do
     folder=$out/seed-$seed
-    setsid signoff run "$config" --only drc --seed "$seed" --out "$folder" -j 1 > "$folder.log" 2>&1 &
+    draw="--seed $seed"
+    [ "$seed" = default ] && draw=
+    setsid signoff run "$config" --only drc $draw --out "$folder" -j 1 > "$folder.log" 2>&1 &
     leader=$!
     count=-1
     steady=0

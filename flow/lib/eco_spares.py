@@ -266,6 +266,9 @@ def main():
 
     sys.setrecursionlimit(10000)
     patch = read_patch(args.patch)
+    # an empty patch would pass every later check on an unchanged layout
+    if not any(patch[key] for key in ("gates", "new_flops", "changed", "moved")):
+        fail(f"{args.patch} holds no gate, flop, changed register or moved load")
     layout = Layout(args.def_file, read_lefs(args.lef))
 
     # free spares by kind, and the tie nets
