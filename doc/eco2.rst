@@ -16,6 +16,14 @@ pool's kinds and from the ECO stage's mapping onto release 3.1's final layout
 reviewed once before the ECO was run, and the findings' fixes are written in
 (*Cacao-FEC design review*, section ECO 2 plan review).
 
+The chapter stays as the record of release 3.2, whose commit holds the
+patches in ``eco2/converged`` and the targets named here (``make eco2``,
+``make signoff-eco2`` and the rest). From release 4.0 the field is part of
+the sources and the block is laid out again from them (*Cacao-FEC
+specification*, section Release 4.0), and the metal-only stage serves the
+next fix as ``make metal-eco`` (*Cacao-FEC integration notes*, section Spare
+cells and metal-only ECOs).
+
 The field
 ---------
 

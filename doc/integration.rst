@@ -241,7 +241,7 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 From release 3.1 the netlist and the GDS carry a pool of 2,438 spare cells
-in 147 clusters (*Cacao-FEC release 3.1: spare cells for metal-only fixes*),
+in 147 clusters, laid out again from the same plan in release 4.0 (*Cacao-FEC release 3.1: spare cells for metal-only fixes*),
 all named ``spare_*``: 223 SDFHx1 flops on the clock tree, 2,030 gates of ten
 kinds and 185 tie cells, every input tied low and every output open. Ports,
 pins, pin order, the outline, the timing windows and the abstract LEF do not
@@ -250,33 +250,43 @@ change. The spare flops are on no scan chain, and the scan description lists
 the same 16 chains. The top's flat timing and power see the pool as cells
 with constant inputs, and its leakage is in the block's power.
 
-A fix after tape-out is made by the metal-only ECO stage on release 3.1's
-final database. ECO 2 (release 3.2) was made this way:
+A fix after tape-out is made by the metal-only ECO stage on the release's
+final database, from release 4.0 on release 4.0's. ECO 2 (release 3.2) was
+made this way on release 3.1, under the targets of that release
+(``make eco2``). The next fix is made as follows:
 
 #. Write the change as patches of the sources and list the registers that
-   they add and change, in a folder such as ``eco2/converged``.
-   ``make eco2-src`` applies the patches to a copy of the sources,
-   ``make eco2-synth`` synthesizes the copy with every cell but the pool's
-   kinds barred, and ``make eco2-patch`` takes the fan-in cones of the new and
-   changed registers from that netlist as the patch and stops if the
-   registers differ from the list. A small patch can also be written by hand
-   in the same form (``ECO2_PATCH=DIR`` with a ``patch.tcl``).
-#. ``make eco2`` maps each new gate and flop onto the nearest free spare of
-   its kind within 40 um, reconnects the spares and the changed registers,
-   stitches each used spare flop into the nearest chain hop, leaves replaced
-   gates in place with their inputs tied and their outputs open, reroutes
-   only the touched nets, times both modes at SS and FF, and mends a hold
-   miss on a touched path with a spare buffer. It stops with a message when
-   a kind has no free spare within reach or a miss remains.
-#. ``make eco2-own-checks`` runs the own checks on the ECO's layout, the scan
-   check on the new chains among them, and ``make check-masks`` lists the
-   masks that differ from release 3.1's. A chain that takes a spare flop is
-   one flop longer and changes the parity of its inversions, and
-   ``make eco2-views`` writes the scan description again.
-#. ``make signoff-eco2`` builds release 3.1's layout, the ECO and its views,
-   and runs ``signoff/cacao_fec_eco2.toml``, whose ``[frozen]`` section holds
-   the base layers, pins, pin order and outline to release 3.1's final
-   database, with the own checks after it.
+   they add and change (``registers.txt``) in a folder of its own, and pass
+   it as ``METAL_ECO_PATCH=DIR``. ``make metal-eco-src`` applies the patches
+   to a copy of the sources, ``make metal-eco-synth`` synthesizes the copy
+   with every cell but the pool's kinds barred, and ``make metal-eco-patch``
+   takes the fan-in cones of the new and changed registers from that netlist
+   as the patch and stops if the registers differ from the list. A small
+   patch can also be written by hand (``patch.tcl``) or by a script that
+   finds its gates in the start netlist (``generate.py``, as the trial in
+   ``eco/trial`` does), since generated names differ between layouts.
+#. ``make metal-eco`` first holds the start to the release's final DEF and
+   GDS by their sha256 (``make check-release-layout``), then maps each new
+   gate and flop onto the nearest free spare of its kind within 40 um,
+   reconnects the spares and the changed registers, stitches each used spare
+   flop into the nearest chain hop, leaves replaced gates in place with their
+   inputs tied and their outputs open, reroutes only the touched nets, times
+   both modes at SS and FF, and mends a hold miss on a touched path with a
+   spare buffer. It stops with a message when a kind has no free spare
+   within reach or a miss remains.
+#. ``make metal-eco-own-checks`` runs the own checks on the ECO's layout,
+   the scan check on the new chains among them, and ``make check-masks``
+   lists the masks that differ from the release's. A chain that takes a
+   spare flop is one flop longer and changes the parity of its inversions,
+   and ``make metal-eco-views`` writes the scan description again.
+#. ``make signoff-metal-eco`` builds the release's layout, the ECO and its
+   views, and runs ``signoff/cacao_fec_metal_eco.toml`` (level
+   ``cacao_fec_metal_eco``, on the block's limits), whose ``[frozen]``
+   section holds the base layers, pins, pin order and outline to the
+   release's final database, with the own checks after it. A functional
+   change's bench, model tests, unit tests and four-state simulation run on
+   the patched copy (``make metal-eco-bench``, ``metal-eco-model-test``,
+   ``metal-eco-unit``, ``metal-eco-xprop``).
 
 Reference model
 ---------------
@@ -498,6 +508,45 @@ N + 1 in a mean; the share of frames that converge late or not at all grows
 as the link degrades. Release 3.1 and earlier send 0 in these bits, so a sink
 that serves both must know the release, for example from the top's own
 register map.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.2's function built from its own sources and laid
+out again from them (*Cacao-FEC specification*, section Release 4.0). Its
+figures come from run signoff-22 on the layout of route-19, and from the
+views that ``make views`` built in that run, which passed the view check.
+For the top level:
+
+==============================  ==================================================
+item                            release 4.0 against release 3.2
+==============================  ==================================================
+function at the ports           release 3.2's, cycle for cycle, status bits
+                                ``[7:5]`` included
+ports, pins, outline, abstract  unchanged: the abstract LEF equals release 1.0's
+clock                           unchanged: 800 ps in mode ``func``, 10 ns in
+                                mode ``shift``
+masks                           every mask is new: the base layers and all
+                                metals come from a new placement and routing
+clock insertion in the models   132.7 to 235.4 ps at SS and 79.3 to 171.3 ps at
+(at the views' slew at clk)     FF
+mean clock arrival at the       234.9 ps at SS and 167.8 ps at FF, against 226.8
+registers                       and 152.3 ps
+netlist, GDS, SPEF, models      delivered again; 2,438 spare cells, none in use
+scan description                delivered again: 16 chains, 9 of 724 and 7 of
+                                725 flops, every chain in a new order; no spare
+                                is on a chain
+power on the workload           83.13 mW (estimate, TT), against 83.74 mW
+==============================  ==================================================
+
+The port budgets count from the mean arrival, which is 8.1 ps later at SS
+and 15.5 ps later at FF than release 3.2's. A top balanced to release 3.2's
+models must take the new models and balance its registers at the ports
+again by those amounts. A wafer of release 4.0 takes a full mask set, and
+test programs must take the new scan description. The next metal-only fix
+starts from release 4.0's final database, which ``make
+check-release-layout`` holds by its sha256 (section Spare cells and
+metal-only ECOs).
 
 What was not checked
 --------------------

@@ -431,7 +431,9 @@ Release 4.0 is release 3.2's function built from its own sources. Release
 cells, and kept its RTL, model, bench and cases as patches over release
 3.1's. Release 4.0 folds those patches into the sources and lays the block
 out again from synthesis on, with a fresh spare pool. Its outline, pins,
-timing windows and abstract are release 1.0's, and every mask is new.
+timing windows and abstract are release 1.0's, and every mask is new. This
+plan was reviewed once before the layout runs (*Cacao-FEC design review*,
+section Release 4.0 plan review), and the findings' fixes are written in.
 
 What is folded
 ~~~~~~~~~~~~~~
@@ -468,10 +470,20 @@ at 8 threads, with the plans of release 3.1 unchanged:
   power grid and clock*, so that the abstract stays release 1.0's;
 * the power grid on M8 and M9;
 * the clock tree plan of release 3.0 (SLVT tree, sized gates and the leaf
-  trim that takes either side of the mean);
+  trim that takes either side of the mean), with two settings of the tree
+  builder changed after the first layout run, below;
 * the spare pool plan of *Cacao-FEC release 3.1: spare cells for metal-only
   fixes* (147 clusters, 2,438 cells, placed after global placement);
 * the repair stages, which read the output budgets as sign-off times them.
+
+The first layout run (route-18) put one branch of the clock tree a level
+deeper than the rest, for 1,309 of the 11,814 registers, and the tree
+builder delayed every other branch to its own skew limit of 15 ps, so the
+mean register arrival at SS came to 248.7 ps, over the 240 ps goal. The
+release gives the builder a skew limit of 25 ps, the spread limit, and
+leaves of 44 sinks instead of 40. The leaf trim then narrows the spread as
+before, and every register sits at one depth (route-19, run record
+release40-01).
 
 Every script finds its objects by query: the lanes' registers, the ingress
 and output FIFO registers, the slices and the pass-through by their RTL
@@ -492,19 +504,23 @@ beyond that is explained from a report of the release run.
 ====================  =================  ===================================================
 figure                release 3.2        expected in release 4.0
 ====================  =================  ===================================================
-placed cells          47,284             about 47,350: five flops and some 40 to 80 gates
-                                         of the full library, where release 3.2 used 100
-                                         spare gates and left 9 released gates in place
-status path           +94.4 ps into      better than in release 3.2, since the cones are
-                      ``converged`` at   synthesized on the full library and placed beside
-                      SS (spares)        the control; the worst new path runs from the
-                                         solver entries through the clean rule and
-                                         ``columns_clean`` into ``converged``, about six
-                                         gates, and must keep 50 ps at SS
-hold cells            1,330              within a few tens of 1,330; the new flops add
-                                         five chain hops and a few short control paths
-power (TT, workload)  83.74 mW           about 83.8 mW: five flops and their clock, and the
-                                         spares' open inputs as before
+placed cells          47,284             within 2% of 47,284: five flops and the gates of
+                                         their cones from the new synthesis, where release
+                                         3.2 used 100 spares, plus the repair cells of a
+                                         new placement
+status path           +94.4 ps into      above 0 at SS, like every path; the new paths run
+                      ``converged`` at   from the solver entry registers through the clean
+                      SS (spares)        rule (``columns_clean``, a gate term) into
+                                         ``converged``, ``rows_clean`` and ``cols_clean``,
+                                         and from ``converged`` through the status word to
+                                         the output data register, and are reported by
+                                         name
+hold cells            1,330              moved by the new placement and tree, since the
+                                         chains are stitched anew by location and every
+                                         hop and port path is timed again; reported by
+                                         class and stage
+power (TT, workload)  83.74 mW           about 83.8 mW: five flops and their clock, the
+                                         pool's tied inputs as before
 mean arrival, spread  226.8, 19.6 ps     within 240 and 25 ps at SS, moved by the tree
                                          builder's new leaf clusters
 setup, hold           +41.2, +9.8 ps     above 0 in both modes, moved by placement
@@ -545,7 +561,15 @@ Release checks
 * DRC on all of the die's 360 windows, or as near as further draws of
   sign-off's DRC (72 windows a draw) reach, with the windows that remain
   named.
-* The views, the view check and the abstract check.
+* The power on the workload with its split, the clock arrival and spread
+  at SS with FF beside, hold cells by class and stage, the worst paths into
+  the converged registers, and the four-state simulation after reset.
+* The layout's run record with its pictures (final layout, clock tree,
+  spare pool), and a table of release 4.0 against release 3.2.
+* The release's final DEF and GDS held by their sha256, from which every
+  metal-only ECO starts.
+* The views of release 4.0's own layout, the view check and the abstract
+  check, and the integration notes and the README's tables.
 * ``signoff run ... --only lock`` at the commits of releases 3.1 and 3.2,
   whose bench and beat files are release 3.1's at the locked paths, so the
   lock check is expected to fail there, as it does at releases 1.0 and 1.1.

@@ -881,3 +881,26 @@ In the copy with ``tests/faults/count_not_cleared.patch`` applied, both runs
 print ``BENCH FAIL`` with the status beats of frames 1 to 3, whose
 corrected-bit count runs on from the frame before, and the target exits
 non-zero. This copy was run by hand.
+
+Results of release 4.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+In the recorded run signoff-22 the bench passed its twelve runs with 1,460
+frame cycles, coverage reached 100% of lines and 99.47% of branches, and
+the default mutant draw caught 28 of 30 and 18 of 20, with the four
+survivors listed above (Surviving mutants), none of them in the converged
+logic. The seventeen planted faults were caught. The unit tests, their
+self-test, ``make bench-extra`` and the four-state simulation passed after
+the sign-off run.
+
+What release 4.0's verification leaves out:
+
+* The sign-off command's proof of the RTL against the synthesized netlist
+  left 8 of 35,962 compare points, bits of the row syndrome's ``half0_q``,
+  to 20,000 random cycles. The same note stood in the runs of releases 3.1
+  and 3.2 and was not listed there.
+* The reset of ``converged`` is seen only by the unit test's probe, since no
+  port shows it.
+* The forced solver entry of the ``valid1`` test is one the solver never
+  gives, so that test checks the clean rule's logic, not a case that a frame
+  can reach.

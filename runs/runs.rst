@@ -32,6 +32,12 @@ built again byte for byte by the clean checkout of signoff-18.
 ``cacao_fec_spares.png`` is made by ``make picture-spares`` from route-17's
 final DEF, and ``cacao_fec_final.png`` and ``cacao_fec_clock.png`` are now
 made from it too.
+route-18 and route-19 are release 4.0's layouts from the folded sources,
+listed in ``release40-01.rst``: route-18 with the flow of release 3.1, whose
+clock came too late, and route-19 with the tree builder's two settings
+changed, built by the clean checkout of signoff-22 and twice in working
+copies, with one final DEF. ``cacao_fec_final.png``, ``cacao_fec_clock.png``
+and ``cacao_fec_spares.png`` are now made from route-19's final DEF.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -58,6 +64,8 @@ route-14 (d9a7232)     ECO, GDS    +27.3     0         +8.8      0 (1)       0  
 route-15 (50f222d)     ECO, GDS    +33.9     0         +8.7      0 (2)       0      16,179 (47.92%)
 route-16 (c7c8c76)     ECO, GDS    +40.4     0         +10.7     0 (2)       0      16,169 (47.89%)
 route-17 (dddca3f)     ECO, GDS    +39.4     0         +10.3     0 (1)       0      16,193 (47.96%)
+route-18 (7793f34)     ECO, GDS    +38.1     0         +7.9      not read    0      not read
+route-19 (16ba56b)     ECO, GDS    +31.7     0         +9.1      0 (3)       0      16,134 (47.79%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 Records
@@ -213,3 +221,22 @@ Records
 ``signoff-21.rst``
     The release runs at the release 3.2 commit, from clean checkouts:
     release 3.2 on the ECO's configuration and release 3.1 on the block's.
+
+``release31-figures.rst``
+    The README's table of figures of release 3.1, moved there unchanged at
+    release 4.0.
+
+``release40-01.rst``
+    Release 4.0's layouts from the folded sources: the late clock of
+    route-18, the tree builder's trials, route-19's hold cells by class, and
+    the spare clusters against route-17's.
+
+``signoff-22.rst``
+    Release 4.0's recorded sign-off run, from a clean checkout: figures
+    against release 3.2's with each move over 2% explained, the power split,
+    the converged paths, and the lock at releases 3.1 and 3.2.
+
+``meco-01.rst``
+    The metal-only ECO stage on release 4.0: the trial with the sign-off
+    command's frozen, equivalence, slack, routing, DRC and LVS items, the hold
+    and overflow tests, and ECO 1's cones mapped onto the new pool.

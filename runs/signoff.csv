@@ -1,19 +1,19 @@
 name,figure,value
 cacao_fec,bench_frame_cycles,1460
 cacao_fec,bench_lanes,64
-cacao_fec,cell_area_um2,7635.4
+cacao_fec,cell_area_um2,7576.37
 cacao_fec,core_area_um2,33760.7
 cacao_fec,die_area_um2,35027.5
 cacao_fec,excepted_endpoints,0
 cacao_fec,exceptions,1
 cacao_fec,frame_cycles_at_64_lanes,1460
-cacao_fec,hold_slack_ns,0.010073
+cacao_fec,hold_slack_ns,0.009136
 cacao_fec,period_ns,0.8
-cacao_fec,power_mw,83.7236
-cacao_fec,setup_slack_ns,0.039346
-cacao_fec,synth_cells,39152
-cacao_fec,timed_endpoints,61136
-cacao_fec,wire_length_um,420070
+cacao_fec,power_mw,83.133
+cacao_fec,setup_slack_ns,0.04905
+cacao_fec,synth_cells,39081
+cacao_fec,timed_endpoints,61161
+cacao_fec,wire_length_um,417815
 cacao_fec_eco1,bench_frame_cycles,1460
 cacao_fec_eco1,bench_lanes,64
 cacao_fec_eco1,cell_area_um2,7551.62
@@ -29,18 +29,3 @@ cacao_fec_eco1,setup_slack_ns,0.061474
 cacao_fec_eco1,synth_cells,39932
 cacao_fec_eco1,timed_endpoints,61076
 cacao_fec_eco1,wire_length_um,422437
-cacao_fec_eco2,bench_frame_cycles,1460
-cacao_fec_eco2,bench_lanes,64
-cacao_fec_eco2,cell_area_um2,7635.4
-cacao_fec_eco2,core_area_um2,33760.7
-cacao_fec_eco2,die_area_um2,35027.5
-cacao_fec_eco2,excepted_endpoints,0
-cacao_fec_eco2,exceptions,1
-cacao_fec_eco2,frame_cycles_at_64_lanes,1460
-cacao_fec_eco2,hold_slack_ns,0.009841
-cacao_fec_eco2,period_ns,0.8
-cacao_fec_eco2,power_mw,83.7395
-cacao_fec_eco2,setup_slack_ns,0.041216
-cacao_fec_eco2,synth_cells,49730
-cacao_fec_eco2,timed_endpoints,61161
-cacao_fec_eco2,wire_length_um,422218

@@ -11,75 +11,74 @@ SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is release 3.1's final layout, run route-17, listed in *Layout
-runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`),
-one with the spare cells marked (`cacao_fec_spares.png`) and one of ECO 2's
-area with the used spares marked (`cacao_fec_eco2.png`, run eco2-02).
-Release 3.2 is release 3.1 with ECO 2, which puts the iteration in which
-decoding converged into status bits [7:5] in metal only: 105 spare cells
-were connected and 12 masks (M2 to M7, V1 to V6) change, while every base
-layer, M1, M8 and M9 stay release 3.1's. Release 3.1 is release 3.0's
-function, RTL, constraints, clock and abstract with a pool of 2,438 spare
-cells in its base layers, and the metal-only ECO stage (`make eco2`).
-Release 3.0 is release 2.0's function at the 1.25 GHz speed grade, behind
-release 1.0's abstract, so that 40 instances carry the chip's 400G line
-where 44 were needed at 1.125 GHz.
+The picture is release 4.0's final layout, run route-19, listed in *Layout
+runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`)
+and one with the spare cells marked (`cacao_fec_spares.png`), both of
+route-19, and one of ECO 2's area on release 3.1 with the used spares marked
+(`cacao_fec_eco2.png`, run eco2-02). Release 4.0 is release 3.2's function
+built from its own sources: the converged iteration in status bits [7:5],
+which release 3.2 added to release 3.1 in metal only, is part of the RTL,
+the model, the bench and the specification, and the block is laid out again
+from them with a fresh pool of 2,438 spare cells. Its outline, pins, timing
+windows and abstract are release 1.0's, and every mask is new. The
+metal-only ECO stage (`make metal-eco`) now serves the next fix on release
+4.0's routed database. Release 3.2 is release 3.1 with ECO 2 in metal only,
+and release 3.1 is release 3.0's function with the spare pool. Release 3.0
+is release 2.0's function at the 1.25 GHz speed grade, behind release 1.0's
+abstract, so that 40 instances carry the chip's 400G line where 44 were
+needed at 1.125 GHz.
 
-The sign-off command gives SIGNOFF PASS for release 3.2 on
-`signoff/cacao_fec_eco2.toml` (level `cacao_fec_eco2`) with `--release`
-(run signoff-21, against the figures that signoff-20 recorded in
-`runs/signoff.csv`), and for release 3.1 on `signoff/cacao_fec.toml` with
-`--release` at the same commit (signoff-21, against signoff-18's figures),
-with nothing pending, and the project's own checks, the mask check, the
-clock check, the abstract check and the view check pass. Releases 1.0, 1.1,
-2.0, 3.0 and 3.1 gave SIGNOFF PASS with `--release` at their own commits
-(3.1 in run signoff-19). `runs/` keeps the table of layout runs, a record of
-each run that decided something and excerpts of the sign-off reports.
+The sign-off command gives SIGNOFF PASS for release 4.0 on
+`signoff/cacao_fec.toml` with `--record` (run signoff-22, whose figures are
+in `runs/signoff.csv`) from a clean checkout, with nothing pending, and the
+project's own checks, the clock check, the abstract check and the view
+check pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
+commits. `runs/` keeps the table of layout runs, a record of each run that
+decided something and excerpts of the sign-off reports.
 
 ## Targets and results
 
-Release 3.2's figures are from run signoff-20 on the layout of run eco2-02,
-ECO 2 on route-17, built from a clean checkout of commit 2b538b8 and
-recorded in `runs/signoff.csv` (*Cacao-FEC ECO 2: the converged iteration*
-in `doc/`). Release 3.1's are from run signoff-18 on the layout of run
-route-17, built from a clean checkout of commit dddca3f. The figures of
-release 3.0 are in run record release30-figures, and those of releases 1.0
-to 2.0 in run record releases-1-2. A row that
-names another source says so. Figures that rest on the SRAM macros'
-typical-only views are estimates.
+Release 4.0's figures are from run signoff-22 on the layout of run route-19,
+built from a clean checkout of commit 16ba56b and recorded in
+`runs/signoff.csv` (run records release40-01 and signoff-22). Release 3.2's
+are from run signoff-20 on the layout of run eco2-02, ECO 2 on route-17. The
+figures of release 3.1 are in run record release31-figures, those of release
+3.0 in release30-figures, and those of releases 1.0 to 2.0 in
+releases-1-2. A row that names another source says so. Figures that rest on
+the SRAM macros' typical-only views are estimates.
 
-| target | limit | release 3.1 (signoff-18) | release 3.2 (signoff-20) |
+| target | limit | release 3.2 (signoff-20) | release 4.0 (signoff-22) |
 | --- | --- | --- | --- |
 | clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
-| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +39.3 ps | +41.2 ps |
-| hold at FF, mode `func` | slack >= 0 | +10.1 ps (FF), +29.1 ps (SS) | +9.8 ps (FF), +29.1 ps (SS) |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +10.1 ps | setup +5.31 ns, hold +9.8 ps |
-| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.7 mW (estimate) |
-| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW |
-| mean clock arrival at the registers | at most 240 ps at SS | 226.4 ps SS, 152.0 ps FF | 226.8 ps SS, 152.3 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS | 19.5 ps SS, 20.0 ps FF (own check) | 19.6 ps SS, 20.0 ps FF (own check) |
-| hold repair cells, all stages | each class that grows explained | 1,330: 954 clock, 333 global route, 43 ECO (by class in signoff-18) | release 3.1's 1,330, and none from the pool (eco2-02) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +41.2 ps | +49.1 ps (`tx_in_data[143]` to `u_tx.stage1_data[143]`) |
+| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +9.1 ps (FF), +29.2 ps (SS), on the pass-through's scan hop `stage2_data[52]` to `[53]` |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +9.8 ps | setup +5.31 ns, hold +9.1 ps |
+| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.1 mW (estimate) |
+| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.3, 15.9 and 0.3 in the spare flops, 7.9, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 226.8 ps SS, 152.3 ps FF | 234.9 ps SS, 167.8 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 19.6 ps SS, 20.0 ps FF (own check) | 17.3 ps SS, 17.2 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | release 3.1's 1,330, and none from the pool (eco2-02) | 896: 576 clock, 273 global route, 47 ECO (by class in release40-01) |
 | frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
 | payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
-| spare cells | the plan of release 3.1 | 2,438 in 147 clusters, 223 flops (own check) | 2,333 free after ECO 2 took 105 (own check) |
-| ECO 1 on the spares | held in metal only | 781 of 781 gates and flops within 40 um (run record release31-01) | not mapped again |
-| status bits [7:5], metal only (ECO 2) | base layers, pins and outline unchanged | the bits are 0; the stage tried on a patch that changes no function (eco2-01) | the converged iteration from 105 spares; 0 base-layer changes (frozen); masks M2 to M7 and V1 to V6 (mask check) |
-| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 47,284 |
-| unloaded cells | none outside the pool | 0, and 2,253 spares listed (own check) | 0, and 2,149 spares and 9 released gates listed (own check) |
-| SLVT share | at most 35% | 3.87% (own check) | 3.87% (own check) |
+| spare cells | the plan of release 3.1 | 2,333 free after ECO 2 took 105 (own check) | 2,438 in 147 clusters, 223 flops (own check) |
+| ECO 1 on the spares | held in metal only | not mapped again | 765 of 765 gates and flops within 40 um (run record meco-01) |
+| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) |
+| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 46,629 |
+| unloaded cells | none outside the pool | 0, and 2,149 spares and 9 released gates listed (own check) | 0, and 2,253 spares listed (own check) |
+| SLVT share | at most 35% | 3.87% (own check) | 3.48% (own check) |
 | die area | at most 35,100 um2 | 35,027 um2, unchanged | 35,027 um2, unchanged |
 | abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) |
-| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.96% |
+| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.79% |
 | outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged |
 | static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check); M8 and M9 unchanged (mask check) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check); M8 and M9 unchanged (mask check) | held (own check) |
 | pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
 | slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 724 or 725 flops, shifted in simulation; spares off the chains | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 |
-| coverage | 90% lines and branches | 100% lines, 99.4% branches | 100% lines, 99.5% branches (ECO 2's bench) |
-| mutants | 85% all, 70% control | 93% and 90% | 93% and 90% (ECO 2's bench) |
-| planted faults | each caught | 16 of 16 | 18 of 18 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows) | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) |
+| scan | 16 chains, full scan | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation; spares off the chains |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (ECO 2's bench) | 100% lines, 99.5% branches |
+| mutants | 85% all, 70% control | 93% and 90% (ECO 2's bench) | 93% and 90%, the same four equivalent survivors |
+| planted faults | each caught | 18 of 18 | 17 of 17 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; further draws in run record drc-01) |
 | antennas | clean | not judged | not judged |
 
 ## Releases
@@ -94,60 +93,64 @@ typical-only views are estimates.
 | 3.2 | 311aa41 (tag `v3.2`) | signoff-21, `--release` on `signoff/cacao_fec_eco2.toml`: SIGNOFF PASS, 31 passed; and release 3.1 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 3.1 with ECO 2 on its routed database in metal only: the converged iteration in status bits [7:5] (patches in `eco2/converged`), built from 105 spare cells by `make eco2`, masks M2 to M7 and V1 to V6 changed and every base layer, M1, M8 and M9 unchanged, the ECO's sign-off configuration with eighteen planted faults and a frozen start, the mask check, and the views that `make eco2-views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0 and 3.1,
+`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1 and 4.0,
 `make signoff-eco2` for release 3.2, which builds release 3.1's layout first
-and then ECO 2 on it, and `make signoff-eco1` for release 1.1, which builds release 1.0's layout first
-and then ECO 1 on it (`make eco1 eco1-gds` alone gives eco1-01's final DEF,
-sha256 f36691fb...). The sign-off runs of 1.0 and 1.1 now meet the
-specification's locked files of release 1.1, whose bench and beat files are
-the ones that ECO 1's patches give. At both old commits the files at those
-paths are release 1.0's, so the lock check fails there (run record
-rebuild-01). Both layouts were rebuilt byte for byte at 7e4f19d, and the other
-checks were not run again. From release 2.0 the sources hold the count
-themselves and the bench is the locked one. The specification's locked
-limits now give the functional clock 0.800 ns, so at release 2.0's commit
-the lock check fails on `signoff/cacao_fec.limits.toml`, which still says
-0.888888 ns (seen with `signoff run ... --only lock` at eafdbd7). `make
-signoff` there still builds release 2.0's layout and runs every other check;
-that full rebuild was not run again for release 3.0. The locked files now
-also hold `signoff/cacao_fec_eco2.limits.toml`, which release 3.0's commit
-lacks; its layout was built again byte for byte at 9223ff9 for release 3.1's
-comparisons (route-13, with the same hold cells by stage), and its sign-off
-run was not repeated.
+and then ECO 2 on it, and `make signoff-eco1` for release 1.1, which builds
+release 1.0's layout first and then ECO 1 on it (`make eco1 eco1-gds` alone
+gives eco1-01's final DEF, sha256 f36691fb...). The specification's locked
+files have moved with the releases, so the lock check fails at the older
+commits:
+
+* at releases 1.0 and 1.1 the bench and beat files are release 1.0's, where
+  the locked ones were release 1.1's (run record rebuild-01); both layouts
+  were rebuilt byte for byte at 7e4f19d;
+* at release 2.0 `signoff/cacao_fec.limits.toml` still says 0.888888 ns
+  (seen with `signoff run ... --only lock` at eafdbd7);
+* at releases 3.1 and 3.2 the bench and five beat files are release 3.1's,
+  where the locked ones are now release 3.2's (ECO 2's), and
+  `signoff/cacao_fec_eco2.limits.toml` has left the locked files: `--only
+  lock` at 0f5b398 and 311aa41 fails on `tb/cacao_fec_tb.sv`,
+  `converged_0_in.hex` and `converged_0_out.hex` (missing),
+  `directed_0_out.hex`, `framing_0_out.hex` and `reset_pass_1_out.hex`, and
+  passes its pending and limits items (run record signoff-22). Their layouts
+  were not rebuilt again for release 4.0.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
-views-01, eco1-01, signoff-12, signoff-14, signoff-15, signoff-16,
-signoff-17, release31-01, signoff-18, eco2-01, signoff-19, eco2-02 and
-signoff-20 and signoff-21, in *Cacao-FEC integration notes* and in the verification plan's
-sections on releases 1.1, 2.0, 3.0, 3.1 and 3.2.
+views-01, eco1-01, signoff-12, signoff-14 to signoff-22, release31-01,
+eco2-01, eco2-02, release40-01, meco-01 and drc-01, in *Cacao-FEC integration
+notes* and in the verification plan's sections on releases 1.1 to 4.0.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, mask-check, clock-check and unit-test self-tests, and ECO 2's bench and model tests on the patched copy |
+| `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the two bench runs outside the sign-off bench, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, mask-check, DRC-window, clock-check and unit-test self-tests, and the model tests |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
 | `make view-check` | the abstract read back against the die and the pin plan, and each Liberty model timed against the flat block |
-| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks with their self-tests, the view, abstract and clock checks, the power, hold and clock reports, and the model, unit and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
+| `make signoff` | every stage from a clean checkout, the sign-off run, the project's own checks with their self-tests, the view, abstract and clock checks, the power, hold, clock and converged-path reports, and the model, unit, bench-extra and four-state tests; `SIGNOFF_FLAGS` passes `--release` or `--record` |
 | `make own-checks` | the checks that the sign-off command does not make, the spare pool check among them |
 | `make check-spare-pool` | the placed pool against the plan of release 3.1: clusters and their mix by region, ties, open outputs, no spare on a chain, every spare fixed and every spare flop on the clock tree (`check-spare-pool-placed` on the placed design) |
 | `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
 | `make check-abstract` | the abstract LEF against release 1.0's sha256 |
+| `make check-release-layout` | the final DEF and GDS against release 4.0's sha256, from which every metal-only ECO starts |
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
+| `make converged-paths` | the worst paths into the converged iteration's registers and status bits [7:5] by RTL name, at SS and FF in both modes, on a sign-off run |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
 | `make picture-final`, `make picture-clock`, `make picture-spares` | the pictures of the final layout, of its clock tree and of the spare pool in `runs/` |
-| `make signoff-eco2` | release 3.2: release 3.1's layout, ECO 2 on it, its views and the sign-off run on `signoff/cacao_fec_eco2.toml`, with the own checks, the mask check, the clock check, the reports and the tests of the patched copy; `SIGNOFF_FLAGS` passes `--release` or `--record` |
-| `make eco2` | the metal-only ECO stage on the release layout, in `build/eco2`: by default ECO 2 (`eco2/converged`), whose patched sources `make eco2-src` writes, `make eco2-synth` synthesizes on the pool's kinds and `make eco2-patch` cuts into cones; `ECO2_PATCH=DIR` takes a patch written by hand (see *Spare cells and metal-only ECOs* in the integration notes) |
-| `make eco2-own-checks`, `make eco2-views`, `make eco2-view-check` | the own checks, the views and the view and abstract checks on the ECO's layout |
+| `make drc-draws`, `make drc-windows`, `make drc-screen` | further draws of sign-off's DRC with the seeds in `DRC_SEEDS`, each in its own folder; the die's windows that the release run and the draws checked, and those that remain; and the windows that the seeds in `SCREEN_SEEDS` would draw |
+| `make metal-eco` | the metal-only ECO stage on the release layout, in `build/metal_eco`: `METAL_ECO_PATCH=DIR` names the change, by default the trial `eco/trial`, which changes no function; a functional change's patched sources are written by `make metal-eco-src`, synthesized on the pool's kinds by `make metal-eco-synth` and cut into cones by `make metal-eco-patch` (see *Spare cells and metal-only ECOs* in the integration notes) |
+| `make signoff-metal-eco` | the release's layout, the ECO on it, its views and the sign-off run on `signoff/cacao_fec_metal_eco.toml`, with the own checks, the mask check, the clock check, the reports and the tests of the patched copy |
+| `make metal-eco-own-checks`, `make metal-eco-views`, `make metal-eco-view-check` | the own checks, the views and the view and abstract checks on the ECO's layout |
 | `make check-masks` | the ECO's GDS against the release's, layer by layer: the masks that differ, of which only M1 to M7 and V1 to V6 may |
-| `make bench-eco2`, `make model-test-eco2`, `make unit-eco2`, `make xprop-eco2` | the bench, model tests, unit tests and four-state simulation of ECO 2's patched copy |
-| `make eco2-paths`, `make picture-eco2` | the worst paths into the ECO's new and changed registers on its sign-off run, and the picture of the change's area |
-| `make eco2-overflow-test` | the stage's stop on a patch that the pool cannot hold |
+| `make metal-eco-bench`, `make metal-eco-model-test`, `make metal-eco-unit`, `make metal-eco-xprop` | the bench, model tests, unit tests and four-state simulation of a functional change's patched copy |
+| `make metal-eco-paths`, `make picture-metal-eco` | the worst paths into the ECO's new and changed registers on its sign-off run, and the picture of the change's area |
+| `make metal-eco-overflow-test`, `make metal-eco-eco1-reach` | the mapping's stop on a patch that the pool cannot hold, and ECO 1's cones mapped onto the pool without layout |
 | `make xprop` | the four-state simulation of the control outputs after reset |
-| `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read) |
-| `make unit-selftest` | a late read planted in a copy of the RTL, which the poisoned runs must catch |
+| `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read, and the converged field at each value, across a reset and with forced solver entries) |
+| `make unit-selftest` | copies of the RTL with a late read and four faults of the converged field planted, which the unit tests must catch |
+| `make bench-extra` | the bench's back-pressure run on the configuration cases and its stall run on the workload cases, which the sign-off bench's twelve runs leave out |
 | `python3 -m unittest discover model/tests` | the reference model's unit tests |
 
 The project needs the machine's sign-off command `signoff`, the ASAP7 kit and
@@ -163,7 +166,7 @@ generated file.
 | `rtl/` | the SystemVerilog of the block, one module per file |
 | `tb/` | the self-checking testbench and the project's models of the two SRAM macros |
 | `model/` | the bit-exact reference model in Python, with its unit tests |
-| `eco2/` | the patches of the metal-only ECO stage: ECO 2's source patches and registers (`converged/`), the trial, the hold and scan test, and the patch that the pool cannot hold |
+| `eco/` | the patches of the metal-only ECO stage: the trial's generator, the hold and scan test, the patch that the pool cannot hold, and ECO 1's registers and the patch that takes the count out, for the reach of its cones |
 | `tests/` | the generator of the bench's beat files (`gen_cases.py`), the beat files and the bad inputs of the own checks in `tests/cases/`, the engine's unit tests and the four-state simulation |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout scripts: a small library and the block's stage scripts |
