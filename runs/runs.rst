@@ -236,6 +236,10 @@ Records
     against release 3.2's with each move over 2% explained, the power split,
     the converged paths, and the lock at releases 3.1 and 3.2.
 
+``signoff-23.rst``
+    The release run of release 4.0 at its release commit, from a clean
+    checkout.
+
 ``meco-01.rst``
     The metal-only ECO stage on release 4.0: the trial with the sign-off
     command's frozen, equivalence, slack, routing, DRC and LVS items, the hold

@@ -30,9 +30,10 @@ needed at 1.125 GHz.
 
 The sign-off command gives SIGNOFF PASS for release 4.0 on
 `signoff/cacao_fec.toml` with `--record` (run signoff-22, whose figures are
-in `runs/signoff.csv`) from a clean checkout, with nothing pending, and the
-project's own checks, the clock check, the abstract check and the view
-check pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
+in `runs/signoff.csv`) and with `--release` (run signoff-23) from clean
+checkouts, with nothing pending, and the project's own checks, the clock
+check, the abstract check, the release layout check and the view check
+pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
 commits. `runs/` keeps the table of layout runs, a record of each run that
 decided something and excerpts of the sign-off reports.
 
@@ -91,6 +92,7 @@ the SRAM macros' typical-only views are estimates.
 | 3.0 | 19264fc (tag `v3.0`) | signoff-17, `--release`: SIGNOFF PASS, 30 passed | release 2.0's function and RTL at the 1.25 GHz speed grade: mode `func` at 0.800 ns, the scan stitching that leaves no unloaded cell, the leaf trim that takes either side of the mean and builds route-13, the sign-off configuration with release 3.0's goals and fifteen planted faults, the unit test with poisoning macro models, and the views that `make views` builds at 0.800 ns, of which the abstract LEF is release 1.0's unchanged |
 | 3.1 | 0f5b398 (tag `v3.1`) | signoff-19, `--release`: SIGNOFF PASS, 30 passed | release 3.0's function, RTL, constraints, clock and abstract with a pool of 2,438 spare cells in 147 clusters in its base layers, the repair stages reading the output budgets as sign-off times them, the pool check and the unloaded check with the pool listed, the sign-off configuration with sixteen planted faults, the metal-only ECO stage (`make eco2`) with its sign-off configuration `signoff/cacao_fec_eco2.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 3.2 | 311aa41 (tag `v3.2`) | signoff-21, `--release` on `signoff/cacao_fec_eco2.toml`: SIGNOFF PASS, 31 passed; and release 3.1 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 3.1 with ECO 2 on its routed database in metal only: the converged iteration in status bits [7:5] (patches in `eco2/converged`), built from 105 spare cells by `make eco2`, masks M2 to M7 and V1 to V6 changed and every base layer, M1, M8 and M9 unchanged, the ECO's sign-off configuration with eighteen planted faults and a frozen start, the mask check, and the views that `make eco2-views` builds, of which the abstract LEF is release 1.0's unchanged |
+| 4.0 | 6f85c15 (tag `v4.0`) | signoff-23, `--release`: SIGNOFF PASS, 30 passed | release 3.2's function from its own sources: the converged iteration in the RTL, model, case generator, bench and specification, laid out again as route-19 with release 3.1's plans, the tree builder's skew limit at 25 ps and leaves of 44 sinks, and a fresh pool of 2,438 spare cells; the sign-off configuration with seventeen planted faults, the release layout check that holds the final DEF and GDS by sha256, the metal-only ECO stage for the next fix (`make metal-eco`) with its configuration `signoff/cacao_fec_metal_eco.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1 and 4.0,
