@@ -67,7 +67,10 @@ against release 4.0's final DEF, with cells added, removed, resized and moved
 0. The equivalence item compared the trial's netlist with the release's
 synthesized netlist, the configuration's reference for a layout patch.
 Sign-off's slack on the trial equals signoff-22's: +49.1 ps of setup at SS
-and +9.1 ps of hold at FF.
+and +9.1 ps of hold at FF. ``make check-masks`` against release 4.0's GDS
+found M2 to M5 and V1 to V4 changed, within x = 55.4 to 71.1 um and
+y = 26.0 to 28.0 um, and no base layer (``MASKS PASS``); the mask check's
+self-test passed in signoff-22's own-check self-tests.
 
 The hold test and the overflow test
 -----------------------------------
@@ -84,7 +87,9 @@ change (0 cells moved, added, removed or resized), and 5 nets were rerouted.
 lane 17's 129 registers are the same on release 4.0's netlist. The mapping
 stopped at ``overflow_shadow_124`` with status 2, 45.0 um from the nearest
 free SDFHx1, and with ``--keep-going`` it mapped 124 of the 129 and wrote no
-assignments. The test passed, as in signoff-22.
+assignments. The test passed, as in signoff-22. From commit 9482c3f on the
+test also checks that the mapping refuses an empty patch, which it did in
+signoff-23.
 
 ECO 1 on the pool
 -----------------

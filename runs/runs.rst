@@ -240,6 +240,11 @@ Records
     The release run of release 4.0 at its release commit, from a clean
     checkout.
 
+``drc-01.rst``
+    DRC of release 4.0's whole die: the seeds chosen from the screened draws,
+    each draw's verdict and new windows, and the 100 windows that no draw
+    checked.
+
 ``meco-01.rst``
     The metal-only ECO stage on release 4.0: the trial with the sign-off
     command's frozen, equivalence, slack, routing, DRC and LVS items, the hold
