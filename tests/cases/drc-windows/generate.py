@@ -25,7 +25,9 @@ def window(path, cells):
             x = left + 0.5 + (index % 8) * 1.1
             y = bottom + 0.5 + (index // 8) * 1.8
             top.shapes(gate).insert(db.DBox(x, y, x + 0.016, y + 0.234))
-    layout.write(str(path))
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(path), options)
 
 
 def main():
@@ -34,6 +36,7 @@ def main():
     window(folder / "drc" / "window0.gds", [(3, 4)])
     window(folder / "drc" / "window1.gds", [(5, 6), (12, 10)])
     report = {
+        "generated_by": "tests/cases/drc-windows/generate.py",
         "verdict": "PARTIAL",
         "checks": {"drc": {"status": "pass", "notes": ["the deck ran on 2 of the die's 360 windows; --seed draws others"]}},
         "inputs": {"build/flow/final.gds": "0" * 64},
