@@ -348,7 +348,7 @@ review-paths:
 # DRC of the whole die: sign-off's DRC checks a draw of the die's windows, and --seed draws others. Each draw
 # runs in a folder of its own, since a run empties its folder. The seeds are the release's, chosen by the
 # windows that each draws (flow/lib/drc_screen.sh lists them on the release's GDS).
-DRC_SEEDS ?= 8 28 4 31 21 9 20 27 39 6
+DRC_SEEDS ?= 8 28 4 31 21 9 20 27 39 6 25 22 14 23
 DRC_JOBS ?= 4
 DRC_DRAWS := $(BUILD)/drc
 DRC_RUNS = $(BUILD)/signoff $(addprefix $(DRC_DRAWS)/seed-,$(DRC_SEEDS))

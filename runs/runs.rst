@@ -242,7 +242,7 @@ Records
 
 ``drc-01.rst``
     DRC of release 4.0's whole die: the seeds chosen from the screened draws,
-    each draw's verdict and new windows, and the 100 windows that no draw
+    each draw's verdict and new windows, and the 82 windows that no draw
     checked.
 
 ``meco-01.rst``

@@ -79,7 +79,7 @@ the SRAM macros' typical-only views are estimates.
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (ECO 2's bench) | 100% lines, 99.5% branches |
 | mutants | 85% all, 70% control | 93% and 90% (ECO 2's bench) | 93% and 90%, the same four equivalent survivors |
 | planted faults | each caught | 18 of 18 | 17 of 17 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; with ten more draws the deck checked 260 of the 360 windows, and 100 over or beside the macros remain, run record drc-01) |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; with fourteen more draws the deck checked 278 of the 360 windows, and 82, most over the macros, remain, run record drc-01) |
 | antennas | clean | not judged | not judged |
 
 ## Releases
