@@ -1,4 +1,6 @@
-include flow/cacao_fec/config.mk
+# LEVEL names the layout: the block cacao_fec, or the square-outline derivative cacao_fec_sq
+LEVEL ?= cacao_fec
+include flow/$(LEVEL)/config.mk
 include tools/tools.mk
 
 BUILD ?= build/flow
@@ -6,7 +8,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/cacao_fec_func.sdc
 SDC_SHIFT := constraints/cacao_fec_shift.sdc
 FLOW_LIB := flow/lib
-FLOW_BLOCK := flow/$(DESIGN)
+FLOW_BLOCK := flow/$(LEVEL)
+STAGES := $(FLOW_LIB)/stages
 
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS
 export DESIGN THREADS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_FILE EXTRACTION_RULES DONT_USE
@@ -37,9 +40,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS := flow/$(DESIGN)/config.mk tools/tools.mk
+SETTINGS := flow/$(LEVEL)/config.mk flow/lib/kit.mk tools/tools.mk
 FLOW_SOURCES := $(SETTINGS) $(addprefix $(FLOW_LIB)/,stage.tcl checks.tcl scan.tcl placement.tcl spares.tcl hold_report.tcl)
-FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl tracks.tcl setup.tcl pins.tcl pdn.tcl slices.tcl)
+FLOORPLAN_SOURCES := $(addprefix $(FLOW_BLOCK)/,floorplan.tcl setup.tcl pins.tcl pdn.tcl slices.tcl) $(STAGES)/setup.tcl \
+	$(addprefix $(STAGES)/,floorplan.tcl tracks.tcl pins.tcl pdn.tcl slices.tcl)
 
 # the release's stages; a make call on an ECO's folder (ECO=1) takes its layout as built
 ifeq ($(ECO),)
@@ -55,28 +59,28 @@ $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(LAYOUT) -log $(BUILD)/logs/floorplan.log $(FLOW_BLOCK)/floorplan.tcl > /dev/null || (tail -20 $(BUILD)/logs/floorplan.log; exit 1)
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$(BUILD)/floorplan.def $(SDC_FUNC) $(FLOW_BLOCK)/place.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/floorplan.def $(SDC_FUNC) $(STAGES)/place.tcl $(FLOW_SOURCES))
 $(BUILD)/place.odb: $(BUILD)/stamps/place
-	$(LAYOUT) -log $(BUILD)/logs/place.log $(FLOW_BLOCK)/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/place.log; exit 1)
+	$(LAYOUT) -log $(BUILD)/logs/place.log $(STAGES)/place.tcl > /dev/null || (tail -20 $(BUILD)/logs/place.log; exit 1)
 
 $(BUILD)/stamps/clock: $(BUILD)/place.odb FORCE
-	$(call content_stamp,$(BUILD)/place.def $(SDC_FUNC) $(FLOW_BLOCK)/clock.tcl $(FLOW_LIB)/clock.tcl $(LAYOUT_HOOKS) $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/place.def $(SDC_FUNC) $(FLOW_BLOCK)/clock.tcl $(STAGES)/clock.tcl $(FLOW_LIB)/clock.tcl $(LAYOUT_HOOKS) $(FLOW_SOURCES))
 $(BUILD)/clock.odb: $(BUILD)/stamps/clock
 	$(LAYOUT) -log $(BUILD)/logs/clock.log $(FLOW_BLOCK)/clock.tcl > /dev/null || (tail -20 $(BUILD)/logs/clock.log; exit 1)
 
 $(BUILD)/stamps/groute: $(BUILD)/clock.odb FORCE
-	$(call content_stamp,$(BUILD)/clock.def $(SDC_FUNC) $(FLOW_BLOCK)/groute.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/clock.def $(SDC_FUNC) $(STAGES)/groute.tcl $(FLOW_SOURCES))
 $(BUILD)/groute.odb: $(BUILD)/stamps/groute
-	$(LAYOUT) -log $(BUILD)/logs/groute.log $(FLOW_BLOCK)/groute.tcl > /dev/null || (tail -20 $(BUILD)/logs/groute.log; exit 1)
+	$(LAYOUT) -log $(BUILD)/logs/groute.log $(STAGES)/groute.tcl > /dev/null || (tail -20 $(BUILD)/logs/groute.log; exit 1)
 
 $(BUILD)/stamps/route: $(BUILD)/groute.odb FORCE
-	$(call content_stamp,$(BUILD)/groute.def $(BUILD)/groute.guide $(SDC_FUNC) $(FLOW_BLOCK)/route.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/groute.def $(BUILD)/groute.guide $(SDC_FUNC) $(STAGES)/route.tcl $(FLOW_SOURCES))
 $(BUILD)/route.odb: $(BUILD)/stamps/route
-	$(LAYOUT) -log $(BUILD)/logs/route.log $(FLOW_BLOCK)/route.tcl > /dev/null || (tail -20 $(BUILD)/logs/route.log; exit 1)
+	$(LAYOUT) -log $(BUILD)/logs/route.log $(STAGES)/route.tcl > /dev/null || (tail -20 $(BUILD)/logs/route.log; exit 1)
 
 # last repairs on the routed layout
 $(BUILD)/stamps/eco: $(BUILD)/route.odb FORCE
-	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(BUILD)/route.def $(SDC_FUNC) $(FLOW_BLOCK)/eco.tcl $(STAGES)/eco.tcl $(FLOW_LIB)/clock_trim.tcl $(FLOW_SOURCES))
 $(BUILD)/final.odb: $(BUILD)/stamps/eco
 	$(LAYOUT) -log $(BUILD)/logs/eco.log $(FLOW_BLOCK)/eco.tcl > /dev/null || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 endif
@@ -93,25 +97,25 @@ endif
 
 # hand-off views
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _scan.txt)
+VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _scan.txt)
 views: $(VIEW_FILES)
 
 $(BUILD)/$(DESIGN)_nodrive.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/$(DESIGN)_nodrive.sdc $(FLOW_BLOCK)/views.tcl $(FLOW_LIB)/stage.tcl
+$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final.odb $(BUILD)/$(DESIGN)_nodrive.sdc $(STAGES)/views.tcl $(FLOW_LIB)/stage.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(FLOW_BLOCK)/views_lef.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(LEVEL).lef: $(BUILD)/final.odb $(STAGES)/views_lef.tcl
 	@mkdir -p $(@D)
-	$(LAYOUT) -log $(BUILD)/logs/views_lef.log $(FLOW_BLOCK)/views_lef.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/$(DESIGN)_%.sdc $(FLOW_BLOCK)/views_sdc.tcl $(FLOW_LIB)/stage.tcl
+	$(LAYOUT) -log $(BUILD)/logs/views_lef.log $(STAGES)/views_lef.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
+$(VIEWS)/$(LEVEL)_%.sdc: $(BUILD)/final.odb constraints/$(DESIGN)_%.sdc $(STAGES)/views_sdc.tcl $(FLOW_LIB)/stage.tcl
 	@mkdir -p $(@D)
-	VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(FLOW_BLOCK)/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(DESIGN)_scan.txt: $(BUILD)/final.odb $(FLOW_LIB)/scan_chains.py
+	VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(LEVEL)_scan.txt: $(BUILD)/final.odb $(FLOW_LIB)/scan_chains.py
 	@mkdir -p $(@D)
 	python3 $(FLOW_LIB)/scan_chains.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $@
-$(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+$(VIEWS)/$(LEVEL).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -122,22 +126,20 @@ VIEW_CHECK := $(BUILD)/view_check
 $(VIEW_CHECK)/block_%.txt: $(BUILD)/final.odb $(SDC_FUNC) $(FLOW_LIB)/view_check.tcl
 	@mkdir -p $(@D)
 	VIEW_SIDE=block VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/logs/view_check_block_$*.log $(FLOW_LIB)/view_check.tcl > /dev/null || (tail -20 $(BUILD)/logs/view_check_block_$*.log; exit 1)
-view-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEW_CHECK)/block_slow.txt $(VIEW_CHECK)/block_fast.txt
+view-check: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib $(VIEW_CHECK)/block_slow.txt $(VIEW_CHECK)/block_fast.txt
 	@failed=0; for corner in slow fast; do \
 		rm -f $(VIEW_CHECK)/$$corner.rpt; \
 		VIEW_SIDE=model VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/logs/view_check_$$corner.log $(FLOW_LIB)/view_check.tcl > /dev/null || failed=1; \
 		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
 	done; exit $$failed
 
-# the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
-# 4.0, from which every metal-only ECO starts
-RELEASE_DEF_SHA256 := 017445a8c92e669ed358e8f2d53888c4e49721bffe35319986a5e57023a7f07b
-RELEASE_GDS_SHA256 := f05d5d0893c764d208b409290232d2e8fa7c66ea92fd151e5e96fdf34e44fe38
+# the release's layout, byte for byte: the level's RELEASE_DEF_SHA256 and RELEASE_GDS_SHA256 (its config.mk),
+# from which every metal-only ECO starts
 .PHONY: check-release-layout check-release-layout-selftest
 check-release-layout: $(BUILD)/final.gds
 	@echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum --check --quiet \
 		&& echo "$(RELEASE_GDS_SHA256)  $(BUILD)/final.gds" | sha256sum --check --quiet \
-		&& echo "the layout is release 4.0's"
+		&& echo "the layout is $(RELEASE_NAME)'s"
 
 # a DEF with one strap a unit wider must fail
 check-release-layout-selftest: $(BUILD)/final.gds
@@ -148,18 +150,17 @@ check-release-layout-selftest: $(BUILD)/final.gds
 		echo "the release layout check passed a changed DEF"; exit 1; fi
 	@echo "the release layout check rejects a changed DEF as expected"
 
-# the abstract must stay release 1.0's, byte for byte: the sha256 of the LEF that make views built at 169b687
-ABSTRACT_SHA256 := d1c2c77a0228dbdec671c2ed4ecd5533e3b42bed86b02fe547fc1d96e9752e4f
+# the abstract must stay the level's first release's, byte for byte: ABSTRACT_SHA256 in its config.mk
 .PHONY: check-abstract check-abstract-selftest
-check-abstract: $(VIEWS)/$(DESIGN).lef
-	@echo "$(ABSTRACT_SHA256)  $<" | sha256sum --check --quiet && echo "the abstract equals release 1.0's"
+check-abstract: $(VIEWS)/$(LEVEL).lef
+	@echo "$(ABSTRACT_SHA256)  $<" | sha256sum --check --quiet && echo "the abstract equals $(ABSTRACT_RELEASE)'s"
 
 # one pin moved by one grid step must fail
-check-abstract-selftest: $(VIEWS)/$(DESIGN).lef
+check-abstract-selftest: $(VIEWS)/$(LEVEL).lef
 	@mkdir -p $(BUILD)/abstract_selftest
-	@sed '0,/RECT  0 73.968 0.5 73.992/s//RECT  0 73.970 0.5 73.994/' $< > $(BUILD)/abstract_selftest/$(DESIGN).lef
-	@if cmp -s $< $(BUILD)/abstract_selftest/$(DESIGN).lef; then echo "the bad copy equals the abstract"; exit 1; fi
-	@if echo "$(ABSTRACT_SHA256)  $(BUILD)/abstract_selftest/$(DESIGN).lef" | sha256sum --check --quiet 2>/dev/null; then \
+	@sed '0,/$(ABSTRACT_SELFTEST_PIN)/s//$(ABSTRACT_SELFTEST_MOVED)/' $< > $(BUILD)/abstract_selftest/$(LEVEL).lef
+	@if cmp -s $< $(BUILD)/abstract_selftest/$(LEVEL).lef; then echo "the bad copy equals the abstract"; exit 1; fi
+	@if echo "$(ABSTRACT_SHA256)  $(BUILD)/abstract_selftest/$(LEVEL).lef" | sha256sum --check --quiet 2>/dev/null; then \
 		echo "the abstract check passed a moved pin"; exit 1; fi
 	@echo "the abstract check rejects a moved pin as expected"
 
@@ -249,11 +250,11 @@ own-checks-selftest: $(addsuffix -selftest,$(addprefix check-,$(OWN_CHECKS) outl
 
 # early sign-off of the placed design
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place.def --out $(BUILD)/early -j $(THREADS)
 
 # bench, coverage and mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
 # The bench of the sign-off command holds twelve runs, so these two gave way to the converged family.
 # They run here on the unit tests' simulator, with the bench's testbench, sources and macro models, and
@@ -287,7 +288,7 @@ unit-selftest:
 
 include tests/xprop/xprop.mk
 ifeq ($(ECO),)
-include $(FLOW_BLOCK)/metal_eco.mk
+include $(FLOW_LIB)/metal_eco.mk
 endif
 
 ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
@@ -295,26 +296,26 @@ ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv 
 # full sign-off, with -k so that the own checks run even when the command fails
 SIGNOFF_FLAGS ?=
 signoff-run: views
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
 		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes converged-paths model-test unit unit-selftest bench-extra xprop \
 		metal-eco-overflow-test
 
 # a picture of the placed design
-PICTURE ?= runs/$(DESIGN)_place.png
+PICTURE ?= runs/$(LEVEL)_place.png
 picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/place.png -resize 70% -colors 32 $(PICTURE)
 
 # a picture of the final layout
-FINAL_PICTURE ?= runs/$(DESIGN)_final.png
+FINAL_PICTURE ?= runs/$(LEVEL)_final.png
 picture-final: $(BUILD)/final.odb
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 	convert $(BUILD)/final.png -resize 70% -colors 32 $(FINAL_PICTURE)
 
 # the clock tree over a picture of the final layout, colored by level
-CLOCK_PICTURE ?= runs/$(DESIGN)_clock.png
+CLOCK_PICTURE ?= runs/$(LEVEL)_clock.png
 .PHONY: picture-clock
 picture-clock: $(BUILD)/final.odb
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/clock.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_clock.log 2>&1
@@ -322,7 +323,7 @@ picture-clock: $(BUILD)/final.odb
 	convert $(BUILD)/clock.png -fill black -colorize 60 -draw "$$(cat $(BUILD)/clock.mvg)" -resize 70% -colors 32 $(CLOCK_PICTURE)
 
 # the spare pool marked on a picture of the final layout
-SPARES_PICTURE ?= runs/$(DESIGN)_spares.png
+SPARES_PICTURE ?= runs/$(LEVEL)_spares.png
 .PHONY: picture-spares
 picture-spares: $(BUILD)/final.odb
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/spares.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(BUILD)/logs/picture_spares.log 2>&1
@@ -356,7 +357,7 @@ DRC_RUNS = $(BUILD)/signoff $(addprefix $(DRC_DRAWS)/seed-,$(DRC_SEEDS))
 drc-draws: $(addsuffix /report.json,$(addprefix $(DRC_DRAWS)/seed-,$(DRC_SEEDS)))
 $(DRC_DRAWS)/seed-%/report.json: $(BUILD)/final.gds
 	@mkdir -p $(DRC_DRAWS)
-	signoff run signoff/$(DESIGN).toml --only drc --seed $* --out $(DRC_DRAWS)/seed-$* -j $(DRC_JOBS) \
+	signoff run signoff/$(LEVEL).toml --only drc --seed $* --out $(DRC_DRAWS)/seed-$* -j $(DRC_JOBS) \
 		> $(DRC_DRAWS)/seed-$*.log 2>&1 || (tail -5 $(DRC_DRAWS)/seed-$*.log; exit 1)
 	@tail -1 $(DRC_DRAWS)/seed-$*.log
 drc-windows:
@@ -366,12 +367,12 @@ drc-windows:
 SCREEN_SEEDS ?=
 .PHONY: drc-screen
 drc-screen: $(BUILD)/final.gds
-	$(FLOW_LIB)/drc_screen.sh signoff/$(DESIGN).toml $(DRC_DRAWS)/screen $(SCREEN_SEEDS)
+	$(FLOW_LIB)/drc_screen.sh signoff/$(LEVEL).toml $(DRC_DRAWS)/screen $(SCREEN_SEEDS)
 	$(PYTHON_EXE) $(FLOW_LIB)/drc_coverage.py --list $(addprefix $(DRC_DRAWS)/screen/seed-,$(SCREEN_SEEDS))
 
 # the worst paths into the converged iteration's registers and the status bits that carry it, on a sign-off
 # run: into D in mode func, into SI in mode shift; a group without a path fails
-CONVERGED_GROUPS := $(FLOW_BLOCK)/converged_paths.txt
+CONVERGED_GROUPS := $(FLOW_LIB)/converged_paths.txt
 .PHONY: converged-paths
 converged-paths:
 	@mkdir -p $(BUILD)/logs

@@ -79,7 +79,11 @@ def read_def(path):
 
 def read_settings(floorplan_tcl, config_mk):
     settings = {}
+    lines = []
     for line in open(config_mk):
+        match = re.match(r"include\s+(\S+)", line)
+        lines.extend(open(match.group(1)).readlines() if match else [line])
+    for line in lines:
         match = re.match(r"(SIGNAL_LAYERS|CLOCK_LAYERS|SCAN_CHAINS)\s*:?=\s*(\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2)

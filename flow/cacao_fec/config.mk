@@ -1,47 +1,29 @@
 DESIGN := cacao_fec
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-
-# threshold flavors, flops and clock buffers come from the first
-VT_LIST := RVT LVT SLVT
-vt_tag = $(patsubst %VT,%,$(1))
-
-lib_set = $(foreach vt,$(VT_LIST),\
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-
-MACROS := fakeram_256x128 fakeram_256x64
-MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
-MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-
-# the macros have a typical view only, and it serves every corner
-SLOW_LIBS := $(call lib_set,SS) $(MACRO_LIBS)
-FAST_LIBS := $(call lib_set,FF) $(MACRO_LIBS)
-
-TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
-RC_FILE := $(PLATFORM_DIR)/setRC.tcl
-EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-
-# cells that neither synthesis nor repair may use
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
-
-# clock buffers and gates, in the fastest flavor
-CLOCK_VT := ASAP7_75t_SL
-
-# delay cells, freed for hold repair alone
-HOLD_CELLS := HB*xp67_ASAP7_75t_*
-
-# routing layers and scan
-SIGNAL_LAYERS := M2-M7
-CLOCK_LAYERS := M4-M7
-SCAN_CHAINS := 16
+include flow/lib/kit.mk
 
 # outline, fixed at the RTL freeze (floorplan chapter)
 DIE_AREA := 0 0 236.736 147.960
 CORE_AREA := 2.160 1.350 234.576 146.610
-export DIE_AREA CORE_AREA HOLD_CELLS CLOCK_VT
+export DIE_AREA CORE_AREA
 
+# global placement's target density, and the spare pool's clusters: lanes, spine, control and output
+PLACE_DENSITY := 0.62
+SPARE_CLUSTERS := 64 10 4 5
+export PLACE_DENSITY SPARE_CLUSTERS
+
+# the level's build folders
+BUILD ?= build/flow
+METAL_ECO_BUILD := build/metal_eco
+
+# the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
+# 4.0, from which every metal-only ECO starts
+RELEASE_NAME := release 4.0
+RELEASE_DEF_SHA256 := 017445a8c92e669ed358e8f2d53888c4e49721bffe35319986a5e57023a7f07b
+RELEASE_GDS_SHA256 := f05d5d0893c764d208b409290232d2e8fa7c66ea92fd151e5e96fdf34e44fe38
+
+# the abstract stays release 1.0's, byte for byte: the sha256 of the LEF that make views built at 169b687,
+# and the pin that its self-test moves by one grid step
+ABSTRACT_RELEASE := release 1.0
+ABSTRACT_SHA256 := d1c2c77a0228dbdec671c2ed4ecd5533e3b42bed86b02fe547fc1d96e9752e4f
+ABSTRACT_SELFTEST_PIN := RECT  0 73.968 0.5 73.992
+ABSTRACT_SELFTEST_MOVED := RECT  0 73.970 0.5 73.994

@@ -1,29 +1,14 @@
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# core grid: rails on M1 and M2, straps on M9
+# The block's power grid figures (floorplan chapter, Power grid), in microns; the grid is the library's.
+# M9 straps of each net every 10 um from 4 um east of the core's west edge, over the whole core
 set m9_width 1.6
 set m9_pitch 10.0
+set m9_offset 4.0
+# via stacks to M9: four columns of cuts at 0.128 um
 set stack_pitch 0.128
 set stack_columns 4
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
-
-# four cuts at 0.128 um keep the M5 and M7 pads to widths the deck allows
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
-
-# frame buffer grid: M8 straps over the macros only
+# M8 straps over the macros only
 set m8_width 1.6
 set m8_pitch 10.0
-define_pdn_grid -name frame_buffers -voltage_domains CORE -macro -cells {fakeram_256x.*} -halo 1.0 -starts_with POWER
-add_pdn_stripe -grid frame_buffers -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 2.0
-add_pdn_connect -grid frame_buffers -layers {M4 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
-add_pdn_connect -grid frame_buffers -layers {M8 M9} -cut_pitch 0.114
+set m8_offset 2.0
 
-# no trim, which would drop the macros' M8 straps
-pdngen -skip_trim
+source $::env(FLOW_LIB)/stages/pdn.tcl

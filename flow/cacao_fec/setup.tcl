@@ -1,6 +1,2 @@
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_dont_use $::env(DONT_USE)
-
-# wire estimates, clock wires as M5
-source $::env(RC_FILE)
-set_wire_rc -clock -layer M5
+# The block's layout settings: the library's, unchanged.
+source $::env(FLOW_LIB)/stages/setup.tcl

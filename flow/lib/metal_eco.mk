@@ -3,7 +3,7 @@
 # that they add and change, registers.txt), from which the patch is synthesized, or a layout patch (patch.tcl
 # or patch.json, or generate.py, which writes the patch from the start netlist).
 METAL_ECO_PATCH ?= eco/trial
-METAL_ECO_DIR ?= build/metal_eco
+METAL_ECO_DIR ?= $(METAL_ECO_BUILD)
 METAL_ECO_OVERFLOW := eco/overflow
 
 # Largest distance from a gate's target to its spare. At SS an x1 pool cell drives about 6.5 kohm, so 40 um
@@ -17,7 +17,7 @@ METAL_ECO_PATCH_FILE = $(if $(METAL_ECO_CHANGE),$(METAL_ECO_DIR)/patch.tcl,$(or 
 	$(wildcard $(METAL_ECO_PATCH)/generate.py),$(METAL_ECO_GENERATED))))
 METAL_ECO_MAP = python3 $(FLOW_LIB)/eco_spares.py --def $(BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	--reach $(METAL_ECO_REACH_UM)
-METAL_ECO_SOURCES := $(FLOW_LIB)/eco_spares.py $(FLOW_BLOCK)/metal_eco.mk
+METAL_ECO_SOURCES := $(FLOW_LIB)/eco_spares.py $(FLOW_LIB)/metal_eco.mk
 
 .PHONY: metal-eco metal-eco-overflow-test metal-eco-scan-shift metal-eco-unloaded metal-eco-src metal-eco-synth \
 	metal-eco-patch metal-eco-eco1-reach
@@ -51,7 +51,7 @@ $(METAL_ECO_NETLIST): $(NETLIST)
 	cp $< $@
 else
 $(METAL_ECO_DIR)/stamps/synth: $(METAL_ECO_SRC)/design.json FORCE
-	$(call content_stamp,$(addprefix $(METAL_ECO_SRC)/,$(RTL_FILES)) $(SDC_FUNC) tools/synth.tcl $(SETTINGS) $(FLOW_BLOCK)/metal_eco.mk)
+	$(call content_stamp,$(addprefix $(METAL_ECO_SRC)/,$(RTL_FILES)) $(SDC_FUNC) tools/synth.tcl $(SETTINGS) $(FLOW_LIB)/metal_eco.mk)
 $(METAL_ECO_NETLIST): $(METAL_ECO_DIR)/stamps/synth
 	@mkdir -p $(METAL_ECO_DIR)/logs
 	SYNTH_DIR=$(METAL_ECO_DIR)/synth SYNTH_ONLY_CELLS="$(POOL_CELLS)" RTL_FILES="$(addprefix $(METAL_ECO_SRC)/,$(RTL_FILES))" \
@@ -79,10 +79,10 @@ $(METAL_ECO_DIR)/assign.tcl: $(METAL_ECO_DIR)/stamps/map
 	mv $@.new $@
 
 $(METAL_ECO_DIR)/stamps/stage: $(METAL_ECO_DIR)/assign.tcl FORCE
-	$(call content_stamp,$(METAL_ECO_DIR)/assign.tcl $(BUILD)/final.def $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BLOCK)/metal_eco.tcl $(FLOW_SOURCES))
+	$(call content_stamp,$(METAL_ECO_DIR)/assign.tcl $(BUILD)/final.def $(SDC_FUNC) $(SDC_SHIFT) $(STAGES)/metal_eco.tcl $(FLOW_SOURCES))
 $(METAL_ECO_DIR)/final.odb: $(METAL_ECO_DIR)/stamps/stage
 	METAL_ECO_START=$(BUILD)/final.odb METAL_ECO_ASSIGN=$(METAL_ECO_DIR)/assign.tcl METAL_ECO_REACH_UM=$(METAL_ECO_REACH_UM) \
-		FLOW_DIR=$(METAL_ECO_DIR) $(LAYOUT) -log $(METAL_ECO_DIR)/logs/metal_eco.log $(FLOW_BLOCK)/metal_eco.tcl > /dev/null \
+		FLOW_DIR=$(METAL_ECO_DIR) $(LAYOUT) -log $(METAL_ECO_DIR)/logs/metal_eco.log $(STAGES)/metal_eco.tcl > /dev/null \
 		|| (tail -20 $(METAL_ECO_DIR)/logs/metal_eco.log; exit 1)
 	@grep '^cells \|^spares used\|^gates released\|^nets rerouted\|^hold buffers\|^metal_eco \|^metal_eco_before \|^final ' \
 		$(METAL_ECO_DIR)/logs/metal_eco.log
@@ -160,7 +160,7 @@ metal-eco-unloaded: $(METAL_ECO_DIR)/final.odb
 .PHONY: metal-eco-bench metal-eco-model-test metal-eco-unit metal-eco-xprop
 METAL_ECO_BENCH_CHECKS ?= lock,design,bench
 metal-eco-bench: $(METAL_ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN)_metal_eco.toml --only $(METAL_ECO_BENCH_CHECKS) --out $(METAL_ECO_DIR)/bench -j $(THREADS)
+	signoff run signoff/$(LEVEL)_metal_eco.toml --only $(METAL_ECO_BENCH_CHECKS) --out $(METAL_ECO_DIR)/bench -j $(THREADS)
 metal-eco-model-test: $(METAL_ECO_SRC)/design.json
 	cd $(METAL_ECO_SRC) && python3 -m unittest discover -s model/tests -t .
 metal-eco-unit: $(METAL_ECO_SRC)/design.json
@@ -188,7 +188,7 @@ check-metal-eco-spare-pool-built:
 
 SIGNOFF_METAL_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-run-metal-eco: metal-eco-views $(METAL_ECO_SRC)/design.json $(METAL_ECO_NETLIST)
-	signoff run signoff/$(DESIGN)_metal_eco.toml --out $(METAL_ECO_DIR)/signoff -j $(THREADS) $(SIGNOFF_METAL_ECO_FLAGS)
+	signoff run signoff/$(LEVEL)_metal_eco.toml --out $(METAL_ECO_DIR)/signoff -j $(THREADS) $(SIGNOFF_METAL_ECO_FLAGS)
 
 # the clock, power and timing reports of the ECO's sign-off run
 metal-eco-clock:
@@ -213,7 +213,7 @@ metal-eco-paths:
 	done
 
 # which windows of sign-off DRC runs (their drc folders) hold the ECO's touched wires and used spares; more
-# draws come from signoff run signoff/$(DESIGN)_metal_eco.toml --only drc --seed N --out DIR
+# draws come from signoff run signoff/$(LEVEL)_metal_eco.toml --only drc --seed N --out DIR
 METAL_ECO_DRC_RUNS ?= $(METAL_ECO_RUN)/drc
 .PHONY: metal-eco-drc-windows
 metal-eco-drc-windows:
@@ -228,7 +228,7 @@ signoff-metal-eco:
 		metal-eco-unit metal-eco-xprop metal-eco-overflow-test metal-eco-paths metal-eco-drc-windows
 
 # the change's area of the ECO's layout, with the used spares marked
-METAL_ECO_PICTURE ?= runs/$(DESIGN)_metal_eco.png
+METAL_ECO_PICTURE ?= runs/$(LEVEL)_metal_eco.png
 picture-metal-eco: $(METAL_ECO_DIR)/final.odb
 	PICTURE_DEF=$(METAL_ECO_DIR)/final.def PICTURE_PNG=$(METAL_ECO_DIR)/final.png PICTURE_RESOLUTION=0.1 PICTURE_CELLS_ONLY=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_LIB)/picture.tcl > $(METAL_ECO_DIR)/logs/picture.log 2>&1

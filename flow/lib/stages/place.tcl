@@ -1,3 +1,4 @@
+# The placement stage of either level; its figures are the level's PLACE_DENSITY and SPARE_CLUSTERS.
 source $::env(FLOW_LIB)/stage.tcl
 source $::env(FLOW_LIB)/checks.tcl
 source $::env(FLOW_LIB)/scan.tcl
@@ -8,7 +9,7 @@ open_stage floorplan
 set block [ord::get_db_block]
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # scan chains by location
 puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains_place.txt]"
@@ -17,7 +18,7 @@ puts "scan flops stitched: [stitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_
 set lane_mix {SDFHx1 1 FAx1 1 INVx1 3 XOR2x2 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1 BUFx2 1}
 set central_mix {SDFHx1 5 FAx1 5 XOR2x2 5 INVx1 3 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 3 AO22x1 2 BUFx2 2}
 set spare_mixes [dict create lane $lane_mix spine $central_mix control $central_mix output $central_mix]
-lassign [insert_spare_pool [spare_cluster_sites 64 10 4 5] $spare_mixes clk] pool worst
+lassign [insert_spare_pool [spare_cluster_sites {*}$::env(SPARE_CLUSTERS)] $spare_mixes clk] pool worst
 puts [format "spare cells %s, largest shift from the slot %.2f um" $pool $worst]
 global_connect
 puts "spare cells kept from repair: [protect_spare_pool]"

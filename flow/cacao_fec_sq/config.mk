@@ -1,0 +1,31 @@
+# The square-outline derivative cacao_fec_sq: release 4.0's decoder in a square die of the block's area
+# (specification, chapter Release 5.0). Its fixed figures stand here and in the level's scripts beside this
+# file; the stages themselves are the library's.
+DESIGN := cacao_fec
+include flow/lib/kit.mk
+
+# outline, fixed with the derivative's plan: a square core of 340 double rows and 3,400 sites, and a margin of
+# 1.62 um on every side, which lies on the row, site and track grids
+DIE_AREA := 0 0 186.840 186.840
+CORE_AREA := 1.620 1.620 185.220 185.220
+export DIE_AREA CORE_AREA
+
+# global placement's target density, and the spare pool's clusters: lanes, spine, control and output
+PLACE_DENSITY := 0.62
+SPARE_CLUSTERS := 64 10 4 5
+export PLACE_DENSITY SPARE_CLUSTERS
+
+# the level's build folders
+BUILD ?= build/sq
+METAL_ECO_BUILD := build/sq_metal_eco
+
+# the release's layout, byte for byte: set once the derivative is released
+RELEASE_NAME := release 5.0
+RELEASE_DEF_SHA256 :=
+RELEASE_GDS_SHA256 :=
+
+# the abstract, byte for byte: set once the derivative is released
+ABSTRACT_RELEASE := release 5.0
+ABSTRACT_SHA256 :=
+ABSTRACT_SELFTEST_PIN :=
+ABSTRACT_SELFTEST_MOVED :=
