@@ -137,6 +137,7 @@ view-check: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_f
 # from which every metal-only ECO starts
 .PHONY: check-release-layout check-release-layout-selftest
 check-release-layout: $(BUILD)/final.gds
+	@if [ -z "$(RELEASE_DEF_SHA256)" ] || [ -z "$(RELEASE_GDS_SHA256)" ]; then echo "$(LEVEL) has no released layout yet"; exit 1; fi
 	@echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum --check --quiet \
 		&& echo "$(RELEASE_GDS_SHA256)  $(BUILD)/final.gds" | sha256sum --check --quiet \
 		&& echo "the layout is $(RELEASE_NAME)'s"
@@ -291,14 +292,21 @@ ifeq ($(ECO),)
 include $(FLOW_LIB)/metal_eco.mk
 endif
 
-ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest
+ci: bench bench-extra model-test unit-selftest xprop xprop-selftest place equiv early check-floorplan check-floorplan-selftest check-spare-pool-placed own-checks-selftest check-clock-selftest ci-derivative
+
+# the derivative through global placement, with the floorplan stage's stop and its early sign-off
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) --no-print-directory -k LEVEL=cacao_fec_sq place early
 
 # full sign-off, with -k so that the own checks run even when the command fails
+# A level's abstract is held by sha256 once it has been released; until then the view check alone reads it.
+SIGNOFF_ABSTRACT_CHECKS := $(if $(ABSTRACT_SHA256),check-abstract check-abstract-selftest)
 SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check check-abstract check-abstract-selftest \
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check $(SIGNOFF_ABSTRACT_CHECKS) \
 		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes converged-paths model-test unit unit-selftest bench-extra xprop \
 		metal-eco-overflow-test
 

@@ -139,7 +139,38 @@ proc spare_cluster_sites {lanes spine_clusters control_clusters output_clusters}
         lappend sites [list output output$index {*}$point]
         incr index
     }
-    return $sites
+    return [lmap site $sites {clear_of_macros $site 1.08 3.0}]
+}
+
+# A centroid can fall inside a macro, where no row stands, and the cluster then strings out along the
+# macro's edge. Such a site moves out through the nearest edge of the macro and its halo, by the margin.
+proc clear_of_macros {site halo margin} {
+    lassign $site region cluster x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu - $halo}]
+        set y0 [expr {double([$box yMin]) / $dbu - $halo}]
+        set x1 [expr {double([$box xMax]) / $dbu + $halo}]
+        set y1 [expr {double([$box yMax]) / $dbu + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+            continue
+        }
+        set exits [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+            [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+        set core [[ord::get_db_block] getCoreArea]
+        set exits [lmap exit $exits {
+            lassign $exit distance exit_x exit_y
+            expr {$exit_x * $dbu > [$core xMin] && $exit_x * $dbu < [$core xMax]
+                && $exit_y * $dbu > [$core yMin] && $exit_y * $dbu < [$core yMax] ? $exit : [continue]}
+        }]
+        lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+        puts [format "spare cluster %s moved out of %s by %.2f um" $cluster [$inst getName] [expr {$distance + $margin}]]
+    }
+    list $region $cluster $x $y
 }
 
 # free site nearest a point over every row, fixed there; returns the distance in microns
