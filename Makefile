@@ -19,7 +19,7 @@ export SYNTH_DIR := $(BUILD)/synth
 export SYNTH_SDC := $(SDC_FUNC)
 export NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers scan-shift unloaded spare-pool
+OWN_CHECKS := utilization slvt slice-sites pass-through pins-layers pin-order scan-shift unloaded spare-pool
 
 .PHONY: picture-final signoff signoff-run all flow synth floorplan place clock groute route eco gds views own-checks own-checks-selftest $(addprefix check-,$(OWN_CHECKS)) equiv check-floorplan check-floorplan-selftest early bench model-test unit review-paths ci picture clean-flow FORCE
 all: flow
@@ -100,38 +100,93 @@ VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(LEVEL),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc _scan.txt)
 views: $(VIEW_FILES)
 
+# The layout and the tools name the design, cacao_fec at either level. The derivative's views take its own
+# name instead, so that one library can hold both macros, and the block's are copies.
+DESIGN_VIEWS := $(BUILD)/design_views
+ifeq ($(LEVEL),$(DESIGN))
+VIEW_RENAME :=
+name_view = cp $(1) $(2)
+else
+VIEW_RENAME := $(FLOW_LIB)/views_rename.py
+name_view = $(PYTHON_EXE) $(VIEW_RENAME) $(DESIGN) $(LEVEL) $(1) $(2)
+endif
+
 $(BUILD)/$(DESIGN)_nodrive.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 $(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/final.odb $(BUILD)/$(DESIGN)_nodrive.sdc $(STAGES)/views.tcl $(FLOW_LIB)/stage.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/$(DESIGN)_nodrive.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(LEVEL).lef: $(BUILD)/final.odb $(STAGES)/views_lef.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(BUILD)/$(DESIGN)_nodrive.sdc VIEW_NAME=$(LEVEL) VIEW_FILE=$@ \
+		$(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(DESIGN_VIEWS)/$(DESIGN).lef: $(BUILD)/final.odb $(STAGES)/views_lef.tcl
 	@mkdir -p $(@D)
-	$(LAYOUT) -log $(BUILD)/logs/views_lef.log $(STAGES)/views_lef.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
-$(VIEWS)/$(LEVEL)_%.sdc: $(BUILD)/final.odb constraints/$(DESIGN)_%.sdc $(STAGES)/views_sdc.tcl $(FLOW_LIB)/stage.tcl
+	VIEW_FILE=$@ $(LAYOUT) -log $(BUILD)/logs/views_lef.log $(STAGES)/views_lef.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_lef.log; exit 1)
+$(DESIGN_VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/$(DESIGN)_%.sdc $(STAGES)/views_sdc.tcl $(FLOW_LIB)/stage.tcl
 	@mkdir -p $(@D)
-	VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
-$(VIEWS)/$(LEVEL)_scan.txt: $(BUILD)/final.odb $(FLOW_LIB)/scan_chains.py
+	VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_FILE=$@ \
+		$(LAYOUT) -log $(BUILD)/logs/views_$*.log $(STAGES)/views_sdc.tcl > /dev/null || (tail -20 $(BUILD)/logs/views_$*.log; exit 1)
+$(VIEWS)/$(LEVEL).lef: $(DESIGN_VIEWS)/$(DESIGN).lef $(VIEW_RENAME)
 	@mkdir -p $(@D)
-	python3 $(FLOW_LIB)/scan_chains.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $@
-$(VIEWS)/$(LEVEL).%: $(BUILD)/final.%
+	$(call name_view,$<,$@)
+.SECONDARY: $(DESIGN_VIEWS)/$(DESIGN)_func.sdc $(DESIGN_VIEWS)/$(DESIGN)_shift.sdc
+$(VIEWS)/$(LEVEL)_%.sdc: $(DESIGN_VIEWS)/$(DESIGN)_%.sdc $(VIEW_RENAME)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call name_view,$<,$@)
+$(VIEWS)/$(LEVEL)_scan.txt: $(VIEWS)/$(LEVEL).v $(BUILD)/final.odb $(FLOW_LIB)/scan_chains.py
+	@mkdir -p $(@D)
+	python3 $(FLOW_LIB)/scan_chains.py $< $(BUILD)/scan_chains.txt $@
+$(VIEWS)/$(LEVEL).%: $(BUILD)/final.% $(VIEW_RENAME)
+	@mkdir -p $(@D)
+	$(call name_view,$<,$@)
 
-# the views read back against the block: the abstract against the die and the pin plan, and each Liberty
-# model against the flat block under the same constraints
+# the views read back against the level's layout: the abstract against the die and the pin plan, and each
+# Liberty model against the flat layout under the same constraints
 .PHONY: view-check
 VIEW_CHECK := $(BUILD)/view_check
 $(VIEW_CHECK)/block_%.txt: $(BUILD)/final.odb $(SDC_FUNC) $(FLOW_LIB)/view_check.tcl
 	@mkdir -p $(@D)
-	VIEW_SIDE=block VIEW_CORNER=$* $(LAYOUT) -log $(BUILD)/logs/view_check_block_$*.log $(FLOW_LIB)/view_check.tcl > /dev/null || (tail -20 $(BUILD)/logs/view_check_block_$*.log; exit 1)
+	VIEW_SIDE=block VIEW_CORNER=$* VIEW_NAME=$(LEVEL) $(LAYOUT) -log $(BUILD)/logs/view_check_block_$*.log $(FLOW_LIB)/view_check.tcl > /dev/null || (tail -20 $(BUILD)/logs/view_check_block_$*.log; exit 1)
 view-check: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_slow.lib $(VIEWS)/$(LEVEL)_fast.lib $(VIEW_CHECK)/block_slow.txt $(VIEW_CHECK)/block_fast.txt
 	@failed=0; for corner in slow fast; do \
 		rm -f $(VIEW_CHECK)/$$corner.rpt; \
-		VIEW_SIDE=model VIEW_CORNER=$$corner $(LAYOUT) -log $(BUILD)/logs/view_check_$$corner.log $(FLOW_LIB)/view_check.tcl > /dev/null || failed=1; \
+		VIEW_SIDE=model VIEW_CORNER=$$corner VIEW_NAME=$(LEVEL) $(LAYOUT) -log $(BUILD)/logs/view_check_$$corner.log $(FLOW_LIB)/view_check.tcl > /dev/null || failed=1; \
 		if [ -f $(VIEW_CHECK)/$$corner.rpt ]; then cat $(VIEW_CHECK)/$$corner.rpt; else tail -20 $(BUILD)/logs/view_check_$$corner.log; failed=1; fi; \
 	done; exit $$failed
+
+# Both levels' abstracts and Liberty models read together, as a library that holds both macros. Each level
+# gives its die's aspect (width over height), and its views lie in the BUILD folder of its config.mk.
+LIBRARY_LEVELS := cacao_fec cacao_fec_sq
+LIBRARY_ASPECT_cacao_fec := 1.6
+LIBRARY_ASPECT_cacao_fec_sq := 1.0
+level_views = $(shell sed -n 's/^BUILD ?= //p' flow/$(1)/config.mk)/views/$(1)
+LIBRARY_VIEWS = $(foreach level,$(LIBRARY_LEVELS),$(level) $(LIBRARY_ASPECT_$(level)) \
+	$(addprefix $(call level_views,$(level)),.lef _slow.lib _fast.lib))
+LIBRARY_CHECK = LIBRARY_VIEWS="$(1)" LIBRARY_REPORT=$(2) $(LAYOUT) -log $(BUILD)/logs/$(3).log $(FLOW_LIB)/view_library.tcl > /dev/null
+.PHONY: view-check-library library-views check-view-library-selftest
+library-views:
+	@$(foreach level,$(LIBRARY_LEVELS),$(MAKE) --no-print-directory LEVEL=$(level) \
+		$(addprefix $(call level_views,$(level)),.lef _slow.lib _fast.lib) &&) true
+view-check-library: library-views
+	@mkdir -p $(VIEW_CHECK) $(BUILD)/logs
+	@rm -f $(VIEW_CHECK)/library.rpt; \
+	$(call LIBRARY_CHECK,$(LIBRARY_VIEWS),$(VIEW_CHECK)/library.rpt,view_library); status=$$?; \
+	if [ -f $(VIEW_CHECK)/library.rpt ]; then cat $(VIEW_CHECK)/library.rpt; else tail -20 $(BUILD)/logs/view_library.log; status=1; fi; \
+	exit $$status
+
+# the derivative's abstract with its macro under the block's name must fail
+LIBRARY_SELFTEST := $(BUILD)/view_library_selftest
+LIBRARY_SELFTEST_LEF = $(call level_views,cacao_fec_sq).lef
+check-view-library-selftest: library-views
+	@mkdir -p $(LIBRARY_SELFTEST) $(BUILD)/logs
+	@sed 's/\bcacao_fec_sq\b/cacao_fec/' $(LIBRARY_SELFTEST_LEF) > $(LIBRARY_SELFTEST)/cacao_fec_sq.lef
+	@if cmp -s $(LIBRARY_SELFTEST_LEF) $(LIBRARY_SELFTEST)/cacao_fec_sq.lef; then echo "the bad copy equals the abstract"; exit 1; fi
+	@rm -f $(LIBRARY_SELFTEST)/library.rpt; \
+	if $(call LIBRARY_CHECK,$(subst $(LIBRARY_SELFTEST_LEF),$(LIBRARY_SELFTEST)/cacao_fec_sq.lef,$(LIBRARY_VIEWS)),$(LIBRARY_SELFTEST)/library.rpt,view_library_selftest); then \
+		echo "the library check passed a derivative abstract under the block's name"; exit 1; fi; \
+	while read -r line; do grep -qF "$$line" $(LIBRARY_SELFTEST)/library.rpt || { \
+		echo "view-library: missing '$$line'"; tail -20 $(BUILD)/logs/view_library_selftest.log; exit 1; }; done < $(CASES)/view-library/bad.expected; \
+	grep 'MISS\|FAIL' $(LIBRARY_SELFTEST)/library.rpt; \
+	echo "the library check rejects a derivative abstract under the block's name as expected"
 
 # the release's layout, byte for byte: the level's RELEASE_DEF_SHA256 and RELEASE_GDS_SHA256 (its config.mk),
 # from which every metal-only ECO starts
@@ -173,65 +228,74 @@ $(BUILD)/equiv/passed: $(BUILD)/stamps/equiv
 	touch $@
 equiv: $(BUILD)/equiv/passed
 
-# floorplan and scan targets
+# floorplan and scan targets, with the level's figures (its checks.mk)
 LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+include flow/$(LEVEL)/checks.mk
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py $(1) --lef $(LEFS) --floorplan $(FLOW_BLOCK)/floorplan.tcl \
+	--config $(FLOW_BLOCK)/config.mk --aspect $(OUTLINE_ASPECT) --pass-rows $(PASS_ROWS) --lane-array $(LANE_ARRAY)
 check-floorplan: $(BUILD)/place.odb
-	python3 checks/floorplan_check.py $(BUILD)/place.def --lef $(LEFS)
+	$(call FLOORPLAN_CHECK,$(BUILD)/place.def)
 
+# the floorplan check on the placed layout as built
+.PHONY: check-floorplan-built
+check-floorplan-built:
+	$(call FLOORPLAN_CHECK,$(BUILD)/place.def)
+
+FLOORPLAN_CASE ?= tests/cases/floorplan/bad_outline
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)/logs
-	@if python3 checks/floorplan_check.py tests/cases/floorplan/bad_outline.def --lef $(LEFS) > $(BUILD)/logs/floorplan_selftest.log; then \
+	@if $(call FLOORPLAN_CHECK,$(FLOORPLAN_CASE).def) > $(BUILD)/logs/floorplan_selftest.log; then \
 		echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < tests/cases/floorplan/bad_outline.expected
-	@echo "floorplan check rejects tests/cases/floorplan/bad_outline.def as expected"
+	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/floorplan_selftest.log || { echo "missing: $$line"; exit 1; }; done < $(FLOORPLAN_CASE).expected
+	@echo "floorplan check rejects $(FLOORPLAN_CASE).def as expected"
 
 # own checks of the routed layout; the spare pool's cells may drive no load
 SPARE_MASTERS := $(addsuffix _ASAP7_75t_R,SDFHx1 FAx1 XOR2x2 INVx1 NAND2x1 NOR2x1 AND2x2 OR2x2 AO22x1 BUFx2)
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 SRAM_MODELS := tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv
+OUTLINE := --die $(DIE_AREA) --core $(CORE_AREA) --aspect $(OUTLINE_ASPECT)
 
-check-utilization: $(BUILD)/final.odb
-	python3 checks/utilization_check.py $(BUILD)/final.def --lef $(LEFS) $(OUTLINE)
-check-slvt: $(BUILD)/final.odb
-	python3 checks/slvt_check.py $(BUILD)/final.def
-check-slice-sites: $(BUILD)/final.odb
-	python3 checks/slice_sites_check.py $(BUILD)/slice_sites.txt $(BUILD)/final.def
-check-pass-through: $(BUILD)/final.odb
-	python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
-check-pins-layers: $(BUILD)/final.odb
-	python3 checks/pins_layers_check.py $(BUILD)/final.def
+CHECK_COMMAND_utilization = python3 checks/utilization_check.py $(BUILD)/final.def --lef $(LEFS) $(OUTLINE)
+CHECK_COMMAND_slvt = python3 checks/slvt_check.py $(BUILD)/final.def
+CHECK_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(BUILD)/slice_sites.txt $(BUILD)/final.def
+CHECK_COMMAND_pass-through = python3 checks/pass_through_check.py $(BUILD)/final.v $(BUILD)/final.def
+CHECK_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(BUILD)/final.def
+CHECK_COMMAND_pin-order = python3 checks/pin_order_check.py $(BUILD)/final.def --plan $(FLOW_BLOCK)/pins.tcl
 # On an ECO's folder the spares that it used must drive loads, and the cells that it released may not. A tie
 # whose spares the ECO took all has no load left, so ties join the listed class there.
 ECO_USED = $(if $(ECO),--used $(BUILD)/spares_used.txt)
-check-unloaded: $(BUILD)/final.odb
-	python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ \
-		--listed-masters $(SPARE_MASTERS) $(if $(ECO),TIELOx1_ASAP7_75t_R) $(ECO_USED) $(if $(ECO),--listed-file $(BUILD)/released.txt)
-SPARE_POOL_CHECK = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS) $(ECO_USED)
-check-spare-pool: $(BUILD)/final.odb
-	$(SPARE_POOL_CHECK)
+CHECK_COMMAND_unloaded = python3 checks/unloaded_check.py $(BUILD)/final.def --lef $(LEFS) --listed spare_ \
+	--listed-masters $(SPARE_MASTERS) $(if $(ECO),TIELOx1_ASAP7_75t_R) $(ECO_USED) $(if $(ECO),--listed-file $(BUILD)/released.txt)
+CHECK_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(BUILD)/final.def $(BUILD)/scan_chains.txt --lef $(LEFS) $(ECO_USED)
+CHECK_COMMAND_scan-shift = python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
+	--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
+
+$(addprefix check-,$(OWN_CHECKS)): check-%: $(BUILD)/final.odb
+	$(CHECK_COMMAND_$*)
 
 # the pool as placed, before the tree
 .PHONY: check-spare-pool-placed
 check-spare-pool-placed: $(BUILD)/place.odb
 	python3 checks/spare_pool_check.py $(BUILD)/place.def $(BUILD)/scan_chains_place.txt --lef $(LEFS) --clock-nets clk
 
-# the pool check on the layout as built, which a planted fault changes without a rebuild
-.PHONY: check-spare-pool-built
-check-spare-pool-built:
-	$(SPARE_POOL_CHECK)
-check-scan-shift: $(BUILD)/final.odb
-	python3 checks/scan_shift_check.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --work $(BUILD)/scan_shift \
-		--simulator "$(SIMULATE)" --models $(CELL_MODELS) --sources $(SRAM_MODELS)
+# the own checks on the layout as built, which a planted fault changes without a rebuild
+OWN_CHECKS_BUILT := $(addsuffix -built,$(addprefix check-,$(OWN_CHECKS)))
+.PHONY: own-checks-built $(OWN_CHECKS_BUILT)
+$(OWN_CHECKS_BUILT): check-%-built:
+	$(CHECK_COMMAND_$*)
+own-checks-built: $(OWN_CHECKS_BUILT)
 
-# bad inputs must fail with every line of their .expected file
+# bad inputs must fail with every line of their .expected file; a level's checks.mk may give a check a bad
+# input of its own (SELFTEST_CASE_<check>)
 CASES := tests/cases
-OUTLINE := --die $(DIE_AREA) --core $(CORE_AREA)
-SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(CASES)/utilization/bad.def --lef $(LEFS) $(OUTLINE)
-SELFTEST_COMMAND_outline = python3 checks/utilization_check.py $(CASES)/outline/bad.def --lef $(LEFS) $(OUTLINE)
+selftest_case = $(or $(SELFTEST_CASE_$(1)),$(CASES)/$(1))
+SELFTEST_COMMAND_utilization = python3 checks/utilization_check.py $(call selftest_case,utilization)/bad.def --lef $(LEFS) $(OUTLINE)
+SELFTEST_COMMAND_outline = python3 checks/utilization_check.py $(call selftest_case,outline)/bad.def --lef $(LEFS) $(OUTLINE)
 SELFTEST_COMMAND_slvt = python3 checks/slvt_check.py $(CASES)/slvt/bad.def
 SELFTEST_COMMAND_slice-sites = python3 checks/slice_sites_check.py $(CASES)/slice-sites/bad_sites.txt $(CASES)/slice-sites/bad.def
 SELFTEST_COMMAND_pass-through = python3 checks/pass_through_check.py $(CASES)/pass-through/bad.v $(CASES)/pass-through/bad.def
 SELFTEST_COMMAND_pins-layers = python3 checks/pins_layers_check.py $(CASES)/pins-layers/bad.def
+SELFTEST_COMMAND_pin-order = python3 checks/pin_order_check.py $(CASES)/pin-order/bad.def --plan $(FLOW_BLOCK)/pins.tcl
 SELFTEST_COMMAND_unloaded = python3 checks/unloaded_check.py $(CASES)/unloaded/bad.def --lef $(LEFS) \
 	--listed spare_ --listed-masters $(SPARE_MASTERS) --listed-file $(CASES)/unloaded/released.txt --used $(CASES)/unloaded/used.txt
 SELFTEST_COMMAND_spare-pool = python3 checks/spare_pool_check.py $(CASES)/spare-pool/bad.def $(CASES)/spare-pool/bad_chains.txt \
@@ -243,7 +307,7 @@ check-%-selftest:
 	@mkdir -p $(BUILD)/logs
 	@if $(SELFTEST_COMMAND_$*) > $(BUILD)/logs/$*_selftest.log 2>&1; then \
 		echo "the $* check passed its bad input"; exit 1; fi
-	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/$*_selftest.log || { echo "$*: missing '$$line'"; cat $(BUILD)/logs/$*_selftest.log; exit 1; }; done < $(CASES)/$*/bad.expected
+	@while read -r line; do grep -qF "$$line" $(BUILD)/logs/$*_selftest.log || { echo "$*: missing '$$line'"; cat $(BUILD)/logs/$*_selftest.log; exit 1; }; done < $(call selftest_case,$*)/bad.expected
 	@echo "the $* check rejects its bad input as expected"
 
 own-checks: $(addprefix check-,$(OWN_CHECKS))
@@ -306,7 +370,8 @@ SIGNOFF_FLAGS ?=
 signoff-run: views
 	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check $(SIGNOFF_ABSTRACT_CHECKS) \
+	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check view-check-library check-view-library-selftest \
+		$(SIGNOFF_ABSTRACT_CHECKS) \
 		check-clock check-clock-selftest hold-classes power-breakdown clock-levels timing-classes converged-paths model-test unit unit-selftest bench-extra xprop \
 		metal-eco-overflow-test
 

@@ -3,22 +3,18 @@
 
 import argparse
 import re
+import subprocess
 import sys
 
 UTILIZATION = (44.0, 48.5)
-ASPECT = 1.6
 CHAINS = 16
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
 CHANNEL = 14.0
 CLEARANCE = 5.0
 LANES = 64
-ORIENTS = {
-    "u_llr_buf0": "FN",
-    "u_llr_buf1": "N",
-    "u_acc_buf0": "FN",
-    "u_acc_buf1": "N",
-}
+ROW_HEIGHT = 0.27
+DEF_ORIENTS = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 SIDES = {
     "west": ["clk", "rst_n", "llr_*", "scan_en", "scan_in*"],
     "east": ["dec_*", "scan_out*"],
@@ -77,6 +73,41 @@ def read_def(path):
     return design
 
 
+def read_tcl_lists(path, names):
+    """The items of variables that a level's Tcl script sets, with the library scripts that it sources left out."""
+    # tclsh exits 0 after an error in a script read from its input, so the script exits 1 itself
+    script = "\n".join([
+        "if {[catch {",
+        f"    set handle [open {{{path}}}]",
+        "    set script [read $handle]",
+        "    close $handle",
+        "    rename source {}",
+        "    proc source {args} {}",
+        "    set ::env(FLOW_LIB) lib",
+        "    eval $script",
+        f"    foreach name {{{' '.join(names)}}} {{",
+        "        puts \"= $name\"",
+        "        foreach item [set $name] {",
+        "            puts $item",
+        "        }",
+        "    }",
+        "} message]} {",
+        "    puts stderr $message",
+        "    exit 1",
+        "}",
+    ])
+    run = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise RuntimeError(f"tclsh could not read {path}: {run.stderr.strip() or run.stdout.strip()}")
+    lists = {}
+    for line in run.stdout.splitlines():
+        if line.startswith("= "):
+            items = lists.setdefault(line[2:], [])
+        elif line.strip():
+            items.append(line.strip())
+    return lists
+
+
 def read_settings(floorplan_tcl, config_mk):
     settings = {}
     lines = []
@@ -90,20 +121,26 @@ def read_settings(floorplan_tcl, config_mk):
         match = re.match(r"(DIE_AREA|CORE_AREA)\s*:?=\s*(.+)", line)
         if match:
             settings[match.group(1)] = [float(value) for value in match.group(2).split()]
+    figures = read_tcl_lists(floorplan_tcl, ["columns", "column_y", "sign_y"])
+    columns = figures["columns"]
+    settings["columns"] = {columns[index]: (float(columns[index + 1]), DEF_ORIENTS.get(columns[index + 2], columns[index + 2]))
+                           for index in range(0, len(columns) - 2, 3)}
+    settings["column_y"] = float(figures["column_y"][0])
+    settings["sign_y"] = float(figures["sign_y"][0])
     return settings
 
 
-def check(design, sizes, settings):
+def check(design, sizes, settings, aspect, pass_rows, lane_array):
     faults = []
     x0, y0, x1, y1 = design["die"]
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + ROW_HEIGHT)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # outline
     for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
-        if abs(width / height - ASPECT) > 0.01:
-            faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
+        if abs(width / height - aspect) > 0.01:
+            faults.append(f"{label} aspect {width / height:.3f}, not {aspect}")
     for label, found, name in (("die", design["die"], "DIE_AREA"), ("core", core, "CORE_AREA")):
         fixed = settings.get(name, [])
         if len(fixed) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(found, fixed)):
@@ -114,24 +151,32 @@ def check(design, sizes, settings):
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append(f"utilization {utilization:.1f}%, outside {UTILIZATION[0]} to {UTILIZATION[1]}%")
 
-    # macros: orientation, facing columns, keep-outs
+    # macros: orientation, scripted columns, facing columns, keep-outs
+    scripted = settings["columns"]
     macros = {name: c for name, c in design["components"].items() if c[0].startswith("fakeram")}
     if len(macros) != 8:
         faults.append(f"{len(macros)} macros, not 8")
     spans = {}
     for name, (master, x, y, orient, status) in macros.items():
         wrapper = name.split(".")[0]
-        if ORIENTS.get(wrapper) != orient:
-            faults.append(f"{name} is {orient}, not {ORIENTS.get(wrapper)}")
+        expected_orient = scripted.get(wrapper, (None, None))[1]
+        if expected_orient != orient:
+            faults.append(f"{name} is {orient}, not {expected_orient}")
         low, high = spans.get(wrapper, (y, y + sizes[master][1]))
         spans[wrapper] = (min(low, y), max(high, y + sizes[master][1]))
     for wrapper, (low, high) in spans.items():
         if low - core[1] < CLEARANCE - 1e-3 or core[3] - high < CLEARANCE - 1e-3:
             faults.append(f"the column of {wrapper} stands within {CLEARANCE} um of the north or south core edge")
+    for name, (master, x, y, orient, status) in sorted(macros.items()):
+        wrapper, part = name.split(".", 1)
+        if wrapper in scripted:
+            place = (scripted[wrapper][0], settings["sign_y"] if part == "u_sign" else settings["column_y"])
+            if abs(x - place[0]) > 1e-3 or abs(y - place[1]) > 1e-3:
+                faults.append(f"{name} stands at ({x:.3f}, {y:.3f}), not at its scripted place ({place[0]:.3f}, {place[1]:.3f})")
     columns = {}
     for name, (master, x, y, orient, status) in macros.items():
         columns.setdefault(name.split(".")[0], set()).add(round(x, 3))
-    if all(w in columns for w in ORIENTS):
+    if all(w in columns for w in scripted):
         width = sizes["fakeram_256x128"][0]
         if any(len(xs) != 1 for xs in columns.values()):
             faults.append("a frame buffer's two macros do not stand in one column")
@@ -165,6 +210,9 @@ def check(design, sizes, settings):
         faults.append("clk is not in the middle of the west edge")
 
     # scripted sites: one column for each lane field, one flop in each strip, pass-through flops under their pins
+    # and in their band's row, bit modulo the band's rows counted from the edge
+    array_y, array_height = lane_array
+    strip = array_height / LANES
     fields = {}
     for name, (master, x, y, orient, status) in design["components"].items():
         match = re.match(r"u_core\.g_lane\[(\d+)\]\.u_lane\.(.+)", name)
@@ -178,6 +226,13 @@ def check(design, sizes, settings):
             faults.append(f"lane field {field} does not rise from lane 0 to lane {LANES - 1}")
         elif any(status != "FIRM" and status != "FIXED" for *_, status in members):
             faults.append(f"lane field {field} is not fixed")
+        outside = [(lane, y) for lane, _, y, _ in members
+                   if not array_y + lane * strip - 1e-3 <= y <= array_y + (lane + 1) * strip - ROW_HEIGHT + 1e-3]
+        if outside:
+            lane, y = outside[0]
+            faults.append(f"lane field {field} has {len(outside)} of {len(members)} flops outside their lanes' strips, "
+                          f"such as lane {lane} at y {y:.3f}, not within {array_y + lane * strip:.3f} to "
+                          f"{array_y + (lane + 1) * strip:.3f}")
     if not fields:
         faults.append("no lane registers found")
     for name, (master, x, y, orient, status) in design["components"].items():
@@ -187,6 +242,11 @@ def check(design, sizes, settings):
             pin_x = design["pins"][port][1]
             if abs(x + sizes[master][0] / 2 - pin_x) > 2.0:
                 faults.append(f"{name} stands over 2 um from its pin")
+            row = (int(match.group(2)) if match.group(2) else 256) % pass_rows
+            row_y = core[3] - (row + 1) * ROW_HEIGHT if match.group(1) == "1" else core[1] + row * ROW_HEIGHT
+            if abs(y - row_y) > 1e-3:
+                edge = "north" if match.group(1) == "1" else "south"
+                faults.append(f"{name} is not in row {row} from the {edge} core edge (y {row_y:.3f}), but at y {y:.3f}")
 
     # scan chains, through any buffers and inverter pairs that repair put on them
     loads = {}
@@ -251,10 +311,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--floorplan", default="flow/cacao_fec/floorplan.tcl")
-    parser.add_argument("--config", default="flow/cacao_fec/config.mk")
+    parser.add_argument("--floorplan", required=True, help="the level's floorplan.tcl, which sets its macro columns")
+    parser.add_argument("--config", required=True, help="the level's config.mk, which fixes its outline")
+    parser.add_argument("--aspect", type=float, required=True, help="the width over the height of die and core")
+    parser.add_argument("--pass-rows", type=int, required=True, help="rows of each pass-through band")
+    parser.add_argument("--lane-array", nargs=2, type=float, required=True, metavar=("Y", "HEIGHT"),
+                        help="the span of the 64 lane strips")
     args = parser.parse_args()
-    faults, figures = check(read_def(args.def_file), read_lef_sizes(args.lef), read_settings(args.floorplan, args.config))
+    faults, figures = check(read_def(args.def_file), read_lef_sizes(args.lef), read_settings(args.floorplan, args.config),
+                            args.aspect, args.pass_rows, args.lane_array)
     for name, value in figures.items():
         print(f"{name}: {value}")
     for fault in faults:

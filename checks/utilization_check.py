@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a routed DEF to the fixed outline (die and core), 48% utilization and an aspect ratio of 1.6."""
+"""Holds a routed DEF to the fixed outline (die and core), 48% utilization and the level's aspect ratio."""
 
 import argparse
 import sys
@@ -9,7 +9,6 @@ from floorplan_check import read_def, read_lef_sizes
 UTILIZATION = 48.0
 ROUNDING = 0.5
 TOLERANCE = 0.001
-ASPECT = 1.6
 PHYSICAL_ONLY = ("FILLER", "DECAP")
 
 
@@ -19,9 +18,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--core", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--aspect", type=float, required=True, help="the width over the height of die and core")
     args = parser.parse_args()
     print("holds: die and core equal to the fixed outline, utilization at most "
-          f"{UTILIZATION + ROUNDING}%, aspect {ASPECT}")
+          f"{UTILIZATION + ROUNDING}%, aspect {args.aspect}")
     design = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
 
@@ -39,8 +39,8 @@ def main():
             faults.append(f"{label} ({' '.join(f'{v:.3f}' for v in found)}) differs from the fixed outline "
                           f"({' '.join(f'{v:.3f}' for v in fixed)})")
     for label, width, height in (("die", x1 - x0, y1 - y0), ("core", core_width, core_height)):
-        if abs(width / height - ASPECT) > 0.01:
-            faults.append(f"{label} aspect {width / height:.3f}, not {ASPECT}")
+        if abs(width / height - args.aspect) > 0.01:
+            faults.append(f"{label} aspect {width / height:.3f}, not {args.aspect}")
 
     area = 0.0
     for name, (master, *_) in design["components"].items():

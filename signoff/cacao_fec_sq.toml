@@ -169,6 +169,28 @@ needs = ["build/sq/final.def", "build/sq/scan_chains.txt"]
 command = "make -s check-spare-pool-built LEVEL=cacao_fec_sq"
 says = "spare_lane17e_xor2x2_0/B floats"
 
+# the derivative's outline, pins and slices, each planted in its final layout
+[[fault]]
+name = "die_not_square"
+build = "python3 tests/faults/die_not_square.py build/sq/final.def"
+needs = ["build/sq/final.def"]
+command = "make -s check-utilization-built LEVEL=cacao_fec_sq"
+says = "die aspect 1.054, not 1.0"
+
+[[fault]]
+name = "llr_pins_swapped"
+build = "python3 tests/faults/llr_pins_swapped.py build/sq/final.def"
+needs = ["build/sq/final.def"]
+command = "make -s check-pin-order-built LEVEL=cacao_fec_sq"
+says = "llr_data[41] (y 43.020) is not north of llr_data[40] (y 43.884)"
+
+[[fault]]
+name = "slice_flop_moved"
+build = "python3 tests/faults/slice_flop_moved.py build/sq/final.def"
+needs = ["build/sq/final.def", "build/sq/slice_sites.txt"]
+command = "make -s check-slice-sites-built LEVEL=cacao_fec_sq"
+says = "accumulator_new[0]$_DFF_P_ stands 3.00 um from its site"
+
 # release 3.0's targets, which release 3.1 keeps (Cacao-FEC release 3.0: the 1.25 GHz speed grade, Targets);
 # the spread of the register clock arrival is the project's clock check, since the command gives the mean but
 # not the spread

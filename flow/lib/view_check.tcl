@@ -2,7 +2,7 @@ source $::env(FLOW_LIB)/stage.tcl
 
 set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
-set design $::env(DESIGN)
+set cell $::env(VIEW_NAME)
 set views $::env(FLOW_DIR)/views
 set work $::env(FLOW_DIR)/view_check
 set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
@@ -82,11 +82,14 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_lef $views/$design.lef
-foreach lib [concat $libs $views/${design}_$corner.lib] {
+read_lef $views/$cell.lef
+foreach lib [concat $libs $views/${cell}_$corner.lib] {
     read_liberty $lib
 }
-set master [[ord::get_db] findMaster $design]
+set master [[ord::get_db] findMaster $cell]
+if {$master eq "NULL"} {
+    error "$views/$cell.lef: no macro $cell"
+}
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
@@ -126,7 +129,7 @@ foreach mterm [$master getMTerms] {
 }
 
 if {$corner eq "slow"} {
-    puts $report "abstract $views/$design.lef"
+    puts $report "abstract $views/$cell.lef"
 
     # outline against the die of the final DEF
     set def [open $::env(FLOW_DIR)/final.def]
@@ -230,8 +233,8 @@ foreach {name direction} $ports {
     dict set directions $base $direction
     dict lappend bits $base $bit
 }
-set top [open $work/${design}_top.v w]
-puts $top "module ${design}_top ([join [dict keys $directions] {, }]);"
+set top [open $work/${cell}_top.v w]
+puts $top "module ${cell}_top ([join [dict keys $directions] {, }]);"
 dict for {base direction} $directions {
     if {[lindex [dict get $bits $base] 0] eq ""} {
         puts $top "  $direction $base;"
@@ -239,11 +242,11 @@ dict for {base direction} $directions {
         puts $top "  $direction \[[tcl::mathfunc::max {*}[dict get $bits $base]]:0\] $base;"
     }
 }
-puts $top "  $design u_block ([join [lmap base [dict keys $directions] {string cat .$base ($base)}] {, }]);"
+puts $top "  $cell u_block ([join [lmap base [dict keys $directions] {string cat .$base ($base)}] {, }]);"
 puts $top "endmodule"
 close $top
-read_verilog $work/${design}_top.v
-link_design ${design}_top
+read_verilog $work/${cell}_top.v
+link_design ${cell}_top
 
 # The same constraints as the block, derates included, since the model's arcs carry none of their own.
 set ::clock_tree_built 0
@@ -262,7 +265,7 @@ set mean_arrival [dict get $block clk mean_arrival]
 dict unset block clk
 set model [port_figures]
 
-puts $report "Liberty model ${design}_$corner.lib against the flat block, in ps"
+puts $report "Liberty model ${cell}_$corner.lib against the flat block, in ps"
 puts $report [format "%-14s %-18s %-9s %8s %8s %8s" interface port figure model block difference]
 # the pass-through bits with the least setup and output hold slack in sign-off
 set chosen {
@@ -331,7 +334,7 @@ proc tree_path {text kind slew} {
     lassign [lrange $values [expr {$i - 1}] $i] y0 y1
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
-set channel [open $views/${design}_$corner.lib]
+set channel [open $views/${cell}_$corner.lib]
 set text [read $channel]
 close $channel
 set slew [get_property [get_pins u_block/clk] slew_max_rise]

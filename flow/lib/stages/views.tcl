@@ -17,14 +17,15 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-set design $::env(DESIGN)
-write_timing_model -library_name ${design}_$corner $::env(FLOW_DIR)/views/${design}_$corner.lib
+# the model under the level's name
+set name $::env(VIEW_NAME)
+set path $::env(VIEW_FILE)
+write_timing_model -library_name ${name}_$corner -cell_name $name $path
 
 # the cell's area is the outline's, not the sum of its instances
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
-set path $::env(FLOW_DIR)/views/${design}_$corner.lib
 set channel [open $path]
 set text [read $channel]
 close $channel

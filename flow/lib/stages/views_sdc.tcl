@@ -8,4 +8,4 @@ read_db $::env(FLOW_DIR)/final.odb
 read_spef $::env(FLOW_DIR)/final.spef
 read_constraints $::env(VIEW_SDC)
 
-write_sdc $::env(FLOW_DIR)/views/$::env(DESIGN)_$::env(VIEW_MODE).sdc
+write_sdc $::env(VIEW_FILE)
