@@ -367,8 +367,10 @@ ci-derivative:
 # A level's abstract is held by sha256 once it has been released; until then the view check alone reads it.
 SIGNOFF_ABSTRACT_CHECKS := $(if $(ABSTRACT_SHA256),check-abstract check-abstract-selftest)
 SIGNOFF_FLAGS ?=
+# the sign-off command's jobs, which change no result, unlike the layout's THREADS
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-run: views
-	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL).toml --out $(BUILD)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-run own-checks own-checks-selftest view-check view-check-library check-view-library-selftest \
 		$(SIGNOFF_ABSTRACT_CHECKS) \

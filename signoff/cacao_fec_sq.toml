@@ -29,47 +29,47 @@ stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
 
 # The level above feeds every M9 strap through its bumps every 40 um along the strap, from y = 14 um. VDD straps
-# stand every 10 um from x = 5.62 um and VSS straps 5 um east of them, over the full core height.
+# stand every 10 um from x = 5.08 um and VSS straps 5 um east of them, over the full core height.
 [power]
 sources.VDD = [
-    ["M9", 5.62, 14.0], ["M9", 5.62, 54.0], ["M9", 5.62, 94.0], ["M9", 5.62, 134.0], ["M9", 5.62, 174.0],
-    ["M9", 15.62, 14.0], ["M9", 15.62, 54.0], ["M9", 15.62, 94.0], ["M9", 15.62, 134.0], ["M9", 15.62, 174.0],
-    ["M9", 25.62, 14.0], ["M9", 25.62, 54.0], ["M9", 25.62, 94.0], ["M9", 25.62, 134.0], ["M9", 25.62, 174.0],
-    ["M9", 35.62, 14.0], ["M9", 35.62, 54.0], ["M9", 35.62, 94.0], ["M9", 35.62, 134.0], ["M9", 35.62, 174.0],
-    ["M9", 45.62, 14.0], ["M9", 45.62, 54.0], ["M9", 45.62, 94.0], ["M9", 45.62, 134.0], ["M9", 45.62, 174.0],
-    ["M9", 55.62, 14.0], ["M9", 55.62, 54.0], ["M9", 55.62, 94.0], ["M9", 55.62, 134.0], ["M9", 55.62, 174.0],
-    ["M9", 65.62, 14.0], ["M9", 65.62, 54.0], ["M9", 65.62, 94.0], ["M9", 65.62, 134.0], ["M9", 65.62, 174.0],
-    ["M9", 75.62, 14.0], ["M9", 75.62, 54.0], ["M9", 75.62, 94.0], ["M9", 75.62, 134.0], ["M9", 75.62, 174.0],
-    ["M9", 85.62, 14.0], ["M9", 85.62, 54.0], ["M9", 85.62, 94.0], ["M9", 85.62, 134.0], ["M9", 85.62, 174.0],
-    ["M9", 95.62, 14.0], ["M9", 95.62, 54.0], ["M9", 95.62, 94.0], ["M9", 95.62, 134.0], ["M9", 95.62, 174.0],
-    ["M9", 105.62, 14.0], ["M9", 105.62, 54.0], ["M9", 105.62, 94.0], ["M9", 105.62, 134.0], ["M9", 105.62, 174.0],
-    ["M9", 115.62, 14.0], ["M9", 115.62, 54.0], ["M9", 115.62, 94.0], ["M9", 115.62, 134.0], ["M9", 115.62, 174.0],
-    ["M9", 125.62, 14.0], ["M9", 125.62, 54.0], ["M9", 125.62, 94.0], ["M9", 125.62, 134.0], ["M9", 125.62, 174.0],
-    ["M9", 135.62, 14.0], ["M9", 135.62, 54.0], ["M9", 135.62, 94.0], ["M9", 135.62, 134.0], ["M9", 135.62, 174.0],
-    ["M9", 145.62, 14.0], ["M9", 145.62, 54.0], ["M9", 145.62, 94.0], ["M9", 145.62, 134.0], ["M9", 145.62, 174.0],
-    ["M9", 155.62, 14.0], ["M9", 155.62, 54.0], ["M9", 155.62, 94.0], ["M9", 155.62, 134.0], ["M9", 155.62, 174.0],
-    ["M9", 165.62, 14.0], ["M9", 165.62, 54.0], ["M9", 165.62, 94.0], ["M9", 165.62, 134.0], ["M9", 165.62, 174.0],
-    ["M9", 175.62, 14.0], ["M9", 175.62, 54.0], ["M9", 175.62, 94.0], ["M9", 175.62, 134.0], ["M9", 175.62, 174.0],
+    ["M9", 5.08, 14.0], ["M9", 5.08, 54.0], ["M9", 5.08, 94.0], ["M9", 5.08, 134.0], ["M9", 5.08, 174.0],
+    ["M9", 15.08, 14.0], ["M9", 15.08, 54.0], ["M9", 15.08, 94.0], ["M9", 15.08, 134.0], ["M9", 15.08, 174.0],
+    ["M9", 25.08, 14.0], ["M9", 25.08, 54.0], ["M9", 25.08, 94.0], ["M9", 25.08, 134.0], ["M9", 25.08, 174.0],
+    ["M9", 35.08, 14.0], ["M9", 35.08, 54.0], ["M9", 35.08, 94.0], ["M9", 35.08, 134.0], ["M9", 35.08, 174.0],
+    ["M9", 45.08, 14.0], ["M9", 45.08, 54.0], ["M9", 45.08, 94.0], ["M9", 45.08, 134.0], ["M9", 45.08, 174.0],
+    ["M9", 55.08, 14.0], ["M9", 55.08, 54.0], ["M9", 55.08, 94.0], ["M9", 55.08, 134.0], ["M9", 55.08, 174.0],
+    ["M9", 65.08, 14.0], ["M9", 65.08, 54.0], ["M9", 65.08, 94.0], ["M9", 65.08, 134.0], ["M9", 65.08, 174.0],
+    ["M9", 75.08, 14.0], ["M9", 75.08, 54.0], ["M9", 75.08, 94.0], ["M9", 75.08, 134.0], ["M9", 75.08, 174.0],
+    ["M9", 85.08, 14.0], ["M9", 85.08, 54.0], ["M9", 85.08, 94.0], ["M9", 85.08, 134.0], ["M9", 85.08, 174.0],
+    ["M9", 95.08, 14.0], ["M9", 95.08, 54.0], ["M9", 95.08, 94.0], ["M9", 95.08, 134.0], ["M9", 95.08, 174.0],
+    ["M9", 105.08, 14.0], ["M9", 105.08, 54.0], ["M9", 105.08, 94.0], ["M9", 105.08, 134.0], ["M9", 105.08, 174.0],
+    ["M9", 115.08, 14.0], ["M9", 115.08, 54.0], ["M9", 115.08, 94.0], ["M9", 115.08, 134.0], ["M9", 115.08, 174.0],
+    ["M9", 125.08, 14.0], ["M9", 125.08, 54.0], ["M9", 125.08, 94.0], ["M9", 125.08, 134.0], ["M9", 125.08, 174.0],
+    ["M9", 135.08, 14.0], ["M9", 135.08, 54.0], ["M9", 135.08, 94.0], ["M9", 135.08, 134.0], ["M9", 135.08, 174.0],
+    ["M9", 145.08, 14.0], ["M9", 145.08, 54.0], ["M9", 145.08, 94.0], ["M9", 145.08, 134.0], ["M9", 145.08, 174.0],
+    ["M9", 155.08, 14.0], ["M9", 155.08, 54.0], ["M9", 155.08, 94.0], ["M9", 155.08, 134.0], ["M9", 155.08, 174.0],
+    ["M9", 165.08, 14.0], ["M9", 165.08, 54.0], ["M9", 165.08, 94.0], ["M9", 165.08, 134.0], ["M9", 165.08, 174.0],
+    ["M9", 175.08, 14.0], ["M9", 175.08, 54.0], ["M9", 175.08, 94.0], ["M9", 175.08, 134.0], ["M9", 175.08, 174.0],
 ]
 sources.VSS = [
-    ["M9", 10.62, 14.0], ["M9", 10.62, 54.0], ["M9", 10.62, 94.0], ["M9", 10.62, 134.0], ["M9", 10.62, 174.0],
-    ["M9", 20.62, 14.0], ["M9", 20.62, 54.0], ["M9", 20.62, 94.0], ["M9", 20.62, 134.0], ["M9", 20.62, 174.0],
-    ["M9", 30.62, 14.0], ["M9", 30.62, 54.0], ["M9", 30.62, 94.0], ["M9", 30.62, 134.0], ["M9", 30.62, 174.0],
-    ["M9", 40.62, 14.0], ["M9", 40.62, 54.0], ["M9", 40.62, 94.0], ["M9", 40.62, 134.0], ["M9", 40.62, 174.0],
-    ["M9", 50.62, 14.0], ["M9", 50.62, 54.0], ["M9", 50.62, 94.0], ["M9", 50.62, 134.0], ["M9", 50.62, 174.0],
-    ["M9", 60.62, 14.0], ["M9", 60.62, 54.0], ["M9", 60.62, 94.0], ["M9", 60.62, 134.0], ["M9", 60.62, 174.0],
-    ["M9", 70.62, 14.0], ["M9", 70.62, 54.0], ["M9", 70.62, 94.0], ["M9", 70.62, 134.0], ["M9", 70.62, 174.0],
-    ["M9", 80.62, 14.0], ["M9", 80.62, 54.0], ["M9", 80.62, 94.0], ["M9", 80.62, 134.0], ["M9", 80.62, 174.0],
-    ["M9", 90.62, 14.0], ["M9", 90.62, 54.0], ["M9", 90.62, 94.0], ["M9", 90.62, 134.0], ["M9", 90.62, 174.0],
-    ["M9", 100.62, 14.0], ["M9", 100.62, 54.0], ["M9", 100.62, 94.0], ["M9", 100.62, 134.0], ["M9", 100.62, 174.0],
-    ["M9", 110.62, 14.0], ["M9", 110.62, 54.0], ["M9", 110.62, 94.0], ["M9", 110.62, 134.0], ["M9", 110.62, 174.0],
-    ["M9", 120.62, 14.0], ["M9", 120.62, 54.0], ["M9", 120.62, 94.0], ["M9", 120.62, 134.0], ["M9", 120.62, 174.0],
-    ["M9", 130.62, 14.0], ["M9", 130.62, 54.0], ["M9", 130.62, 94.0], ["M9", 130.62, 134.0], ["M9", 130.62, 174.0],
-    ["M9", 140.62, 14.0], ["M9", 140.62, 54.0], ["M9", 140.62, 94.0], ["M9", 140.62, 134.0], ["M9", 140.62, 174.0],
-    ["M9", 150.62, 14.0], ["M9", 150.62, 54.0], ["M9", 150.62, 94.0], ["M9", 150.62, 134.0], ["M9", 150.62, 174.0],
-    ["M9", 160.62, 14.0], ["M9", 160.62, 54.0], ["M9", 160.62, 94.0], ["M9", 160.62, 134.0], ["M9", 160.62, 174.0],
-    ["M9", 170.62, 14.0], ["M9", 170.62, 54.0], ["M9", 170.62, 94.0], ["M9", 170.62, 134.0], ["M9", 170.62, 174.0],
-    ["M9", 180.62, 14.0], ["M9", 180.62, 54.0], ["M9", 180.62, 94.0], ["M9", 180.62, 134.0], ["M9", 180.62, 174.0],
+    ["M9", 10.08, 14.0], ["M9", 10.08, 54.0], ["M9", 10.08, 94.0], ["M9", 10.08, 134.0], ["M9", 10.08, 174.0],
+    ["M9", 20.08, 14.0], ["M9", 20.08, 54.0], ["M9", 20.08, 94.0], ["M9", 20.08, 134.0], ["M9", 20.08, 174.0],
+    ["M9", 30.08, 14.0], ["M9", 30.08, 54.0], ["M9", 30.08, 94.0], ["M9", 30.08, 134.0], ["M9", 30.08, 174.0],
+    ["M9", 40.08, 14.0], ["M9", 40.08, 54.0], ["M9", 40.08, 94.0], ["M9", 40.08, 134.0], ["M9", 40.08, 174.0],
+    ["M9", 50.08, 14.0], ["M9", 50.08, 54.0], ["M9", 50.08, 94.0], ["M9", 50.08, 134.0], ["M9", 50.08, 174.0],
+    ["M9", 60.08, 14.0], ["M9", 60.08, 54.0], ["M9", 60.08, 94.0], ["M9", 60.08, 134.0], ["M9", 60.08, 174.0],
+    ["M9", 70.08, 14.0], ["M9", 70.08, 54.0], ["M9", 70.08, 94.0], ["M9", 70.08, 134.0], ["M9", 70.08, 174.0],
+    ["M9", 80.08, 14.0], ["M9", 80.08, 54.0], ["M9", 80.08, 94.0], ["M9", 80.08, 134.0], ["M9", 80.08, 174.0],
+    ["M9", 90.08, 14.0], ["M9", 90.08, 54.0], ["M9", 90.08, 94.0], ["M9", 90.08, 134.0], ["M9", 90.08, 174.0],
+    ["M9", 100.08, 14.0], ["M9", 100.08, 54.0], ["M9", 100.08, 94.0], ["M9", 100.08, 134.0], ["M9", 100.08, 174.0],
+    ["M9", 110.08, 14.0], ["M9", 110.08, 54.0], ["M9", 110.08, 94.0], ["M9", 110.08, 134.0], ["M9", 110.08, 174.0],
+    ["M9", 120.08, 14.0], ["M9", 120.08, 54.0], ["M9", 120.08, 94.0], ["M9", 120.08, 134.0], ["M9", 120.08, 174.0],
+    ["M9", 130.08, 14.0], ["M9", 130.08, 54.0], ["M9", 130.08, 94.0], ["M9", 130.08, 134.0], ["M9", 130.08, 174.0],
+    ["M9", 140.08, 14.0], ["M9", 140.08, 54.0], ["M9", 140.08, 94.0], ["M9", 140.08, 134.0], ["M9", 140.08, 174.0],
+    ["M9", 150.08, 14.0], ["M9", 150.08, 54.0], ["M9", 150.08, 94.0], ["M9", 150.08, 134.0], ["M9", 150.08, 174.0],
+    ["M9", 160.08, 14.0], ["M9", 160.08, 54.0], ["M9", 160.08, 94.0], ["M9", 160.08, 134.0], ["M9", 160.08, 174.0],
+    ["M9", 170.08, 14.0], ["M9", 170.08, 54.0], ["M9", 170.08, 94.0], ["M9", 170.08, 134.0], ["M9", 170.08, 174.0],
+    ["M9", 180.08, 14.0], ["M9", 180.08, 54.0], ["M9", 180.08, 94.0], ["M9", 180.08, 134.0], ["M9", 180.08, 174.0],
 ]
 
 # serious findings of the design review, planted one at a time
@@ -182,7 +182,7 @@ name = "llr_pins_swapped"
 build = "python3 tests/faults/llr_pins_swapped.py build/sq/final.def"
 needs = ["build/sq/final.def"]
 command = "make -s check-pin-order-built LEVEL=cacao_fec_sq"
-says = "llr_data[41] (y 43.020) is not north of llr_data[40] (y 43.884)"
+says = "llr_data[41] (y 42.492) is not north of llr_data[40] (y 43.356)"
 
 [[fault]]
 name = "slice_flop_moved"

@@ -6,7 +6,7 @@ PASS_ROWS := 3
 
 # lane strips over the core's height between the bands, three rows over the south core edge and four under the
 # north one
-LANE_ARRAY := 2.43 181.71
+LANE_ARRAY := 1.89 181.71
 
 # bad inputs drawn for the square outline
 SELFTEST_CASE_utilization := tests/cases/cacao_fec_sq/utilization

@@ -5,9 +5,10 @@ DESIGN := cacao_fec
 include flow/lib/kit.mk
 
 # outline, fixed with the derivative's plan: a square core of 340 double rows and 3,400 sites, and a margin of
-# 1.62 um on every side, which lies on the row, site and track grids
-DIE_AREA := 0 0 186.840 186.840
-CORE_AREA := 1.620 1.620 185.220 185.220
+# 1.08 um on every side, so that the core lies on the row, site and M1 to M3 track grids and the die's side on
+# the M4 and M5 track grid too
+DIE_AREA := 0 0 185.760 185.760
+CORE_AREA := 1.080 1.080 184.680 184.680
 export DIE_AREA CORE_AREA
 
 # global placement's target density, and the spare pool's clusters: lanes, spine, control and output

@@ -15,10 +15,10 @@ set max_utilization 0.485
 # the block's four frame buffer columns, each pair facing across a channel of 14 um, the outer columns flush
 # with the core's west and east edges; the columns stand on the 2.16 um grid, centered in the core's height
 set columns {
-    u_llr_buf0 1.620 MY
-    u_llr_buf1 32.346 R0
-    u_acc_buf0 137.754 MY
-    u_acc_buf1 168.500 R0
+    u_llr_buf0 1.080 MY
+    u_llr_buf1 31.806 R0
+    u_acc_buf0 137.214 MY
+    u_acc_buf1 167.960 R0
 }
 set column_y 30.24
 set sign_y 114.48

@@ -12,4 +12,7 @@ set array_height [expr {$core_y1 - 4 * $row_height - $array_y}]
 # each pass-through stage in three rows, bit modulo 3 giving the row counted from the edge
 set pass_rows 3
 
+# the inserted buffer, not the inverter behind it, is the fixed drive cell over a macro column
+set drive_by_buffer 1
+
 source $::env(FLOW_LIB)/stages/slices.tcl

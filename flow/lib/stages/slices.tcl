@@ -195,6 +195,16 @@ foreach stage {stage1 stage2} port_prefix {tx_in tx_out} {
         set net [[$inst findITerm QN] getNet]
         insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name tx_drive_$bit -net_name tx_span_$bit
         set buffer [lindex [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getInst}] $inst] 0]
+
+        # The buffer drives the flop's old net, so the first cell found there is the inverter between the
+        # stages, which release 4.0's block fixes in place of the buffer. A level that sets drive_by_buffer
+        # fixes the buffer itself, found on the flop's new output net.
+        if {[info exists drive_by_buffer] && $drive_by_buffer} {
+            set buffer [lindex [lsearch -all -inline -not [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {$iterm getInst}] $inst] 0]
+            if {![string match BUFx4* [[$buffer getMaster] getName]]} {
+                error "the drive cell of [plain_name $inst] is [[$buffer getMaster] getName], not the inserted buffer"
+            }
+        }
         place_scripted $buffer [expr {$x + $flop_width / 2}] [expr {$top_row - $pass_rows * $row_height}]
         set_dont_touch [$buffer getName]
         incr buffered
