@@ -951,3 +951,144 @@ covers each:
      - Wrong word: every spare input is tied low, which the pool check
        holds.
      - ``make check-spare-pool``
+
+Release 5.0 plan review
+-----------------------
+
+The plan of the square-outline derivative (*Cacao-FEC release 5.0: the
+square-outline derivative*) was reviewed once by a reviewer who had only the
+requirements, the change request and the chapter, after trials sq-01 to
+sq-03 and before the derivative's recorded layout run. The reviewer worked
+the outline arithmetic against both goals, the pass-through rows and the
+middle segment, the broadcasts and the gather at SS, the tracks over the
+columns, the pin pitch, the grid's drop with the new sources and the pool's
+clusters. The findings and what covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The 1.62 um margin left the die's side at 3,892.5 pitches of M4 and
+       M5, so instances abutted north to south would hold their west and
+       east pins half a track apart, and it left no room for another
+       double row under the area goal.
+     - moderate
+     - The margin is 1.08 um: the die's side is 185.76 um, 3,870 pitches,
+       34,507 um2, and one more double row would fit within 35,100 um2.
+     - the utilization and floorplan checks on the derivative's outline,
+       the view check of its abstract, the sign-off goals ``die_area_um2``
+       and ``die_aspect``
+   * - Q2
+     - The lanes beyond the columns' height reach the buffers over up to
+       28 um more wire, and the chapter gave no figure for those paths.
+     - minor
+     - The chapter names them and says that the macros' views are typical
+       only.
+     - ``make timing-classes`` on the derivative's sign-off run (macro
+       classes), run record signoff-24
+   * - Q3
+     - The stack counts, the M6 wire width and the rail resistance behind
+       some track and drop figures were not given, so those figures could
+       not be recomputed.
+     - minor
+     - Not added. The figures were counted on the trial's layout, and the
+       busiest column needs 232 of its 1,638 free M6 tracks.
+     - global routing without overflow and the routing check of the
+       derivative's sign-off run
+   * - Q4
+     - The tracks that the pass-through wires over the columns take in the
+       channels were not counted, since only one of them crosses a column.
+     - moderate
+     - The chapter gives the route of the 98 wires that the drive cells
+       over the columns drive (1 down a whole column, 77 for 20 to 100 um,
+       20 for less).
+     - global routing without overflow, the pass-through classes of
+       ``make timing-classes``
+   * - Q5
+     - The chapter put the broadcasts' slack on their length, which its own
+       table contradicts.
+     - minor
+     - The slack is put on the logic and the clock arrivals at each end,
+       and sign-off's derates are named as left out.
+     - ``make timing-classes`` on the derivative's sign-off run
+   * - Q6
+     - No port path was timed, though the clock arrives earlier and the
+       west and east pins spread further.
+     - moderate
+     - A section on ports and macros gives release 4.0's windows and the
+       pass-through's budget inside the block.
+     - the sign-off command's port and slack items; ``make
+       timing-classes`` by port class, run record signoff-24
+   * - Q7
+     - The slice script fixes the inverter behind each drive buffer over a
+       column, not the buffer, and repair then shrinks the buffer.
+     - moderate
+     - The derivative's slice settings fix the inserted BUFx4
+       (``drive_by_buffer``), and the script stops on any other cell. The
+       block keeps its release layout, whose cells the floorplan chapter
+       now states.
+     - the slice site check; ``make check-release-layout`` for the block
+   * - Q8
+     - The chapter did not say where the taps stand in the bands, nor what
+       causes the largest shift.
+     - moderate
+     - The taps' x are given, and the 0.70 um shift is a flop moved off a
+       tap.
+     - the slice site and pass-through checks
+   * - Q9
+     - The chapter stated no share of the 3% for the level above, and no
+       feed assumption for abutted instances.
+     - moderate
+     - Both are stated, and the integration notes give the share from the
+       measured drop.
+     - the sign-off command's ir item on the derivative, the integration
+       notes
+   * - Q10
+     - The leaf trim ended above its aim in sq-01, the trim's and the
+       check's figures come from different timers, and the registers'
+       levels moved.
+     - moderate
+     - The chapter explains the levels and the timers. In sq-04 the trim
+       reaches 17.5 ps, so its settings stay.
+     - ``make check-clock`` and ``make clock-levels`` on the derivative's
+       sign-off run
+   * - Q11
+     - One quarter of the lane clusters lies on the spine's east edge.
+     - minor
+     - Kept, since they are as near their lanes as the others; the chapter
+       says so.
+     - ECO 1's cones mapped onto the derivative's pool (run record meco-02)
+   * - Q12
+     - The pool's fix was shown by the distance to its target, not by the
+       pool check, and the block's rebuild named no run.
+     - minor
+     - The chapter gives the pool check's pass and the block's rebuild.
+     - ``make check-spare-pool`` on the derivative; ``make
+       check-release-layout``, run record sq-01
+   * - Q13
+     - A core of the same area that is not square keeps the utilization, so
+       a utilization check alone would not catch the fault.
+     - moderate
+     - The utilization check holds the die's and the core's aspect and
+       coordinates too; the chapter says which test catches the fault.
+     - the faults item of the derivative's sign-off run
+       (``die_not_square``), the ``die_aspect`` goal
+   * - Q14
+     - The trials came before the review, and the outline took its cell
+       area from the trial's log rather than release 4.0's netlist.
+     - minor
+     - The chapter names the trials, and the two netlists are equal by
+       sha256.
+     - run record sq-01
+   * - Q15
+     - Small slips: ``clk`` at an unrounded slot, a sum of 133 and 79 given
+       as 200, guide counts read as equal.
+     - minor
+     - Corrected.
+     - the chapter

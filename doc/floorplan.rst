@@ -127,9 +127,15 @@ edge and odd bits in the next, because a flop (1.35 um) is wider than the
 pin pitch. The middle segment runs the full core height in one cycle.
 
 Over a macro column no cell can stand under the wire for 126 um. Each stage-1
-flop whose pin lies over a column therefore drives its wire through a
-``BUFx4`` in the third row, beside the flop. With the present outline 78 bits
-get one. These buffers are fixed and kept from later repair.
+flop whose pin lies over a column therefore gets a ``BUFx4`` on its output,
+and a drive cell in the third row, beside the flop, fixed and kept from
+later repair. With the present outline 78 bits get one. The script fixes the
+first cell that it finds on the flop's old net, which after the insertion
+is the ``INVx1`` between the stages and not the buffer, so the fixed drive
+cell of the block is that inverter, and the buffer, left free beside the
+flop, is sized by repair. Release 4.0's layout holds these cells. The
+square-outline derivative fixes the buffer itself (*Cacao-FEC release 5.0:
+the square-outline derivative*, section Pass-through bands).
 
 Pins
 ----

@@ -573,3 +573,17 @@ Release checks
 * ``signoff run ... --only lock`` at the commits of releases 3.1 and 3.2,
   whose bench and beat files are release 3.1's at the locked paths, so the
   lock check is expected to fail there, as it does at releases 1.0 and 1.1.
+
+Release 5.0
+-----------
+
+Release 5.0 adds a derivative level, ``cacao_fec_sq``: release 4.0's RTL,
+bench, model and function laid out in a square die of the block's area at
+48% utilization, with the block's pin orders on each edge, the block's
+timing windows and its limits at 0.800 ns. Its die may be at most
+35,100 um2, and its width over its height lies from 0.99 to 1.01. Its plan
+(outline, macros, lane array, pass-through bands, pins, grid, clock, spare
+pool, scan and what both levels share) is *Cacao-FEC release 5.0: the
+square-outline derivative*. The block ``cacao_fec`` stays as released, and
+its layout is rebuilt byte for byte from the same checkout, in which both
+levels sign off.
