@@ -688,7 +688,7 @@ tightest global route area           82% of detailed routing's   79%            
 utilization, routed                  47.73%                      47.77%                      47.79%                      final DEF
 ===================================  ==========================  ==========================  ==========================  ====================
 
-sq-02 (commit b70b829) is sq-01 with the pool script's change above, sq-03
+sq-02 (commit a4ea342) is sq-01 with the pool script's change above, sq-03
 adds the fixed drive buffers, and sq-04 (commit a6bcd8c) the 1.08 um margin.
 None of the trials is a release. The derivative's layout runs follow this
 plan.

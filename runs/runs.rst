@@ -66,7 +66,21 @@ route-16 (c7c8c76)     ECO, GDS    +40.4     0         +10.7     0 (2)       0  
 route-17 (dddca3f)     ECO, GDS    +39.4     0         +10.3     0 (1)       0      16,193 (47.96%)
 route-18 (7793f34)     ECO, GDS    +38.1     0         +7.9      not read    0      not read
 route-19 (16ba56b)     ECO, GDS    +31.7     0         +9.1      0 (3)       0      16,134 (47.79%)
+sq-01 (f3a9768)        ECO, GDS    +48.4     0         +8.1      0 (--)      --     not read (47.73%)
+sq-02 (a4ea342)        ECO, GDS    +34.2     0         +10.3     not read    --     not read
+sq-03 (--)             ECO, GDS    +16.0     0         +9.9      0 (--)      --     not read
+sq-04 (a6bcd8c)        ECO, GDS    +60.2     0         +12.8     0 (--)      --     not read (47.77%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
+
+sq-01 to sq-04 are layouts of the square-outline derivative
+``cacao_fec_sq`` (``make gds LEVEL=cacao_fec_sq THREADS=8``), listed with
+their changes in ``sq-01.rst``; their gcell counts over the reserved
+capacity and the router's markers were not read, and the utilization in
+brackets is the own check's on the final DEF. sq-04 is the layout of
+signoff-24. ``cacao_fec_sq_final.png``, ``cacao_fec_sq_clock.png`` and
+``cacao_fec_sq_spares.png`` are made by ``make picture-final``,
+``picture-clock`` and ``picture-spares`` with ``LEVEL=cacao_fec_sq`` from
+sq-04's final DEF.
 
 Records
 -------
@@ -249,3 +263,17 @@ Records
     The metal-only ECO stage on release 4.0: the trial with the sign-off
     command's frozen, equivalence, slack, routing, DRC and LVS items, the hold
     and overflow tests, and ECO 1's cones mapped onto the new pool.
+
+``sq-01.rst``
+    The trial layouts sq-01 to sq-04 of the square-outline derivative: each
+    change, the flow's and sq-01's sign-off figures, and sq-01's failed pool
+    check.
+
+``signoff-24.rst``
+    The derivative's recorded sign-off run, from a clean checkout: its
+    figures against release 4.0's, timing by class, power split, clock, hold
+    cells by class, and the project's checks.
+
+``drc-02.rst``
+    DRC of the derivative's whole die: the screened seeds, fourteen draws
+    and the windows that remain.

@@ -29,3 +29,19 @@ cacao_fec_eco1,setup_slack_ns,0.061474
 cacao_fec_eco1,synth_cells,39932
 cacao_fec_eco1,timed_endpoints,61076
 cacao_fec_eco1,wire_length_um,422437
+cacao_fec_sq,bench_frame_cycles,1460
+cacao_fec_sq,bench_lanes,64
+cacao_fec_sq,cell_area_um2,7538.34
+cacao_fec_sq,core_area_um2,33709
+cacao_fec_sq,die_area_um2,34506.8
+cacao_fec_sq,die_aspect,1
+cacao_fec_sq,excepted_endpoints,0
+cacao_fec_sq,exceptions,1
+cacao_fec_sq,frame_cycles_at_64_lanes,1460
+cacao_fec_sq,hold_slack_ns,0.011493
+cacao_fec_sq,period_ns,0.8
+cacao_fec_sq,power_mw,80.9712
+cacao_fec_sq,setup_slack_ns,0.061739
+cacao_fec_sq,synth_cells,39081
+cacao_fec_sq,timed_endpoints,61161
+cacao_fec_sq,wire_length_um,375743
