@@ -277,3 +277,7 @@ Records
 ``drc-02.rst``
     DRC of the derivative's whole die: the screened seeds, fourteen draws
     and the windows that remain.
+
+``meco-02.rst``
+    The metal-only ECO stage on the derivative: the trial and its sign-off
+    items, and ECO 1's cones mapped onto the derivative's pool.

@@ -37,6 +37,15 @@ pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
 commits. `runs/` keeps the table of layout runs, a record of each run that
 decided something and excerpts of the sign-off reports.
 
+The derivative `cacao_fec_sq` of release 5.0, which is in progress, is
+release 4.0's decoder laid out in a square die of 185.76 x 185.76 um beside
+the released block, built by the same stages with `LEVEL=cacao_fec_sq`
+(*Cacao-FEC release 5.0: the square-outline derivative*). It gives SIGNOFF
+PASS on `signoff/cacao_fec_sq.toml` with `--record` (run signoff-24, rows
+in `runs/signoff.csv`); its release run is not yet made. Its final layout,
+clock tree and spare pool are pictured in `runs/cacao_fec_sq_final.png`,
+`cacao_fec_sq_clock.png` and `cacao_fec_sq_spares.png` (run sq-04).
+
 ## Targets and results
 
 Release 4.0's figures are from run signoff-22 on the layout of run route-19,
@@ -48,39 +57,39 @@ figures of release 3.1 are in run record release31-figures, those of release
 releases-1-2. A row that names another source says so. Figures that rest on
 the SRAM macros' typical-only views are estimates.
 
-| target | limit | release 3.2 (signoff-20) | release 4.0 (signoff-22) |
-| --- | --- | --- | --- |
-| clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
-| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +41.2 ps | +49.1 ps (`tx_in_data[143]` to `u_tx.stage1_data[143]`) |
-| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +9.1 ps (FF), +29.2 ps (SS), on the pass-through's scan hop `stage2_data[52]` to `[53]` |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +9.8 ps | setup +5.31 ns, hold +9.1 ps |
-| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.1 mW (estimate) |
-| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.3, 15.9 and 0.3 in the spare flops, 7.9, 48.6 mW |
-| mean clock arrival at the registers | at most 240 ps at SS | 226.8 ps SS, 152.3 ps FF | 234.9 ps SS, 167.8 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS | 19.6 ps SS, 20.0 ps FF (own check) | 17.3 ps SS, 17.2 ps FF (own check) |
-| hold repair cells, all stages | each class that grows explained | release 3.1's 1,330, and none from the pool (eco2-02) | 896: 576 clock, 273 global route, 47 ECO (by class in release40-01) |
-| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) |
-| payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
-| spare cells | the plan of release 3.1 | 2,333 free after ECO 2 took 105 (own check) | 2,438 in 147 clusters, 223 flops (own check) |
-| ECO 1 on the spares | held in metal only | not mapped again | 765 of 765 gates and flops within 40 um (run record meco-01) |
-| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) |
-| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 46,629 |
-| unloaded cells | none outside the pool | 0, and 2,149 spares and 9 released gates listed (own check) | 0, and 2,253 spares listed (own check) |
-| SLVT share | at most 35% | 3.87% (own check) | 3.48% (own check) |
-| die area | at most 35,100 um2 | 35,027 um2, unchanged | 35,027 um2, unchanged |
-| abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) |
-| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.79% |
-| outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged |
-| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check); M8 and M9 unchanged (mask check) | held (own check) |
-| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) |
-| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation; spares off the chains |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (ECO 2's bench) | 100% lines, 99.5% branches |
-| mutants | 85% all, 70% control | 93% and 90% (ECO 2's bench) | 93% and 90%, the same four equivalent survivors |
-| planted faults | each caught | 18 of 18 | 17 of 17 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; with fourteen more draws the deck checked 278 of the 360 windows, and 82, most over the macros, remain, run record drc-01) |
-| antennas | clean | not judged | not judged |
+| target | limit | release 3.2 (signoff-20) | release 4.0 (signoff-22) | derivative `cacao_fec_sq` (signoff-24) |
+| --- | --- | --- | --- |  --- |
+| clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +41.2 ps | +49.1 ps (`tx_in_data[143]` to `u_tx.stage1_data[143]`) | +61.7 ps (`tx_in_data[34]` to `u_tx.stage1_data[34]`) |
+| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +9.1 ps (FF), +29.2 ps (SS), on the pass-through's scan hop `stage2_data[52]` to `[53]` | +11.5 ps (FF), +30.9 ps (SS), FF on `llr_data[153]` to `u_ingress.buffer_wr_data[102]` |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +9.8 ps | setup +5.31 ns, hold +9.1 ps | setup +5.30 ns, hold +11.5 ps |
+| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.1 mW (estimate) | 81.0 mW (estimate) |
+| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.3, 15.9 and 0.3 in the spare flops, 7.9, 48.6 mW | 8.4, 16.3 with the spare flops, 7.6, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 226.8 ps SS, 152.3 ps FF | 234.9 ps SS, 167.8 ps FF | 215.5 ps SS, 149.4 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 19.6 ps SS, 20.0 ps FF (own check) | 17.3 ps SS, 17.2 ps FF (own check) | 15.9 ps SS, 16.2 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | release 3.1's 1,330, and none from the pool (eco2-02) | 896: 576 clock, 273 global route, 47 ECO (by class in release40-01) | 677: 469 clock, 181 global route, 27 ECO (signoff-24) |
+| frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) | 1,460 (bench workload) |
+| payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
+| spare cells | the plan of release 3.1 | 2,333 free after ECO 2 took 105 (own check) | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) |
+| ECO 1 on the spares | held in metal only | not mapped again | 765 of 765 gates and flops within 40 um (run record meco-01) | 765 of 765 within 40 um, mapped without layout (run record meco-02) |
+| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL |
+| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 46,629 | 45,896 |
+| unloaded cells | none outside the pool | 0, and 2,149 spares and 9 released gates listed (own check) | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) |
+| SLVT share | at most 35% | 3.87% (own check) | 3.48% (own check) | 2.97% (own check) |
+| die area | at most 35,100 um2 | 35,027 um2, unchanged | 35,027 um2, unchanged | 34,507 um2 (goal at most 35,100) |
+| abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) | its own, 185.760 x 185.760 um, checked against its die and pin plan |
+| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.79% | 47.77% |
+| outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged | 1.000 (goal 0.99 to 1.01) |
+| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) | 2.81% VDD, 2.30% VSS (estimate) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check); M8 and M9 unchanged (mask check) | held (own check) | held (own check) |
+| pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) | two (own check and bench) |
+| slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) | held (own check) |
+| scan | 16 chains, full scan | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation; spares off the chains | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (ECO 2's bench) | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
+| mutants | 85% all, 70% control | 93% and 90% (ECO 2's bench) | 93% and 90%, the same four equivalent survivors | 93% and 90% |
+| planted faults | each caught | 18 of 18 | 17 of 17 | 20 of 20 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; with fourteen more draws the deck checked 278 of the 360 windows, and 82, most over the macros, remain, run record drc-01) | clean (DRC on 73 of 361 windows in signoff-24; see run record drc-02 for the further draws) |
+| antennas | clean | not judged | not judged | not judged |
 
 ## Releases
 
@@ -116,6 +125,13 @@ commits:
   `directed_0_out.hex`, `framing_0_out.hex` and `reset_pass_1_out.hex`, and
   passes its pending and limits items (run record signoff-22). Their layouts
   were not rebuilt again for release 4.0.
+* at release 4.0 the lock now also holds the derivative's limits,
+  `signoff/cacao_fec_sq.limits.toml`, which that commit lacks: `signoff run
+  signoff/cacao_fec.toml --only lock` at 6f85c15 fails its lock item with
+  "1 of 25 locked files are missing or changed:
+  signoff/cacao_fec_sq.limits.toml", and passes its pending and limits
+  items. Release 4.0's layout is rebuilt byte for byte from the head
+  (`make check-release-layout`).
 
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14 to signoff-22, release31-01,
@@ -127,6 +143,7 @@ notes* and in the verification plan's sections on releases 1.1 to 4.0.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which CI runs: the sign-off command's lock, design and bench checks with mutants, the two bench runs outside the sign-off bench, the flow through global placement with its stops, the equivalence proof of the placed netlist, the early sign-off run on the placed design, the floorplan, scan, own-check, mask-check, DRC-window, clock-check and unit-test self-tests, and the model tests |
+| `make ... LEVEL=cacao_fec_sq` | any target below for the square-outline derivative, in `build/sq`; `LEVEL` defaults to the block `cacao_fec` |
 | `make` | synthesis, floorplan and placement, each stage redone only when the content of its inputs changes |
 | `make gds` | the flow on to the clock tree, routing, the ECO stage and the GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of both modes and the scan chain description, in `build/flow/views` |
