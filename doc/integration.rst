@@ -548,6 +548,71 @@ starts from release 4.0's final database, which ``make
 check-release-layout`` holds by its sha256 (section Spare cells and
 metal-only ECOs).
 
+Release 5.0: the square-outline derivative
+------------------------------------------
+
+Release 5.0, in progress, adds ``cacao_fec_sq``: release 4.0's decoder
+laid out in a square die for a chip that gives each decoder a square slot
+(*Cacao-FEC release 5.0: the square-outline derivative*). The block
+``cacao_fec`` stays as released. The derivative's figures come from its
+recorded sign-off run signoff-24 on the layout of sq-04 and from the views
+that ``make views LEVEL=cacao_fec_sq`` built in that run, which passed the
+view check and the library check with the block's views. Its release run
+has not been made yet.
+
+==============================  ==================================================
+item                            derivative against the block
+==============================  ==================================================
+function at the ports           release 4.0's, cycle for cycle
+cell name in every view         ``cacao_fec_sq`` (GDS top cell, LEF macro,
+                                Liberty cell, netlist module), so that one
+                                library holds both macros
+outline                         185.760 x 185.760 um (34,506.8 um2), core
+                                1.080 um inside every edge; place in R0
+pins                            the block's 813 signal pins on the same edges
+                                and layers, in the same order
+west (M4, LLR stream)           215 pins, y = 1.500 to 184.236 um, pitch at
+                                least 0.816 um; ``clk`` at y = 92.892 um
+east (M4, decoded stream)       84 pins, y = 2.172 to 183.564 um, pitch at
+                                least 2.160 um
+north and south (M5)            257 pins each, x = 1.452 to 184.332 um, pitch
+                                at least 0.672 um; every ``tx_out`` pin
+                                directly under its ``tx_in`` pin
+supply pins                     M9 straps, north to south: 18 VDD
+                                at x = 5.08 + 10k um and 18 VSS at
+                                x = 10.08 + 10k um, k = 0 to 17
+bump pitch the grid assumes     feeds every 40 um along each strap, at
+                                y = 14, 54, 94, 134 and 174 um, 90 a net
+static drop from those feeds    2.81% VDD, 2.30% VSS: the level above may
+                                lose at most 0.19 points on VDD and 0.70 on
+                                VSS
+timing windows                  the block's port budgets, unchanged
+clock insertion in the models   132.3 to 219.1 ps at SS (slew 28.1 ps at
+(at the views' slew at clk)     clk), 78.8 to 156.9 ps at FF (13.6 ps);
+                                the block's release 4.0 models: 132.7 to
+                                235.4 and 79.3 to 171.3 ps
+mean clock arrival at the       215.5 ps at SS and 149.4 ps at FF (sign-off),
+registers                       214.5 ps at SS and 148.1 ps at FF (view
+                                check); the block's: 234.9 and 167.8 ps
+models against the flat         within 1.0 ps at SS and 0.7 ps at FF over all
+derivative                      811 timed ports (view check)
+scan description                16 chains, 9 of 724 and 7 of 725 flops, in
+                                the derivative's own order
+power on the workload           80.97 mW (estimate, TT)
+==============================  ==================================================
+
+For the top level the derivative differs from the block in its outline,
+its pin positions (same order, other pitches), its supply straps and feeds,
+its clock arrival and its scan order. Its registers at the ports are
+clocked 19.4 ps earlier at SS and 18.4 ps earlier at FF than the block's,
+so a top that holds both macros balances its registers at each macro's
+ports to that macro's own mean arrival. Instances abutted north to south
+at the die's pitch keep every pass-through pin on one track: the die's
+side is 3,870 pitches of M4 and M5. The gap between the last feed of one
+instance and the first of the next is 25.76 um, so a top whose bumps keep
+a uniform 40 um pitch must feed each instance at the same y, or the drop
+must be measured again with the top's feeds.
+
 What was not checked
 --------------------
 
@@ -566,6 +631,7 @@ What was not checked
 * Release 1.1's views were read back on eco1-01 only, with the same limits
   as release 1.0's.
 * The macros have no layout in the kit, so the chip's DRC and LVS see only
-  their pins. The sign-off DRC ran on 72 of the die's 360 windows, and the
+  their pins. The sign-off DRC ran on 72 of the die's 360 windows (73 of
+  the derivative's 361), and the
   kit has no antenna rules, so neither the layout nor the abstract carries
   antenna data.
