@@ -551,14 +551,17 @@ metal-only ECOs).
 Release 5.0: the square-outline derivative
 ------------------------------------------
 
-Release 5.0, in progress, adds ``cacao_fec_sq``: release 4.0's decoder
-laid out in a square die for a chip that gives each decoder a square slot
-(*Cacao-FEC release 5.0: the square-outline derivative*). The block
-``cacao_fec`` stays as released. The derivative's figures come from its
-recorded sign-off run signoff-24 on the layout of sq-04 and from the views
-that ``make views LEVEL=cacao_fec_sq`` built in that run, which passed the
-view check and the library check with the block's views. Its release run
-has not been made yet.
+Release 5.0 adds ``cacao_fec_sq``: release 4.0's decoder laid out in a
+square die for a chip that gives each decoder a square slot (*Cacao-FEC
+release 5.0: the square-outline derivative*). The block ``cacao_fec`` stays
+as released. The derivative's figures come from its recorded sign-off run
+signoff-24 on the layout of sq-04 and from the views that ``make views
+LEVEL=cacao_fec_sq`` built in that run, which passed the view check and the
+library check with the block's views. Its final DEF, GDS and abstract LEF
+are held by sha256 in ``flow/cacao_fec_sq/config.mk`` (``make
+check-release-layout check-abstract LEVEL=cacao_fec_sq``), so that a top
+level reads the abstract of release 5.0 and a metal-only ECO on the
+derivative starts from its released layout.
 
 ==============================  ==================================================
 item                            derivative against the block

@@ -20,13 +20,15 @@ export PLACE_DENSITY SPARE_CLUSTERS
 BUILD ?= build/sq
 METAL_ECO_BUILD := build/sq_metal_eco
 
-# the release's layout, byte for byte: set once the derivative is released
+# the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
+# 5.0 (the layout of run sq-04), from which a metal-only ECO on the derivative starts
 RELEASE_NAME := release 5.0
-RELEASE_DEF_SHA256 :=
-RELEASE_GDS_SHA256 :=
+RELEASE_DEF_SHA256 := c4764cd39b5f0c8f80060590898dd3993fb80082c1b3eea735fed275595a3da5
+RELEASE_GDS_SHA256 := 7aa770d6e3d951b9296d7a63b4e4a0dadf3f3efb1181e1564ea54492a3a316fc
 
-# the abstract, byte for byte: set once the derivative is released
+# the abstract, byte for byte: the sha256 of the LEF that make views builds for release 5.0, and the pin
+# (clk) that its self-test moves by one grid step
 ABSTRACT_RELEASE := release 5.0
-ABSTRACT_SHA256 :=
-ABSTRACT_SELFTEST_PIN :=
-ABSTRACT_SELFTEST_MOVED :=
+ABSTRACT_SHA256 := ba43eedfb377ea2d014d19bf165b225292c29ef769446ad4ee723dbd2246eb92
+ABSTRACT_SELFTEST_PIN := RECT  0 92.88 0.5 92.904
+ABSTRACT_SELFTEST_MOVED := RECT  0 92.882 0.5 92.906

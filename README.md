@@ -37,14 +37,18 @@ pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
 commits. `runs/` keeps the table of layout runs, a record of each run that
 decided something and excerpts of the sign-off reports.
 
-The derivative `cacao_fec_sq` of release 5.0, which is in progress, is
-release 4.0's decoder laid out in a square die of 185.76 x 185.76 um beside
-the released block, built by the same stages with `LEVEL=cacao_fec_sq`
-(*Cacao-FEC release 5.0: the square-outline derivative*). It gives SIGNOFF
-PASS on `signoff/cacao_fec_sq.toml` with `--record` (run signoff-24, rows
-in `runs/signoff.csv`); its release run is not yet made. Its final layout,
-clock tree and spare pool are pictured in `runs/cacao_fec_sq_final.png`,
-`cacao_fec_sq_clock.png` and `cacao_fec_sq_spares.png` (run sq-04).
+Release 5.0 adds the derivative `cacao_fec_sq` beside the released block:
+release 4.0's decoder laid out in a square die of 185.76 x 185.76 um, built
+by the same stages with `LEVEL=cacao_fec_sq` (*Cacao-FEC release 5.0: the
+square-outline derivative*). Its function, RTL, constraints and clock are
+release 4.0's; its outline, pin plan, abstract and every mask are its own,
+and the block stays release 4.0's byte for byte. It gives SIGNOFF PASS on
+`signoff/cacao_fec_sq.toml` with `--record` (run signoff-24, rows in
+`runs/signoff.csv`) from a clean checkout. Its final DEF, GDS and abstract
+are held by sha256 (`make check-release-layout check-abstract
+LEVEL=cacao_fec_sq`). Its final layout, clock tree and spare pool are
+pictured in `runs/cacao_fec_sq_final.png`, `cacao_fec_sq_clock.png` and
+`cacao_fec_sq_spares.png` (run sq-04).
 
 ## Targets and results
 
@@ -152,8 +156,8 @@ notes* and in the verification plan's sections on releases 1.1 to 4.0.
 | `make own-checks` | the checks that the sign-off command does not make, the spare pool check among them |
 | `make check-spare-pool` | the placed pool against the plan of release 3.1: clusters and their mix by region, ties, open outputs, no spare on a chain, every spare fixed and every spare flop on the clock tree (`check-spare-pool-placed` on the placed design) |
 | `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
-| `make check-abstract` | the abstract LEF against release 1.0's sha256 |
-| `make check-release-layout` | the final DEF and GDS against release 4.0's sha256, from which every metal-only ECO starts |
+| `make check-abstract` | the abstract LEF against release 1.0's sha256, and with `LEVEL=cacao_fec_sq` the derivative's against release 5.0's |
+| `make check-release-layout` | the final DEF and GDS against release 4.0's sha256, from which every metal-only ECO starts, and with `LEVEL=cacao_fec_sq` the derivative's against release 5.0's |
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make converged-paths` | the worst paths into the converged iteration's registers and status bits [7:5] by RTL name, at SS and FF in both modes, on a sign-off run |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
