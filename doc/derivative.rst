@@ -462,8 +462,8 @@ feeds at 94 and 134 um
 macro pin stacks                           65 uA in each of 109 stacks            0.4 mV      0.4 mV
 macro, worst total                                                                9.7 mV      10.5 mV
                                                                                   (1.39%)     (1.50%)
-measured by the sign-off command                                                  not yet     15.3 mV
-                                                                                              (2.18%)
+measured by the sign-off command                                                  19.7 mV     15.3 mV
+                                                                                  (2.81%)     (2.18%)
 =========================================  =====================================  ==========  ==========
 
 The ends of a strap beyond its first and last feeds, 12.4 um and 11.2 um
@@ -472,10 +472,14 @@ stretch is over its 256x64 macro, a little above the floorplan chapter's
 figure for its 256x128 stretch. The block's measured drop in release 4.0,
 2.18% (signoff-22 and signoff-23), is 1.45 times this estimate. At that
 ratio the derivative would drop about 14 mV (2.0%), within the 3% limit.
-The limit holds for the chip's drop and the block's together, so the level
-above may lose at most the difference between 3% and the derivative's
-measured drop between its supply and the 90 feed points of each net, which
-the integration notes give once the derivative's sign-off has measured it.
+The sign-off command measured 19.7 mV (2.81%, at ``u_acc_buf1.u_sign``;
+signoff-24 and signoff-25), 2.0 times this estimate; run record signoff-25
+compares the drop at each macro with the block's, and the cause of the
+difference is not traced. The limit holds for the chip's drop and the
+block's together, so the level above may lose at most the difference
+between 3% and the derivative's measured drop between its supply and the
+90 feed points of each net, which the integration notes give (0.19 points
+on VDD).
 The feeds stand every 40 um along a strap from y = 14 um, so for instances
 abutted north to south at the die's pitch of 185.76 um the gap between the
 last feed of one and the first of the next is 25.76 um. A top level whose

@@ -278,6 +278,12 @@ Records
     DRC of the derivative's whole die: the screened seeds, fourteen draws
     and the windows that remain.
 
+``signoff-25.rst``
+    The release runs of release 5.0 at its release commit, from clean
+    checkouts: the derivative and the block side by side, their layouts
+    byte for byte, the project's checks, and the derivative's static drop
+    at each macro against the block's.
+
 ``meco-02.rst``
     The metal-only ECO stage on the derivative: the trial and its sign-off
     items, and ECO 1's cones mapped onto the derivative's pool.

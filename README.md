@@ -30,8 +30,8 @@ needed at 1.125 GHz.
 
 The sign-off command gives SIGNOFF PASS for release 4.0 on
 `signoff/cacao_fec.toml` with `--record` (run signoff-22, whose figures are
-in `runs/signoff.csv`) and with `--release` (run signoff-23) from clean
-checkouts, with nothing pending, and the project's own checks, the clock
+in `runs/signoff.csv`) and with `--release` (runs signoff-23 and, at
+release 5.0's commit, signoff-25) from clean checkouts, with nothing pending, and the project's own checks, the clock
 check, the abstract check, the release layout check and the view check
 pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
 commits. `runs/` keeps the table of layout runs, a record of each run that
@@ -44,7 +44,9 @@ square-outline derivative*). Its function, RTL, constraints and clock are
 release 4.0's; its outline, pin plan, abstract and every mask are its own,
 and the block stays release 4.0's byte for byte. It gives SIGNOFF PASS on
 `signoff/cacao_fec_sq.toml` with `--record` (run signoff-24, rows in
-`runs/signoff.csv`) from a clean checkout. Its final DEF, GDS and abstract
+`runs/signoff.csv`) and with `--release` (run signoff-25, beside the
+block's release run at the same commit) from clean checkouts, with nothing
+pending. Its final DEF, GDS and abstract
 are held by sha256 (`make check-release-layout check-abstract
 LEVEL=cacao_fec_sq`). Its final layout, clock tree and spare pool are
 pictured in `runs/cacao_fec_sq_final.png`, `cacao_fec_sq_clock.png` and
@@ -106,9 +108,11 @@ the SRAM macros' typical-only views are estimates.
 | 3.1 | 0f5b398 (tag `v3.1`) | signoff-19, `--release`: SIGNOFF PASS, 30 passed | release 3.0's function, RTL, constraints, clock and abstract with a pool of 2,438 spare cells in 147 clusters in its base layers, the repair stages reading the output budgets as sign-off times them, the pool check and the unloaded check with the pool listed, the sign-off configuration with sixteen planted faults, the metal-only ECO stage (`make eco2`) with its sign-off configuration `signoff/cacao_fec_eco2.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 3.2 | 311aa41 (tag `v3.2`) | signoff-21, `--release` on `signoff/cacao_fec_eco2.toml`: SIGNOFF PASS, 31 passed; and release 3.1 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 3.1 with ECO 2 on its routed database in metal only: the converged iteration in status bits [7:5] (patches in `eco2/converged`), built from 105 spare cells by `make eco2`, masks M2 to M7 and V1 to V6 changed and every base layer, M1, M8 and M9 unchanged, the ECO's sign-off configuration with eighteen planted faults and a frozen start, the mask check, and the views that `make eco2-views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 4.0 | 6f85c15 (tag `v4.0`) | signoff-23, `--release`: SIGNOFF PASS, 30 passed | release 3.2's function from its own sources: the converged iteration in the RTL, model, case generator, bench and specification, laid out again as route-19 with release 3.1's plans, the tree builder's skew limit at 25 ps and leaves of 44 sinks, and a fresh pool of 2,438 spare cells; the sign-off configuration with seventeen planted faults, the release layout check that holds the final DEF and GDS by sha256, the metal-only ECO stage for the next fix (`make metal-eco`) with its configuration `signoff/cacao_fec_metal_eco.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
+| 5.0 | 803a268 (tag `v5.0`) | signoff-25, `--release` on `signoff/cacao_fec_sq.toml`: SIGNOFF PASS, 30 passed; and release 4.0 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 4.0's block unchanged, and beside it the derivative `cacao_fec_sq`: release 4.0's decoder, RTL, constraints and clock in a square die of 185.76 x 185.76 um (layout sq-04) with its own pin plan, floorplan, power grid feeds, spare pool and abstract; the flow for either level (`LEVEL=cacao_fec_sq`), the derivative's sign-off configuration with twenty planted faults, its metal-only ECO configuration `signoff/cacao_fec_sq_metal_eco.toml`, the pin order check, the release layout and abstract checks holding its final DEF, GDS and LEF by sha256, the view library check of both levels' views, and the views that `make views LEVEL=cacao_fec_sq` builds, named `cacao_fec_sq` |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1 and 4.0,
+`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1 and 4.0, `make signoff
+LEVEL=cacao_fec_sq` for release 5.0's derivative,
 `make signoff-eco2` for release 3.2, which builds release 3.1's layout first
 and then ECO 2 on it, and `make signoff-eco1` for release 1.1, which builds
 release 1.0's layout first and then ECO 1 on it (`make eco1 eco1-gds` alone
@@ -139,8 +143,10 @@ commits:
 
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14 to signoff-22, release31-01,
-eco2-01, eco2-02, release40-01, meco-01 and drc-01, in *Cacao-FEC integration
-notes* and in the verification plan's sections on releases 1.1 to 4.0.
+eco2-01, eco2-02, release40-01, meco-01, drc-01, sq-01, signoff-24, drc-02,
+meco-02 and signoff-25, in *Cacao-FEC integration notes*, in the
+verification plan's sections on releases 1.1 to 4.0 and in *Cacao-FEC
+release 5.0: the square-outline derivative*.
 
 ## Using it
 
