@@ -34,7 +34,42 @@ masks changed                          M2 to M5 and V1 to V4; no base layer
 frozen,equiv,slack,routing,drc,lvs -j 4`` on the trial (run folder
 ``build/so-sqmeco``): frozen, equiv, lvs and slack passed. The routing and
 drc items were still running when the machine was restarted, which emptied
-``build/``, so they have no verdict; the run was not made again.
+``build/``, so they had no verdict in that run.
+
+The trial on the released layout
+--------------------------------
+
+At the release commit 803a268 the derivative's config holds release 5.0's
+sha256, so the stage's start check ran: ``make metal-eco
+LEVEL=cacao_fec_sq THREADS=8`` in a working copy at 803a268 printed "the
+layout is release 5.0's" and built the same trial as above (2 spares, 0
+cells moved, 8 nets rerouted, longest new connection 11.0 um, touched nets
++121.8 / +24.2 ps in mode ``func``; whole layout +60.2 ps setup at SS,
++12.8 ps hold at FF). ``make check-masks LEVEL=cacao_fec_sq``: "masks
+differing: base none, metal M2 M3 M4 M5 V1 V2 V3 V4, other none", MASKS
+PASS. ``signoff run signoff/cacao_fec_sq_metal_eco.toml --only
+frozen,equiv,slack,routing,drc,lvs --out build/so-sqmeco -j 8`` after
+``make metal-eco-views`` and the ECO's sources:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  frozen       4 of 4 items passed, 112 s
+   PASS  slack        36 of 36 items passed, 138 s
+   PASS  lvs          7 of 7 items passed, 183 s
+   PASS  routing      6 of 6 items passed, 336 s
+   PASS  drc          3 of 3 items passed, 499 s
+   figures: wire_length_um=3.7578e+05 period_ns=0.8 setup_slack_ns=0.061736 hold_slack_ns=0.011493
+   SIGNOFF PARTIAL cacao_fec_sq_metal_eco (not signed off): 6 passed; not run: ...
+
+The draw without a seed holds 12 of the change's 475 touched points
+(``make metal-eco-drc-windows``: wires sampled every 1 um and the used
+spares, x 51.6 to 61.4 um, y 14.5 to 28.5 um). Screening seeds 22, 32 and
+20 on the ECO's configuration (``flow/lib/drc_screen.sh``) showed that seed 22 draws the two windows
+that hold the rest; its draw, ``--only drc --seed 22 --out
+build/so-sqmeco-s22 -j 8``, passed (``PASS  drc  3 of 3 items passed,
+384 s``). The two draws together hold 475 of the 475 touched points and 124
+of the die's 361 windows (``drc_coverage.py`` on both folders).
 
 ECO 1 on the derivative's pool
 ------------------------------
@@ -53,7 +88,10 @@ with ``--keep-going`` and refused an empty patch, as expected.
 Not checked
 -----------
 
-* The trial's routing and DRC items have no verdict (above).
+* DRC of the trial ran on two draws, 124 of its 361 windows, which hold
+  every touched point; the base layers, M1, M6 to M9 and V5 to V9 are the
+  release's (mask check), and the other windows were not checked on the
+  trial's GDS.
 * The trial was laid out, ECO 1's cones only mapped, so their wires and
   timing on the pool are estimates.
 * The stage's hold repair was not exercised on the derivative.

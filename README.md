@@ -78,7 +78,7 @@ the SRAM macros' typical-only views are estimates.
 | payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
 | spare cells | the plan of release 3.1 | 2,333 free after ECO 2 took 105 (own check) | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) |
 | ECO 1 on the spares | held in metal only | not mapped again | 765 of 765 gates and flops within 40 um (run record meco-01) | 765 of 765 within 40 um, mapped without layout (run record meco-02) |
-| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL |
+| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL; the ECO stage tried on the released derivative on the same patch, its frozen, equivalence, slack, routing, DRC and LVS items and the mask check passing (meco-02) |
 | placed cells | about 51,000 (ceiling 102,000) | 47,284 | 46,629 | 45,896 |
 | unloaded cells | none outside the pool | 0, and 2,149 spares and 9 released gates listed (own check) | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) |
 | SLVT share | at most 35% | 3.87% (own check) | 3.48% (own check) | 2.97% (own check) |
