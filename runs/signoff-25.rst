@@ -95,8 +95,9 @@ The static drop of the derivative
 ---------------------------------
 
 The sign-off command's drop analysis of each run writes the voltage at each
-instance's supply node. Read from those files (the derivative's and the
-block's release runs), the drop at the eight frame buffer macros in mV:
+instance's supply node. ``python3 flow/lib/drop_probe.py macros`` on the
+two release runs' folders reads the drop at the eight frame buffer macros,
+in mV:
 
 ======================  ===========  ===========  ===========  ===========
 macro                   block VDD    block VSS    deriv. VDD   deriv. VSS
@@ -111,21 +112,38 @@ macro                   block VDD    block VSS    deriv. VDD   deriv. VSS
 ``u_acc_buf1.u_sign``   13.1         13.5         19.7         14.0
 ======================  ===========  ===========  ===========  ===========
 
-Each macro's power in the analysis is the same at both levels (for
-example 5.35 mW for ``u_acc_buf1.u_sign`` and 7.36 mW for
-``u_acc_buf1.u_mag``), and the final DEFs' supply straps over each macro
-were counted: four M8 straps of each net over a 256x64 macro and eight over
-a 256x128 macro, the same M9 straps over each column (one VDD and two VSS
-over the accumulator columns, two VDD and one VSS over the LLR columns),
-at the same offsets from the column's edge at both levels over the LLR
-columns and within 1.2 um over the accumulator columns. So the grid over the macros does
-not explain the rise. The rise sits almost all on VDD at the two
-accumulator columns on the east side (+3.0 to +9.0 mV, against +0.7 to
-+1.3 mV on VSS), while the LLR columns rise by 2.0 to 3.5 mV on VDD. The
-plan's arithmetic for the strap over the macros gives both levels about
-the same drop, and the analysis was not split further (by strap, or with
-the logic's or the macros' current alone), so the cause stays untraced. The
-worst drop, 2.81% at ``u_acc_buf1.u_sign``, is within the 3% limit.
+The rise sits almost all on VDD at the two accumulator columns on the east
+side (+3.0 to +9.0 mV, against +0.7 to +1.3 mV on VSS there), while the LLR
+columns rise by 2.0 to 3.5 mV on VDD. What was compared, with the same
+script on the same files:
+
+* The macros' power in the analysis is the same at both levels (for
+  example 5.35 mW for ``u_acc_buf1.u_sign`` and 7.36 mW for
+  ``u_acc_buf1.u_mag``).
+* The grid over each macro is the same (``drop_probe.py stacks`` and the
+  DEFs' special nets): four M8 straps of each net over a 256x64 macro and
+  eight over a 256x128 macro; one VDD and two VSS M9 straps over each
+  accumulator column and two VDD and one VSS over each LLR column, at the
+  same offsets from the column's edge over the LLR columns and within
+  1.2 um over the accumulator columns; and the same via stacks, for
+  example 94 VDD and 198 VSS vias over ``u_acc_buf1.u_sign`` at both
+  levels (18 and 38 at each cut layer from V4 up), since the stacks stand
+  where a macro's M8 straps cross the M9 straps of their net.
+* The logic beside the accumulator columns draws 1.40 mW in the
+  derivative's band x = 137.2 to 184.7 um and 1.22 mW in the block's band
+  over the same columns (``drop_probe.py logic``), of 32.35 and 34.49 mW of
+  logic in all.
+* A one-dimensional model of the M9 VDD strap over ``u_acc_buf1``, held at
+  the feeds and loaded by both macros through their M8 straps
+  (``drop_probe.py strap``), gives 7.9 mV at worst in the derivative (feeds
+  at 14, 54, 94, 134 and 174 um) and 9.3 mV in the block (feeds at 14, 54,
+  94 and 134 um): the derivative's feeds sit no worse along the strap.
+
+So neither the macros' power, the grid over them, the logic beside them nor
+the strap between its feeds explains the rise, and its cause stays
+untraced; what remains to compare is the current that the analysis takes
+through each strap and feed, which was not split. The worst drop, 2.81% at
+``u_acc_buf1.u_sign``, is within the 3% limit.
 
 Not checked
 -----------
