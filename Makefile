@@ -518,6 +518,20 @@ power-breakdown:
 	mv $(BUILD)/reports/power_breakdown.tmp $(BUILD)/reports/power_breakdown.rpt
 	@cat $(BUILD)/reports/power_breakdown.rpt
 
+# the static drop of each rail split by superposition into the macros' part and the logic's, with a sign-off
+# run's instance powers, layer resistances and source points (DROP_RUN) on the final database
+DROP_RUN ?= $(BUILD)/signoff
+DROP_SPLIT := $(BUILD)/drop_split
+.PHONY: drop-split
+drop-split: $(BUILD)/final.odb
+	python3 $(FLOW_LIB)/drop_probe.py inputs $(DROP_RUN) $(DROP_SPLIT)
+	@for net in VDD VSS; do for keep in all macros logic; do \
+		SPLIT_ODB=$(BUILD)/final.odb SPLIT_DIR=$(DROP_SPLIT) SPLIT_NET=$$net SPLIT_KEEP=$$keep SPLIT_OUT=$(DROP_SPLIT)/$${keep}_$$net.csv \
+			$(LAYOUT) -log $(DROP_SPLIT)/$${keep}_$$net.log $(FLOW_LIB)/drop_split.tcl > /dev/null || { tail -5 $(DROP_SPLIT)/$${keep}_$$net.log; exit 1; }; \
+		grep -h 'drop_split:\|Percentage\|PSM-9101' $(DROP_SPLIT)/$${keep}_$$net.log; \
+	done; done
+	python3 $(FLOW_LIB)/drop_probe.py split $(foreach net,VDD VSS,$(foreach keep,all macros logic,$(DROP_SPLIT)/$(keep)_$(net).csv))
+
 # slack by path class on a sign-off run's layout and parasitics, one corner per session
 # OpenROAD runs it, since the router neither reads the run's database nor times the output ports from
 # their reference pin as sign-off does (tools notes)

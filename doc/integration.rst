@@ -616,6 +616,16 @@ instance and the first of the next is 25.76 um, so a top whose bumps keep
 a uniform 40 um pitch must feed each instance at the same y, or the drop
 must be measured again with the top's feeds.
 
+The drop figures above are the sign-off command's. The router's own drop
+analysis, run on the same layouts with the same powers, resistances and
+feeds (``make drop-split``, run record signoff-25), gives 4.5% for the
+derivative and 4.7% for the block, both at the accumulator columns' VDD,
+where one M9 strap of the net crosses each macro column and most of a
+macro's pin metal has no via to the grid. A top level that budgets its own
+drop against 3% should know that the two analyses differ by about two
+points at the macros; the block's and the derivative's frame buffer
+macros are abstracts, and their real supply pins decide which figure holds.
+
 What was not checked
 --------------------
 

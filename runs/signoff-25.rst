@@ -140,9 +140,57 @@ script on the same files:
   94 and 134 um): the derivative's feeds sit no worse along the strap.
 
 So neither the macros' power, the grid over them, the logic beside them nor
-the strap between its feeds explains the rise, and its cause stays
-untraced; what remains to compare is the current that the analysis takes
-through each strap and feed, which was not split. The worst drop, 2.81% at
+the strap between its feeds explains the rise.
+
+The same drop from the router's own analysis
+--------------------------------------------
+
+``make drop-split`` (``flow/lib/drop_split.tcl``) runs the router's drop
+analysis on the final database with the sign-off run's instance powers,
+layer resistances and source points (the 90 or 92 feed points of each net,
+given as 1.6 um sources), once with all of the power, once with only the
+macros' and once with only the logic's. On the two release runs
+(``DROP_RUN`` set to each run's folder, the layouts byte for byte the
+released ones), worst drop in mV:
+
+======================  ===========  ===========  ===========  ===========
+macro                   block VDD    block VSS    deriv. VDD   deriv. VSS
+======================  ===========  ===========  ===========  ===========
+``u_llr_buf0.u_mag``    12.3         22.1         13.3         22.2
+``u_llr_buf0.u_sign``   16.2         28.3         15.6         28.9
+``u_acc_buf0.u_mag``    24.2         13.1         24.7         13.1
+``u_acc_buf0.u_sign``   32.7         17.4         31.1         17.7
+``u_acc_buf1.u_sign``   32.6         17.4         31.4         17.9
+worst, all power        4.67%        4.05%        4.48%        4.12%
+worst, macros only      4.67%        4.05%        4.48%        4.09%
+worst, logic only       1.42%        1.40%        1.51%        1.36%
+======================  ===========  ===========  ===========  ===========
+
+In this analysis the two levels lie within 1.6 mV of each other at every
+macro, the derivative's worst VDD drop 1.3 mV below the block's, as the strap model says; so
+the rise that the sign-off command measures comes from where its analysis
+and this one differ, the sources' model or the macros' pins, and not from
+the layout as this analysis reads it. Which of the two it is was not
+found. The macros' current sets the worst drop (the logic adds 0.1 mV or
+less at a macro), and each column's drop follows the number of M9 straps
+of the net over it: the accumulator columns, under one VDD strap, drop
+twice as much on VDD as the LLR columns under two, and the LLR columns,
+under one VSS strap, twice as much on VSS. This analysis warns that 72.5%
+of ``u_acc_buf0.u_mag``'s VDD pin metal (70.9% on VSS) has no via to the
+grid, since the macro's via stacks stand only under the M9 straps of their
+net, and takes that metal as joined to the pin's nearest metal inside the
+macro.
+
+Its worst drop, 4.5% for the derivative and 4.7% for the block, is over the
+specification's 3%, where the sign-off command's is 2.81% and 2.18%. The
+sign-off command's figure is the one that judges the limit, and it passes;
+the other analysis is listed here as a weakness of both levels' macro
+grids, which rest on the frame buffer macros' abstract pins: a grid that
+put two M9 straps of each net over every macro column, or an M5 and M7
+macro grid that joins every pin stripe, would take the single-strap
+funnel away, and needs a new layout of each level.
+
+The worst drop that the sign-off command measures, 2.81% at
 ``u_acc_buf1.u_sign``, is within the 3% limit.
 
 Not checked
@@ -153,4 +201,9 @@ Not checked
   draws are in run records drc-01 and drc-02.
 * The figures that rest on the frame buffer macros are estimates, as in
   both recorded runs.
-* The cause of the derivative's higher static drop (above).
+* The cause of the derivative's higher static drop in the sign-off
+  command's analysis (above): the router's analysis of the same layouts
+  shows no rise, and which difference between the two analyses makes it
+  was not found.
+* The router's drop analysis gives 4.5% (derivative) and 4.7% (block),
+  over the 3% limit, at the accumulator columns' VDD (above).

@@ -7,6 +7,11 @@
                       run's drop analysis was given
   stacks DEF BOXES    the supply vias of each net within each box, by via, from the DEF's special nets;
                       BOXES is name=x0,y0,x1,y1 (um)
+  inputs RUN DIR      writes the inputs of drop_split.tcl from the run's drop analysis: the instance powers
+                      (powers.txt), the layers' resistances (ohms.txt) and, for each net, its source points
+                      (VDD.vsrc, VSS.vsrc: x, y, size in um and volts)
+  split CSV...        the worst drop at the macros and over all instances in each voltage file of
+                      drop_split.tcl, with the rail read from the file's name (VDD or VSS)
   strap FEEDS MAG SIGN
                       a one-dimensional model of one M9 strap of 1.6 um at 0.401 ohm a square, held at 0 V at
                       the feeds (y in um, comma-separated), loaded by a 256x128 macro's 10.5 mA and a 256x64
@@ -16,6 +21,7 @@
 
 import collections
 import csv
+import os
 import re
 import sys
 
@@ -144,6 +150,53 @@ def strap(feeds, mag, sign):
     print(f"worst {worst * 1e3:.2f} mV")
 
 
+def inputs(run, folder):
+    import os
+    os.makedirs(folder, exist_ok=True)
+    powers = instance_powers(run)
+    with open(f"{folder}/powers.txt", "w") as handle:
+        for name, watts in powers.items():
+            handle.write(f"{name} {watts!r}\n")
+    for net, volts in (("VDD", 0.7), ("VSS", 0.0)):
+        text = open(f"{run}/ir/{net}.tcl").read()
+        match = re.search(r"set ::so::sources \[list (.*)\]\n", text)
+        ohms = re.search(r"set ::so::ohms \[list (.*?)\]\n", text)
+        if not match or not ohms:
+            sys.exit(f"{run}: no sources or resistances in ir/{net}.tcl")
+        boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', match.group(1))
+        if not boxes:
+            sys.exit(f"{run}: no source boxes read for {net}")
+        with open(f"{folder}/{net}.vsrc", "w") as handle:
+            for layer, x0, y0, x1, y1 in boxes:
+                x0, y0, x1, y1 = (int(value) / 1000 for value in (x0, y0, x1, y1))
+                handle.write(f"{(x0 + x1) / 2:.3f}, {(y0 + y1) / 2:.3f}, {min(x1 - x0, y1 - y0):.3f}, {volts}\n")
+        tokens = re.findall(r'"([^"]*)"', ohms.group(1))
+        with open(f"{folder}/ohms.txt", "w") as handle:
+            for i in range(0, len(tokens), 2):
+                handle.write(f"{tokens[i]} {tokens[i + 1]}\n")
+        print(f"{net}: {len(boxes)} source points")
+    print(f"{len(powers)} instance powers")
+
+
+def split(paths):
+    for path in paths:
+        rail = "VDD" if "VDD" in os.path.basename(path) else "VSS"
+        worst = (0.0, None)
+        at_macros = {}
+        with open(path) as handle:
+            for row in csv.DictReader(handle):
+                volts = float(row["Voltage"])
+                drop = (0.7 - volts) if rail == "VDD" else volts
+                if drop > worst[0]:
+                    worst = (drop, row["Instance"])
+                if row["Instance"] in MACROS:
+                    at_macros[row["Instance"]] = drop
+        if worst[1] is None:
+            sys.exit(f"{path}: no instance read")
+        print(f"{path}: worst {worst[0] * 1e3:.1f} mV at {worst[1]}; macros "
+              + " ".join(f"{name.replace('u_', '').replace('.', '/')} {at_macros.get(name, float('nan')) * 1e3:.1f}" for name in MACROS))
+
+
 def numbers(text):
     return [float(value) for value in text.split(",")]
 
@@ -158,6 +211,10 @@ if __name__ == "__main__":
         logic(args[0], args[1], float(args[2]), float(args[3]))
     elif command == "stacks" and len(args) >= 2:
         stacks(args[0], args[1:])
+    elif command == "inputs" and len(args) == 2:
+        inputs(args[0], args[1])
+    elif command == "split":
+        split(args)
     elif command == "strap" and len(args) == 3:
         strap(numbers(args[0]), numbers(args[1]), numbers(args[2]))
     else:

@@ -86,7 +86,7 @@ the SRAM macros' typical-only views are estimates.
 | abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) | its own, 185.760 x 185.760 um, checked against its die and pin plan |
 | utilization (cells, taps, macros over core) | 48% | 47.96% | 47.79% | 47.77% |
 | outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged | 1.000 (goal 0.99 to 1.01) |
-| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate) | 2.81% VDD, 2.30% VSS (estimate) |
+| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate); the router's own analysis of the same layout gives 4.7% on VDD at the accumulator columns (run record signoff-25) | 2.81% VDD, 2.30% VSS (estimate); the router's own analysis gives 4.5% (signoff-25) |
 | signal layers, power layers | M1 to M7, M8 and M9 | held (own check); M8 and M9 unchanged (mask check) | held (own check) | held (own check) |
 | pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) | two (own check and bench) |
 | slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) | held (own check) |
@@ -167,6 +167,7 @@ release 5.0: the square-outline derivative*.
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make converged-paths` | the worst paths into the converged iteration's registers and status bits [7:5] by RTL name, at SS and FF in both modes, on a sign-off run |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
+| `make drop-split` | the router's static drop analysis of each rail with a sign-off run's powers, resistances and feeds (`DROP_RUN`), with all of the power, the macros' only and the logic's only, and the drop at each frame buffer macro |
 | `make picture-final`, `make picture-clock`, `make picture-spares` | the pictures of the final layout, of its clock tree and of the spare pool in `runs/` |
 | `make drc-draws`, `make drc-windows`, `make drc-screen` | further draws of sign-off's DRC with the seeds in `DRC_SEEDS`, each in its own folder; the die's windows that the release run and the draws checked, and those that remain; and the windows that the seeds in `SCREEN_SEEDS` would draw |
 | `make metal-eco` | the metal-only ECO stage on the release layout, in `build/metal_eco`: `METAL_ECO_PATCH=DIR` names the change, by default the trial `eco/trial`, which changes no function; a functional change's patched sources are written by `make metal-eco-src`, synthesized on the pool's kinds by `make metal-eco-synth` and cut into cones by `make metal-eco-patch` (see *Spare cells and metal-only ECOs* in the integration notes) |
