@@ -625,6 +625,9 @@ macro's pin metal has no via to the grid. A top level that budgets its own
 drop against 3% should know that the two analyses differ by about two
 points at the macros; the block's and the derivative's frame buffer
 macros are abstracts, and their real supply pins decide which figure holds.
+A trial layout of the derivative with M9 straps every 8 um (run record
+pdn-01, not released) brings the two analyses to 1.85% and 2.56%; it moves
+the supply pins, so it would come as a new release with a new abstract.
 
 What was not checked
 --------------------

@@ -287,3 +287,9 @@ Records
 ``meco-02.rst``
     The metal-only ECO stage on the derivative: the trial and its sign-off
     items, and ECO 1's cones mapped onto the derivative's pool.
+
+``pdn-01.rst``
+    Two trial layouts of the derivative with M9 straps every 8 um, which
+    put two straps of each net over every macro column: the static drop in
+    the sign-off command's and the router's analyses against release 5.0's,
+    and what a release of it would take. Not released.

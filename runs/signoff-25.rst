@@ -188,7 +188,9 @@ the other analysis is listed here as a weakness of both levels' macro
 grids, which rest on the frame buffer macros' abstract pins: a grid that
 put two M9 straps of each net over every macro column, or an M5 and M7
 macro grid that joins every pin stripe, would take the single-strap
-funnel away, and needs a new layout of each level.
+funnel away, and needs a new layout of each level. Run record pdn-01
+tries the first on the derivative: with M9 straps every 8 um the sign-off
+command gives 1.85% and the router's analysis 2.56%.
 
 The worst drop that the sign-off command measures, 2.81% at
 ``u_acc_buf1.u_sign``, is within the 3% limit.
