@@ -28,12 +28,13 @@ y = 14, 54, 94, 134 and 174 um on each strap (115 a net, against 90).
   the report, so the markers were not counted by strap. The router's drop analysis gave 2.47% on VDD
   and 2.68% on VSS. Not taken further.
 * pdn-01b: ``m9_pitch`` 8.0, ``m9_offset`` 1.82 (VDD at x = 2.90 + 8k um,
-  VSS at 6.90 + 8k um, 23 straps of each net). This phase was worked out
-  from the four columns' edges (x = 1.08, 31.806, 137.214 and 167.96 um,
-  16.72 um wide): it is the one range of phases, 2.11 to 3.63 um modulo
-  4 um, that puts four whole straps over every column and none across a
-  column's edge. The flow's routing check listed no marker, and global
-  routing ended with 1 track of overflow, as sq-04's.
+  VSS at 6.90 + 8k um, 23 straps of each net). The phase comes from the
+  four columns' edges (x = 1.08, 31.806, 137.214 and 167.96 um, 16.72 um
+  wide): a strap of 1.6 um every 4 um lies wholly over a column or wholly
+  off it, with 0.1 um to spare, and four lie over each column, only for
+  phases of 2.83 to 2.91 um modulo 4 um; 2.90 is in that range. The flow's
+  routing check listed no marker, and global routing ended with 1 track of
+  overflow, as sq-04's.
 
 pdn-01b against release 5.0
 ---------------------------
@@ -81,9 +82,11 @@ pdn-01b lowers the derivative's drop by a third in the sign-off command's
 analysis and brings the router's analysis under 3%, at no cost in timing,
 power or routing seen here. It moves the derivative's supply pins, so its
 abstract changes: a release of it is a new derivative release, with a new
-abstract for the top level, its release run and DRC draws. The block's
-columns (x = 2.16, 32.886, 187.11 and 217.856 um) would need their own
-phase, and its abstract, release 1.0's since release 1.0, would change too.
+abstract for the top level, its release run and DRC draws. For the
+block's columns (x = 2.16, 32.886, 187.11 and 217.856 um) the same
+arithmetic finds no phase of an 8 um grid that keeps every strap off every
+column's edge, so the block would need another pitch or straps placed by
+column, and its abstract, release 1.0's since release 1.0, would change.
 Neither was done; both are left for a release that asks for it.
 
 Not checked
