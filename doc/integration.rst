@@ -162,7 +162,9 @@ normally. The ports show this:
 =================================  ==============================  ==========================================
 ports                              while the reset is in effect    first cycle after it ends
 =================================  ==============================  ==========================================
-``llr_ready``                      low                             high, and a beat offered is accepted
+``llr_ready``                      low, and in the cycle before    high, and a beat offered is accepted,
+                                                                   unless ``rst_n`` was sampled low again at
+                                                                   the edge after the first high sample
 ``dec_valid``                      low                             high, with the marker beat
 ``dec_status``, ``dec_last``       low                             high, since the marker is a status beat
 ``dec_data``                       not specified                   the marker: ``reset_mark`` = 1, every
@@ -172,8 +174,10 @@ ports                              while the reset is in effect    first cycle a
 ``scan_out``                       not specified                   not specified
 =================================  ==============================  ==========================================
 
-A beat transferred on the edge at which the reset takes effect is discarded.
-A reset of one instance alone abandons the frames that it holds and the
+``llr_ready`` falls one edge earlier than the other outputs, after the second
+edge that follows an edge that samples ``rst_n`` low, so no LLR beat is
+transferred on the edge at which the reset takes effect. A decoded beat taken
+on that edge is delivered, and the marker follows it. A reset of one instance alone abandons the frames that it holds and the
 frame being received, which the source completes as a short frame that is
 dropped and counted, and it restores the reset configuration. The transmit
 bus goes on unchanged.

@@ -198,7 +198,11 @@ reset takes effect three edges later: after that edge ``llr_ready``,
 register holds its reset value. They stay so until the edge three after the
 first one that samples ``rst_n`` high. Before the edge at which the reset takes
 effect the block works normally, and beats transferred then belong to the
-cut-off traffic. A beat transferred on that edge itself is discarded.
+cut-off traffic. ``llr_ready`` is the exception. It falls one edge earlier
+than the other outputs, after the second edge that follows an edge that
+samples ``rst_n`` low, so no LLR beat is transferred on the edge at which the
+reset takes effect. A decoded beat taken on that edge is delivered, and the
+marker follows it.
 
 A reset of the block alone does this:
 
@@ -212,7 +216,9 @@ A reset of the block alone does this:
 
 On the first cycle after the reset ends, ``llr_ready`` is high and a data or
 configuration beat offered then is accepted, and ``dec_valid`` is high with
-the marker beat.
+the marker beat. If the edge after the first high sample samples ``rst_n`` low
+again, ``llr_ready`` stays low in that cycle, because its closing edge starts
+the next reset.
 
 Cases that meet on one resource
 -------------------------------

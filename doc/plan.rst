@@ -358,8 +358,9 @@ Capture uses the functional clock, so ``func`` covers it.
 ``rst_n`` is synchronous and active low. It is registered at the port and
 reaches the control registers through two more register stages, so the reset
 takes effect a fixed three cycles after the edge that samples the pin low, and
-ends three cycles after the edge that samples it high. Datapath registers have
-no reset. The transmit pass-through has no reset at all.
+ends three cycles after the edge that samples it high. The ingress's ready
+register also reads the middle stage, so that ``llr_ready`` falls one edge
+ahead of the ingress's reset. Datapath registers have no reset. The transmit pass-through has no reset at all.
 
 Scan uses 16 chains of about 700 flops, stitched by location after the first
 global placement, with ``scan_in[15:0]`` on the west edge and ``scan_out[15:0]``

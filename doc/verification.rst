@@ -69,6 +69,8 @@ stability                       a beat that is valid and not ready is still vali
 levels in reset                 ``llr_ready``, ``dec_valid``, ``dec_status`` and
                                 ``dec_last`` are low in every cycle between the edge at
                                 which the reset takes effect and the edge at which it ends
+reset edge                      ``llr_ready`` is low in the cycle before the edge at which
+                                each reset takes effect, so no LLR beat is transferred on it
 first cycle after reset         ``llr_ready`` and ``dec_valid`` are high, the offered LLR
                                 beat is taken and the marker beat is the first beat out
 free buffer                     ``llr_ready`` is high whenever at most one accepted frame
@@ -819,7 +821,7 @@ Planted copies
 ^^^^^^^^^^^^^^
 
 ``make unit-selftest`` builds a copy of the sources for each patch in
-``tests/unit/faults`` and runs the engine's bench on it, two copies at a
+``tests/unit/faults`` and runs the engine's or the reset bench on it, two copies at a
 time on two threads each. Each copy must fail the runs written for it, and
 the listed runs must pass, which shows the weakness that the new runs close.
 
@@ -851,6 +853,10 @@ the listed runs must pass, which shows the weakness that the new runs close.
      - ``converged`` and ``converged_stalls``
      - ``stream`` and ``stalls``
      - 3 of 15 status beats in each
+   * - ``ready_not_early``
+     - the reset patterns
+     -
+     - 26 of 110 checks (Release 6.0)
 
 ``make unit`` took 98 seconds (95 before these runs), of which the six runs
 take 0.7 seconds of simulation. ``make unit-selftest`` took 117 to 126
@@ -904,3 +910,31 @@ What release 4.0's verification leaves out:
 * The forced solver entry of the ``valid1`` test is one the solver never
   gives, so that test checks the clean rule's logic, not a case that a frame
   can reach.
+
+Release 6.0
+-----------
+
+Release 6.0 takes ``llr_ready`` low in the cycle before the edge at which a
+reset takes effect (*Cacao-FEC interface*, Reset). The bench's reset runs
+check it at every reset (check ``reset edge`` above). Its resets are single
+low samples, so the unit test ``reset`` in ``make unit`` adds the patterns
+that start a second reset right after the first. The source offers a
+configuration beat in every cycle, and ``rst_n`` is sampled in the patterns
+0, 010, 0110, 01010, 000, 00100 and 01110, with twelve high samples after
+each. At every edge the test derives from the samples of the three edges
+before it whether the edge resets the ingress, and checks:
+
+* ``llr_ready`` is low in the cycle before each reset edge, so no beat is
+  transferred on it;
+* ``llr_ready`` is low in the cycle after each reset edge;
+* in the first cycle after a low sample that two high ones follow,
+  ``llr_ready`` is high and the offered beat is taken, once for every such
+  sample (nine in all).
+
+``make unit-selftest`` plants ``tests/unit/faults/ready_not_early.patch``,
+in which only the ingress's own reset clears ``llr_ready``, and needs the
+test to fail with ``llr_ready high in the cycle before a reset edge``. On
+that copy 26 of 110 checks fail, among them the second reset of the pattern
+010. The RTL before release 6.0 fails in the same way, and its bench fails
+the three reset runs at cycles 372 (``reset_input``), 711 (``reset_pass``)
+and 1,645 (``reset_output``).

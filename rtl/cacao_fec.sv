@@ -30,16 +30,18 @@ module cacao_fec (
   assign scan_out = '0;
 
   // reset tree
+  logic rst_ingress_next_n;
   logic rst_ingress_n;
   logic rst_core_n;
   logic rst_output_n;
 
   cf_reset_pipe u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_ingress_n (rst_ingress_n),
-    .rst_core_n    (rst_core_n),
-    .rst_output_n  (rst_output_n)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .rst_ingress_next_n (rst_ingress_next_n),
+    .rst_ingress_n      (rst_ingress_n),
+    .rst_core_n         (rst_core_n),
+    .rst_output_n       (rst_output_n)
   );
 
   // llr ingress
@@ -54,6 +56,7 @@ module cacao_fec (
   cf_ingress u_ingress (
     .clk            (clk),
     .rst_int_n      (rst_ingress_n),
+    .rst_next_n     (rst_ingress_next_n),
     .llr_valid      (llr_valid),
     .llr_ready      (llr_ready),
     .llr_data       (llr_data),

@@ -1,6 +1,7 @@
 module cf_ingress (
   input  logic         clk,
   input  logic         rst_int_n,
+  input  logic         rst_next_n,
 
   input  logic         llr_valid,
   output logic         llr_ready,
@@ -49,8 +50,9 @@ module cf_ingress (
   assign released = held & ~frame_release;
   assign held_on_accept = released | (fill_select ? 2'b10 : 2'b01);
 
-  // the port inputs pick one of two precomputed states, so that the path
-  // from the pins to these registers is a single select
+  // The port inputs pick one of two precomputed states, so that the path
+  // from the pins to these registers is a single select. Ready falls one edge
+  // ahead of the unit's reset, so that no beat is taken on the reset edge.
   always_ff @(posedge clk) begin
     if (!rst_int_n) begin
       fill_select <= 1'b0;
@@ -59,10 +61,10 @@ module cf_ingress (
     end else if (accepted) begin
       fill_select <= ~fill_select;
       held <= held_on_accept;
-      llr_ready <= ~held_on_accept[~fill_select];
+      llr_ready <= ~held_on_accept[~fill_select] & rst_next_n;
     end else begin
       held <= released;
-      llr_ready <= ~released[fill_select];
+      llr_ready <= ~released[fill_select] & rst_next_n;
     end
   end
 

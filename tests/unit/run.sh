@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # benches to run, all by default
 [ $# -gt 0 ] && shift
-groups=${*:-solver lane engine poison count}
+groups=${*:-solver lane engine poison count reset}
 
 wanted() {
     case " $groups " in
@@ -46,7 +46,7 @@ run() {
     if ! "$out/$name/${bench}_tb" "$@" > "$out/$name/$log.log" 2>&1; then
         status=1
     fi
-    grep -E '^(solver|lane|engine|count|mismatch|beat|extra|converged|stale)' "$out/$name/$log.log" \
+    grep -E '^(solver|lane|engine|count|reset|mismatch|beat|extra|converged|stale)' "$out/$name/$log.log" \
         | sed "s/^$bench:/$name:/" || true
 }
 
@@ -110,6 +110,13 @@ fi
 if wanted count && build count $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
         "$unit/ICGx1_ASAP7_75t_R.sv"; then
     run count run
+fi
+
+# rst_n sampled low, high and low again, and other short patterns, with a beat always offered
+# shellcheck disable=SC2086
+if wanted reset && build reset $sources "$root/tb/sram/fakeram_256x128.sv" "$root/tb/sram/fakeram_256x64.sv" \
+        "$unit/ICGx1_ASAP7_75t_R.sv"; then
+    run reset run
 fi
 
 exit $status

@@ -33,10 +33,11 @@ first=$!
     plant converged_not_reset engine
     plant clean_valid1_only engine
     plant converged_iteration_ahead engine
+    plant ready_not_early reset
 } &
 second=$!
 wait $first $second || true
-for name in late_read converged_not_reset clean_valid0_only clean_valid1_only converged_iteration_ahead; do
+for name in late_read converged_not_reset clean_valid0_only clean_valid1_only converged_iteration_ahead ready_not_early; do
     echo "== $name"
     cat "$out/$name/unit.log"
 done
@@ -97,6 +98,12 @@ for log in stream stalls; do
     passes converged_iteration_ahead/engine "$log" \
         || miss "the $log run fails the field one iteration ahead, so its frames no longer all report 0"
 done
+
+# ready cleared by the ingress's own reset alone must fail the short reset patterns
+if ! grep -q '^reset: pattern .*llr_ready high in the cycle before a reset edge' "$out/ready_not_early/reset/run.log" \
+        || ! grep -q '^reset: [0-9]* passed, [1-9][0-9]* failed$' "$out/ready_not_early/reset/run.log"; then
+    miss "the reset patterns pass a ready that only the ingress's own reset clears"
+fi
 
 if [ $status -eq 0 ]; then
     echo "every planted copy fails the runs written for it, and passes the others as expected"
