@@ -275,8 +275,9 @@ Routing
 Global routing (``groute.tcl``) keeps back 30% of the gcell capacity on M2
 and M3 and 20% on M4 to M7 for pin access and the supply stacks. Timing is
 repaired again on the routed estimate. Global routing stops the flow on any
-overflow, and the stage stops it when setup still misses by more than 44 ps
-(5% of the period), before detailed routing is started. Otherwise the guides
+overflow, and the stage stops it when setup still misses by more than 5% of
+the constraints' period (40 ps at 0.800 ns), before detailed routing is
+started. Otherwise the guides
 are saved for detailed routing (``route.tcl``), which routes signals on M2 to M7 with
 vias into the M1 pins. Fill cells of every threshold flavor close the rows
 after routing. Antenna repair runs after global routing, but the kit's LEF

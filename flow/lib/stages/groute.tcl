@@ -37,10 +37,11 @@ hold_scan_enable
 check_constrained groute
 report_stage_timing groute
 
-# stop if setup misses by more than 5% of the period
+# stop if setup misses by more than 5% of the constraints' period
+set stop_ps [expr {0.05 * [get_property [get_clocks clk] period]}]
 with_output_to_variable worst {report_worst_slack -max -digits 1}
-if {![regexp {(-?[0-9.]+)} $worst -> slack] || $slack < -44.0} {
-    error "setup misses by more than 44 ps at global routing ($worst); detailed routing is not started"
+if {![regexp {(-?[0-9.]+)} $worst -> slack] || $slack < -$stop_ps} {
+    error "setup misses by more than $stop_ps ps at global routing ($worst); detailed routing is not started"
 }
 
 write_guides $::env(FLOW_DIR)/groute.guide
