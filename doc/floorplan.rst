@@ -233,7 +233,7 @@ run on M4 to M7. The router estimates them at the mean resistance of those
 layers (14.1 ohm/um), about a third of what the routed clock nets extract at
 with their vias.
 
-The registers at the ports must lie within 44 ps (5% of the period) of the
+The registers at the ports must lie within 40 ps (5% of the period) of the
 mean arrival at the registers, the budget against which the port delays
 count. After the tree the constraints are read again with the tree marked
 as built, so that the port delays count from the register nearest that

@@ -130,7 +130,7 @@ FF      13.1 ps      154.7 to 183.3 ps        172.2 ps (views-01), 175.8 ps
 ======  ===========  =======================  ===================================
 
 The port budgets of the specification count from the mean arrival at the
-block's registers, and every register at a port lies within 44 ps of that
+block's registers, and every register at a port lies within 40 ps of that
 mean (12.2 ps at most in signoff-08). The top meets them by balancing its
 tree so that its own registers at these ports are clocked at the block's
 mean arrival, that is, about 312 ps at SS and 176 ps at FF after the edge at
@@ -324,8 +324,11 @@ item                            release 1.1 against release 1.0
 status beat                     gains ``corrected`` in ``dec_data[62:48]``
                                 (*Cacao-FEC interface*, decoded stream)
 status beat's place             three cycles after the last data beat with
-                                ``dec_ready`` high, where release 1.0 sent it
-                                in the next cycle; frame interval unchanged
+                                ``dec_ready`` high since before the frame's
+                                first data beat, one or two after a stall
+                                (*Cacao-FEC interface*, decoded stream), where
+                                release 1.0 sent it in the next cycle; frame
+                                interval unchanged
 abstract (LEF)                  unchanged: the ECO's view check compares it
                                 byte for byte with release 1.0's
 outline, pins, grid, macros     unchanged

@@ -145,10 +145,11 @@ arithmetic). The count covers these 16,384 bits whatever the back-pressure.
 Every frame's count starts from 0, and a frame cut off by a reset takes its
 partial count with it.
 
-From release 1.1 the status beat follows the frame's last data beat by three
-cycles when ``dec_ready`` is high, where release 1.0 sends it in the next
-cycle. The two cycles let the count take in the last data beat. The interval
-between frames does not change.
+From release 1.1, with ``dec_ready`` high since before the frame's first data
+beat, the status beat follows the frame's last data beat by three cycles,
+where release 1.0 sends it in the next cycle. The two cycles let the count
+take in the last data beat. After a stall the status beat can follow sooner,
+by one or two cycles. The interval between frames does not change.
 
 After every reset the first beat on the decoded stream is a marker beat: a
 status beat with ``reset_mark`` = 1 and every other bit 0. A sink discards the

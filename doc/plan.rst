@@ -256,6 +256,10 @@ limit is 12,769 payload bits per 1.229 us, 10.39 Gb/s, and 1,460 cycles give
 it never limits throughput. The next frame's first pass starts right after the
 output pass's last read.
 
+The block gives the first data beat of a frame N x 301 + 11 cycles after the
+edge that takes the frame's 256th data beat, when the engine has finished the
+previous frame's output pass and ``dec_ready`` is high.
+
 ``LANES`` is the number of bit lanes. The architecture allows 32 to 64 with
 throughput in proportion. It is 64 (see *Sizing* below).
 
