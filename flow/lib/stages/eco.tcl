@@ -26,6 +26,10 @@ global_route -start_incremental
 # leaf buffers resized against the extracted arrivals, to narrow the registers' spread
 trim_clock_leaves $trim_target $trim_steps
 read_constraints $::env(SDC_FUNC) -outputs_from_edge
+
+# Sign-off's extraction reads a long net's slew up to 3.5% above the router's (323.2 against 312.2 ps
+# on a scan input net of route-20), so the last repairs, hold sizing included, keep 5% under 320 ps.
+set_max_transition 304 [current_design]
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 free_scan_enable
