@@ -224,8 +224,8 @@ the placed stage the clock is ideal. The clock stage (``clock.tcl``) first
 sizes every clock gate for its loads (``ICGx4`` above 24 registers, ``ICGx2``
 below), places a ``BUFx24`` root at the center of the core, fed from the pin,
 and builds the register tree below it from ``BUFx8``, ``BUFx12f`` and
-``BUFx16f``, in sink clusters of up to 40 registers, with a skew limit of
-15 ps and a slew aim of 45 ps at the registers. Every clock buffer and gate is
+``BUFx16f``, in sink clusters of up to 44 registers, with a skew limit of
+25 ps and a slew aim of 45 ps at the registers. Every clock buffer and gate is
 SLVT (``CLOCK_VT``), since the insertion delay is spent in cells. The tree is
 built from the clock's source, so the branches behind the clock gates of the
 lanes and of the output FIFO are balanced against the free ones. Clock wires
@@ -249,6 +249,18 @@ clocked at or before the register mean. Release 1.1's macros, without gates,
 hung one level above the registers. Joining the pins straight to the net
 above the leaves was tried first for release 1.0. It loaded those nets with
 25 fF a pin and made about 300 registers near the macros 80 ps late.
+
+The builder feeds the root from a ``BUFx24`` of its own near the pin, whose
+net also carries the gates' copies, since these hang beside the root. Where
+the builder places that buffer away from the pin's row, the stage moves it
+back, because the bend that it put into the trunk made every register 21 ps
+later in route-20. In the block the accumulator macros' copies lie east of
+the root, at the trunk's far end, and their wire and load delayed the root by
+28 ps, so they take a ``BUFx24`` of their own beside the root
+(``macro_far_buffer`` in the block's ``clock.tcl``). The accumulator macros
+are then clocked one buffer later than the LLR macros, close to the register
+mean. In the derivative the root lies nearer the pin and the trunk stays one
+net.
 
 Once the tree stands, the scan chains are stitched again by clock leaf (see
 Scan). Timing repair then follows at the slow and fast corners together.
@@ -305,7 +317,9 @@ ECO
 
 ``eco.tcl`` works on the routed database. It extracts the wires, reads the
 constraints again on them and repairs slew and capacitance, then setup, then
-hold (to 2 ps, with ``scan_en`` freed). Every cell that was there before
+hold (to 2 ps, with ``scan_en`` freed). These repairs keep every slew under
+304 ps, 5% below the library's 320 ps, because the sign-off command's
+extraction reads the slew of a long net up to 3.5% above the router's. Every cell that was there before
 stays locked while the new and resized cells are legalized. The nets at new
 or resized cells lose their wires and are routed again, and the fill is laid
 again. The stage writes the final database and DEF, the netlist without

@@ -9,4 +9,7 @@ set sink_cluster 44
 # macro clock gates three buffer levels above the register leaves, so that the macros are clocked early
 set macro_hang_levels 3
 
+# the trunk to the macros' copies stays one net
+set macro_far_buffer 0
+
 source $::env(FLOW_LIB)/stages/clock.tcl

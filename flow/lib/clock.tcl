@@ -108,3 +108,36 @@ proc report_clock_tree {name} {
     puts -nonewline $channel $text
     close $channel
 }
+
+# the copies that lie beyond the root, seen from the clk pin, move onto a buffer of their own beside the root
+proc split_far_copies {copies root} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pin_x [[[$block findBTerm clk] getBBox] xCenter]
+    lassign [$root getLocation] root_x root_y
+    set trunk [[input_of $root] getNet]
+    set far {}
+    foreach copy $copies {
+        lassign [$copy getLocation] x y
+        if {abs($x - $pin_x) > abs($root_x - $pin_x)} {
+            lappend far $copy
+        }
+    }
+    if {![llength $far]} {
+        return {}
+    }
+    set buffer [odb::dbInst_create $block [$root getMaster] clkbuf_macro_far]
+    [input_of $buffer] connect $trunk
+    set net [odb::dbNet_create $block clknet_macro_far]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach copy $far {
+        set input [input_of $copy]
+        $input disconnect
+        $input connect $net
+    }
+    set side [expr {$root_x > $pin_x ? 1 : -1}]
+    $buffer setLocation [expr {$root_x + $side * 4 * $dbu}] $root_y
+    $buffer setPlacementStatus PLACED
+    return [lmap copy $far {$copy getName}]
+}

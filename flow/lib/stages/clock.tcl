@@ -74,6 +74,27 @@ foreach {pin parent} $hung {
     puts "[[$pin getInst] getName]/CLK beside $parent"
 }
 
+# The macros' copies beyond the root hung on the far end of the trunk, whose wire and load then delayed the
+# root by 28 ps (route-20, estimated). With macro_far_buffer set they take a buffer of their own beside it.
+if {$macro_far_buffer} {
+    set copies [lmap {pin parent} $hung {[[$pin getNet] getFirstOutput] getInst}]
+    puts "copies beside the root's own buffer: [split_far_copies $copies $root]"
+}
+
+# The builder's buffer at the clk pin drives the root and the macros' copies. Placed rows away from the pin,
+# it put a bend into that net and 21 ps onto every register (route-20), so it goes back onto the pin's row.
+set clock_pin [$block findBTerm clk]
+foreach iterm [[$clock_pin getNet] getITerms] {
+    set port_buffer [$iterm getInst]
+    set pin_y [[$clock_pin getBBox] yCenter]
+    set height [[$port_buffer getMaster] getHeight]
+    lassign [$port_buffer getLocation] x y
+    if {abs($y + $height / 2 - $pin_y) > $height} {
+        $port_buffer setLocation $x [expr {$pin_y - $height / 2}]
+        puts "[$port_buffer getName] moved from y [expr {double($y) / $dbu}] onto the clk pin's row"
+    }
+}
+
 # chains again, by clock leaf
 puts "scan flops restitched: [restitch_scan_chains $::env(SCAN_CHAINS) scan_in scan_out $::env(FLOW_DIR)/scan_chains.txt]"
 puts "spare flops kept from repair: [protect_spare_pool 1]"
