@@ -1,19 +1,19 @@
 name,figure,value
 cacao_fec,bench_frame_cycles,1460
 cacao_fec,bench_lanes,64
-cacao_fec,cell_area_um2,7576.37
+cacao_fec,cell_area_um2,7559.29
 cacao_fec,core_area_um2,33760.7
 cacao_fec,die_area_um2,35027.5
 cacao_fec,excepted_endpoints,0
 cacao_fec,exceptions,1
 cacao_fec,frame_cycles_at_64_lanes,1460
-cacao_fec,hold_slack_ns,0.009136
+cacao_fec,hold_slack_ns,0.008433
 cacao_fec,period_ns,0.8
-cacao_fec,power_mw,83.133
-cacao_fec,setup_slack_ns,0.04905
-cacao_fec,synth_cells,39081
+cacao_fec,power_mw,82.8433
+cacao_fec,setup_slack_ns,0.056039
+cacao_fec,synth_cells,39008
 cacao_fec,timed_endpoints,61161
-cacao_fec,wire_length_um,417815
+cacao_fec,wire_length_um,424106
 cacao_fec_eco1,bench_frame_cycles,1460
 cacao_fec_eco1,bench_lanes,64
 cacao_fec_eco1,cell_area_um2,7551.62
@@ -31,17 +31,17 @@ cacao_fec_eco1,timed_endpoints,61076
 cacao_fec_eco1,wire_length_um,422437
 cacao_fec_sq,bench_frame_cycles,1460
 cacao_fec_sq,bench_lanes,64
-cacao_fec_sq,cell_area_um2,7538.34
+cacao_fec_sq,cell_area_um2,7525.85
 cacao_fec_sq,core_area_um2,33709
 cacao_fec_sq,die_area_um2,34506.8
 cacao_fec_sq,die_aspect,1
 cacao_fec_sq,excepted_endpoints,0
 cacao_fec_sq,exceptions,1
 cacao_fec_sq,frame_cycles_at_64_lanes,1460
-cacao_fec_sq,hold_slack_ns,0.011493
+cacao_fec_sq,hold_slack_ns,0.007815
 cacao_fec_sq,period_ns,0.8
-cacao_fec_sq,power_mw,80.9712
-cacao_fec_sq,setup_slack_ns,0.061739
-cacao_fec_sq,synth_cells,39081
+cacao_fec_sq,power_mw,80.4956
+cacao_fec_sq,setup_slack_ns,0.044869
+cacao_fec_sq,synth_cells,39008
 cacao_fec_sq,timed_endpoints,61161
-cacao_fec_sq,wire_length_um,375743
+cacao_fec_sq,wire_length_um,371891

@@ -2,7 +2,7 @@ include = ["signoff/cacao_fec.limits.toml"]
 name = "cacao_fec_metal_eco"
 design = "build/metal_eco/src/design.json"
 
-# The next metal-only ECO on release 4.0's routed database. For a functional change the design is the patched
+# The next metal-only ECO on the released routed database (release 6.0's). For a functional change the design is the patched
 # copy of the sources and the equivalence reference is that copy synthesized on the pool's kinds, from which
 # the ECO's cones come. For a layout patch, which changes no function, they are a plain copy of the sources and
 # the release's own synthesized netlist.
@@ -87,7 +87,7 @@ sources.VSS = [
     ["M9", 231.16, 14.0], ["M9", 231.16, 54.0], ["M9", 231.16, 94.0], ["M9", 231.16, 134.0],
 ]
 
-# the change is made in metal only, on release 4.0's routed database
+# the change is made in metal only, on the released routed database
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]

@@ -16,10 +16,10 @@ BUILD ?= build/flow
 METAL_ECO_BUILD := build/metal_eco
 
 # the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
-# 4.0, from which every metal-only ECO starts
-RELEASE_NAME := release 4.0
-RELEASE_DEF_SHA256 := 017445a8c92e669ed358e8f2d53888c4e49721bffe35319986a5e57023a7f07b
-RELEASE_GDS_SHA256 := f05d5d0893c764d208b409290232d2e8fa7c66ea92fd151e5e96fdf34e44fe38
+# 6.0 (the layout of run route-21), from which every metal-only ECO starts
+RELEASE_NAME := release 6.0
+RELEASE_DEF_SHA256 := 8f4d73e4912341050543b53fd9ecac298558c789d33b683f6e91c58b8c66b4e4
+RELEASE_GDS_SHA256 := 478adf4f3c5d0218b8d7e038d6d4582de59a31cc9f3f31b6d808d034f1a0e878
 
 # the abstract stays release 1.0's, byte for byte: the sha256 of the LEF that make views built at 169b687,
 # and the pin that its self-test moves by one grid step

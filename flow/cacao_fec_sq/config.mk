@@ -21,10 +21,10 @@ BUILD ?= build/sq
 METAL_ECO_BUILD := build/sq_metal_eco
 
 # the release's layout, byte for byte: the sha256 of the final DEF and GDS that make signoff built for release
-# 5.0 (the layout of run sq-04), from which a metal-only ECO on the derivative starts
-RELEASE_NAME := release 5.0
-RELEASE_DEF_SHA256 := c4764cd39b5f0c8f80060590898dd3993fb80082c1b3eea735fed275595a3da5
-RELEASE_GDS_SHA256 := 7aa770d6e3d951b9296d7a63b4e4a0dadf3f3efb1181e1564ea54492a3a316fc
+# 6.0 (the layout of run sq-05), from which a metal-only ECO on the derivative starts
+RELEASE_NAME := release 6.0
+RELEASE_DEF_SHA256 := 9574ddda08b75ff04d7e0597f3cecb088b72f7d28331598aef117217f4b21a83
+RELEASE_GDS_SHA256 := 5275886c5b4f6dbeff5d5f50bb0ba3e520699a68c3c76c541ce5ecb4d5b5c4f3
 
 # the abstract, byte for byte: the sha256 of the LEF that make views builds for release 5.0, and the pin
 # (clk) that its self-test moves by one grid step
