@@ -12,6 +12,12 @@ the square. The lane array is narrower and taller than the block's, and each
 pass-through stage takes three rows instead of two. The block ``cacao_fec``
 stays as released.
 
+From release 6.0 the derivative carries the block's mended ingress and is
+laid out again from it as sq-05, by the same flow and settings. Its outline,
+pins and abstract are unchanged, and its release 6.0 figures are in
+*Cacao-FEC integration notes*, Release 6.0. The figures in this chapter are
+release 5.0's unless they name another run.
+
 The derivative's fixed figures are held in ``flow/cacao_fec_sq/`` and in
 its sign-off configuration ``signoff/cacao_fec_sq.toml``, and the stages are
 the flow library's. The plan was first tried in a trial layout, run sq-01 at

@@ -254,8 +254,8 @@ change. The spare flops are on no scan chain, and the scan description lists
 the same 16 chains. The top's flat timing and power see the pool as cells
 with constant inputs, and its leakage is in the block's power.
 
-A fix after tape-out is made by the metal-only ECO stage on the release's
-final database, from release 4.0 on release 4.0's. ECO 2 (release 3.2) was
+A fix after tape-out is made by the metal-only ECO stage on the latest
+release's final database, now release 6.0's. ECO 2 (release 3.2) was
 made this way on release 3.1, under the targets of that release
 (``make eco2``). The next fix is made as follows:
 
@@ -635,6 +635,60 @@ macros are abstracts, and their real supply pins decide which figure holds.
 A trial layout of the derivative with M9 straps every 8 um (run record
 pdn-01, not released) brings the two analyses to 1.85% and 2.56%; it moves
 the supply pins, so it would come as a new release with a new abstract.
+
+Release 6.0
+-----------
+
+Release 6.0 mends the reset of the LLR port in both levels: ``llr_ready``
+falls one edge earlier than the other outputs, so no LLR beat is transferred
+on the edge at which a reset takes effect (section Reset). Both levels are
+laid out again from the mended sources, the block as route-21 and the
+derivative as sq-05 (run record release60-01). Their figures come from the
+recorded sign-off runs signoff-26 and from the views that ``make views``
+built in them, which passed the view check and the library check. The
+final DEF and GDS of each level are held by sha256 in its ``config.mk``
+(``make check-release-layout``), and the next metal-only fix starts from
+them.
+
+==============================  ==================================================
+item                            release 6.0 against releases 4.0 and 5.0
+==============================  ==================================================
+function at the ports           ``llr_ready`` is low in the cycle before the edge
+                                at which each reset takes effect; everything
+                                else as before, cycle for cycle
+ports, pins, outline, abstract  unchanged: the abstract LEFs equal release 1.0's
+                                (block) and release 5.0's (derivative), byte for
+                                byte
+clock                           unchanged: 800 ps in mode ``func``, 10 ns in
+                                mode ``shift``
+masks                           every mask of both levels is new: the base layers
+                                and all metals come from a new placement and
+                                routing
+clock insertion in the models   block: 129.7 to 214.2 ps at SS (slew 26.4 ps at
+(at the views' slew at clk)     ``clk``), 77.0 to 149.2 ps at FF (12.9 ps);
+                                derivative: 122.0 to 213.9 ps at SS, 71.3 to
+                                150.1 ps at FF
+mean clock arrival at the       block: 209.0 ps at SS and 142.7 ps at FF, against
+registers                       234.9 and 167.8 ps; derivative: 208.1 and 139.5
+                                ps, against 215.5 and 149.4 ps
+accumulator macros' clock       block: one buffer later than before, about at the
+                                register mean (release60-01); derivative:
+                                unchanged in structure
+netlist, GDS, SPEF, models      delivered again; 2,438 spare cells, none in use
+scan description                delivered again: 16 chains, every chain in a new
+                                order
+power on the workload           block 82.84 mW, derivative 80.50 mW (estimates,
+                                TT)
+static drop from the feeds      block 2.09% VDD and 2.18% VSS, derivative 2.81%
+                                VDD and 2.30% VSS
+==============================  ==================================================
+
+The port budgets count from the mean arrival, which is 25.9 ps earlier at
+SS and 25.1 ps earlier at FF than release 4.0's in the block, and 7.4 and
+9.9 ps earlier than release 5.0's in the derivative. A top balanced to the
+earlier models must take the new models and balance its registers at the
+ports again by those amounts. A wafer of release 6.0 takes a full mask set
+of either level, and test programs must take the new scan descriptions.
 
 What was not checked
 --------------------

@@ -938,3 +938,11 @@ that copy 26 of 110 checks fail, among them the second reset of the pattern
 010. The RTL before release 6.0 fails in the same way, and its bench fails
 the three reset runs at cycles 372 (``reset_input``), 711 (``reset_pass``)
 and 1,645 (``reset_output``).
+
+In the recorded runs of release 6.0 (signoff-26) the bench passed its twelve
+runs on both levels with 1,460 frame cycles, coverage reached 100% of lines
+and 99.47% of branches, and the default mutant draw caught 28 of 30 and 18
+of 20, with the four survivors listed above (Surviving mutants). The
+block's seventeen and the derivative's twenty planted faults were caught.
+The unit tests with the reset patterns (110 checks), their self-test,
+``make bench-extra`` and the four-state simulation passed after both runs.

@@ -37,7 +37,8 @@ listed in ``release40-01.rst``: route-18 with the flow of release 3.1, whose
 clock came too late, and route-19 with the tree builder's two settings
 changed, built by the clean checkout of signoff-22 and twice in working
 copies, with one final DEF. ``cacao_fec_final.png``, ``cacao_fec_clock.png``
-and ``cacao_fec_spares.png`` are now made from route-19's final DEF.
+and ``cacao_fec_spares.png`` were made from route-19's final DEF up to
+release 6.0.
 
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 Run                    Stage       WNS ps    TNS ps    Hold ps   Overflow    DRC    Area um2 (util.)
@@ -70,6 +71,9 @@ sq-01 (f3a9768)        ECO, GDS    +48.4     0         +8.1      0 (--)      -- 
 sq-02 (a4ea342)        ECO, GDS    +34.2     0         +10.3     not read    --     not read
 sq-03 (--)             ECO, GDS    +16.0     0         +9.9      0 (--)      --     not read
 sq-04 (a6bcd8c)        ECO, GDS    +60.2     0         +12.8     0 (--)      --     not read (47.77%)
+route-20 (33fbc19)     ECO, GDS    +20.4     0         +7.9      0 (2)       0      16,108 (--)
+route-21 (5cadde3)     ECO, GDS    +48.8     0         +8.5      0 (3)       0      16,116 (47.74%)
+sq-05 (5cadde3)        ECO, GDS    +41.1     0         +7.9      0 (28)      0      16,090 (47.73%)
 =====================  ==========  ========  ========  ========  ==========  =====  ======================
 
 sq-01 to sq-04 are layouts of the square-outline derivative
@@ -79,8 +83,17 @@ capacity and the router's markers were not read, and the utilization in
 brackets is the own check's on the final DEF. sq-04 is the layout of
 signoff-24. ``cacao_fec_sq_final.png``, ``cacao_fec_sq_clock.png`` and
 ``cacao_fec_sq_spares.png`` are made by ``make picture-final``,
-``picture-clock`` and ``picture-spares`` with ``LEVEL=cacao_fec_sq`` from
-sq-04's final DEF.
+``picture-clock`` and ``picture-spares`` with ``LEVEL=cacao_fec_sq``, from
+sq-04's final DEF up to release 6.0.
+
+route-20, route-21 and sq-05 are the layouts of release 6.0, from the sources
+with the mended ingress (``make views THREADS=8``), listed with their
+trials in ``release60-01.rst``. route-20 failed its sign-off run on slew and
+on the mean clock arrival, and route-21 is release 6.0's block. sq-05 is
+release 6.0's derivative; its final DEF is the same at 33fbc19 and 5cadde3.
+The pictures ``cacao_fec_final.png``, ``cacao_fec_clock.png`` and
+``cacao_fec_spares.png`` are now made from route-21's final DEF, and the
+derivative's three from sq-05's.
 
 Records
 -------
@@ -287,6 +300,19 @@ Records
 ``meco-02.rst``
     The metal-only ECO stage on the derivative: the trial and its sign-off
     items, and ECO 1's cones mapped onto the derivative's pool.
+
+``release60-01.rst``
+    Release 6.0's layouts from the mended ingress: route-20's failed slew
+    and late clock, the causes found on the router's extraction, the trials
+    of the trunk, and route-21's and sq-05's figures.
+
+``signoff-26.rst``
+    The recorded sign-off runs of release 6.0 of both levels: figures
+    against release 4.0's, hold cells by class, and what was not checked.
+
+``signoff-27.rst``
+    The release runs of release 6.0 at its release commit, from clean
+    checkouts, both levels side by side.
 
 ``pdn-01.rst``
     Two trial layouts of the derivative with M9 straps every 8 um, which

@@ -11,90 +11,92 @@ SRAM macros.
 
 ![Routed layout](runs/cacao_fec_final.png)
 
-The picture is release 4.0's final layout, run route-19, listed in *Layout
+The picture is release 6.0's final layout, run route-21, listed in *Layout
 runs* in `runs/` beside a picture of its clock tree (`cacao_fec_clock.png`)
 and one with the spare cells marked (`cacao_fec_spares.png`), both of
-route-19, and one of ECO 2's area on release 3.1 with the used spares marked
-(`cacao_fec_eco2.png`, run eco2-02). Release 4.0 is release 3.2's function
-built from its own sources: the converged iteration in status bits [7:5],
-which release 3.2 added to release 3.1 in metal only, is part of the RTL,
-the model, the bench and the specification, and the block is laid out again
-from them with a fresh pool of 2,438 spare cells. Its outline, pins, timing
-windows and abstract are release 1.0's, and every mask is new. The
-metal-only ECO stage (`make metal-eco`) now serves the next fix on release
-4.0's routed database. Release 3.2 is release 3.1 with ECO 2 in metal only,
-and release 3.1 is release 3.0's function with the spare pool. Release 3.0
-is release 2.0's function at the 1.25 GHz speed grade, behind release 1.0's
-abstract, so that 40 instances carry the chip's 400G line where 44 were
-needed at 1.125 GHz.
+route-21, and one of ECO 2's area on release 3.1 with the used spares marked
+(`cacao_fec_eco2.png`, run eco2-02).
 
-The sign-off command gives SIGNOFF PASS for release 4.0 on
-`signoff/cacao_fec.toml` with `--record` (run signoff-22, whose figures are
-in `runs/signoff.csv`) and with `--release` (runs signoff-23 and, at
-release 5.0's commit, signoff-25) from clean checkouts, with nothing pending, and the project's own checks, the clock
-check, the abstract check, the release layout check and the view check
-pass. Releases 1.0 to 3.2 gave SIGNOFF PASS with `--release` at their own
-commits. `runs/` keeps the table of layout runs, a record of each run that
-decided something and excerpts of the sign-off reports.
+Release 6.0 mends the reset of the LLR port in both levels: `llr_ready` now
+falls one edge before the other outputs, so that no LLR beat is transferred
+on the edge at which a reset takes effect (*Cacao-FEC interface*, Reset).
+Both levels are laid out again from the mended sources, the block as
+route-21 and the derivative as sq-05. Every mask of both is new; the pins,
+outlines, timing windows and abstracts are unchanged, and the metal-only ECO
+stage (`make metal-eco`) now serves the next fix on release 6.0's routed
+databases. Release 4.0 is release 3.2's function built from its own
+sources, with a fresh pool of 2,438 spare cells: the converged iteration in
+status bits [7:5], which release 3.2 added to release 3.1 in metal only, is
+part of the RTL, the model, the bench and the specification. Release 3.2 is
+release 3.1 with ECO 2 in metal only, and release 3.1 is release 3.0's
+function with the spare pool. Release 3.0 is release 2.0's function at the
+1.25 GHz speed grade, behind release 1.0's abstract, so that 40 instances
+carry the chip's 400G line where 44 were needed at 1.125 GHz.
 
-Release 5.0 adds the derivative `cacao_fec_sq` beside the released block:
-release 4.0's decoder laid out in a square die of 185.76 x 185.76 um, built
-by the same stages with `LEVEL=cacao_fec_sq` (*Cacao-FEC release 5.0: the
+Release 5.0 added the derivative `cacao_fec_sq` beside the block: the same
+decoder laid out in a square die of 185.76 x 185.76 um, built by the same
+stages with `LEVEL=cacao_fec_sq` (*Cacao-FEC release 5.0: the
 square-outline derivative*). Its function, RTL, constraints and clock are
-release 4.0's; its outline, pin plan, abstract and every mask are its own,
-and the block stays release 4.0's byte for byte. It gives SIGNOFF PASS on
-`signoff/cacao_fec_sq.toml` with `--record` (run signoff-24, rows in
-`runs/signoff.csv`) and with `--release` (run signoff-25, beside the
-block's release run at the same commit) from clean checkouts, with nothing
-pending. Its final DEF, GDS and abstract
-are held by sha256 (`make check-release-layout check-abstract
-LEVEL=cacao_fec_sq`). Its final layout, clock tree and spare pool are
-pictured in `runs/cacao_fec_sq_final.png`, `cacao_fec_sq_clock.png` and
-`cacao_fec_sq_spares.png` (run sq-04).
+the block's; its outline, pin plan, abstract and every mask are its own.
+Its final layout, clock tree and spare pool are pictured in
+`runs/cacao_fec_sq_final.png`, `cacao_fec_sq_clock.png` and
+`cacao_fec_sq_spares.png` (run sq-05).
+
+The sign-off command gives SIGNOFF PASS for release 6.0 on both levels,
+`signoff/cacao_fec.toml` and `signoff/cacao_fec_sq.toml`, with `--record`
+(run signoff-26, whose figures are in `runs/signoff.csv`) and with
+`--release` from clean checkouts (run signoff-27), with nothing pending, and
+the project's own checks, the clock check, the abstract check, the release
+layout check and the view checks pass. The final DEF, GDS and abstract of
+each level are held by sha256 (`make check-release-layout check-abstract`,
+with `LEVEL=cacao_fec_sq` for the derivative). Releases 1.0 to 5.0 gave
+SIGNOFF PASS with `--release` at their own commits. `runs/` keeps the table
+of layout runs, a record of each run that decided something and excerpts
+of the sign-off reports.
 
 ## Targets and results
 
-Release 4.0's figures are from run signoff-22 on the layout of run route-19,
-built from a clean checkout of commit 16ba56b and recorded in
-`runs/signoff.csv` (run records release40-01 and signoff-22). Release 3.2's
-are from run signoff-20 on the layout of run eco2-02, ECO 2 on route-17. The
-figures of release 3.1 are in run record release31-figures, those of release
-3.0 in release30-figures, and those of releases 1.0 to 2.0 in
-releases-1-2. A row that names another source says so. Figures that rest on
-the SRAM macros' typical-only views are estimates.
+Release 6.0's figures are from run signoff-26 on the layouts of runs
+route-21 (block) and sq-05 (derivative), recorded in `runs/signoff.csv` (run
+records release60-01 and signoff-26). Release 4.0's are from run signoff-22
+on the layout of run route-19. The derivative's release 5.0 figures are in
+run record signoff-24, those of release 3.2 in signoff-20, of release 3.1
+in release31-figures, of release 3.0 in release30-figures, and of releases
+1.0 to 2.0 in releases-1-2. A row that names another source says so.
+Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | release 3.2 (signoff-20) | release 4.0 (signoff-22) | derivative `cacao_fec_sq` (signoff-24) |
-| --- | --- | --- | --- |  --- |
+| target | limit | release 4.0 (signoff-22) | release 6.0, block (signoff-26) | release 6.0, derivative `cacao_fec_sq` (signoff-26) |
+| --- | --- | --- | --- | --- |
 | clock | 1.25 GHz from release 3.0 (1.125 GHz before) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) | 1.25 GHz (0.800 ns) |
-| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +41.2 ps | +49.1 ps (`tx_in_data[143]` to `u_tx.stage1_data[143]`) | +61.7 ps (`tx_in_data[34]` to `u_tx.stage1_data[34]`) |
-| hold at FF, mode `func` | slack >= 0 | +9.8 ps (FF), +29.1 ps (SS) | +9.1 ps (FF), +29.2 ps (SS), on the pass-through's scan hop `stage2_data[52]` to `[53]` | +11.5 ps (FF), +30.9 ps (SS), FF on `llr_data[153]` to `u_ingress.buffer_wr_data[102]` |
-| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +9.8 ps | setup +5.31 ns, hold +9.1 ps | setup +5.30 ns, hold +11.5 ps |
-| power on the workload (TT) | at most 87.0 mW | 83.7 mW (estimate) | 83.1 mW (estimate) | 81.0 mW (estimate) |
-| power: clock, registers, logic, macros |  | 10.8, 15.9 and 0.3 in the spare flops, 8.0, 48.6 mW | 10.3, 15.9 and 0.3 in the spare flops, 7.9, 48.6 mW | 8.4, 16.3 with the spare flops, 7.6, 48.6 mW |
-| mean clock arrival at the registers | at most 240 ps at SS | 226.8 ps SS, 152.3 ps FF | 234.9 ps SS, 167.8 ps FF | 215.5 ps SS, 149.4 ps FF |
-| earliest to latest register arrival | at most 25 ps at SS | 19.6 ps SS, 20.0 ps FF (own check) | 17.3 ps SS, 17.2 ps FF (own check) | 15.9 ps SS, 16.2 ps FF (own check) |
-| hold repair cells, all stages | each class that grows explained | release 3.1's 1,330, and none from the pool (eco2-02) | 896: 576 clock, 273 global route, 47 ECO (by class in release40-01) | 677: 469 clock, 181 global route, 27 ECO (signoff-24) |
+| setup at SS (0.63 V, 100 C), mode `func` | slack >= 0 | +49.1 ps (`tx_in_data[143]` to `u_tx.stage1_data[143]`) | +56.0 ps (`tx_in_data[170]` to `u_tx.stage1_data[170]`) | +44.9 ps (`llr_cfg` to `u_ingress.beat_count[7]`) |
+| hold at FF, mode `func` | slack >= 0 | +9.1 ps (FF), +29.2 ps (SS), on the pass-through's scan hop `stage2_data[52]` to `[53]` | +8.4 ps (FF), +25.1 ps (SS), FF on the pass-through's scan hop `stage2_data[199]` to `[200]` | +7.8 ps (FF), +24.1 ps (SS), FF on the scan hop `stage2_data[51]` to `[52]` |
+| mode `shift`, 100 MHz | slack >= 0 | setup +5.31 ns, hold +9.1 ps | setup +5.29 ns, hold +8.4 ps | setup +5.34 ns, hold +7.8 ps |
+| power on the workload (TT) | at most 87.0 mW | 83.1 mW (estimate) | 82.8 mW (estimate) | 80.5 mW (estimate) |
+| power: clock, registers, logic, macros |  | 10.3, 15.9 and 0.3 in the spare flops, 7.9, 48.6 mW | 9.8, 16.5 with the spare flops, 7.9, 48.6 mW | 7.8, 16.4 with the spare flops, 7.7, 48.6 mW |
+| mean clock arrival at the registers | at most 240 ps at SS | 234.9 ps SS, 167.8 ps FF | 209.0 ps SS, 142.7 ps FF | 208.1 ps SS, 139.5 ps FF |
+| earliest to latest register arrival | at most 25 ps at SS | 17.3 ps SS, 17.2 ps FF (own check) | 21.4 ps SS, 18.7 ps FF (own check) | 19.6 ps SS, 26.6 ps FF (own check) |
+| hold repair cells, all stages | each class that grows explained | 896: 576 clock, 273 global route, 47 ECO (by class in release40-01) | 1,029: 587 clock, 427 global route, 15 ECO; the macro input class grows with the accumulator macros' later clock, the other growth is not traced (signoff-26) | 1,106: 625 clock, 467 global route, 14 ECO; the growth is not traced (signoff-26) |
 | frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) | 1,460 (bench workload) |
 | payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
-| spare cells | the plan of release 3.1 | 2,333 free after ECO 2 took 105 (own check) | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) |
-| ECO 1 on the spares | held in metal only | not mapped again | 765 of 765 gates and flops within 40 um (run record meco-01) | 765 of 765 within 40 um, mapped without layout (run record meco-02) |
-| status bits [7:5] | the converged iteration | from 105 spares in metal only (ECO 2); 0 base-layer changes (frozen) | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL; the ECO stage tried on the released derivative on the same patch, its frozen, equivalence, slack, routing, DRC and LVS items and the mask check passing (meco-02) |
-| placed cells | about 51,000 (ceiling 102,000) | 47,284 | 46,629 | 45,896 |
-| unloaded cells | none outside the pool | 0, and 2,149 spares and 9 released gates listed (own check) | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) |
-| SLVT share | at most 35% | 3.87% (own check) | 3.48% (own check) | 2.97% (own check) |
+| spare cells | the plan of release 3.1 | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) |
+| ECO 1 on the spares | held in metal only | 765 of 765 gates and flops within 40 um (run record meco-01) | not mapped again on route-21 | not mapped again on sq-05 |
+| status bits [7:5] | the converged iteration | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL; the ECO stage's trial was not run again on release 6.0 | from the RTL; the ECO stage's trial was not run again on release 6.0 |
+| placed cells | about 51,000 (ceiling 102,000) | 46,629 | 46,631 | 46,193 |
+| unloaded cells | none outside the pool | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) |
+| SLVT share | at most 35% | 3.48% (own check) | 3.73% (own check) | 4.10% (own check) |
 | die area | at most 35,100 um2 | 35,027 um2, unchanged | 35,027 um2, unchanged | 34,507 um2 (goal at most 35,100) |
-| abstract (LEF) | release 1.0's | equal, byte for byte (own check) | equal, byte for byte (own check) | its own, 185.760 x 185.760 um, checked against its die and pin plan |
-| utilization (cells, taps, macros over core) | 48% | 47.96% | 47.79% | 47.77% |
+| abstract (LEF) | release 1.0's | equal, byte for byte (own check) | release 1.0's, byte for byte (own check) | release 5.0's, byte for byte (own check) |
+| utilization (cells, taps, macros over core) | 48% | 47.79% | 47.74% | 47.73% |
 | outline aspect | 1.6 | 1.600, unchanged | 1.600, unchanged | 1.000 (goal 0.99 to 1.01) |
-| static IR drop per rail | at most 3% | 2.18% (estimate) | 2.18% (estimate); the router's own analysis of the same layout gives 4.7% on VDD at the accumulator columns (run record signoff-25) | 2.81% VDD, 2.30% VSS (estimate); the router's own analysis gives 4.5% (signoff-25) |
-| signal layers, power layers | M1 to M7, M8 and M9 | held (own check); M8 and M9 unchanged (mask check) | held (own check) | held (own check) |
+| static IR drop per rail | at most 3% | 2.18% (estimate); the router's own analysis of the same layout gives 4.7% on VDD at the accumulator columns (run record signoff-25) | 2.09% VDD, 2.18% VSS (estimate); the router's own analysis gives 4.67% VDD, 4.05% VSS at the macro columns (signoff-26) | 2.81% VDD, 2.30% VSS (estimate); the router's own analysis gives 4.48% VDD, 4.12% VSS (signoff-26) |
+| signal layers, power layers | M1 to M7, M8 and M9 | held (own check) | held (own check) | held (own check) |
 | pass-through | exactly two flop stages | two (own check and bench) | two (own check and bench) | two (own check and bench) |
 | slice registers and pass-through flops | within 2 um of scripted sites | held (own check) | held (own check) | held (own check) |
-| scan | 16 chains, full scan | 16 chains of 724 to 726 flops, shifted in simulation; the 5 used spare flops on chains 5, 7, 8 and 10 | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation; spares off the chains | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (ECO 2's bench) | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
-| mutants | 85% all, 70% control | 93% and 90% (ECO 2's bench) | 93% and 90%, the same four equivalent survivors | 93% and 90% |
-| planted faults | each caught | 18 of 18 | 17 of 17 | 20 of 20 |
-| DRC, LVS | clean | clean (DRC on 72 of 360 windows; ten draws checked 97.3% of the change's points, signoff-20) | clean (DRC on 72 of 360 windows in the release run; with fourteen more draws the deck checked 278 of the 360 windows, and 82, most over the macros, remain, run record drc-01) | clean (DRC on 73 of 361 windows in signoff-24; see run record drc-02 for the further draws) |
+| scan | 16 chains, full scan | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation; spares off the chains | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation | 16 chains, 9 of 724 and 7 of 725 flops, shifted in simulation |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
+| mutants | 85% all, 70% control | 93% and 90%, the same four equivalent survivors | 93% and 90%, the same four equivalent survivors | 93% and 90% |
+| planted faults | each caught | 17 of 17 | 17 of 17 | 20 of 20 |
+| DRC, LVS | clean | clean (DRC on 72 of 360 windows in the release run; with fourteen more draws the deck checked 278 of the 360 windows, and 82, most over the macros, remain, run record drc-01) | clean (DRC on 72 of 360 windows; the further draws of drc-01 were not repeated) | clean (DRC on 73 of 361 windows; the draws of drc-02 were not repeated) |
 | antennas | clean | not judged | not judged | not judged |
 
 ## Releases
@@ -111,8 +113,8 @@ the SRAM macros' typical-only views are estimates.
 | 5.0 | 803a268 (tag `v5.0`) | signoff-25, `--release` on `signoff/cacao_fec_sq.toml`: SIGNOFF PASS, 30 passed; and release 4.0 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 4.0's block unchanged, and beside it the derivative `cacao_fec_sq`: release 4.0's decoder, RTL, constraints and clock in a square die of 185.76 x 185.76 um (layout sq-04) with its own pin plan, floorplan, power grid feeds, spare pool and abstract; the flow for either level (`LEVEL=cacao_fec_sq`), the derivative's sign-off configuration with twenty planted faults, its metal-only ECO configuration `signoff/cacao_fec_sq_metal_eco.toml`, the pin order check, the release layout and abstract checks holding its final DEF, GDS and LEF by sha256, the view library check of both levels' views, and the views that `make views LEVEL=cacao_fec_sq` builds, named `cacao_fec_sq` |
 
 Each release is built again from its own commit, in a clean checkout with
-`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1 and 4.0, `make signoff
-LEVEL=cacao_fec_sq` for release 5.0's derivative,
+`build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1, 4.0 and 6.0,
+`make signoff LEVEL=cacao_fec_sq` for the derivative of releases 5.0 and 6.0,
 `make signoff-eco2` for release 3.2, which builds release 3.1's layout first
 and then ECO 2 on it, and `make signoff-eco1` for release 1.1, which builds
 release 1.0's layout first and then ECO 1 on it (`make eco1 eco1-gds` alone
@@ -133,20 +135,20 @@ commits:
   `directed_0_out.hex`, `framing_0_out.hex` and `reset_pass_1_out.hex`, and
   passes its pending and limits items (run record signoff-22). Their layouts
   were not rebuilt again for release 4.0.
-* at release 4.0 the lock now also holds the derivative's limits,
-  `signoff/cacao_fec_sq.limits.toml`, which that commit lacks: `signoff run
-  signoff/cacao_fec.toml --only lock` at 6f85c15 fails its lock item with
-  "1 of 25 locked files are missing or changed:
-  signoff/cacao_fec_sq.limits.toml", and passes its pending and limits
-  items. Release 4.0's layout is rebuilt byte for byte from the head
-  (`make check-release-layout`).
+* at releases 4.0 and 5.0 the bench is the one before release 6.0's reset
+  check, and release 4.0 also lacks the derivative's limits: `signoff run
+  signoff/cacao_fec.toml --only lock` fails its lock item at 6f85c15 with
+  "2 of 25 locked files are missing or changed:
+  signoff/cacao_fec_sq.limits.toml, tb/cacao_fec_tb.sv" and at 803a268 with
+  "1 of 25 ... tb/cacao_fec_tb.sv", and passes its pending and limits items.
+  Their layouts were last rebuilt byte for byte in run signoff-25.
 
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14 to signoff-22, release31-01,
 eco2-01, eco2-02, release40-01, meco-01, drc-01, sq-01, signoff-24, drc-02,
-meco-02 and signoff-25, in *Cacao-FEC integration notes*, in the
-verification plan's sections on releases 1.1 to 4.0 and in *Cacao-FEC
-release 5.0: the square-outline derivative*.
+meco-02, signoff-25, release60-01, signoff-26 and signoff-27, in *Cacao-FEC
+integration notes*, in the verification plan's sections on releases 1.1 to
+6.0 and in *Cacao-FEC release 5.0: the square-outline derivative*.
 
 ## Using it
 
@@ -163,7 +165,7 @@ release 5.0: the square-outline derivative*.
 | `make check-spare-pool` | the placed pool against the plan of release 3.1: clusters and their mix by region, ties, open outputs, no spare on a chain, every spare fixed and every spare flop on the clock tree (`check-spare-pool-placed` on the placed design) |
 | `make check-clock`, `make clock-levels` | the registers' clock arrival against 240 ps mean and 25 ps spread at SS, and the arrival by tree level at SS and FF, on a sign-off run (`CLOCK_RUN`, default `build/flow/signoff`) |
 | `make check-abstract` | the abstract LEF against release 1.0's sha256, and with `LEVEL=cacao_fec_sq` the derivative's against release 5.0's |
-| `make check-release-layout` | the final DEF and GDS against release 4.0's sha256, from which every metal-only ECO starts, and with `LEVEL=cacao_fec_sq` the derivative's against release 5.0's |
+| `make check-release-layout` | the final DEF and GDS against release 6.0's sha256, from which every metal-only ECO starts, with `LEVEL=cacao_fec_sq` the derivative's |
 | `make timing-classes` | the worst path to each endpoint by class (ports, pass-through segments, macros, gate enables, scan hops and register paths by unit) at SS and FF in both modes, with a slack histogram, on a sign-off run (`TIMING_RUN`) |
 | `make converged-paths` | the worst paths into the converged iteration's registers and status bits [7:5] by RTL name, at SS and FF in both modes, on a sign-off run |
 | `make power-breakdown`, `make hold-classes` | power by class, register group, macro and clock gate of a sign-off run (`POWER_RUN`), and the hold repair cells by class at each stage |
@@ -178,8 +180,8 @@ release 5.0: the square-outline derivative*.
 | `make metal-eco-paths`, `make picture-metal-eco` | the worst paths into the ECO's new and changed registers on its sign-off run, and the picture of the change's area |
 | `make metal-eco-overflow-test`, `make metal-eco-eco1-reach` | the mapping's stop on a patch that the pool cannot hold, and ECO 1's cones mapped onto the pool without layout |
 | `make xprop` | the four-state simulation of the control outputs after reset |
-| `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read, and the converged field at each value, across a reset and with forced solver entries) |
-| `make unit-selftest` | copies of the RTL with a late read and four faults of the converged field planted, which the unit tests must catch |
+| `make unit` | the engine's unit tests (solver, lane, whole frames against the model, also with macro models that poison their output outside the cycle after a read, and the converged field at each value, across a reset and with forced solver entries) and the LLR port across short reset patterns |
+| `make unit-selftest` | copies of the RTL with a late read, four faults of the converged field and a ready that only the ingress's own reset clears, which the unit tests must catch |
 | `make bench-extra` | the bench's back-pressure run on the configuration cases and its stall run on the workload cases, which the sign-off bench's twelve runs leave out |
 | `python3 -m unittest discover model/tests` | the reference model's unit tests |
 
