@@ -24,7 +24,9 @@ Both levels are laid out again from the mended sources, the block as
 route-21 and the derivative as sq-05. Every mask of both is new; the pins,
 outlines, timing windows and abstracts are unchanged, and the metal-only ECO
 stage (`make metal-eco`) now serves the next fix on release 6.0's routed
-databases. Release 4.0 is release 3.2's function built from its own
+databases. Its trials ran on release 4.0's block (run meco-01, at commit
+488ced3) and on release 5.0's derivative (meco-02, at 3fe347a); the stage
+and the trial's patch generator in `eco/trial` are unchanged since. Release 4.0 is release 3.2's function built from its own
 sources, with a fresh pool of 2,438 spare cells: the converged iteration in
 status bits [7:5], which release 3.2 added to release 3.1 in metal only, is
 part of the RTL, the model, the bench and the specification. Release 3.2 is
@@ -111,6 +113,7 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | 3.2 | 311aa41 (tag `v3.2`) | signoff-21, `--release` on `signoff/cacao_fec_eco2.toml`: SIGNOFF PASS, 31 passed; and release 3.1 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 3.1 with ECO 2 on its routed database in metal only: the converged iteration in status bits [7:5] (patches in `eco2/converged`), built from 105 spare cells by `make eco2`, masks M2 to M7 and V1 to V6 changed and every base layer, M1, M8 and M9 unchanged, the ECO's sign-off configuration with eighteen planted faults and a frozen start, the mask check, and the views that `make eco2-views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 4.0 | 6f85c15 (tag `v4.0`) | signoff-23, `--release`: SIGNOFF PASS, 30 passed | release 3.2's function from its own sources: the converged iteration in the RTL, model, case generator, bench and specification, laid out again as route-19 with release 3.1's plans, the tree builder's skew limit at 25 ps and leaves of 44 sinks, and a fresh pool of 2,438 spare cells; the sign-off configuration with seventeen planted faults, the release layout check that holds the final DEF and GDS by sha256, the metal-only ECO stage for the next fix (`make metal-eco`) with its configuration `signoff/cacao_fec_metal_eco.toml`, and the views that `make views` builds, of which the abstract LEF is release 1.0's unchanged |
 | 5.0 | 803a268 (tag `v5.0`) | signoff-25, `--release` on `signoff/cacao_fec_sq.toml`: SIGNOFF PASS, 30 passed; and release 4.0 on `signoff/cacao_fec.toml` at the same commit: SIGNOFF PASS, 30 passed | release 4.0's block unchanged, and beside it the derivative `cacao_fec_sq`: release 4.0's decoder, RTL, constraints and clock in a square die of 185.76 x 185.76 um (layout sq-04) with its own pin plan, floorplan, power grid feeds, spare pool and abstract; the flow for either level (`LEVEL=cacao_fec_sq`), the derivative's sign-off configuration with twenty planted faults, its metal-only ECO configuration `signoff/cacao_fec_sq_metal_eco.toml`, the pin order check, the release layout and abstract checks holding its final DEF, GDS and LEF by sha256, the view library check of both levels' views, and the views that `make views LEVEL=cacao_fec_sq` builds, named `cacao_fec_sq` |
+| 6.0 | 164b33b (tag `v6.0`) | signoff-27, `--release` on `signoff/cacao_fec.toml` and on `signoff/cacao_fec_sq.toml` at the same commit: SIGNOFF PASS, 30 passed each | both levels with the mended ingress, whose `llr_ready` is low in the cycle before the edge at which a reset takes effect, laid out again as route-21 (block) and sq-05 (derivative); the bench from the specification with its reset check, the unit test of short reset patterns with its planted copy, the global-route stop at 5% of the constraints' period, the ECO stage's slew margin, the clock stage's trunk changes, the release layout checks of both levels at release 6.0's sha256, and the views that `make views` builds for either level, whose abstracts are release 1.0's and release 5.0's unchanged |
 
 Each release is built again from its own commit, in a clean checkout with
 `build/` empty: `make signoff` for releases 1.0, 2.0, 3.0, 3.1, 4.0 and 6.0,
