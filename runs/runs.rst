@@ -314,6 +314,11 @@ Records
     The release runs of release 6.0 at its release commit, from clean
     checkouts, both levels side by side.
 
+``meco-03.rst``
+    The metal-only ECO stage's trial on release 6.0's layouts of both
+    levels, with its sign-off items and the mask check, and ECO 1's cones on
+    both pools.
+
 ``pdn-01.rst``
     Two trial layouts of the derivative with M9 straps every 8 um, which
     put two straps of each net over every macro column: the static drop in

@@ -24,9 +24,9 @@ Both levels are laid out again from the mended sources, the block as
 route-21 and the derivative as sq-05. Every mask of both is new; the pins,
 outlines, timing windows and abstracts are unchanged, and the metal-only ECO
 stage (`make metal-eco`) now serves the next fix on release 6.0's routed
-databases. Its trials ran on release 4.0's block (run meco-01, at commit
-488ced3) and on release 5.0's derivative (meco-02, at 3fe347a); the stage
-and the trial's patch generator in `eco/trial` are unchanged since. Release 4.0 is release 3.2's function built from its own
+databases. Its trial in `eco/trial` ran on release 4.0's block (run
+meco-01, at commit 488ced3), on release 5.0's derivative (meco-02, at
+3fe347a) and on both levels of release 6.0 (meco-03, at 9aea355). Release 4.0 is release 3.2's function built from its own
 sources, with a fresh pool of 2,438 spare cells: the converged iteration in
 status bits [7:5], which release 3.2 added to release 3.1 in metal only, is
 part of the RTL, the model, the bench and the specification. Release 3.2 is
@@ -81,8 +81,8 @@ Figures that rest on the SRAM macros' typical-only views are estimates.
 | frame cycles, 4 iterations and the output pass | at most 1,536 | 1,460 (bench workload) | 1,460 (bench workload) | 1,460 (bench workload) |
 | payload throughput | 10.39 Gb/s at 1,536 cycles and 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz | 10.93 Gb/s at 1.25 GHz |
 | spare cells | the plan of release 3.1 | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) | 2,438 in 147 clusters, 223 flops (own check) |
-| ECO 1 on the spares | held in metal only | 765 of 765 gates and flops within 40 um (run record meco-01) | not mapped again on route-21 | not mapped again on sq-05 |
-| status bits [7:5] | the converged iteration | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL; the ECO stage's trial was not run again on release 6.0 | from the RTL; the ECO stage's trial was not run again on release 6.0 |
+| ECO 1 on the spares | held in metal only | 765 of 765 gates and flops within 40 um (run record meco-01) | 772 of 772 gates and flops within 40 um (meco-03) | 772 of 772 within 40 um (meco-03) |
+| status bits [7:5] | the converged iteration | from the RTL; the ECO stage tried on release 4.0 on a patch that changes no function (meco-01) | from the RTL; the ECO stage tried on release 6.0 on a patch that changes no function, its frozen, equivalence, slack, routing, DRC and LVS items and the mask check passing (meco-03) | the same on the derivative (meco-03) |
 | placed cells | about 51,000 (ceiling 102,000) | 46,629 | 46,631 | 46,193 |
 | unloaded cells | none outside the pool | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) | 0, and 2,253 spares listed (own check) |
 | SLVT share | at most 35% | 3.48% (own check) | 3.73% (own check) | 4.10% (own check) |
@@ -149,7 +149,7 @@ commits:
 What was not checked is listed in the run records signoff-08, signoff-09,
 views-01, eco1-01, signoff-12, signoff-14 to signoff-22, release31-01,
 eco2-01, eco2-02, release40-01, meco-01, drc-01, sq-01, signoff-24, drc-02,
-meco-02, signoff-25, release60-01, signoff-26 and signoff-27, in *Cacao-FEC
+meco-02, signoff-25, release60-01, signoff-26, signoff-27 and meco-03, in *Cacao-FEC
 integration notes*, in the verification plan's sections on releases 1.1 to
 6.0 and in *Cacao-FEC release 5.0: the square-outline derivative*.
 
