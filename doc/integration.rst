@@ -683,8 +683,10 @@ static drop from the feeds      block 2.09% VDD and 2.18% VSS, derivative 2.81%
                                 VDD and 2.30% VSS
 ==============================  ==================================================
 
-The port budgets count from the mean arrival, which is 25.9 ps earlier at
-SS and 25.1 ps earlier at FF than release 4.0's in the block, and 7.4 and
+For the top level nothing changes at the pins, and ``llr_ready`` falls one
+cycle earlier at a reset. The port budgets count from the mean arrival,
+which is 25.9 ps earlier at SS and 25.1 ps earlier at FF than release 4.0's
+in the block, and 7.4 and
 9.9 ps earlier than release 5.0's in the derivative. A top balanced to the
 earlier models must take the new models and balance its registers at the
 ports again by those amounts. A wafer of release 6.0 takes a full mask set

@@ -63,8 +63,7 @@ register arrival at SS on the router's extraction:
 trial                                                              mean arrival    kept
 =================================================================  ==============  ====================
 route-20                                                           258.1 ps        --
-tree builder skew limit 40 ps, as its own message (CTS-0911)       same tree       no
-suggested
+tree builder skew limit 40 ps, which its own report suggested      same tree       no
 pin's buffer moved back onto the pin's row                         241.6 ps        yes
 and the lane 33 gate moved onto a leaf buffer one level up         242.4 ps        no, mean unchanged
 and the trunk and the root's net at twice the width on M6 and M7   root 5.4 ps     no
