@@ -253,14 +253,14 @@ above the leaves was tried first for release 1.0. It loaded those nets with
 The builder feeds the root from a ``BUFx24`` of its own near the pin, whose
 net also carries the gates' copies, since these hang beside the root. Where
 the builder places that buffer away from the pin's row, the stage moves it
-back, because the bend that it put into the trunk made every register 21 ps
-later in route-20. In the block the accumulator macros' copies lie east of
+back, because the bend that it put into the trunk made the root and every
+register 16 ps later in route-20. In the block the accumulator macros' copies lie east of
 the root, at the trunk's far end, and their wire and load delayed the root by
 28 ps, so they take a ``BUFx24`` of their own beside the root
 (``macro_far_buffer`` in the block's ``clock.tcl``). The accumulator macros
 are then clocked one buffer later than the LLR macros, close to the register
-mean. In the derivative the root lies nearer the pin and the trunk stays one
-net.
+mean. The derivative keeps one trunk net (``macro_far_buffer`` 0), since its
+mean arrival meets the 240 ps goal with 32 ps in hand (208.1 ps in sq-05).
 
 Once the tree stands, the scan chains are stitched again by clock leaf (see
 Scan). Timing repair then follows at the slow and fast corners together.

@@ -82,7 +82,7 @@ if {$macro_far_buffer} {
 }
 
 # The builder's buffer at the clk pin drives the root and the macros' copies. Placed rows away from the pin,
-# it put a bend into that net and 21 ps onto every register (route-20), so it goes back onto the pin's row.
+# it put a bend into that net, and the root came 16 ps later (route-20), so it goes back onto the pin's row.
 set clock_pin [$block findBTerm clk]
 foreach iterm [[$clock_pin getNet] getITerms] {
     set port_buffer [$iterm getInst]
