@@ -103,10 +103,9 @@ beat never meets a data beat or a count at the head, and that no read issues
 while ``status_wait`` is non-zero.
 
 Frame cycles do not change, since the next frame's first read still follows
-the output pass's last read. With ``dec_ready`` high since before the frame's
-first data beat the status beat leaves three cycles after the last data beat
-instead of one. After a stall it can leave sooner (*Cacao-FEC interface*,
-decoded stream).
+the output pass's last read. The status beat issues two cycles later than in
+release 1.0; *Cacao-FEC interface* (decoded stream) gives its place after the
+last data beat.
 
 What changes in the netlist
 ---------------------------

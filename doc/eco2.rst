@@ -106,9 +106,8 @@ assertions in the RTL hold both facts in every simulation.
 The status word takes ``converged`` at the frame's last output read
 (``last_out``), in the same edge in which a waiting frame starts and clears
 ``converged``, so the word keeps the frame's own value. The beat then waits
-two cycles for the corrected-bit count and leaves three cycles after the last
-data beat when ``dec_ready`` has been high since before the frame's first data
-beat. Under back-pressure the status beat
+two cycles for the corrected-bit count (its place after the last data beat:
+*Cacao-FEC interface*, decoded stream). Under back-pressure the status beat
 holds ``status_pending``, which stops every output read, so the next
 ``last_out`` and the next capture come at least 256 cycles after the beat
 issues, and the output FIFO stores the 64 bits as they are.

@@ -323,11 +323,11 @@ item                            release 1.1 against release 1.0
 ==============================  ==================================================
 status beat                     gains ``corrected`` in ``dec_data[62:48]``
                                 (*Cacao-FEC interface*, decoded stream)
-status beat's place             three cycles after the last data beat with
-                                ``dec_ready`` high since before the frame's
-                                first data beat, one or two after a stall
-                                (*Cacao-FEC interface*, decoded stream), where
-                                release 1.0 sent it in the next cycle; frame
+status beat's place             issued two cycles later than in release 1.0,
+                                so it follows the last data beat by up to
+                                three cycles where release 1.0's followed by
+                                one; when it follows by three and when sooner:
+                                *Cacao-FEC interface*, decoded stream; frame
                                 interval unchanged
 abstract (LEF)                  unchanged: the ECO's view check compares it
                                 byte for byte with release 1.0's

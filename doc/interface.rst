@@ -145,11 +145,18 @@ arithmetic). The count covers these 16,384 bits whatever the back-pressure.
 Every frame's count starts from 0, and a frame cut off by a reset takes its
 partial count with it.
 
-From release 1.1, with ``dec_ready`` high since before the frame's first data
-beat, the status beat follows the frame's last data beat by three cycles,
-where release 1.0 sends it in the next cycle. The two cycles let the count
-take in the last data beat. After a stall the status beat can follow sooner,
-by one or two cycles. The interval between frames does not change.
+With ``dec_ready`` high at the 15 edges before the one that takes a frame's
+first data beat, and at every edge from that one to the one that takes its
+status beat, the status beat follows the frame's last data beat by three
+cycles, two of which let the count take in the last data beat. When such a run
+of ``dec_ready`` starts, at most 14 earlier beats can still be waiting: one in
+the output register, 12 in the output FIFO or on their way to it (its depth),
+and a status beat that waits for a free entry. So they have all left before
+the frame's first data beat, and the frame's beats leave the output FIFO as
+they arrive. Otherwise the status beat can follow sooner, by one or two
+cycles, when the frame's data beats queued in the output FIFO behind beats
+that a stall held, and a stall after the last data beat delays it. The wait
+does not lengthen the interval between frames.
 
 After every reset the first beat on the decoded stream is a marker beat: a
 status beat with ``reset_mark`` = 1 and every other bit 0. A sink discards the

@@ -498,9 +498,10 @@ files. What the count brought to the verification:
   whose status beat is delayed after its issue, as the reviewed plan had it,
   the next frame's first beat overtook the status beat and this run failed,
   while the other eleven and the release bench passed.
-* Where the sink has been ready since before a frame's first data beat, so
-  that the output FIFO holds no backlog, the bench checks that the status
-  beat follows the last data beat by three cycles. Seven runs check 20
+* Where the sink has been ready for more than 300 cycles before a status
+  beat, which takes in the 15 edges before the frame's first data beat that
+  *Cacao-FEC interface* (decoded stream) names, the bench checks that the
+  status beat follows the last data beat by three cycles. Seven runs check 20
   status beats so. On a copy whose status beat waits one cycle more, the
   seven runs failed. This check was added after release 1.1's release run.
 * The model's unit tests check the count on frames with 0, 1, 37 and 128
